@@ -1,0 +1,585 @@
+.. ===========================================================================
+.. specification.rst   Visby-SFR design specification
+.. ===========================================================================
+
+==================================
+Visby-SFR design specification
+==================================
+
+1. Design
+=========
+
+Visby-SFR is the sampled flow reporter of a four-pipe 1.6 Tb/s switch. Each
+ingress pipe feeds one partition, ``sfr_pipe``, which keeps a count-min sketch
+of byte counts and offers flows to the shared top, ``sfr_top``. The top keeps
+the 256 flows with the lowest rank seen in the current epoch and exports them
+at the end of the epoch. The partition is hardened once and placed four times
+(``u_pipe0`` to ``u_pipe3``). The design is implemented in ASAP7 with the
+approved cell list at 850 MHz (1.176 ns) at the slow corner (SS, 0.63 V,
+100 C).
+
+The planned size is given below. All counts are estimates until they are
+measured, and the measured figures are kept in the README.
+
+=================  ==========  ============  ==========================================
+Level              Instances   Cells (each)  SRAM macros (each)
+=================  ==========  ============  ==========================================
+``sfr_pipe``       4           26,000        4 x ``fakeram_256x128``
+``sfr_top`` logic  1           14,000        ``fakeram_256x128``, ``fakeram_256x64``,
+                                             ``fakeram7_128x64``, ``fakeram7_256x32``
+Total                          118,000       20
+=================  ==========  ============  ==========================================
+
+The parameter ``ROWS`` of ``sfr_pipe`` sets the number of sketch rows. It is
+planned at 4 and may be set from 3 to 5. Each row adds a hash unit, an update
+pipeline and one 256x128 SRAM.
+
+2. Partition function
+=====================
+
+2.1 Descriptor
+--------------
+
+A descriptor is accepted when ``desc_valid`` and ``desc_ready`` are both high
+at a rising edge of ``clk``. The partition runs a two-cycle frame from reset.
+``desc_ready`` is a register output and is high only in phase 0 of the frame,
+so at most one descriptor is accepted every two cycles. The fields are listed
+below.
+
+=========  ====================================
+Bits       Field
+=========  ====================================
+31:0       source IPv4 address
+63:32      destination IPv4 address
+79:64      source port
+95:80      destination port
+103:96     protocol
+111:104    TCP flags
+127:112    length in bytes
+131:128    key profile
+159:132    reserved, ignored
+=========  ====================================
+
+2.2 Pipeline
+------------
+
+The partition pipeline is listed below by cycle after acceptance (cycle 0 is
+the cycle in which the descriptor is taken into the input register). The
+pipeline never stalls. Every stage moves on every cycle.
+
+=========  ======================  ==================================================
+Cycle      Unit                    Work
+=========  ======================  ==================================================
+0          ``sfr_desc_in``         input register, frame phase
+1          ``sfr_key_select``      profile lookup, flag match, masked key
+2 to 7     ``sfr_hash`` (x ROWS)   lookup3 word hash with the row's seed, row address
+8 (R)      ``sfr_sketch_row``      SRAM read of word ``hash[9:2]``, word-valid bit
+9                                  read data registered, forward compare registered
+10                                 word forwarding, lane select ``hash[1:0]``,
+                                   saturating add of the length
+11                                 SRAM write of the whole 128-bit word
+11         ``sfr_row_min``         minimum of the updated lane values (the estimate)
+12 to 15   ``sfr_admission``       generator step, reciprocal, rank, threshold compare
+16         ``sfr_cand_out``        candidate register, credit counter
+=========  ======================  ==================================================
+
+The read is issued in phase 0 and the write in phase 1, three cycles later.
+
+2.3 Key select
+--------------
+
+The key profile (descriptor bits 131:128) selects one of 16 profile registers.
+The flags of the descriptor are compared with the profile's flag mask and
+value, and the result selects one of two field masks. The key is the
+descriptor's bits 103:0 with the unselected fields cleared, and the profile
+number above them, 108 bits in all.
+
+=========  ======================================================
+Key bits   Contents
+=========  ======================================================
+103:0      masked 5-tuple (descriptor bits 103:0, unselected fields zero)
+107:104    key profile
+=========  ======================================================
+
+A profile register holds the fields below. The flag test passes when
+``(flags & FLAG_MASK) == FLAG_VALUE``.
+
+=========  ==============  ===============================================
+Bits       Field           Meaning
+=========  ==============  ===============================================
+7:0        FLAG_MASK       flag bits that are tested
+15:8       FLAG_VALUE      their required value
+20:16      FIELDS_MATCH    fields kept when the flag test passes
+25:21      FIELDS_OTHER    fields kept when it fails
+31:26      reserved        read as zero
+=========  ==============  ===============================================
+
+Field mask bit 0 keeps the source address, bit 1 the destination address,
+bit 2 the source port, bit 3 the destination port and bit 4 the protocol. The
+reset value of every profile is ``0x03FF0000``, which keeps the whole 5-tuple.
+
+2.4 Hash
+--------
+
+Each row hashes the key with Bob Jenkins' lookup3 ``hashword`` over four
+32-bit words, with the row's seed as the initial value, as in the reference
+document "Real-Time Feature Extraction for High Speed Networks" (section 5.1,
+"Jenkins Hash with different seed values"). The words are ``k0 = key[31:0]``,
+``k1 = key[63:32]``, ``k2 = key[95:64]`` and ``k3 = {20'b0, key[107:96]}``.
+The three state words start at ``0xDEADBEEF + 16 + seed``. Words ``k0`` to
+``k2`` are added to ``a``, ``b`` and ``c`` and mixed by ``mix``, then ``k3`` is
+added to ``a`` and the state is mixed by ``final``. The hash is ``c``. The
+rotations of ``mix`` are 4, 6, 8, 16, 19, 4 and those of ``final`` are 14, 11,
+25, 16, 4, 14, 24, exactly as in lookup3.
+
+The row address is ``hash[9:2]`` (the 128-bit word) and ``hash[1:0]`` selects
+the 32-bit lane. The hash of row 0 is carried to the candidate.
+
+2.5 Sketch row update
+---------------------
+
+Each row holds 1,024 saturating 32-bit byte counters, four to a 128-bit SRAM
+word. The SRAM has no write mask, so every write carries the whole word. A
+descriptor reads its word in cycle R and writes it back in cycle R+3. The next
+descriptor can read the same word in cycle R+2, before that write is done. If
+its word equals the word being written, its read data is replaced by the
+written word. Forwarding is by word and never by lane, because a lane-only
+forward would write a stale neighbouring lane back. The word compare is
+registered in cycle R+1, so the only loop is sum register, forward select,
+lane select, adder and sum register, within one cycle. No multicycle path is
+used.
+
+The lane value after the update is ``min(lane + length, 2^32 - 1)``.
+
+Each row keeps a 256-bit word-valid array in flip-flops. A read of a word
+whose valid bit is clear returns zero. A write sets the bit of its word if the
+descriptor belongs to the row's current epoch. The array is cleared in one
+cycle by the epoch change (section 2.6). A word is never forwarded across an
+epoch change.
+
+2.6 Epoch change in the partition
+---------------------------------
+
+The top sends a one-cycle ``epoch_start`` pulse to the four partitions in the
+same cycle. The partition turns it into a marker that enters the key-select
+stage at the next frame boundary and then travels down the pipeline with the
+descriptors. Each stage switches to the new epoch when the marker reaches it.
+
+============================  ==================================================
+Stage reached by the marker   Switch
+============================  ==================================================
+key select (cycle 1)          working key profiles loaded from the shadow
+                              registers, descriptor epoch parity toggled
+hash input (cycle 2)          working hash seeds loaded from the shadow registers
+read stage (cycle 8)          word-valid arrays cleared, row epoch toggled
+admission (cycle 12)          generator reloaded if a new seed was written
+============================  ==================================================
+
+A descriptor therefore belongs to one epoch from key select on. It is keyed
+with that epoch's profile, hashed with that epoch's seeds, counted in that
+epoch's rows and carries that epoch's parity in its candidate. A descriptor
+keyed before the marker also reaches the read stage before it, so it reads
+and writes in the old epoch. Its write-back after the change does not set a
+valid bit. A flow therefore keeps its row words and index set for a whole
+epoch, and a profile is never used half written.
+
+2.7 Admission
+-------------
+
+A 64-bit xorshift generator (``x ^= x << 13``, ``x ^= x >> 7``, ``x ^= x << 17``) steps once for
+every descriptor in cycle 12, and the random value ``u`` is its state bits
+63:40 after the step. The state is loaded from ``GEN_SEED`` at reset and at
+the first epoch change after ``GEN_SEED_HI`` or ``GEN_SEED_LO`` is written. A
+seed of zero is replaced by ``0x9E3779B97F4A7C15``.
+
+The rank approximates ``u / estimate`` as a 24-bit floating-point value, a
+6-bit exponent E above an 18-bit mantissa M, which orders correctly as an
+unsigned number. It is formed as follows.
+
+#. If the estimate is 0, the rank is ``0xFFFFFF``.
+#. Else if ``u`` is 0, the rank is 0.
+#. Otherwise let L be the position of the estimate's leading one and i the
+   eight bits below it (zero filled). The reciprocal table gives
+   ``T = floor(2^26 / (256 + i))``, a 19-bit value.
+#. Let K be the position of ``u``'s leading one and U the 19 bits from that
+   leading one down (zero filled).
+#. The product ``P = U * T`` has its leading one at bit Q, which is 35 or 36.
+#. ``E = Q + K - L - 3`` (from 1 to 56) and M is the 18 bits of P below its
+   leading one.
+
+All ones is the rank of an empty heap node and of an estimate of zero, and is
+never a candidate. The descriptor is a candidate when admission is enabled
+(``CONTROL.ADMIT``) and its rank is less than the threshold that the top sends
+on ``thresh_rank``. A candidate is sent when the partition holds a credit,
+otherwise it is dropped and counted in ``CAND_DROP_CREDIT``. Descriptors are
+never stalled by the candidate link.
+
+2.8 Candidate
+-------------
+
+The candidate leaves on ``cand_valid`` and ``cand_data`` for one cycle and
+costs one credit. The partition holds four credits after reset, and each
+``cand_credit`` pulse returns one. The fields are listed below.
+
+=========  =======================================
+Bits       Field
+=========  =======================================
+107:0      key (section 2.3)
+139:108    estimate
+163:140    rank
+195:164    row-0 hash
+196        epoch parity of the descriptor
+=========  =======================================
+
+The four partitions are identical and have no pipe number input.
+
+3. Top function
+===============
+
+3.1 Candidate path
+------------------
+
+Each partition has a receiver of four entries in the top, placed under the
+partition. A receiver returns one ``cand_credit`` pulse for every entry that
+it frees. The collector is a chain of registered stages in the south strip,
+one under each partition, that carries a single candidate bus from west to
+east. The bus offers one slot every two cycles. Each slot has an owner pipe in
+rotation (0, 1, 2, 3). The owner fills the slot when it holds a candidate,
+and otherwise the first pipe east of it that holds one does, so no pipe gets
+less than a quarter of the slots. A slot is only offered when the flow
+engine's input queue has room for it. The collector adds the pipe number to
+the candidate.
+
+3.2 Flow identity and index
+---------------------------
+
+The flow key is 110 bits, the pipe number (bits 109:108) above the candidate's
+key. The index set and tag come from the row-0 hash folded with the pipe
+number ``p``: ``set = hash[7:0] ^ {4{p}}`` and ``tag = hash[15:8] ^ {4{p}}``.
+One 5-tuple seen on two pipes therefore gives two flows, even where the seeds
+of the pipes are equal.
+
+The residency index is two-way set associative. Each 32-bit word of the
+256x32 SRAM holds way 0 in bits 15:0 and way 1 in bits 31:16, each a tag in
+bits 7:0 and a record slot in bits 15:8. The 512 way-valid bits are kept in
+flip-flops so that the index is cleared in one cycle. An overflow table of 48
+entries in flip-flops, each a valid bit, set, tag and slot, holds the flows
+whose set was full when they were inserted. With 256 flows over 256 sets
+about 27 flows are expected to need it.
+
+The record table (256x128) holds at each slot the flow key and its location:
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+109:0      flow key
+117:110    set
+118        location is the overflow table
+124:119    way (bit 119) or overflow entry (124:119)
+127:125    zero
+=========  ==================================================
+
+The record counters (256x64) hold the last estimate in bits 31:0 and the
+last-seen time in bits 63:32. A slot-held flag per slot (256 flip-flops) tells
+which slots hold a live flow.
+
+3.3 Flow engine
+---------------
+
+The flow engine takes candidates from its input queue in arrival order, one
+frame of two cycles each, and discards (and counts in ``CAND_STALE``) a
+candidate whose epoch parity differs from the top's. For each candidate it
+reads the index word of its set and searches the overflow table. Every valid
+way and overflow entry with the candidate's set and tag is a possible match.
+A match is confirmed by reading the record table at its slot and comparing
+the full flow key. One match is confirmed per frame, way 0 first, then way 1,
+then the overflow entries in order, and the engine stays with the candidate
+until a match is confirmed or none is left.
+
+A confirmed flow is held. Its estimate and the current epoch time are written
+to the record counters at its slot (``HELD_UPDATES``). A held update whose
+slot is the slot of the insert in progress is discarded and counted in
+``HELD_DISCARDED``.
+
+A flow with no confirmed match is new. It is inserted only if all of the
+following hold, otherwise it is dropped and counted by cause.
+
+=============================================  ========================
+Condition                                      Counter when it fails
+=============================================  ========================
+rank below the current root (the threshold)    ``DROP_RANK``
+no insert in progress when its index was read  ``DROP_BUSY``
+a free way in its set or a free overflow       ``DROP_FULL``
+entry, counting the way that the insert
+evicts
+=============================================  ========================
+
+The rank is checked again at the top because the threshold used in the
+partition can be up to three cycles old.
+
+3.4 Insert
+----------
+
+An insert takes the slot of the root, which holds the largest rank. It runs
+as follows, and no other insert is accepted for 32 cycles from its start.
+
+#. If the slot is held, the record table is read at the slot for the evicted
+   flow's set and location.
+#. The new flow's location is chosen: a free way of its set (the evicted way
+   counts as free when it is in the same set), else a free overflow entry
+   (the evicted entry counts as free), else the insert is abandoned and the
+   flow is dropped in ``DROP_FULL`` with nothing changed.
+#. The evicted location is cleared, the record table is written with the new
+   key and location, the index word or overflow entry is written, the
+   counters are written with the estimate and time, and the slot is marked
+   held (``INSERTS``).
+#. The heap replaces its root with the new rank and the slot, and sifts it
+   down (section 3.5).
+
+A candidate of the same flow that reads the index after the insert has
+written it is held. One that read the index before is dropped in
+``DROP_BUSY``. A slot that is not held names no index entry, so a record word
+left from an earlier epoch is never used.
+
+3.5 Heap and threshold
+----------------------
+
+The heap is a max-heap of 256 nodes of {rank, slot}. The root (node 1) is
+kept in flip-flops only and is the threshold. Nodes 2i and 2i+1 share word
+i-1 of the 128x64 SRAM, node 2i in bits 31:0 and node 2i+1 in bits 63:32,
+each rank in bits 31:8 and slot in bits 7:0. Node 256 stands alone in word
+127, whose upper half is unused.
+
+An insert sifts down by the hole method. The new node is compared with the
+larger child of the hole (the left one on a tie, node 256 having no sibling),
+and the child moves up when its rank is strictly greater. Each level costs one
+read and one write of the SRAM. The root register is written once per insert,
+with the larger of the new node and the root's larger child, so the threshold
+never falls below the rank that it will settle at.
+
+At every epoch start and after every core reset, all 128 words are written
+with empty nodes of rank ``0xFFFFFF`` and slot ``n - 1`` for node n, which
+takes 128 cycles. The root is set to rank ``0xFFFFFF`` and slot 0.
+Candidates wait in the receivers meanwhile. Empty nodes are the largest, so
+inserts fill empty slots first and the threshold stays all ones until 256
+flows are held.
+
+The root rank is registered once under each partition in the south strip and
+again at the partition input, so the admission compare uses a new threshold
+in the third cycle after the root changes, in all four partitions in the same
+cycle.
+
+3.6 Epoch and export
+--------------------
+
+An epoch timer counts core cycles from the epoch start. The epoch ends when
+the count reaches or passes ``EPOCH_LENGTH``. The top then stops offering
+slots, lets the flow engine finish its queue and any insert, and exports one
+192-bit record for every held slot, in slot order, on ``exp_valid``,
+``exp_data`` and ``exp_ready``. The records are listed below.
+
+=========  ===========================================
+Bits       Field
+=========  ===========================================
+109:0      flow key (pipe 109:108, profile 107:104,
+           masked 5-tuple 103:0)
+141:110    last estimate
+173:142    last-seen time (epoch timer at the update)
+181:174    slot
+191:182    epoch number (``EPOCH_COUNT`` bits 9:0)
+=========  ===========================================
+
+After the last record the heap is initialised, the index valid bits, the
+overflow table and the held flags are cleared, the epoch parity is toggled,
+``epoch_start`` goes to the four partitions on equal-latency paths, the timer
+restarts and slots are offered again. The sketches and the timer therefore
+cover the same window, and back-pressure never cuts an export short.
+Descriptors that arrive during the export count in the old sketch. Their
+candidates carry the old parity and are discarded at the top (``CAND_STALE``)
+or dropped in the partition for lack of credit, and both are counted.
+
+3.7 Register port
+-----------------
+
+The register port is a four-phase request and acknowledge interface on
+``reg_clk``. The host holds ``csr_addr``, ``csr_write`` and ``csr_wdata``
+stable from the rise of ``csr_req`` until ``csr_ack`` rises, and ``csr_rdata``
+is valid while ``csr_ack`` is high. The host then lowers ``csr_req`` and the
+bridge lowers ``csr_ack``. The bridge captures the request in ``reg_clk``
+registers and passes it to the core by a two-flop synchronized request. The
+core serves it, loads the read-data holding register (which is not reset and
+changes only when the core serves a request) and raises its acknowledge,
+which is synchronized back. The bridge accepts a new request only when the
+synchronized acknowledge of the last one is low.
+
+All configuration and status registers are in the core domain. The top
+decodes partition addresses and forwards them on each partition's ``cfg_*``
+port. The partition answers every ``cfg_valid`` with one ``cfg_rvalid`` pulse
+two cycles later (read data for a read, zero for a write), and the top sends
+no new request before that answer.
+
+4. Memories
+===========
+
+Every SRAM is single-port, has a typical timing view only, and is instantiated
+through a wrapper (``sfr_sram_*``). The kit ships ``fakeram7_128x64`` as an
+empty stub, so the project provides its simulation model.
+
+==========  ==================  ====================  ==========================================
+Level       Memory              Macro                 Accesses per frame
+==========  ==================  ====================  ==========================================
+sfr_pipe    sketch row r        ``fakeram_256x128``   1 read (phase 0), 1 write (phase 1)
+sfr_top     residency index     ``fakeram7_256x32``   1 read (phase 0), 1 write on an insert (phase 1)
+sfr_top     record table        ``fakeram_256x128``   confirm read (phase 0), insert read and write
+                                                      (phase 1), export reads
+sfr_top     record counters     ``fakeram_256x64``    held write (phase 0), insert write (phase 1),
+                                                      export reads
+sfr_top     rank heap           ``fakeram7_128x64``   1 read and 1 write per sift level, init writes
+==========  ==================  ====================  ==========================================
+
+5. Clocks, resets and modes
+===========================
+
+The clocks are listed below. Clock names in the constraints equal the port
+names.
+
+===========  ==========  ===========================  ==========  ==========================
+Clock        Port        Functional                   Shift       Domain
+===========  ==========  ===========================  ==========  ==========================
+core         ``clk``     850 MHz (1.176 ns)           100 MHz     all but the register bridge
+register     ``reg_clk`` 100 MHz, asynchronous        100 MHz     register bridge
+===========  ==========  ===========================  ==========  ==========================
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are held at 1, both clocks run at 100 MHz, and chains never
+cross a clock domain, because no lockup latch is on the approved list.
+
+Each domain has its own active-low reset, ``rst_n`` and ``reg_rst_n``. Each is
+synchronized in the top by a plain two-flop synchronizer, so that both
+assertion and release take effect on a clock edge, and every flip-flop of the
+domain uses a synchronous reset from it. A reset pin must be held low for at
+least four cycles of its clock. Handshake outputs are gated only by clocked
+reset registers, so that they never change between clock edges.
+
+The core reset reaches its registers in the cycles listed below, counted from
+the first rising edge of ``clk`` at which ``rst_n`` is sampled low.
+
+==========================================  ==========================================
+Register                                    Reset from the start of cycle
+==========================================  ==========================================
+synchronizer output                         2
+top core logic, ``exp_valid`` gate          3
+partition ``rst_n`` pins (strip registers)  3
+partition core logic, ``desc_ready`` gate   4
+==========================================  ==========================================
+
+A domain is in reset in every cycle in which its reset register is asserted,
+and its handshake outputs are low in those cycles, so no port accepts a
+transfer while the logic behind it is in reset. Work in flight when a domain
+enters reset is discarded with the rest of its state.
+
+A core reset alone returns every core register to its reset value (the
+read-data holding register aside), keeps ``desc_ready`` and ``exp_valid``
+low, initialises the heap (128 cycles) and leaves register requests
+unacknowledged until the core is out of reset, when they are served. A
+request that the core served just before its reset may be served again after
+it, so every register write is idempotent. A register reset alone resets the
+bridge only. A write that the core has already taken completes, the stale
+acknowledge is discarded, and traffic continues.
+
+6. Registers
+============
+
+Addresses are word addresses on ``csr_addr``. Reads of unlisted addresses
+return zero and writes to them are ignored. Every access is acknowledged. The
+top's registers are listed below.
+
+==========  ================  ====  ============  =========================================
+Address     Name              Type  Reset         Contents
+==========  ================  ====  ============  =========================================
+0x0000      ``ID``            RO    0x5F520100    identification
+0x0002      ``EPOCH_LENGTH``  RW    0x00100000    epoch length in cycles, written values
+                                                  below 1,024 are stored as 1,024
+0x0003      ``EPOCH_TIME``    RO    0             epoch timer
+0x0004      ``STATUS``        RO    0             bit 0 epoch parity, bit 1 heap
+                                                  initialising, bit 2 export active, bit 3
+                                                  insert busy, bits 16:8 held flows
+0x0005      ``EPOCH_COUNT``   RO    0             completed epochs
+0x0010      ``CAND_RECEIVED`` RO    0             candidates taken by the flow engine
+0x0011      ``CAND_STALE``    RO    0             candidates of the previous epoch
+0x0012      ``HELD_UPDATES``  RO    0             held flows updated
+0x0013      ``HELD_DISCARDED``RO    0             held updates on a slot being inserted
+0x0014      ``INSERTS``       RO    0             new flows inserted
+0x0015      ``DROP_RANK``     RO    0             new flows with rank not below the root
+0x0016      ``DROP_BUSY``     RO    0             new flows met by an insert in progress
+0x0017      ``DROP_FULL``     RO    0             new flows with no free way or entry
+0x0018      ``OVERFLOW_USED`` RO    0             valid overflow entries
+0x0019      ``EXPORTED``      RO    0             records exported
+==========  ================  ====  ============  =========================================
+
+Counters are 32 bits wide, wrap, and are cleared only by the core reset. The
+partition registers appear at ``0x1000 + 0x100 * pipe + offset``, and the
+offsets below are the partition's ``cfg_addr``.
+
+==========  ====================  ====  ==============  =================================
+Offset      Name                  Type  Reset           Contents
+==========  ====================  ====  ==============  =================================
+0x00        ``CONTROL``           RW    0               bit 0 ``ADMIT``, admission enable
+0x01        ``STATUS``            RO    0               bit 0 epoch parity at key select,
+                                                        bit 1 generator seed pending
+0x02        ``GEN_SEED_LO``       RW    0               generator seed bits 31:0 (shadow)
+0x03        ``GEN_SEED_HI``       RW    0               generator seed bits 63:32 (shadow)
+0x08 + r    ``HASH_SEED[r]``      RW    r * 0x9E3779B9  seed of row r (shadow), r < ROWS
+0x10 + p    ``KEY_PROFILE[p]``    RW    0x03FF0000      profile p (shadow, section 2.3)
+0x20        ``DESC_COUNT``        RO    0               descriptors accepted
+0x21        ``CAND_SENT``         RO    0               candidates sent
+0x22        ``CAND_DROP_CREDIT``  RO    0               candidates dropped for lack of credit
+0x23        ``EPOCH_CHANGES``     RO    0               epoch changes at the read stage
+==========  ====================  ====  ==============  =================================
+
+Shadow registers read back the last value written. They are copied to the
+working registers at the epoch change (section 2.6). ``CONTROL`` acts at
+once.
+
+7. Ports
+========
+
+The partition ports are listed below with the edge of each pin.
+
+===============================================  =====  ==============  ============
+Port                                             Dir    Width           Edge
+===============================================  =====  ==============  ============
+``clk``, ``rst_n``                               in     1               south centre
+``desc_valid``, ``desc_data``                    in     1, 160          north
+``desc_ready``                                   out    1               north
+``cand_valid``, ``cand_data``                    out    1, 197          south
+``cand_credit``                                  in     1               south
+``thresh_rank``, ``epoch_start``                 in     24, 1           south
+``cfg_valid``, ``cfg_write``, ``cfg_addr``,      in     1, 1, 8, 32     south
+``cfg_wdata``
+``cfg_rvalid``, ``cfg_rdata``                    out    1, 32           south
+``scan_en``, ``scan_in``                         in     1, 8            south
+``scan_out``                                     out    8               south
+===============================================  =====  ==============  ============
+
+The top ports are listed below.
+
+===============================================  =====  ==============  =======================
+Port                                             Dir    Width           Edge
+===============================================  =====  ==============  =======================
+``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``   in     1               southwest corner
+``csr_req``, ``csr_write``, ``csr_addr``,        in     1, 1, 16, 32    west, south end
+``csr_wdata``
+``csr_ack``, ``csr_rdata``                       out    1, 32           west, south end
+``descN_valid``, ``descN_data`` (N = 0 to 3)     in     1, 160          north, above pipe N
+``descN_ready``                                  out    1               north, above pipe N
+``exp_valid``, ``exp_data``                      out    1, 192          east
+``exp_ready``                                    in     1               east
+``scan_en``, ``test_mode``, ``scan_in``          in     1, 1, 9         south, west half
+``scan_out``                                     out    9               south, west half
+===============================================  =====  ==============  =======================
+
+The scan chains are planned as eight core chains, each through the four
+partitions in order and then the top's own core flip-flops, and chain 8 for
+the register-clock flip-flops. The scan ports are declared in the RTL of both
+levels and the chains are stitched in the layout.
