@@ -1,0 +1,171 @@
+.. ===========================================================================
+.. interface.rst   Visby-SFR ports, registers and ordering rules
+.. ===========================================================================
+
+==================================
+Visby-SFR interface
+==================================
+
+1. Scope
+========
+
+This document states what is seen at the ports and registers of ``sfr_top``
+and of each ``sfr_pipe`` partition, fully enough to verify the design from.
+Field layouts, register addresses and reset values are given once, in the
+design specification (sections 2.1, 2.3, 2.8, 3.6 and 6). Every rule below
+refers to rising edges of the named clock. A transfer on a valid and ready
+pair completes at an edge at which both are high.
+
+2. Descriptor ports
+===================
+
+The descriptor ports of the top (``descN_valid``, ``descN_data``,
+``descN_ready``) connect directly to partition N. The rules are listed below.
+
+========  ====================================================================
+Rule      Statement
+========  ====================================================================
+D1        ``descN_ready`` is a register output. It is high in the first cycle
+          in which partition N is out of reset and then in every second cycle,
+          so it is never high in two consecutive cycles.
+D2        ``descN_ready`` is low in every cycle in which partition N is in
+          reset (design specification, section 5).
+D3        ``descN_ready`` does not depend on ``descN_valid``. The sender may
+          raise, hold or withdraw ``descN_valid`` in any cycle. A descriptor
+          is accepted only at an edge at which both are high.
+D4        A sender that keeps ``descN_valid`` high is served at one
+          descriptor every two cycles without a gap, whatever the candidate
+          link, the register port or the export are doing.
+D5        Bits 159:132 of the descriptor are ignored.
+========  ====================================================================
+
+3. Export port
+==============
+
+The export rules are listed below.
+
+========  ====================================================================
+Rule      Statement
+========  ====================================================================
+E1        ``exp_valid`` is a register output gated only by the top's clocked
+          reset register. Once high it stays high, with ``exp_data`` stable,
+          until a transfer completes, unless the core enters reset, which
+          removes the record.
+E2        ``exp_ready`` may change in any cycle and may stay low for any time.
+          Back-pressure pauses the export. No record is lost or repeated, and
+          the next epoch starts only after the last record has transferred.
+E3        The records of one epoch are those of the held slots, in increasing
+          slot order, and each held flow appears exactly once.
+E4        ``exp_valid`` is low in every cycle in which the top is in reset.
+========  ====================================================================
+
+4. Register port
+================
+
+The register port rules are listed below. All are on ``reg_clk``.
+
+========  ====================================================================
+Rule      Statement
+========  ====================================================================
+C1        The host raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
+          ``csr_wdata`` and holds all four stable until ``csr_ack`` is high.
+C2        ``csr_ack`` rises once the core has served the request.
+          ``csr_rdata`` is valid while ``csr_ack`` is high (zero for a write).
+C3        The host lowers ``csr_req`` after it sees ``csr_ack`` high, and
+          ``csr_ack`` falls after that. The host raises the next request only
+          after ``csr_ack`` has fallen.
+C4        ``csr_ack`` is low in every cycle in which the register domain is in
+          reset.
+C5        While the core is in reset a request waits. It is served once the
+          core is out of reset.
+C6        A register reset alone discards a pending acknowledge. A write that
+          the core has taken completes. The next request is served normally.
+========  ====================================================================
+
+A request takes about three ``reg_clk`` cycles to cross to the core, a few
+core cycles to be served, and about three ``reg_clk`` cycles to return. No
+rule depends on the exact number.
+
+5. Partition ports
+==================
+
+These ports are internal to ``sfr_top``. They are listed for the
+partition's own verification and its integration in the top.
+
+========  ====================================================================
+Rule      Statement
+========  ====================================================================
+P1        ``cand_valid`` is high for one cycle per candidate. The partition
+          sends only while it holds a credit. It holds four after reset, one
+          is spent per candidate and one returns per ``cand_credit`` pulse.
+P2        ``thresh_rank`` is registered at the partition input. A new value
+          is used by the admission compare two cycles after it arrives.
+P3        ``epoch_start`` is a one-cycle pulse. It is acted on at the next
+          frame boundary (design specification, section 2.6).
+P4        Each ``cfg_valid`` pulse is answered by exactly one ``cfg_rvalid``
+          pulse two cycles later. ``cfg_rdata`` is the read value for a read
+          and zero for a write. The top sends no ``cfg_valid`` before the
+          answer to the previous one.
+P5        ``rst_n`` is synchronous to ``clk``. The partition registers it once
+          more before its logic and its ``desc_ready`` gate use it.
+========  ====================================================================
+
+6. Requests that meet
+=====================
+
+The outcome is stated below wherever two requests can meet on one address or
+resource.
+
+==============================  ==============================================
+Case                            Outcome
+==============================  ==============================================
+Two descriptors of one pipe,    The second reads the word that the first is
+two cycles apart, on one        writing (forwarded). Both lengths count. The
+sketch word, same lane          second's lane value is the first's plus its
+                                own length, saturated at 2^32 - 1.
+The same, other lane            Both lanes keep their updates. Neither is
+                                written back stale.
+The same, one or more frames    No forwarding is needed. The result is as if
+further apart                   the descriptors were processed one at a time.
+Descriptors of one flow on two  Two flows (the pipe number is part of the
+pipes                           flow key), counted in separate sketches.
+Candidates of several pipes     The collector slot owner in rotation is served
+waiting in one frame            first, then the first waiting pipe east of it.
+                                The flow engine takes candidates in the order
+                                in which the collector delivers them.
+One flow twice in flight at     The second candidate is held if its index
+the top during its insert       read follows the insert's index write, and is
+                                otherwise dropped in ``DROP_BUSY``.
+Two held updates of one flow    Applied in arrival order. The counters keep
+                                the later estimate and time.
+A held update on the slot of    The held update is discarded and counted in
+the insert in progress          ``HELD_DISCARDED``. The slot then holds the
+                                new flow.
+Two new flows within 32 cycles  The first is inserted (if its rank and set
+                                allow). The second is dropped in
+                                ``DROP_BUSY``.
+Epoch change with descriptors   A descriptor keyed before the partition's
+in flight                       epoch marker counts in the old epoch and its
+                                candidate is discarded at the top
+                                (``CAND_STALE``). One keyed after it counts in
+                                the new epoch.
+Epoch end during an insert      The insert completes before the export
+                                starts, and its flow is exported.
+A shadow register (seed,        Read back at once. Takes effect at the next
+profile, generator seed)        epoch change, in one step, for every
+written in mid-epoch            descriptor keyed after the marker.
+``CONTROL.ADMIT`` or            Takes effect at once. An ``EPOCH_LENGTH``
+``EPOCH_LENGTH`` written in     below the current timer ends the epoch in the
+mid-epoch                       next cycle.
+A counter read while it         Returns its value in the core cycle in which
+changes                         the request is served.
+A write to a read-only or       Ignored and acknowledged.
+unlisted address
+A register access during a      Waits (core reset) or is discarded by the
+reset                           bridge (register reset, section 4). An access
+                                in the first cycle after either reset ends is
+                                served.
+Candidates arriving during the  Wait in the receivers. When full, the
+export or heap initialisation   partitions drop new candidates for lack of
+                                credit (``CAND_DROP_CREDIT``).
+==============================  ==============================================
