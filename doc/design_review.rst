@@ -1,0 +1,112 @@
+.. ===========================================================================
+.. design_review.rst   Review findings on the plan and their cover
+.. ===========================================================================
+
+==================================
+Visby-SFR design review
+==================================
+
+1. Results
+==========
+
+The plan was reviewed twice by readers who had no part in it and worked
+concrete cases through it. Each finding below gives the failing case, its
+severity, the change made or the reason for none, and the testbench run or
+flow run that covers it. Testbench runs are named by their ``+test`` value.
+
+2. First review
+===============
+
+The findings of the first review are listed below.
+
+=====  ========  ==============================================  ==============================================  ===========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ===========================
+R1     serious   A direct-mapped index of 256 entries fills      Two-way set-associative index with the pipe     ``+test=many_flows``
+                 after about 1,570 new flows, and every later    number folded into set and tag, 512 way-valid
+                 new flow is dropped whatever its rank.          flip-flops, own drop counter for a full set.
+R2     serious   An insert into an empty node whose slot still   Slot-held flags cleared with the index. An      ``+test=epochs``
+                 holds last epoch's record clears a live index   insert clears an index way only for a held
+                 entry, and a flow is exported twice.            slot, and export walks held slots only.
+R3     serious   An integer rank u / estimate is zero for every  24-bit floating-point rank that orders as       model unit test,
+                 estimate of 2^24 bytes or more, so the heap     unsigned. All ones is the empty node and the    ``+test=big_estimates``
+                 fills with rank zero and stops.                 rank of an estimate of zero.
+R4     serious   ``desc_ready`` stays high for two cycles after  Handshake outputs gated by the clocked reset    ``+test=reset_core``,
+                 the core reset, and a descriptor taken then is  register of their own domain (see S3).          ``+test=reset_reg``
+                 lost without a count.
+R5     serious   A seed or profile written mid-epoch moves a     Shadow registers copied at the epoch change.    ``+test=config_midepoch``
+                 held flow to another set, so it is inserted     The epoch ends when the timer reaches or
+                 twice. A length below the count is missed.      passes the length, at least 1,024 cycles.
+R6     serious   The partition's cell area was too small for     Area derived again from approved cells with     first synthesis and
+                 6,800 scan flip-flops and the hash logic.       scan flip-flops. Outline fixed from the first   placement of ``sfr_pipe``
+                                                                 full-size synthesis.
+R7     serious   Top descriptor ports need a buffer of their     North strip of standard-cell rows above the     top floorplan, top
+                 own, and the partitions fill the north edge.    partitions with one buffer per port.            electrical check
+R8     minor     An insert needs an extra record-table read      Confirm reads in phase 0, the insert's read     ``+test=many_flows``
+                 beside the next confirm read.                   and write in phase 1 of two frames.
+R9     minor     Sketches cleared at export start cover more     Epoch pulse sent after the export and the       ``+test=export_backpressure``
+                 time than the timer under back-pressure.        heap reset, when the timer restarts.
+R10    minor     With the root in the SRAM the heap needs 129    Root in flip-flops only.                        ``+test=many_flows``
+                 words.
+R11    minor     Identical partitions with equal seeds put one   Pipe number folded into set and tag, 64-bit     ``+test=same_tuple``
+                 5-tuple on two pipes into one index entry.      xorshift forced nonzero, admission disabled
+                                                                 until enabled.
+R12    minor     Consecutive values of a 32-bit LFSR stepped     64-bit xorshift generator.                      model unit test
+                 once per descriptor are dependent.
+R13    minor     Four east-west candidate buses need about 750   One collector bus chained along the strip.      top global route
+                 tracks in the strip.
+R14    minor     The throughput goal is within 0.04% of the      Rate measured from the first to the last        ``+test=workload``
+                 design's rate, so a loose window fails it.      acceptance of one continuous run.
+R15    minor     A core reset could clear read data while its    Read-data holding register not reset.           ``+test=reset_core``
+                 acknowledge crosses to the bridge.
+R16    minor     A one-bit epoch parity aliases when an epoch    Minimum epoch length of 1,024 cycles.           ``+test=epochs``
+                 is shorter than the receivers' drain.
+R17    minor     The heap SRAM was not initialised after a core  Heap initialisation after every core reset     four-state simulation,
+                 reset, so slots could repeat.                   and at every epoch start.                       ``+test=reset_core``
+R18    minor     Only the partitions had a clock latency         Every group of top sinks gets the partition's   flat insertion and skew
+                 target, so short top trees exceeded the skew    measured insertion as its target.               script at SS and FF
+                 cap.
+R19    minor     The plan's utilization and sign-off's           The specification states its definition and     floorplan check in CI
+                 ``utilisation_pct`` differ.                     reports show both.
+=====  ========  ==============================================  ==============================================  ===========================
+
+One finding did not change the limits. It held that ``cells = 52000`` and
+``cells = 28000`` let synthesis reach three times the planned size. The
+limits keep a ceiling of twice each level's estimate, because the counts in
+the requirements are estimates and synthesis settings alone move a count by
+half. The planned sizes of 26,000 and 14,000 cells stay the targets, and the
+README tracks them against the measured counts.
+
+3. Second review
+================
+
+The cases of the second review are listed below.
+
+=====  ========  ==============================================  ==============================================  ===========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ===========================
+S1     serious   Seeds and profiles were copied when the epoch   An epoch marker enters at key select and        ``+test=config_midepoch``
+                 changed at the read stage, but used from        switches profiles, seeds, the valid arrays and
+                 cycles 1 and 2, so a descriptor in flight was   the generator as it reaches each stage.
+                 hashed with old seeds and counted in the new
+                 epoch, and its flow was inserted twice.
+S2     serious   The root was written with the new rank before   The root register is written once per insert    ``+test=threshold``
+                 the sift-down, so the partitions compared       with the larger of the new node and the root's
+                 with a far too low threshold for a few cycles   larger child.
+                 at every insert.
+S3     serious   An asynchronously asserted reset gated          Two-flop synchronizers for assertion and        ``+test=reset_core``,
+                 ``desc_ready``, ``exp_valid`` and ``csr_ack``   release, strip registers driven through their   ``+test=reset_reg``
+                 between clock edges, inside the setup window    data inputs, handshake outputs gated only by
+                 of the running neighbours.                      clocked reset registers, minimum reset pulse
+                                                                 of four cycles.
+S5     serious   With 256 flows over 256 two-way sets about a    Overflow table of 48 entries searched beside    ``+test=set_full``
+                 quarter of sets are full, and a heavy flow in   the index and used when a set is full.
+                 a full set is refused for the whole epoch.
+=====  ========  ==============================================  ==============================================  ===========================
+
+One case did not hold. It read the port budgets as counted from the clock
+pin, so that ``descN_ready`` kept only 61 ps and every descriptor input needed
+about 550 ps of hold delay. The budgets count from the mean clock arrival at
+the registers, which includes the insertion delay, so neither shortfall
+arises. The ready registers sit beside the north pins all the same, and the
+top's port timing at the slow and fast corners covers the case.
