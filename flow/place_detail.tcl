@@ -1,0 +1,62 @@
+# =============================================================================
+# place_detail.tcl   Design repair, legal placement and timing report
+# =============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $out_dir/reports
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+# Standard cells with taps and buffers over the core less the macros, as
+# the specification defines it. Fill and decap do not count.
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "place: %d cells, %.1f um2, core %.1f um2, macros %.1f um2" $cells $cell_area $core_area $macro_area]
+puts [format "place: utilization %.1f%% outside the macros, %.1f%% with them" $utilization $with_macros]
+
+# -----------------------------------------------------------------------------
+# Timing at the slow corner
+# -----------------------------------------------------------------------------
+
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+puts [format "place: WNS %.1f ps, TNS %.1f ps" [expr {min(0.0, $wns)}] $tns]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $reports/3_place_ends.rpt
+report_failing_paths -format tsv -max_count 200 -file $reports/3_place_failing.tsv
+report_cell_usage > $reports/3_place_cells.rpt
+report_design_area
+
+save_stage 3_place

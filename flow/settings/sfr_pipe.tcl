@@ -1,0 +1,67 @@
+# =============================================================================
+# sfr_pipe.tcl   Partition outline and placement settings
+# =============================================================================
+
+set macro_masters            {fakeram_256x128}
+set sram_master              fakeram_256x128
+set sram_width_um            16.72
+set sram_height_um           84.0
+set sketch_rows              4
+
+set synth_cell_area_um2      4609.0
+set synth_flops              5918
+set scan_growth_um2          [expr {$synth_flops * (0.3645 - 0.2916)}]
+set tap_area_um2             120.0
+set repair_share             0.04
+set placed_cell_area_um2     [expr {($synth_cell_area_um2 + $scan_growth_um2) * (1.0 + $repair_share) + $tap_area_um2}]
+
+set utilization              0.54
+set utilization_tolerance    0.02
+set macro_area_um2           [expr {$sketch_rows * $sram_width_um * $sram_height_um}]
+set free_area_um2            [expr {$placed_cell_area_um2 / $utilization}]
+set core_area_um2            [expr {$free_area_um2 + $macro_area_um2}]
+
+set site_um                  0.054
+set row_um                   0.27
+set channels                 [expr {($sketch_rows + 1) / 2}]
+set channel_um               36.5
+set core_width_um            [expr {$sketch_rows * $sram_width_um + $channels * $channel_um}]
+set core_height_um           [expr {$core_area_um2 / $core_width_um}]
+set core_sites               [expr {int(ceil($core_width_um / $site_um))}]
+set core_rows                [expr {2 * int(ceil($core_height_um / $row_um / 2))}]
+set core_margin_um           1.08
+
+set north_share              0.35
+set band_um                  [expr {$core_rows * $row_um - $sram_height_um}]
+set north_band_um            [expr {$band_um * $north_share}]
+set south_band_um            [expr {$band_um - $north_band_um}]
+
+set halo_x_um                2.16
+set halo_y_um                1.08
+set tap_distance_um          25
+
+set pin_layer                M5
+set north_pin_pitch_um       0.384
+set south_pin_pitch_um       0.192
+set south_pin_reach_um       42.0
+set clock_pin_gap_um         0.96
+
+set min_signal_layer         M2
+set max_signal_layer         M6
+set min_clock_layer          M4
+
+set strap_m5_width_um        0.12
+set strap_m5_spacing_um      0.072
+set strap_m5_pitch_um        5.4
+set strap_m5_offset_um       0.3
+set strap_m6_width_um        0.288
+set strap_m6_spacing_um      0.096
+set strap_m6_pitch_um        5.4
+set strap_m6_offset_um       0.513
+set supply_pin_layer         M6
+
+set scan_chains              8
+set place_density            0.62
+
+set scan_band_um             1.08
+set scan_chain_ports         {clk {0 1 2 3 4 5 6 7}}

@@ -1,0 +1,107 @@
+# =============================================================================
+# stages.mk   Floorplan and placement stages of each level
+# =============================================================================
+
+LEVEL        ?= sfr_pipe
+BUILD_DIR    ?= build
+OUT_DIR      ?= $(BUILD_DIR)/$(LEVEL)
+KIT_DIR      ?= $(BUILD_DIR)/kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_FILE     ?= constraints/$(LEVEL)_func.sdc
+NETLIST      ?= $(OUT_DIR)/1_synth.v
+THREADS      ?= 8
+LAYOUT_VIEW  ?= openroad -exit -no_init
+MODES        ?= func shift
+
+ifndef PNR
+$(error PNR, the place-and-route command, comes from tools/tools.mk)
+endif
+
+ifeq ($(LEVEL),sfr_top)
+PART := top
+else
+PART := pipe
+endif
+
+STAGE_ENV = LEVEL=$(LEVEL) FLOW_DIR=flow OUT_DIR=$(OUT_DIR) KIT_DIR=$(KIT_DIR) \
+            PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS)
+
+# run_stage SCRIPT, INPUT, NAME
+define run_stage
+	@mkdir -p $(OUT_DIR)/logs $(OUT_DIR)/reports
+	$(STAGE_ENV) STAGE_IN=$(2) $(PNR) flow/$(1) > $(OUT_DIR)/logs/$(3).log 2>&1 \
+	    || { tail -n 20 $(OUT_DIR)/logs/$(3).log; exit 1; }
+	@grep -h "^outline\|^derivation\|^scan\|^place\|^check" $(OUT_DIR)/logs/$(3).log || true
+endef
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+$(OUT_DIR)/2_1_floorplan.odb: $(NETLIST) flow/floorplan_$(PART).tcl flow/open.tcl flow/settings/$(LEVEL).tcl
+	$(call run_stage,floorplan_$(PART).tcl,$<,2_1_floorplan)
+
+$(OUT_DIR)/2_2_grid.odb: $(OUT_DIR)/2_1_floorplan.odb flow/grid_$(PART).tcl
+	$(call run_stage,grid_$(PART).tcl,$<,2_2_grid)
+
+$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_2_grid.odb flow/scan_swap.tcl
+	$(call run_stage,scan_swap.tcl,$<,2_3_scan_swap)
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+$(OUT_DIR)/3_1_stitch.odb: $(OUT_DIR)/2_floorplan.odb flow/scan_stitch.tcl
+	$(call run_stage,scan_stitch.tcl,$<,3_1_stitch)
+
+$(OUT_DIR)/3_2_global.odb: $(OUT_DIR)/3_1_stitch.odb flow/place_global.tcl $(SDC_FILE)
+	$(call run_stage,place_global.tcl,$<,3_2_global)
+
+$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_global.odb flow/place_detail.tcl
+	$(call run_stage,place_detail.tcl,$<,3_3_detail)
+
+$(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE_LEFS="$(foreach m,$(shell sed -n 's/^set macro_masters *{\(.*\)}/\1/p' flow/settings/$(LEVEL).tcl),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	    PICTURE_DEF=$(OUT_DIR)/3_place.def PICTURE_NETS=0 PICTURE_WIDTH=1600 PICTURE_PNG=$@ \
+	    $(LAYOUT_VIEW) flow/picture.tcl > $(OUT_DIR)/logs/3_place_picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# Every mode's constraints are read on the placed design, each in a session
+# of its own.
+$(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb flow/ci_checks.tcl $(wildcard constraints/$(LEVEL)_*.sdc)
+	@rm -f $@
+	@for mode in $(MODES); do \
+	    sdc=$(SDC_FILE); sdc=$${sdc%_func.sdc}_$$mode.sdc; \
+	    $(STAGE_ENV) SDC_FILE=$$sdc STAGE_IN=$< $(PNR) flow/ci_checks.tcl > $(OUT_DIR)/logs/ci_checks_$$mode.log 2>&1; \
+	    status=$$?; grep -h "^check" $(OUT_DIR)/logs/ci_checks_$$mode.log; \
+	    [ $$status -eq 0 ] || { tail -n 5 $(OUT_DIR)/logs/ci_checks_$$mode.log; exit 1; }; \
+	done
+	@touch $@
+
+$(OUT_DIR)/reports/floorplan_check.ok: $(OUT_DIR)/3_place.odb scripts/floorplan/check_floorplan.tcl
+	@rm -f $@
+	LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) CHECK_DEF=$(OUT_DIR)/3_place.def \
+	    CHECK_CHAINS=$(OUT_DIR)/scan_chains.txt CHECK_EDIT=$(CHECK_EDIT) \
+	    $(LAYOUT_VIEW) scripts/floorplan/check_floorplan.tcl > $(OUT_DIR)/logs/floorplan_check.log 2>&1; \
+	    status=$$?; grep "^floorplan" $(OUT_DIR)/logs/floorplan_check.log; exit $$status
+	@touch $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: floorplan place ci-place place-picture check-floorplan
+
+floorplan: $(OUT_DIR)/2_floorplan.odb
+
+place: $(OUT_DIR)/3_place.odb $(OUT_DIR)/reports/3_place.png
+
+place-picture: $(OUT_DIR)/reports/3_place.png
+
+check-floorplan: $(OUT_DIR)/reports/floorplan_check.ok
+
+ci-place: $(OUT_DIR)/reports/ci_checks.ok $(OUT_DIR)/reports/floorplan_check.ok
