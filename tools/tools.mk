@@ -1,0 +1,42 @@
+# ==============================================================================
+# tools.mk   Command lines of the design tools
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Programs
+# ------------------------------------------------------------------------------
+
+SYNTH_TOOL     ?= gatesyn
+PNR_TOOL       ?= laypnr
+SIM_TOOL       ?= poppy
+EQUIV_TOOL     ?= eqcheck
+
+TOOL_VERSIONS  := $(shell $(SYNTH_TOOL) --version 2>/dev/null; \
+                          $(PNR_TOOL) --version 2>/dev/null; \
+                          $(EQUIV_TOOL) --version 2>/dev/null)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Inputs go by the SYNTH_* environment variables that the Makefile sets.
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_RUN       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ------------------------------------------------------------------------------
+# Place and route, database scripts
+# ------------------------------------------------------------------------------
+
+PNR            ?= $(PNR_TOOL) -exit
+PNR_SCRIPT      = $(PNR_TOOL) -exit -no_init -threads 1
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# Inputs go by the EQ_* environment variables that the Makefile sets.
+EQUIV_SCRIPT   := tools/equiv.sh
+EQUIV_RUN       = $(EQUIV_SCRIPT)
+
+# Messages after which a synthesis run does not count
+SYNTH_LOG_FAILURES := \[SDC-002\]
