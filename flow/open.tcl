@@ -38,10 +38,11 @@ if {[info exists block_lefs]} {
 }
 
 # -----------------------------------------------------------------------------
-# Slow corner timing views
+# Timing views, slow corner unless named
 # -----------------------------------------------------------------------------
 
-foreach lib [read_list $kit_dir/slow_lib.txt] {
+set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "slow"}]
+foreach lib [read_list $kit_dir/${corner}_lib.txt] {
     read_liberty $lib
 }
 foreach master $macro_masters {

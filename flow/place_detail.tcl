@@ -49,9 +49,19 @@ puts [format "place: utilization %.1f%% outside the macros, %.1f%% with them" $u
 # Timing at the slow corner
 # -----------------------------------------------------------------------------
 
-set wns [sta::worst_slack -max]
+set worst [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
-puts [format "place: WNS %.1f ps, TNS %.1f ps" [expr {min(0.0, $wns)}] $tns]
+puts [format "place: worst setup slack %.1f ps, WNS %.1f ps, TNS %.1f ps" $worst [expr {min(0.0, $worst)}] $tns]
+
+# The worst path to each of the 200 worst endpoints, by start and end
+# register, for the RTL owners.
+set paths [open $reports/3_place_paths.tsv w]
+puts $paths "slack_ps\tstartpoint\tendpoint"
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    puts $paths [format "%.1f\t%s\t%s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $paths
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $reports/3_place_ends.rpt

@@ -10,6 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE     ?= constraints/$(LEVEL)_func.sdc
 NETLIST      ?= $(OUT_DIR)/1_synth.v
 THREADS      ?= 8
+CHECK_EDIT   ?=
 LAYOUT_VIEW  ?= openroad -exit -no_init
 MODES        ?= func shift
 
@@ -26,10 +27,10 @@ endif
 STAGE_ENV = LEVEL=$(LEVEL) FLOW_DIR=flow OUT_DIR=$(OUT_DIR) KIT_DIR=$(KIT_DIR) \
             PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS)
 
-# run_stage SCRIPT, INPUT, NAME
+# run_stage SCRIPT, INPUT, NAME[, MORE SETTINGS]
 define run_stage
 	@mkdir -p $(OUT_DIR)/logs $(OUT_DIR)/reports
-	$(STAGE_ENV) STAGE_IN=$(2) $(PNR) flow/$(1) > $(OUT_DIR)/logs/$(3).log 2>&1 \
+	$(STAGE_ENV) STAGE_IN=$(2) $(4) $(PNR) flow/$(1) > $(OUT_DIR)/logs/$(3).log 2>&1 \
 	    || { tail -n 20 $(OUT_DIR)/logs/$(3).log; exit 1; }
 	@grep -h "^outline\|^derivation\|^scan\|^place\|^check" $(OUT_DIR)/logs/$(3).log || true
 endef
@@ -67,6 +68,23 @@ $(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb flow/picture.tcl
 	    $(LAYOUT_VIEW) flow/picture.tcl > $(OUT_DIR)/logs/3_place_picture.log 2>&1
 
 # -----------------------------------------------------------------------------
+# Views for the level above
+# -----------------------------------------------------------------------------
+
+VIEW_CORNERS := slow typical fast
+VIEW_SOURCE  ?= $(OUT_DIR)/3_place.odb
+
+$(OUT_DIR)/views/$(LEVEL).sdc: $(SDC_FILE) flow/strip_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh flow/strip_sdc.tcl $(SDC_FILE) $@
+
+# One session for each corner, so that no view takes another corner's delays.
+$(OUT_DIR)/views/$(LEVEL)_%.lib: $(VIEW_SOURCE) $(OUT_DIR)/views/$(LEVEL).sdc flow/views_$(PART).tcl
+	$(call run_stage,views_$(PART).tcl,$<,views_$*,LIB_CORNER=$* SDC_FILE=$(OUT_DIR)/views/$(LEVEL).sdc)
+
+$(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_slow.lib
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -75,26 +93,33 @@ $(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb flow/picture.tcl
 $(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb flow/ci_checks.tcl $(wildcard constraints/$(LEVEL)_*.sdc)
 	@rm -f $@
 	@for mode in $(MODES); do \
-	    sdc=$(SDC_FILE); sdc=$${sdc%_func.sdc}_$$mode.sdc; \
-	    $(STAGE_ENV) SDC_FILE=$$sdc STAGE_IN=$< $(PNR) flow/ci_checks.tcl > $(OUT_DIR)/logs/ci_checks_$$mode.log 2>&1; \
-	    status=$$?; grep -h "^check" $(OUT_DIR)/logs/ci_checks_$$mode.log; \
+	    sdc=$(SDC_FILE); sdc=$${sdc%_func.sdc}_$$mode.sdc; status=0; \
+	    $(STAGE_ENV) SDC_FILE=$$sdc STAGE_IN=$< $(PNR) flow/ci_checks.tcl \
+	        > $(OUT_DIR)/logs/ci_checks_$$mode.log 2>&1 || status=$$?; \
+	    grep -h "^check" $(OUT_DIR)/logs/ci_checks_$$mode.log || true; \
 	    [ $$status -eq 0 ] || { tail -n 5 $(OUT_DIR)/logs/ci_checks_$$mode.log; exit 1; }; \
 	done
 	@touch $@
 
-$(OUT_DIR)/reports/floorplan_check.ok: $(OUT_DIR)/3_place.odb scripts/floorplan/check_floorplan.tcl
-	@rm -f $@
+define check_floorplan
+	@status=0; \
 	LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) CHECK_DEF=$(OUT_DIR)/3_place.def \
 	    CHECK_CHAINS=$(OUT_DIR)/scan_chains.txt CHECK_EDIT=$(CHECK_EDIT) \
-	    $(LAYOUT_VIEW) scripts/floorplan/check_floorplan.tcl > $(OUT_DIR)/logs/floorplan_check.log 2>&1; \
-	    status=$$?; grep "^floorplan" $(OUT_DIR)/logs/floorplan_check.log; exit $$status
+	    $(LAYOUT_VIEW) scripts/floorplan/check_floorplan.tcl > $(OUT_DIR)/logs/floorplan_check.log 2>&1 || status=$$?; \
+	grep "^floorplan" $(OUT_DIR)/logs/floorplan_check.log || true; \
+	[ $$status -eq 0 ] || { tail -n 5 $(OUT_DIR)/logs/floorplan_check.log; exit 1; }
+endef
+
+$(OUT_DIR)/reports/floorplan_check.ok: $(OUT_DIR)/3_place.odb scripts/floorplan/check_floorplan.tcl
+	@rm -f $@
+	$(check_floorplan)
 	@touch $@
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan place ci-place place-picture check-floorplan
+.PHONY: floorplan place ci-place place-picture check-floorplan views
 
 floorplan: $(OUT_DIR)/2_floorplan.odb
 
@@ -102,6 +127,10 @@ place: $(OUT_DIR)/3_place.odb $(OUT_DIR)/reports/3_place.png
 
 place-picture: $(OUT_DIR)/reports/3_place.png
 
-check-floorplan: $(OUT_DIR)/reports/floorplan_check.ok
+views: $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib) $(OUT_DIR)/views/$(LEVEL).lef
+
+# CHECK_EDIT=tests/cases/floorplan/misplaced.tcl runs the check on a spoilt copy.
+check-floorplan: $(OUT_DIR)/3_place.odb
+	$(check_floorplan)
 
 ci-place: $(OUT_DIR)/reports/ci_checks.ok $(OUT_DIR)/reports/floorplan_check.ok
