@@ -12,12 +12,27 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 # ------------------------------------------------------------------------------
+# Netlist of a database
+# ------------------------------------------------------------------------------
+
+netlist=$EQ_NETLIST
+if [[ $netlist == *.odb ]]; then
+    netlist=$work/database.v
+    {
+        echo "read_db $(realpath "$EQ_NETLIST")"
+        echo "write_verilog -remove_cells {${EQ_REMOVE_CELLS:-}} $netlist"
+    } > "$work/database.tcl"
+    "$PNR_TOOL" -exit -no_init -threads 1 "$work/database.tcl" > "$work/database.log" 2>&1 \
+        || { tail -n 20 "$work/database.log"; echo "equiv: no netlist from $EQ_NETLIST" >&2; exit 4; }
+fi
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
 scan=${EQ_SCAN:-auto}
 if [[ $scan == auto ]]; then
-    if grep -Eq '^[[:space:]]*SDF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+[[:space:]]' "$EQ_NETLIST"; then
+    if grep -Eq '^[[:space:]]*SDF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+[[:space:]]' "$netlist"; then
         scan=1
     else
         scan=0
@@ -56,9 +71,9 @@ fi
 
 if [[ $scan == 1 ]]; then
     python3 tools/strip_ports.py --top "$EQ_TOP" $(printf -- '--port %s ' $EQ_SCAN_OUTPUTS) \
-        "$EQ_NETLIST" "$work/in/net.v"
+        "$netlist" "$work/in/net.v"
 else
-    cp "$EQ_NETLIST" "$work/in/net.v"
+    cp "$netlist" "$work/in/net.v"
 fi
 
 hints=""
