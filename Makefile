@@ -196,20 +196,26 @@ $(OUT_DIR)/1_synth.sdc: $(OUT_DIR)/1_synth.inputs
 # ------------------------------------------------------------------------------
 
 ROWS_CHOICES := 3 4 5
-ROWS_DIR      = $(BUILD_DIR)/sfr_pipe/1_synth.rows
+ROWS_DIR      = $(OUT_DIR)/1_synth.rows
 
-.PHONY: count-rows
+.PHONY: count-rows rows-table
 count-rows:
-	@$(MAKE) --no-print-directory LEVEL=sfr_pipe $(foreach rows,$(ROWS_CHOICES),$(ROWS_DIR)/rows$(rows).v)
-	@{ printf '%-5s %8s %8s %12s %10s %14s %10s\n' ROWS cells flops cell_um2 macros macro_um2 slack_ps; \
-	   for rows in $(ROWS_CHOICES); do \
-	       report=$(ROWS_DIR)/rows$$rows.report.txt; \
-	       value() { awk -v key=$$1 '$$1 == key { print $$2 }' $$report; }; \
-	       printf '%-5s %8s %8s %12s %10s %14s %10s\n' $$rows $$(value CELLS) $$(value FLIP_FLOPS) \
-	           $$(value CELL_AREA_UM2) $$(value MACROS) $$(value MACRO_AREA_UM2) $$(value SYNTH_WORST_SLACK_PS); \
-	   done; } | tee $(ROWS_DIR)/table.txt
+	@$(MAKE) --no-print-directory LEVEL=sfr_pipe rows-table
 
 ifeq ($(LEVEL),sfr_pipe)
+rows-table: $(foreach rows,$(ROWS_CHOICES),$(ROWS_DIR)/rows$(rows).v)
+	@{ printf '%-5s %8s %8s %10s %8s %11s %11s %9s %9s\n' \
+	       ROWS cells flops cell_um2 macros macro_um2 total_um2 slvt_pct slack_ps; \
+	   for rows in $(ROWS_CHOICES); do \
+	       report=$(ROWS_DIR)/rows$$rows.report.txt; \
+	       value() { awk -v key=$$1 '$$1 == key { print $$2; exit }' $$report; }; \
+	       total=$$(awk -v a=$$(value CELL_AREA_UM2) -v b=$$(value MACRO_AREA_UM2) 'BEGIN { printf "%.1f", a + b }'); \
+	       printf '%-5s %8s %8s %10s %8s %11s %11s %9s %9s\n' $$rows $$(value CELLS) $$(value FLIP_FLOPS) \
+	           $$(value CELL_AREA_UM2) $$(value MACROS) $$(value MACRO_AREA_UM2) $$total \
+	           $$(value SLVT_SHARE_PCT) $$(value SYNTH_WORST_SLACK_PS); \
+	   done; } | tee $(ROWS_DIR)/table.txt
+
+.PRECIOUS: $(ROWS_DIR)/rows%.inputs
 $(ROWS_DIR)/rows%.inputs: $(KIT_FILES) FORCE
 	$(require_design)
 	$(call update_stamp,$(SYNTH_SOURCES),$(SYNTH_SETTINGS) ROWS=$*)
@@ -299,7 +305,9 @@ EQ_ENV = EQ_DIR=$(EQ_DIR) EQ_TOP=$(LEVEL) EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(E
          EQ_FILES="$(RTL_FILES)" EQ_INCLUDE_DIRS="$(RTL_INCLUDE_DIRS)" EQ_DEFINES="$(RTL_DEFINES)" \
          EQ_BLACKBOXES="$(BLOCKS)" EQ_LIBS="$(SYNTH_LIBS)" EQ_MACRO_LIBS="$(MACRO_LIBS)" \
          EQ_CLOCKS="$(DESIGN_CLOCKS)" EQ_SCAN_ENABLE=scan_en EQ_SCAN_OUTPUTS=scan_out \
-         EQ_THREADS=$(EQUIV_THREADS) EQ_WALL_S=$(EQ_WALL_S) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL)
+         EQ_REMOVE_CELLS="$$(tr '\n' ' ' < $(KIT_DIR)/exempt.txt)" \
+         EQ_THREADS=$(EQUIV_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+         SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL)
 
 .PHONY: eq
 eq: $(EQ_DIR).pass
