@@ -36,8 +36,10 @@ BLOCKS_sfr_pipe :=
 BLOCKS_sfr_top  := sfr_pipe
 BLOCKS          := $(BLOCKS_$(LEVEL))
 
-# Timing views of those blocks, once their layout has written them
-BLOCK_LIBS      ?=
+# Slow timing views of those blocks, once their layout has written them
+BLOCK_LIBS_sfr_pipe :=
+BLOCK_LIBS_sfr_top   = $(wildcard $(BUILD_DIR)/sfr_pipe/views/sfr_pipe_slow.lib)
+BLOCK_LIBS          ?= $(BLOCK_LIBS_$(LEVEL))
 
 include tools/tools.mk
 
@@ -121,7 +123,7 @@ SYNTH_LEFS       = $(KIT_TECH_LEF) $$(cat $(KIT_DIR)/cells_lef.txt) $(MACRO_LEFS
 SYNTH_SOURCES    = $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                    $(SYNTH_SCRIPT) scripts/cells/*.py $(KIT_FILES) $(SYNTH_LIBS) $(MACRO_LIBS) \
                    $(KIT_TECH_LEF) $(MACRO_LEFS) $(BLOCK_LIBS)
-SYNTH_SETTINGS   = $(LEVEL) $(DESIGN_TOP) vt=$(SYNTH_VT) blocks=$(BLOCKS) resets=$(DESIGN_RESETS) \
+SYNTH_SETTINGS   = $(LEVEL) $(DESIGN_TOP) vt=$(SYNTH_VT) blocks=$(BLOCKS) $(BLOCK_LIBS) resets=$(DESIGN_RESETS) \
                    defines=$(RTL_DEFINES) $(TOOL_VERSIONS)
 
 SYNTH_ENV = SYNTH_TOP=$(LEVEL) SYNTH_THREADS=$(SYNTH_THREADS) \
