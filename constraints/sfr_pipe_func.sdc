@@ -1,0 +1,33 @@
+# =============================================================================
+# sfr_pipe_func.sdc   Partition constraints in functional mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+
+create_clock -name clk -period 1176 [get_ports clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan enable is tied low in functional operation, so every flip-flop takes
+# its functional input and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] sfr_pipe_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Scan ports (south edge, to and from the neighbouring partitions)
+# -----------------------------------------------------------------------------
+
+# In functional mode the chains still join the partitions register to
+# register. Each side takes about half the period less the strip wire.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$core_reference -max 650 $scan_inputs
+set_input_delay  {*}$core_reference -min -25 $scan_inputs
+set_output_delay {*}$core_reference -max 650 $scan_outputs
+set_output_delay {*}$core_reference -min -50 $scan_outputs

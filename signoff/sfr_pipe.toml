@@ -1,0 +1,128 @@
+# =============================================================================
+# sfr_pipe.toml   Sign-off configuration of the partition
+# =============================================================================
+
+include = "signoff/sfr_pipe.limits.toml"
+design = "designs/sfr_pipe.json"
+
+[files]
+synth = "build/sfr_pipe/1_synth.v"
+def   = "build/sfr_pipe/6_final.def"
+gds   = "build/sfr_pipe/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sfr_pipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sfr_pipe_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets, derived from the top's budgets and strip delays
+# -----------------------------------------------------------------------------
+
+# Clock, from the top's clock tree
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Descriptor ports, behind one north strip buffer each
+[[timing.port]]
+name      = "desc_*"
+input_ns  = [-0.035, 0.640]
+output_ns = [-0.035, 0.640]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Candidate link, to and from the credit receiver in the south strip
+[[timing.port]]
+name      = "cand_*"
+input_ns  = [-0.025, 0.250]
+output_ns = [-0.050, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Configuration port, from and to the top's register block
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [-0.025, 0.600]
+output_ns = [-0.050, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Threshold, epoch pulse and reset, from the strip registers
+[[timing.port]]
+name      = "thresh_rank*"
+input_ns  = [-0.025, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "epoch_start"
+input_ns  = [-0.025, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [-0.025, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Scan chains, partition to partition in functional mode
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [-0.025, 0.650]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [-0.050, 0.650]
+load_ff   = 4.0
+
+# Scan chains from and to the tester in scan shift
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [-0.050, 4.350]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [-0.050, 4.350]
+load_ff   = 4.0
+
+# Scan enable, held by case analysis in both modes
+[[timing.port]]
+name      = "scan_en"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops and stitched into eight chains in the layout"
