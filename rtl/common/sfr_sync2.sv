@@ -11,8 +11,8 @@ module sfr_sync2 #(
   output logic [WIDTH-1:0] q
 );
 
-  // Each bit crosses on its own; callers must never pass a multi-bit value
-  // that can change in more than one bit at a time.
+  // Each bit crosses on its own, so a value of several bits must never
+  // change in more than one bit at a time.
   logic [WIDTH-1:0] sync_q1;
   logic [WIDTH-1:0] sync_q2;
 

@@ -1,0 +1,68 @@
+// ============================================================================
+// sfr_cand_out.sv     Candidate register and credit counter
+// ============================================================================
+
+module sfr_cand_out
+  import sfr_pkg::*;
+  import sfr_pipe_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              scan_en,
+
+  input  logic              candidate,
+  input  logic [CAND_W-1:0] candidate_data,
+
+  output logic              cand_valid,
+  output logic [CAND_W-1:0] cand_data,
+  input  logic              cand_credit,
+
+  output logic              dropped_q
+);
+
+  logic                credit_return_q;
+  logic [CREDIT_W-1:0] credits_q;
+  logic                send;
+
+  // ---------------------------------------------------------------- credits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_return_q <= 1'b0;
+    end else begin
+      credit_return_q <= cand_credit;
+    end
+  end
+
+  assign send = candidate & (credits_q != '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits_q <= CREDIT_W'(CREDITS);
+    end else begin
+      credits_q <= credits_q - CREDIT_W'(send) + CREDIT_W'(credit_return_q);
+    end
+  end
+
+  // ---------------------------------------------------------------- candidate register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cand_valid <= 1'b0;
+      dropped_q  <= 1'b0;
+    end else begin
+      cand_valid <= send;
+      dropped_q  <= candidate & !send;
+    end
+  end
+
+  sfr_gated_register #(
+    .WIDTH (CAND_W)
+  ) u_candidate (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (send),
+    .d       (candidate_data),
+    .q       (cand_data)
+  );
+
+endmodule

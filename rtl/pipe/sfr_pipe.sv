@@ -1,0 +1,303 @@
+// ============================================================================
+// sfr_pipe.sv         Sketch partition of one ingress pipe
+// ============================================================================
+
+module sfr_pipe
+  import sfr_pkg::*;
+  import sfr_pipe_pkg::*;
+#(
+  parameter int ROWS = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                desc_valid,
+  input  logic [DESC_W-1:0]   desc_data,
+  output logic                desc_ready,
+
+  output logic                cand_valid,
+  output logic [CAND_W-1:0]   cand_data,
+  input  logic                cand_credit,
+
+  input  logic [RANK_W-1:0]   thresh_rank,
+  input  logic                epoch_start,
+
+  input  logic                cfg_valid,
+  input  logic                cfg_write,
+  input  logic [7:0]          cfg_addr,
+  input  logic [31:0]         cfg_wdata,
+  output logic                cfg_rvalid,
+  output logic [31:0]         cfg_rdata,
+
+  input  logic                scan_en,
+  input  logic [7:0]          scan_in,
+  output logic [7:0]          scan_out
+);
+
+  // Chains are stitched in the layout
+  assign scan_out = '0;
+
+  // ---------------------------------------------------------------- reset
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------- stage tracking
+  // in_cycle[k] is high while a descriptor is in cycle k and marker_cycle[k]
+  // while the epoch marker is. The two never share a cycle.
+  logic [15:1] in_cycle;
+  logic [12:1] marker_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_cycle[15:2]     <= '0;
+      marker_cycle[12:2] <= '0;
+    end else begin
+      in_cycle[15:2]     <= in_cycle[14:1];
+      marker_cycle[12:2] <= marker_cycle[11:1];
+    end
+  end
+
+  // ---------------------------------------------------------------- cycle 0: input register
+  logic [DESC_USED_W-1:0] descriptor;
+
+  sfr_desc_in u_desc_in (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .desc_valid   (desc_valid),
+    .desc_data    (desc_data),
+    .desc_ready   (desc_ready),
+    .epoch_start  (epoch_start),
+    .accepted_q   (in_cycle[1]),
+    .marker_q     (marker_cycle[1]),
+    .descriptor_q (descriptor)
+  );
+
+  // ---------------------------------------------------------------- cycle 1: key select
+  logic [PROFILES*PROFILE_W-1:0] profiles;
+  logic                          epoch_parity;
+  logic                          parity1;
+  logic [LENGTH_W-1:0]           length1;
+  logic [KEY_W-1:0]              key1;
+
+  sfr_key_select u_key_select (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .key_cycle      (in_cycle[1]),
+    .epoch_marker   (marker_cycle[1]),
+    .descriptor     (descriptor),
+    .profiles       (profiles),
+    .epoch_parity_q (epoch_parity),
+    .parity_q       (parity1),
+    .length_q       (length1),
+    .key_q          (key1)
+  );
+
+  // ---------------------------------------------------------------- descriptor line
+  // The descriptor fields move on every second cycle, because descriptors are
+  // two cycles apart. Register n is loaded at the end of cycle n.
+  localparam int LONG_W  = 1 + LENGTH_W + KEY_W;
+  localparam int SHORT_W = 1 + KEY_W;
+
+  logic [LONG_W-1:0]  line3, line5, line7, line9;
+  logic [SHORT_W-1:0] line11, line13, line15;
+
+  sfr_gated_register #(.WIDTH (LONG_W)) u_line3 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[3]),
+    .d ({parity1, length1, key1}), .q (line3)
+  );
+
+  sfr_gated_register #(.WIDTH (LONG_W)) u_line5 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[5]),
+    .d (line3), .q (line5)
+  );
+
+  sfr_gated_register #(.WIDTH (LONG_W)) u_line7 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[7]),
+    .d (line5), .q (line7)
+  );
+
+  sfr_gated_register #(.WIDTH (LONG_W)) u_line9 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[9]),
+    .d (line7), .q (line9)
+  );
+
+  sfr_gated_register #(.WIDTH (SHORT_W)) u_line11 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[11]),
+    .d ({line9[LONG_W-1], line9[KEY_W-1:0]}), .q (line11)
+  );
+
+  sfr_gated_register #(.WIDTH (SHORT_W)) u_line13 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[13]),
+    .d (line11), .q (line13)
+  );
+
+  sfr_gated_register #(.WIDTH (SHORT_W)) u_line15 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[15]),
+    .d (line13), .q (line15)
+  );
+
+  // ---------------------------------------------------------------- rows
+  logic [ROWS*HASH_W-1:0] hash_bases;
+  logic [ROWS*HASH_W-1:0] hashes;
+  logic [ROWS*LANE_W-1:0] lanes;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+
+    // cycles 2 to 7
+    sfr_hash u_hash (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .stage_cycle (in_cycle[7:2]),
+      .base        (hash_bases[r*HASH_W +: HASH_W]),
+      .key_low     (key1[95:0]),
+      .key_high    (line3[KEY_W-1:96]),
+      .hash_q      (hashes[r*HASH_W +: HASH_W])
+    );
+
+    // cycles 8 to 11
+    sfr_sketch_row u_row (
+      .clk            (clk),
+      .reset_n        (reset_n),
+      .scan_en        (scan_en),
+      .read_cycle     (in_cycle[8]),
+      .compare_cycle  (in_cycle[9]),
+      .update_cycle   (in_cycle[10]),
+      .write_cycle    (in_cycle[11]),
+      .epoch_marker   (marker_cycle[8]),
+      .hash           (hashes[r*HASH_W +: ROW_HASH_W]),
+      .compare_parity (line7[LONG_W-1]),
+      .write_parity   (line9[LONG_W-1]),
+      .length         (line9[KEY_W +: LENGTH_W]),
+      .lane_q         (lanes[r*LANE_W +: LANE_W])
+    );
+
+  end
+
+  // ---------------------------------------------------------------- cycle 11: estimate
+  logic [LANE_W-1:0] estimate11;
+  logic [LANE_W-1:0] estimate13;
+  logic [LANE_W-1:0] estimate15;
+
+  sfr_row_min #(
+    .ROWS (ROWS)
+  ) u_row_min (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .min_cycle  (in_cycle[11]),
+    .lanes      (lanes),
+    .estimate_q (estimate11)
+  );
+
+  sfr_gated_register #(.WIDTH (LANE_W)) u_estimate13 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[13]),
+    .d (estimate11), .q (estimate13)
+  );
+
+  sfr_gated_register #(.WIDTH (LANE_W)) u_estimate15 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[15]),
+    .d (estimate13), .q (estimate15)
+  );
+
+  // ---------------------------------------------------------------- row-0 hash line
+  logic [HASH_W-1:0] hash9, hash11, hash13, hash15;
+
+  sfr_gated_register #(.WIDTH (HASH_W)) u_hash9 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[9]),
+    .d (hashes[HASH_W-1:0]), .q (hash9)
+  );
+
+  sfr_gated_register #(.WIDTH (HASH_W)) u_hash11 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[11]),
+    .d (hash9), .q (hash11)
+  );
+
+  sfr_gated_register #(.WIDTH (HASH_W)) u_hash13 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[13]),
+    .d (hash11), .q (hash13)
+  );
+
+  sfr_gated_register #(.WIDTH (HASH_W)) u_hash15 (
+    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[15]),
+    .d (hash13), .q (hash15)
+  );
+
+  // ---------------------------------------------------------------- cycles 12 to 15: admission
+  logic                 admit;
+  logic                 generator_reload;
+  logic [63:0]          generator_seed;
+  logic [RANK_W-1:0]    rank15;
+  logic                 candidate15;
+
+  sfr_admission u_admission (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .stage_cycle      (in_cycle[15:12]),
+    .generator_reload (generator_reload),
+    .generator_seed   (generator_seed),
+    .admit            (admit),
+    .thresh_rank      (thresh_rank),
+    .estimate         (estimate11),
+    .rank_q           (rank15),
+    .candidate_q      (candidate15)
+  );
+
+  // ---------------------------------------------------------------- cycle 16: candidate
+  logic              dropped;
+  logic [CAND_W-1:0] candidate_data;
+
+  assign candidate_data[CAND_KEY_LSB +: KEY_W]   = line15[KEY_W-1:0];
+  assign candidate_data[CAND_EST_LSB +: LANE_W]  = estimate15;
+  assign candidate_data[CAND_RANK_LSB +: RANK_W] = rank15;
+  assign candidate_data[CAND_HASH_LSB +: HASH_W] = hash15;
+  assign candidate_data[CAND_PARITY]             = line15[SHORT_W-1];
+
+  sfr_cand_out u_cand_out (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .candidate      (candidate15),
+    .candidate_data (candidate_data),
+    .cand_valid     (cand_valid),
+    .cand_data      (cand_data),
+    .cand_credit    (cand_credit),
+    .dropped_q      (dropped)
+  );
+
+  // ---------------------------------------------------------------- registers
+  sfr_pipe_regs #(
+    .ROWS (ROWS)
+  ) u_regs (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .cfg_valid        (cfg_valid),
+    .cfg_write        (cfg_write),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_rvalid       (cfg_rvalid),
+    .cfg_rdata        (cfg_rdata),
+    .count_descriptor (in_cycle[1]),
+    .count_sent       (cand_valid),
+    .count_dropped    (dropped),
+    .count_epoch      (marker_cycle[8]),
+    .profile_marker   (marker_cycle[1]),
+    .seed_marker      (marker_cycle[2]),
+    .generator_marker (marker_cycle[12]),
+    .epoch_parity     (epoch_parity),
+    .admit            (admit),
+    .generator_reload (generator_reload),
+    .generator_seed   (generator_seed),
+    .profiles         (profiles),
+    .hash_bases       (hash_bases)
+  );
+
+endmodule
