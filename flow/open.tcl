@@ -31,10 +31,8 @@ foreach lef [read_list $kit_dir/cells_lef.txt] {
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
-if {[info exists block_lefs]} {
-    foreach lef $block_lefs {
-        read_lef $lef
-    }
+if {[info exists partition_master]} {
+    read_lef $::env(PARTITION_VIEWS)/$partition_master.lef
 }
 
 # -----------------------------------------------------------------------------
@@ -48,10 +46,8 @@ foreach lib [read_list $kit_dir/${corner}_lib.txt] {
 foreach master $macro_masters {
     read_liberty $platform/lib/NLDM/$master.lib
 }
-if {[info exists block_libs]} {
-    foreach lib $block_libs {
-        read_liberty $lib
-    }
+if {[info exists partition_master]} {
+    read_liberty $::env(PARTITION_VIEWS)/${partition_master}_$corner.lib
 }
 
 # -----------------------------------------------------------------------------

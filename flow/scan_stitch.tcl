@@ -85,24 +85,67 @@ proc serpentine {cells band ascending} {
     return $order
 }
 
+# A synchronizer's first stage may feed nothing but its second stage, so the
+# second stage follows it in the chain and the pair moves as one.
+set second_stages {}
+foreach {first second} $scan_pairs {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first $first $name] < 0} continue
+        set partner [$block findInst [string map [list $first $second] $name]]
+        if {$partner ne "NULL" && [string match SDFH* [[$partner getMaster] getName]]} {
+            dict set second_stages $name $partner
+        }
+    }
+}
+set partners [lmap inst [dict values $second_stages] { $inst getName }]
+
+proc expand {cells} {
+    global second_stages
+    set order {}
+    foreach cell $cells {
+        set inst [lindex $cell 0]
+        lappend order $inst
+        if {[dict exists $second_stages [$inst getName]]} {
+            lappend order [dict get $second_stages [$inst getName]]
+        }
+    }
+    return $order
+}
+
+proc weight {cell} {
+    global second_stages
+    expr {[dict exists $second_stages [[lindex $cell 0] getName]] ? 2 : 1}
+}
+
 set chains {}
 dict for {port chain_list} $scan_chain_ports {
     if {![dict exists $flops $port]} {
         error "scan: no flip-flops on clock $port"
     }
     set cells [lsort -real -index 1 [dict get $flops $port]]
+    set cells [lmap cell $cells {
+        if {[[lindex $cell 0] getName] in $partners} continue
+        set cell
+    }]
+    set remaining [tcl::mathop::+ 0 {*}[lmap cell $cells { weight $cell }]]
     set count [llength $chain_list]
-    set total [llength $cells]
-    set start 0
     for {set k 0} {$k < $count} {incr k} {
-        set size [expr {$total / $count + ($k < $total % $count ? 1 : 0)}]
-        set slice [lrange $cells $start [expr {$start + $size - 1}]]
-        incr start $size
-        set half [expr {$size / 2}]
+        set size [expr {round(double($remaining) / ($count - $k))}]
+        set slice {}
+        set taken 0
+        while {[llength $cells] > 0 && ($taken < $size || $k == $count - 1)} {
+            set cell [lindex $cells 0]
+            set cells [lrange $cells 1 end]
+            lappend slice $cell
+            incr taken [weight $cell]
+        }
+        incr remaining -$taken
+        set half [expr {[llength $slice] / 2}]
         set west [lrange $slice 0 [expr {$half - 1}]]
         set east [lrange $slice $half end]
         set order [concat [serpentine $west $scan_band_um 1] [serpentine $east $scan_band_um 0]]
-        dict set chains [lindex $chain_list $k] [lmap cell $order { lindex $cell 0 }]
+        dict set chains [lindex $chain_list $k] [expand $order]
     }
     dict unset flops $port
 }
@@ -130,17 +173,47 @@ set listing [open $out_dir/scan_chains.tsv w]
 puts $summary [format "%-6s %-7s %s" chain length inverting]
 puts $listing "chain\tposition\tinstance"
 
-dict for {chain members} $chains {
+# A chain starts at its scan input, or where the settings name a pin, at the
+# scan output of the partition before it. The RTL may join that pin straight
+# to the scan output port, which then leaves the net for the chain's end.
+proc chain_head {chain} {
+    global block scan_chain_heads
+    if {[dict exists $scan_chain_heads $chain]} {
+        lassign [split [dict get $scan_chain_heads $chain] /] inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "scan: no instance $inst_name for chain $chain"
+        }
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "${inst_name}_$pin_name"]
+            $iterm connect $net
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect [odb::dbNet_create $block "[$bterm getName]_chain"]
+        }
+        return $net
+    }
     set head [$block findBTerm "scan_in\[$chain\]"]
-    set tail [$block findBTerm "scan_out\[$chain\]"]
-    if {$head eq "NULL" || $tail eq "NULL"} {
-        error "scan: ports of chain $chain missing"
+    if {$head eq "NULL"} {
+        error "scan: no scan input for chain $chain"
     }
     set net [$head getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block [$head getName]]
         $head connect $net
     }
+    return $net
+}
+
+dict for {chain members} $chains {
+    set tail [$block findBTerm "scan_out\[$chain\]"]
+    if {$tail eq "NULL"} {
+        error "scan: no scan output for chain $chain"
+    }
+    set net [chain_head $chain]
     set position 0
     foreach inst $members {
         [$inst findITerm SI] connect $net
@@ -151,6 +224,10 @@ dict for {chain members} $chains {
 
     # The port keeps the buffer that synthesis gave it, else gets a new one.
     set port_net [$tail getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "[$tail getName]_chain"]
+        $tail connect $port_net
+    }
     set driver [$port_net getFirstOutput]
     set port_buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
     if {$port_buffer ne "NULL" && [string match BUF* [[$port_buffer getMaster] getName]]

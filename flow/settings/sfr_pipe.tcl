@@ -60,8 +60,9 @@ set strap_m6_pitch_um        5.4
 set strap_m6_offset_um       0.513
 set supply_pin_layer         M6
 
-set scan_chains              8
 set place_density            0.62
 
 set scan_band_um             1.08
 set scan_chain_ports         {clk {0 1 2 3 4 5 6 7}}
+set scan_chain_heads         {}
+set scan_pairs               {sync_q1 sync_q2}

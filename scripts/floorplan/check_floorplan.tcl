@@ -16,10 +16,8 @@ foreach lef [split [string trim [exec cat $kit_dir/cells_lef.txt]] "\n"] {
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
-if {[info exists block_lefs]} {
-    foreach lef $block_lefs {
-        read_lef $lef
-    }
+if {[info exists partition_master]} {
+    read_lef $::env(PARTITION_VIEWS)/$partition_master.lef
 }
 read_def $def_file
 
@@ -355,6 +353,11 @@ foreach chain [concat {*}[dict values $scan_chain_ports]] {
             if {[lindex $driver 1] ne $head} {
                 lappend chain_problems "chain $chain starts at [lindex $driver 1]"
             }
+            break
+        }
+        if {[lindex $driver 0] eq "pin" && [dict exists $scan_chain_heads $chain]
+                && "[[[lindex $driver 1] getInst] getName]/[[[lindex $driver 1] getMTerm] getName]"
+                    eq [dict get $scan_chain_heads $chain]} {
             break
         }
         if {$driver eq "" || ![string match SDFH* [[[[lindex $driver 1] getInst] getMaster] getName]]} {

@@ -1,0 +1,300 @@
+# =============================================================================
+# floorplan_top.tcl   Top outline, partitions, strips, SRAM column, pins
+# =============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    global dbu
+    expr {$value / double($dbu)}
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The die is four partitions in a row with plain channels between them, a
+# strip of rows above and below, and the SRAM column at the east end.
+set partition [$db findMaster $partition_master]
+set partition_width [um [$partition getWidth]]
+set partition_height [um [$partition getHeight]]
+set partition_rows [expr {int(ceil($partition_height / $row_um))}]
+
+set core_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $partition_channel_um \
+    + $partition_halo_x_um + $east_column_um}]
+set core_sites [expr {int(ceil($core_width / $site_um))}]
+set core_rows [expr {$south_strip_rows + $partition_rows + $north_strip_rows}]
+
+initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin_um
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set die [$block getDieArea]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, partitions %.3f x %.3f um" \
+    $die_x1 $die_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $partition_width $partition_height]
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+
+# Partition N is found by its master and the first number in its name.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    if {![regexp {([0-9]+)} [$inst getName] -> number]} {
+        error "floorplan: no pipe number in [$inst getName]"
+    }
+    dict set partitions $number $inst
+}
+for {set number 0} {$number < $partition_count} {incr number} {
+    if {![dict exists $partitions $number]} {
+        error "floorplan: no partition $number among [dict size $partitions] of $partition_master"
+    }
+}
+
+set strip_top [expr {$core_y0 + $south_strip_rows * $row_um}]
+for {set number 0} {$number < $partition_count} {incr number} {
+    set x [expr {$core_x0 + $number * ($partition_width + $partition_channel_um)}]
+    place_macro -macro_name [[dict get $partitions $number] getName] -location [list $x $strip_top] -orientation R0
+}
+set partition_top [expr {$strip_top + $partition_height}]
+set column_x0 [expr {[um [[[dict get $partitions [expr {$partition_count - 1}]] getBBox] xMax]] + $partition_halo_x_um}]
+
+# -----------------------------------------------------------------------------
+# SRAM column
+# -----------------------------------------------------------------------------
+
+# Record table, record counters and heap stand in one stack along the west
+# side of the column, mirrored so that their pins face the column's logic.
+# The index stands at the north end of the east edge, facing west, and the
+# export pins take the rest of that edge.
+proc find_macro {master} {
+    global block
+    set found [lsearch -all -inline [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $master ? $inst : ""}
+    }] ?*]
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master, planned one"
+    }
+    return [lindex $found 0]
+}
+
+# place_macro puts a macro on the routing tracks, which can lift it past the
+# core's edge by a few nanometres; it is then moved down by one track.
+proc place_inside {inst x y orient} {
+    global core core_y1
+    set height [um [[$inst getMaster] getHeight]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    while {[[$inst getBBox] yMax] > [$core yMax] || [[$inst getBBox] xMax] > [$core xMax]} {
+        set y [expr {$y - 0.048}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    }
+    um [[$inst getBBox] yMin]
+}
+
+set y $core_y1
+foreach master [list $record_table $record_counters $heap] {
+    set inst [find_macro $master]
+    set y [place_inside $inst $column_x0 [expr {$y - [um [[$inst getMaster] getHeight]]}] MY]
+}
+set index_inst [find_macro $index]
+set index_width [um [[$index_inst getMaster] getWidth]]
+set index_height [um [[$index_inst getMaster] getHeight]]
+place_inside $index_inst [expr {$core_x1 - $index_width}] [expr {$core_y1 - $index_height}] R0
+
+# -----------------------------------------------------------------------------
+# Keep-outs, rows and taps
+# -----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    if {[$master getName] eq $partition_master} {
+        set halo_x $partition_halo_x_um
+        set halo_y $partition_halo_y_um
+    } else {
+        set halo_x $sram_halo_x_um
+        set halo_y $sram_halo_y_um
+    }
+    create_blockage -region [list \
+        [expr {max($core_x0, [um [$box xMin]] - $halo_x)}] [expr {max($core_y0, [um [$box yMin]] - $halo_y)}] \
+        [expr {min($core_x1, [um [$box xMax]] + $halo_x)}] [expr {min($core_y1, [um [$box yMax]] + $halo_y)}]]
+}
+
+# The channels between partitions stay plain: no cells, wires only.
+for {set number 0} {$number + 1 < $partition_count} {incr number} {
+    set west [um [[[dict get $partitions $number] getBBox] xMax]]
+    set east [um [[[dict get $partitions [expr {$number + 1}]] getBBox] xMin]]
+    create_blockage -region [list $west $strip_top $east $partition_top]
+}
+
+# Rows keep the SRAMs' wider halo at the sides and the partitions' narrow one
+# above and below, so that the north strip keeps its rows. Pieces in the
+# channels are too short for taps and are dropped.
+tapcell -distance $tap_distance_um -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $sram_halo_x_um -halo_width_y $partition_halo_y_um -row_min_width $row_min_width_um
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+proc bus_bits {name} {
+    set bits {}
+    set ports [get_ports -quiet $name]
+    if {[llength $ports] == 0} {
+        error "floorplan: no port $name"
+    }
+    foreach port $ports {
+        set port_name [get_full_name $port]
+        set index 0
+        regexp {\[([0-9]+)\]$} $port_name -> index
+        lappend bits [list $index $port_name]
+    }
+    lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }
+}
+
+proc place_column {names layer x y step} {
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+}
+
+proc place_row {names layer x y step} {
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+}
+
+# Each descriptor pin stands straight above the partition pin that it feeds.
+for {set number 0} {$number < $partition_count} {incr number} {
+    set inst [dict get $partitions $number]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match desc_* $pin]} continue
+        set port desc${number}_[string range $pin 5 end]
+        set box [$iterm getBBox]
+        place_pin -pin_name $port -layer $pin_layer_vertical \
+            -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] $die_y1] -force_to_die_boundary
+    }
+}
+
+# Clocks and resets at the southwest corner, the register port up the west
+# edge from there, and the scan ports along the south edge east of them.
+place_row {clk rst_n reg_clk reg_rst_n} $pin_layer_vertical [expr {$core_x0 + 1.0}] 0 [expr {2 * $south_pin_pitch_um}]
+set csr_pins [concat [bus_bits csr_req] [bus_bits csr_write] [bus_bits csr_addr] [bus_bits csr_wdata] \
+    [bus_bits csr_ack] [bus_bits csr_rdata]]
+place_column $csr_pins $pin_layer_horizontal 0 [expr {$core_y0 + 1.0}] $side_pin_pitch_um
+set scan_pins [concat [bus_bits scan_en] [bus_bits test_mode] [bus_bits scan_in] [bus_bits scan_out]]
+place_row $scan_pins $pin_layer_vertical [expr {$core_x0 + 5.0}] 0 $south_pin_pitch_um
+
+# Export pins up the east edge from its south end.
+set export_pins [concat [bus_bits exp_valid] [bus_bits exp_data] [bus_bits exp_ready]]
+place_column $export_pins $pin_layer_horizontal $die_x1 [expr {$core_y0 + 1.0}] $side_pin_pitch_um
+
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE" || [$bterm getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]
+if {[llength $unplaced] > 0} {
+    error "floorplan: ports without a pin: $unplaced"
+}
+
+# -----------------------------------------------------------------------------
+# North strip buffers
+# -----------------------------------------------------------------------------
+
+# Every descriptor port gets a buffer of its own in the first row above its
+# partition, centred on the partition pin: inputs in that row, the ready
+# outputs in the row above.
+set buffer_y0 [expr {$partition_top + ceil($partition_halo_y_um / $row_um) * $row_um}]
+
+# Taps and end caps already stand in these rows: a buffer moves the fewest
+# sites to either side that clear them.
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [format %.3f [um [[$row getBBox] yMin]]] [$row getOrient]
+}
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set y [um [$box yMin]]
+    if {$y >= $buffer_y0 - 0.001 && $y <= $buffer_y0 + $row_um + 0.001} {
+        dict lappend taken [format %.3f $y] [list [um [$box xMin]] [um [$box xMax]]]
+    }
+}
+
+proc free_site {y x width} {
+    global taken site_um
+    set row [format %.3f $y]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        set left [expr {$x + $step * $site_um}]
+        set clear 1
+        if {[dict exists $taken $row]} {
+            foreach span [dict get $taken $row] {
+                if {$left < [lindex $span 1] - 0.001 && $left + $width > [lindex $span 0] + 0.001} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        if {$clear} {
+            return $left
+        }
+    }
+    error "floorplan: no free site for a buffer near $x um in the row at $y um"
+}
+set buffered 0
+for {set number 0} {$number < $partition_count} {incr number} {
+    set inst [dict get $partitions $number]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match desc_* $pin]} continue
+        set port [$block findBTerm desc${number}_[string range $pin 5 end]]
+        set outer_net [$port getNet]
+        set name [string map {[ _ ] {}} [$port getName]]
+        set inner_net [odb::dbNet_create $block ${name}_strip]
+        set box [$iterm getBBox]
+        set centre [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {[$iterm getIoType] eq "INPUT"} {
+            set buffer [odb::dbInst_create $block [$db findMaster $north_buffer] ${name}_buffer]
+            $iterm disconnect
+            $iterm connect $inner_net
+            [$buffer findITerm A] connect $outer_net
+            [$buffer findITerm Y] connect $inner_net
+            set y $buffer_y0
+        } else {
+            set buffer [odb::dbInst_create $block [$db findMaster $ready_buffer] ${name}_buffer]
+            $port disconnect
+            $port connect $inner_net
+            [$buffer findITerm A] connect $outer_net
+            [$buffer findITerm Y] connect $inner_net
+            set y [expr {$buffer_y0 + $row_um}]
+        }
+        set width [um [[$buffer getMaster] getWidth]]
+        set x [free_site $y [expr {$core_x0 + round(($centre - $width / 2 - $core_x0) / $site_um) * $site_um}] $width]
+        $buffer setOrient [dict get $row_orient [format %.3f $y]]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus FIRM
+        dict lappend taken [format %.3f $y] [list $x [expr {$x + $width}]]
+        incr buffered
+    }
+}
+puts "floorplan: $buffered descriptor buffers in the north strip"
+
+save_stage 2_1_floorplan
