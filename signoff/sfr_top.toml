@@ -1,0 +1,120 @@
+# =============================================================================
+# sfr_top.toml   Sign-off configuration of the top
+# =============================================================================
+
+include = "signoff/sfr_top.limits.toml"
+design = "designs/sfr_top.json"
+
+[files]
+synth = "build/sfr_top/1_synth.v"
+def   = "build/sfr_top/6_final.def"
+gds   = "build/sfr_top/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sfr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sfr_top_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets in scan shift
+# -----------------------------------------------------------------------------
+
+# The functional ports keep their budgets while the chains shift.
+[[timing.port]]
+name      = "desc*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "exp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "csr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "sfr_pipe"
+lef  = "build/sfr_pipe/sfr_pipe.lef"
+gds  = "build/sfr_pipe/sfr_pipe.gds"
+lib  = { slow = "build/sfr_pipe/sfr_pipe_ss.lib", typical = "build/sfr_pipe/sfr_pipe_tt.lib", fast = "build/sfr_pipe/sfr_pipe_ff.lib" }
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a plain two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "the resets are held inactive while the chains shift, and the synchronizer flip-flops are chain members"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_bridge.request_q*"]
+gated_by = ["u_reset.core_reset_n*"]
+reason   = "register port request, into clk through a two-flop synchronizer reset by the core reset register"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_bridge.core_ack_q*"]
+gated_by = ["u_reset.reg_reset_n*"]
+reason   = "register port acknowledge, into reg_clk through a two-flop synchronizer reset by the register reset register"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.capture_write*", "u_bridge.capture_addr*", "u_bridge.capture_wdata*"]
+reason = "request held from before the request rises until the acknowledge, loaded into clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.hold_q*"]
+reason = "read data held from before the acknowledge rises, loaded into reg_clk only on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops and stitched into nine chains in the layout"
