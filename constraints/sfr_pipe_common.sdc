@@ -55,22 +55,10 @@ set_output_delay {*}$core_reference -min -35 $descriptor_ready
 # Strip ports (south edge, registers of the top's strip under the partition)
 # -----------------------------------------------------------------------------
 
-set strip_inputs  [get_ports {rst_n cand_credit thresh_rank[*] epoch_start}]
-set strip_outputs [get_ports {cand_valid cand_data[*]}]
+set strip_inputs  [get_ports {rst_n cand_credit thresh_rank[*] epoch_start cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set strip_outputs [get_ports {cand_valid cand_data[*] cfg_rvalid cfg_rdata[*]}]
 
 set_input_delay  {*}$core_reference -max 250 $strip_inputs
 set_input_delay  {*}$core_reference -min -25 $strip_inputs
 set_output_delay {*}$core_reference -max 250 $strip_outputs
 set_output_delay {*}$core_reference -min -50 $strip_outputs
-
-# -----------------------------------------------------------------------------
-# Configuration port (south edge, the top's register block)
-# -----------------------------------------------------------------------------
-
-set configuration_inputs  [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set configuration_outputs [get_ports {cfg_rvalid cfg_rdata[*]}]
-
-set_input_delay  {*}$core_reference -max 600 $configuration_inputs
-set_input_delay  {*}$core_reference -min -25 $configuration_inputs
-set_output_delay {*}$core_reference -max 600 $configuration_outputs
-set_output_delay {*}$core_reference -min -50 $configuration_outputs

@@ -48,11 +48,11 @@ output_ns = [-0.050, 0.250]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
-# Configuration port, from and to the top's register block
+# Configuration port, through registers of the south strip
 [[timing.port]]
 name      = "cfg_*"
-input_ns  = [-0.025, 0.600]
-output_ns = [-0.050, 0.600]
+input_ns  = [-0.025, 0.250]
+output_ns = [-0.050, 0.250]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
