@@ -67,9 +67,9 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "sfr_pipe"
-lef  = "build/sfr_pipe/sfr_pipe.lef"
-gds  = "build/sfr_pipe/sfr_pipe.gds"
-lib  = { slow = "build/sfr_pipe/sfr_pipe_ss.lib", typical = "build/sfr_pipe/sfr_pipe_tt.lib", fast = "build/sfr_pipe/sfr_pipe_ff.lib" }
+lef  = "build/sfr_pipe/views/sfr_pipe.lef"
+gds  = "build/sfr_pipe/6_final.gds"
+lib  = { slow = "build/sfr_pipe/views/sfr_pipe_slow.lib", typical = "build/sfr_pipe/views/sfr_pipe_typical.lib", fast = "build/sfr_pipe/views/sfr_pipe_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Clock domain crossings
@@ -118,3 +118,33 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into nine chains in the layout"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Feed points lie on the M9 straps under the bumps. Each rail's bumps stand
+# 50 um apart, and the VSS bumps are offset by half a pitch both ways.
+[power.sources]
+VDD = [
+    ["M9", 30.68, 25.0], ["M9", 73.88, 25.0], ["M9", 117.08, 25.0], ["M9", 181.88, 25.0], ["M9", 225.08, 25.0],
+    ["M9", 268.28, 25.0], ["M9", 333.08, 25.0], ["M9", 376.28, 25.0], ["M9", 419.48, 25.0], ["M9", 484.28, 25.0],
+    ["M9", 527.48, 25.0], ["M9", 570.68, 25.0], ["M9", 635.48, 25.0],
+    ["M9", 30.68, 75.0], ["M9", 73.88, 75.0], ["M9", 117.08, 75.0], ["M9", 181.88, 75.0], ["M9", 225.08, 75.0],
+    ["M9", 268.28, 75.0], ["M9", 333.08, 75.0], ["M9", 376.28, 75.0], ["M9", 419.48, 75.0], ["M9", 484.28, 75.0],
+    ["M9", 527.48, 75.0], ["M9", 570.68, 75.0], ["M9", 635.48, 75.0],
+    ["M9", 30.68, 125.0], ["M9", 73.88, 125.0], ["M9", 117.08, 125.0], ["M9", 181.88, 125.0], ["M9", 225.08, 125.0],
+    ["M9", 268.28, 125.0], ["M9", 333.08, 125.0], ["M9", 376.28, 125.0], ["M9", 419.48, 125.0], ["M9", 484.28, 125.0],
+    ["M9", 527.48, 125.0], ["M9", 570.68, 125.0], ["M9", 635.48, 125.0],
+]
+VSS = [
+    ["M9", 49.68, 50.0], ["M9", 92.88, 50.0], ["M9", 157.68, 50.0], ["M9", 200.88, 50.0], ["M9", 244.08, 50.0],
+    ["M9", 308.88, 50.0], ["M9", 352.08, 50.0], ["M9", 395.28, 50.0], ["M9", 460.08, 50.0], ["M9", 503.28, 50.0],
+    ["M9", 546.48, 50.0], ["M9", 589.68, 50.0], ["M9", 654.48, 50.0],
+    ["M9", 49.68, 100.0], ["M9", 92.88, 100.0], ["M9", 157.68, 100.0], ["M9", 200.88, 100.0], ["M9", 244.08, 100.0],
+    ["M9", 308.88, 100.0], ["M9", 352.08, 100.0], ["M9", 395.28, 100.0], ["M9", 460.08, 100.0], ["M9", 503.28, 100.0],
+    ["M9", 546.48, 100.0], ["M9", 589.68, 100.0], ["M9", 654.48, 100.0],
+    ["M9", 49.68, 150.0], ["M9", 92.88, 150.0], ["M9", 157.68, 150.0], ["M9", 200.88, 150.0], ["M9", 244.08, 150.0],
+    ["M9", 308.88, 150.0], ["M9", 352.08, 150.0], ["M9", 395.28, 150.0], ["M9", 460.08, 150.0], ["M9", 503.28, 150.0],
+    ["M9", 546.48, 150.0], ["M9", 589.68, 150.0], ["M9", 654.48, 150.0],
+]
