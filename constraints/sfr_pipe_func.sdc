@@ -22,12 +22,12 @@ source [file join [file dirname [info script]] sfr_pipe_common.sdc]
 # Scan ports (south edge, to and from the neighbouring partitions)
 # -----------------------------------------------------------------------------
 
-# In functional mode the chains still join the partitions register to
-# register. Each side takes about half the period less the strip wire.
+# The chains also join neighbouring partitions register to register in
+# functional mode, so each side of a hop keeps about a third of the cycle.
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$core_reference -max 650 $scan_inputs
+set_input_delay  {*}$core_reference -max 700 $scan_inputs
 set_input_delay  {*}$core_reference -min -25 $scan_inputs
-set_output_delay {*}$core_reference -max 650 $scan_outputs
+set_output_delay {*}$core_reference -max 700 $scan_outputs
 set_output_delay {*}$core_reference -min -50 $scan_outputs

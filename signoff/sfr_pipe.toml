@@ -79,14 +79,14 @@ load_ff   = 4.0
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [-0.025, 0.650]
+input_ns  = [-0.025, 0.700]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [-0.050, 0.650]
+output_ns = [-0.050, 0.700]
 load_ff   = 4.0
 
 # Scan chains from and to the tester in scan shift
