@@ -115,7 +115,7 @@ module sfr_hash
   // ---------------------------------------------------------------- cycle 5: final 1 and 2
   logic [31:0] c5;
   logic [31:0] a6;
-  logic [31:0] a6_q, b4_q5, c5_q;
+  logic [31:0] a6_q, b4_held_q, c5_q;
 
   assign c5 = (c4_q ^ b4_q) - rotate(b4_q, 14);
   assign a6 = (a5_q ^ c5) - rotate(c5, 11);
@@ -128,15 +128,15 @@ module sfr_hash
     .reset_n (reset_n),
     .load    (stage_cycle[5]),
     .d       ({a6, b4_q, c5}),
-    .q       ({a6_q, b4_q5, c5_q})
+    .q       ({a6_q, b4_held_q, c5_q})
   );
 
   // ---------------------------------------------------------------- cycle 6: final 3 and 4
   logic [31:0] b5;
   logic [31:0] c6;
-  logic [31:0] a6_q6, b5_q, c6_q;
+  logic [31:0] a6_held_q, b5_q, c6_q;
 
-  assign b5 = (b4_q5 ^ a6_q) - rotate(a6_q, 25);
+  assign b5 = (b4_held_q ^ a6_q) - rotate(a6_q, 25);
   assign c6 = (c5_q ^ b5) - rotate(b5, 16);
 
   sfr_gated_register #(
@@ -147,7 +147,7 @@ module sfr_hash
     .reset_n (reset_n),
     .load    (stage_cycle[6]),
     .d       ({a6_q, b5, c6}),
-    .q       ({a6_q6, b5_q, c6_q})
+    .q       ({a6_held_q, b5_q, c6_q})
   );
 
   // ---------------------------------------------------------------- cycle 7: final 5 to 7
@@ -155,7 +155,7 @@ module sfr_hash
   logic [31:0] b6;
   logic [31:0] c7;
 
-  assign a7 = (a6_q6 ^ c6_q) - rotate(c6_q, 4);
+  assign a7 = (a6_held_q ^ c6_q) - rotate(c6_q, 4);
   assign b6 = (b5_q ^ a7) - rotate(a7, 14);
   assign c7 = (c6_q ^ b6) - rotate(b6, 24);
 

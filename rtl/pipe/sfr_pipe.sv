@@ -107,45 +107,97 @@ module sfr_pipe
   logic [LONG_W-1:0]  line3, line5, line7, line9;
   logic [SHORT_W-1:0] line11, line13, line15;
 
-  sfr_gated_register #(.WIDTH (LONG_W)) u_line3 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[3]),
-    .d ({parity1, length1, key1}), .q (line3)
+  sfr_gated_register #(
+    .WIDTH (LONG_W)
+  ) u_line3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[3]),
+    .d       ({parity1, length1, key1}),
+    .q       (line3)
   );
 
-  sfr_gated_register #(.WIDTH (LONG_W)) u_line5 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[5]),
-    .d (line3), .q (line5)
+  sfr_gated_register #(
+    .WIDTH (LONG_W)
+  ) u_line5 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[5]),
+    .d       (line3),
+    .q       (line5)
   );
 
-  sfr_gated_register #(.WIDTH (LONG_W)) u_line7 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[7]),
-    .d (line5), .q (line7)
+  sfr_gated_register #(
+    .WIDTH (LONG_W)
+  ) u_line7 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[7]),
+    .d       (line5),
+    .q       (line7)
   );
 
-  sfr_gated_register #(.WIDTH (LONG_W)) u_line9 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[9]),
-    .d (line7), .q (line9)
+  sfr_gated_register #(
+    .WIDTH (LONG_W)
+  ) u_line9 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[9]),
+    .d       (line7),
+    .q       (line9)
   );
 
-  sfr_gated_register #(.WIDTH (SHORT_W)) u_line11 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[11]),
-    .d ({line9[LONG_W-1], line9[KEY_W-1:0]}), .q (line11)
+  sfr_gated_register #(
+    .WIDTH (SHORT_W)
+  ) u_line11 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[11]),
+    .d       ({line9[LONG_W-1], line9[KEY_W-1:0]}),
+    .q       (line11)
   );
 
-  sfr_gated_register #(.WIDTH (SHORT_W)) u_line13 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[13]),
-    .d (line11), .q (line13)
+  sfr_gated_register #(
+    .WIDTH (SHORT_W)
+  ) u_line13 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[13]),
+    .d       (line11),
+    .q       (line13)
   );
 
-  sfr_gated_register #(.WIDTH (SHORT_W)) u_line15 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[15]),
-    .d (line13), .q (line15)
+  sfr_gated_register #(
+    .WIDTH (SHORT_W)
+  ) u_line15 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[15]),
+    .d       (line13),
+    .q       (line15)
   );
 
   // ---------------------------------------------------------------- rows
+  // The rows switch epoch when the marker reaches the read stage
+  logic                   row_parity;
   logic [ROWS*HASH_W-1:0] hash_bases;
   logic [ROWS*HASH_W-1:0] hashes;
   logic [ROWS*LANE_W-1:0] lanes;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_parity <= 1'b0;
+    end else if (marker_cycle[8]) begin
+      row_parity <= !row_parity;
+    end
+  end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
 
@@ -171,6 +223,7 @@ module sfr_pipe
       .update_cycle   (in_cycle[10]),
       .write_cycle    (in_cycle[11]),
       .epoch_marker   (marker_cycle[8]),
+      .row_parity     (row_parity),
       .hash           (hashes[r*HASH_W +: ROW_HASH_W]),
       .compare_parity (line7[LONG_W-1]),
       .write_parity   (line9[LONG_W-1]),
@@ -196,37 +249,73 @@ module sfr_pipe
     .estimate_q (estimate11)
   );
 
-  sfr_gated_register #(.WIDTH (LANE_W)) u_estimate13 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[13]),
-    .d (estimate11), .q (estimate13)
+  sfr_gated_register #(
+    .WIDTH (LANE_W)
+  ) u_estimate13 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[13]),
+    .d       (estimate11),
+    .q       (estimate13)
   );
 
-  sfr_gated_register #(.WIDTH (LANE_W)) u_estimate15 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[15]),
-    .d (estimate13), .q (estimate15)
+  sfr_gated_register #(
+    .WIDTH (LANE_W)
+  ) u_estimate15 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[15]),
+    .d       (estimate13),
+    .q       (estimate15)
   );
 
   // ---------------------------------------------------------------- row-0 hash line
   logic [HASH_W-1:0] hash9, hash11, hash13, hash15;
 
-  sfr_gated_register #(.WIDTH (HASH_W)) u_hash9 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[9]),
-    .d (hashes[HASH_W-1:0]), .q (hash9)
+  sfr_gated_register #(
+    .WIDTH (HASH_W)
+  ) u_hash9 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[9]),
+    .d       (hashes[HASH_W-1:0]),
+    .q       (hash9)
   );
 
-  sfr_gated_register #(.WIDTH (HASH_W)) u_hash11 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[11]),
-    .d (hash9), .q (hash11)
+  sfr_gated_register #(
+    .WIDTH (HASH_W)
+  ) u_hash11 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[11]),
+    .d       (hash9),
+    .q       (hash11)
   );
 
-  sfr_gated_register #(.WIDTH (HASH_W)) u_hash13 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[13]),
-    .d (hash11), .q (hash13)
+  sfr_gated_register #(
+    .WIDTH (HASH_W)
+  ) u_hash13 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[13]),
+    .d       (hash11),
+    .q       (hash13)
   );
 
-  sfr_gated_register #(.WIDTH (HASH_W)) u_hash15 (
-    .clk (clk), .scan_en (scan_en), .reset_n (reset_n), .load (in_cycle[15]),
-    .d (hash13), .q (hash15)
+  sfr_gated_register #(
+    .WIDTH (HASH_W)
+  ) u_hash15 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset_n (reset_n),
+    .load    (in_cycle[15]),
+    .d       (hash13),
+    .q       (hash15)
   );
 
   // ---------------------------------------------------------------- cycles 12 to 15: admission

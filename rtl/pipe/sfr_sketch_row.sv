@@ -16,6 +16,7 @@ module sfr_sketch_row
   input  logic                  update_cycle,
   input  logic                  write_cycle,
   input  logic                  epoch_marker,
+  input  logic                  row_parity,
 
   // descriptor fields
   input  logic [ROW_HASH_W-1:0] hash,
@@ -34,7 +35,6 @@ module sfr_sketch_row
 
   // ---------------------------------------------------------------- read (cycle 8)
   logic [WORDS-1:0]      word_valid_q;
-  logic                  row_parity_q;
   logic                  read_word_valid_q;
 
   assign read_address = hash[ROW_HASH_W-1:2];
@@ -129,16 +129,8 @@ module sfr_sketch_row
   always_ff @(posedge clk) begin
     if (!reset_n || epoch_marker) begin
       word_valid_q <= '0;
-    end else if (write_cycle && (write_parity == row_parity_q)) begin
+    end else if (write_cycle && (write_parity == row_parity)) begin
       word_valid_q[write_address] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      row_parity_q <= 1'b0;
-    end else if (epoch_marker) begin
-      row_parity_q <= !row_parity_q;
     end
   end
 
