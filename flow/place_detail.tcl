@@ -70,3 +70,16 @@ report_cell_usage > $reports/3_place_cells.rpt
 report_design_area
 
 save_stage 3_place
+
+# -----------------------------------------------------------------------------
+# Congestion
+# -----------------------------------------------------------------------------
+
+# A trial global route, with a quarter of each layer kept back as the
+# router's stage will, shows congestion and the slack on routed wires. It is
+# not saved.
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts [format "place: after a trial global route, worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

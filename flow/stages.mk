@@ -116,10 +116,23 @@ $(OUT_DIR)/reports/floorplan_check.ok: $(OUT_DIR)/3_place.odb scripts/floorplan/
 	@touch $@
 
 # -----------------------------------------------------------------------------
+# Early sign-off
+# -----------------------------------------------------------------------------
+
+# Constraints and taps are judged on the placed partition; a level that is
+# not placed here is judged on its synthesized netlist.
+SIGNOFF     ?= signoff
+EARLY_STAGE ?= $(if $(filter sfr_pipe,$(LEVEL)),$(OUT_DIR)/3_place.odb,$(NETLIST))
+EARLY_INPUT  = $(patsubst %.odb,%.def,$(EARLY_STAGE))
+
+early: $(EARLY_STAGE)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(OUT_DIR)/signoff_early
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan place ci-place place-picture check-floorplan views
+.PHONY: floorplan place ci-place place-picture check-floorplan views early
 
 floorplan: $(OUT_DIR)/2_floorplan.odb
 
