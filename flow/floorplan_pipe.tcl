@@ -85,15 +85,15 @@ for {set row 0} {$row < $sketch_rows} {incr row} {
 foreach row [dict keys $srams] {
     set box [[$block findInst [dict get $srams $row]] getBBox]
     create_blockage -region [list \
-        [expr {max($core_x0, [$box xMin] / double($dbu) - $halo_x_um)}] \
-        [expr {max($core_y0, [$box yMin] / double($dbu) - $halo_y_um)}] \
-        [expr {min($core_x1, [$box xMax] / double($dbu) + $halo_x_um)}] \
-        [expr {min($core_y1, [$box yMax] / double($dbu) + $halo_y_um)}]]
+        [expr {max($core_x0, [$box xMin] / double($dbu) - $sram_halo_x_um)}] \
+        [expr {max($core_y0, [$box yMin] / double($dbu) - $sram_halo_y_um)}] \
+        [expr {min($core_x1, [$box xMax] / double($dbu) + $sram_halo_x_um)}] \
+        [expr {min($core_y1, [$box yMax] / double($dbu) + $sram_halo_y_um)}]]
 }
 
 tapcell -distance $tap_distance_um \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo_x_um -halo_width_y $halo_y_um
+    -halo_width_x $sram_halo_x_um -halo_width_y $sram_halo_y_um
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM supply bars
 # -----------------------------------------------------------------------------
 
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo [list $halo_x_um $halo_y_um]
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo [list $sram_halo_x_um $sram_halo_y_um]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

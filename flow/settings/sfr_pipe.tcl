@@ -36,8 +36,8 @@ set band_um                  [expr {$core_rows * $row_um - $sram_height_um}]
 set north_band_um            [expr {$band_um * $north_share}]
 set south_band_um            [expr {$band_um - $north_band_um}]
 
-set halo_x_um                2.16
-set halo_y_um                1.08
+set sram_halo_x_um           2.16
+set sram_halo_y_um           1.08
 set tap_distance_um          25
 
 set pin_layer                M5

@@ -116,27 +116,37 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set measured [expr {$cell_area / ($core_area - $macro_area)}]
-result utilization [expr {abs($measured - $utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% outside the macros (target %.0f%% within %.0f), %.1f%% with them" \
-        [expr {100 * $measured}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] \
-        [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+set text [format "%.1f%% outside the macros, %.1f%% with them" \
+    [expr {100 * $measured}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+if {[info exists utilization]} {
+    result utilization [expr {abs($measured - $utilization) <= $utilization_tolerance}] \
+        [format "%s (target %.0f%% within %.0f)" $text [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+} else {
+    result utilization 1 "$text (no target at this level)"
+}
 
-set halo_x [expr {round($halo_x_um * $dbu) - 1}]
-set halo_y [expr {round($halo_y_um * $dbu) - 1}]
+# Each macro keeps its halo free of cells: a partition its own, an SRAM the
+# SRAMs'.
 set intruders {}
-foreach inst $cells {
-    set box [$inst getBBox]
-    foreach macro $macros {
-        set keep [$macro getBBox]
+foreach macro $macros {
+    if {[info exists partition_master] && [[$macro getMaster] getName] eq $partition_master} {
+        set halo_x [expr {round($partition_halo_x_um * $dbu) - 1}]
+        set halo_y [expr {round($partition_halo_y_um * $dbu) - 1}]
+    } else {
+        set halo_x [expr {round($sram_halo_x_um * $dbu) - 1}]
+        set halo_y [expr {round($sram_halo_y_um * $dbu) - 1}]
+    }
+    set keep [$macro getBBox]
+    foreach inst $cells {
+        set box [$inst getBBox]
         if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x
                 && [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
             lappend intruders [$inst getName]
-            break
         }
     }
 }
 result keep_outs [expr {[llength $intruders] == 0}] \
-    "[llength $intruders] cells within $halo_x_um x $halo_y_um um of a macro [lrange $intruders 0 4]"
+    "[llength $intruders] cells within the halo of a macro [lrange $intruders 0 4]"
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -286,6 +296,85 @@ if {$level eq "sfr_pipe"} {
 }
 
 # -----------------------------------------------------------------------------
+# Top floorplan
+# -----------------------------------------------------------------------------
+
+if {$level eq "sfr_top"} {
+    set partitions {}
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] eq $partition_master && [regexp {([0-9]+)} [$macro getName] -> number]} {
+            dict set partitions $number $macro
+        }
+    }
+    set problems {}
+    set last_east -1
+    for {set number 0} {$number < $partition_count} {incr number} {
+        if {![dict exists $partitions $number]} {
+            lappend problems "partition $number missing"
+            continue
+        }
+        set box [[dict get $partitions $number] getBBox]
+        if {[[dict get $partitions $number] getOrient] ne "R0"} {
+            lappend problems "partition $number is [[dict get $partitions $number] getOrient]"
+        }
+        if {$last_east >= 0} {
+            set channel [um [expr {[$box xMin] - $last_east}]]
+            if {$channel > $partition_channel_um + 2.0 || $channel < 0} {
+                lappend problems [format "channel west of partition %d is %.2f um" $number $channel]
+            }
+        }
+        set last_east [$box xMax]
+    }
+    result partitions [expr {[llength $problems] == 0}] \
+        [expr {[llength $problems] ? [join $problems "; "] : "$partition_count in a row, R0, channels at most [expr {$partition_channel_um + 2.0}] um"}]
+
+    set channel_cells 0
+    for {set number 0} {$number + 1 < $partition_count} {incr number} {
+        set west [[[dict get $partitions $number] getBBox] xMax]
+        set east [[[dict get $partitions [expr {$number + 1}]] getBBox] xMin]
+        set low [[[dict get $partitions $number] getBBox] yMin]
+        set high [[[dict get $partitions $number] getBBox] yMax]
+        foreach inst $cells {
+            set box [$inst getBBox]
+            if {[$box xMax] > $west && [$box xMin] < $east && [$box yMax] > $low && [$box yMin] < $high} {
+                incr channel_cells
+            }
+        }
+    }
+    result channels [expr {$channel_cells == 0}] "$channel_cells cells in the plain channels"
+
+    for {set number 0} {$number < $partition_count && [dict exists $partitions $number]} {incr number} {
+        set box [[dict get $partitions $number] getBBox]
+        set names [concat [bus desc${number}_valid] [bus desc${number}_data*] [bus desc${number}_ready]]
+        check_pins "desc$number" $names north [um [$box xMin]] [um [$box xMax]]
+    }
+    set east_pins [concat [bus exp_valid] [bus exp_data*] [bus exp_ready]]
+    set wrong [lsearch -all -inline -not [lmap name $east_pins { expr {[pin_side $name] eq "east" ? "" : $name} }] {}]
+    result pins [expr {[llength $east_pins] > 0 && [llength $wrong] == 0}] \
+        "export: [llength $east_pins] pins, [llength $wrong] off the east edge [lrange $wrong 0 3]"
+
+    set corner_x [expr {[um [$die dx]] / 4.0}]
+    set corner_y [expr {[um [$die dy]] / 2.0}]
+    set wrong {}
+    foreach name [concat {clk rst_n reg_clk reg_rst_n} [bus csr_*]] {
+        lassign [pin_box $name] x0 y0 x1 y1
+        if {[pin_side $name] ni {south west} || [um $x0] > $corner_x || [um $y0] > $corner_y} {
+            lappend wrong $name
+        }
+    }
+    result pins [expr {[llength $wrong] == 0}] "clocks, resets and register port: [llength $wrong] away from the southwest corner [lrange $wrong 0 3]"
+
+    set half [expr {[um [$die dx]] / 2.0}]
+    set wrong {}
+    foreach name [concat [bus scan_en] [bus test_mode] [bus scan_in*] [bus scan_out*]] {
+        if {[pin_side $name] ne "south" || [um [pin_x $name]] > $half} {
+            lappend wrong $name
+        }
+    }
+    result pins [expr {[llength $wrong] == 0}] "scan: [llength $wrong] off the west half of the south edge [lrange $wrong 0 3]"
+}
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 
@@ -327,63 +416,97 @@ proc trace_back {net} {
     }
 }
 
+# The clock of a flip-flop is the input port reached backwards through
+# buffers, inverters and clock gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         dict set scan_flops [$inst getName] 0
     }
 }
-set lengths {}
 set chain_problems {}
 set parities {}
-foreach chain [concat {*}[dict values $scan_chain_ports]] {
-    set tail [$block findBTerm "scan_out\[$chain\]"]
-    set head "scan_in\[$chain\]"
-    if {$tail eq "NULL"} {
-        lappend chain_problems "chain $chain has no scan output"
-        continue
-    }
-    set net [$tail getNet]
-    set length 0
-    set inversions 0
-    while 1 {
-        lassign [trace_back $net] driver count
-        incr inversions $count
-        if {[lindex $driver 0] eq "port"} {
-            if {[lindex $driver 1] ne $head} {
-                lappend chain_problems "chain $chain starts at [lindex $driver 1]"
+set lengths {}
+set spreads {}
+dict for {clock chain_list} $scan_chain_ports {
+    set domain_lengths {}
+    foreach chain $chain_list {
+        set tail [$block findBTerm "scan_out\[$chain\]"]
+        set head "scan_in\[$chain\]"
+        if {$tail eq "NULL"} {
+            lappend chain_problems "chain $chain has no scan output"
+            continue
+        }
+        set net [$tail getNet]
+        set length 0
+        set inversions 0
+        while 1 {
+            lassign [trace_back $net] driver count
+            incr inversions $count
+            if {[lindex $driver 0] eq "port"} {
+                if {[lindex $driver 1] ne $head} {
+                    lappend chain_problems "chain $chain starts at [lindex $driver 1]"
+                }
+                break
             }
-            break
+            if {[lindex $driver 0] eq "pin" && [dict exists $scan_chain_heads $chain]
+                    && "[[[lindex $driver 1] getInst] getName]/[[[lindex $driver 1] getMTerm] getName]"
+                        eq [dict get $scan_chain_heads $chain]} {
+                break
+            }
+            if {$driver eq "" || ![string match SDFH* [[[[lindex $driver 1] getInst] getMaster] getName]]} {
+                lappend chain_problems "chain $chain is broken after $length flip-flops"
+                break
+            }
+            set inst [[lindex $driver 1] getInst]
+            if {![dict exists $scan_flops [$inst getName]] || [dict get $scan_flops [$inst getName]]} {
+                lappend chain_problems "chain $chain meets [$inst getName] twice or in two chains"
+                break
+            }
+            if {[clock_port [$inst findITerm CLK]] ne $clock} {
+                lappend chain_problems "chain $chain of $clock holds [$inst getName] of another clock"
+                break
+            }
+            dict set scan_flops [$inst getName] 1
+            incr length
+            incr inversions
+            set net [[$inst findITerm SI] getNet]
         }
-        if {[lindex $driver 0] eq "pin" && [dict exists $scan_chain_heads $chain]
-                && "[[[lindex $driver 1] getInst] getName]/[[[lindex $driver 1] getMTerm] getName]"
-                    eq [dict get $scan_chain_heads $chain]} {
-            break
-        }
-        if {$driver eq "" || ![string match SDFH* [[[[lindex $driver 1] getInst] getMaster] getName]]} {
-            lappend chain_problems "chain $chain is broken after $length flip-flops"
-            break
-        }
-        set inst [[lindex $driver 1] getInst]
-        if {![dict exists $scan_flops [$inst getName]] || [dict get $scan_flops [$inst getName]]} {
-            lappend chain_problems "chain $chain meets [$inst getName] twice or in two chains"
-            break
-        }
-        dict set scan_flops [$inst getName] 1
-        incr length
-        incr inversions
-        set net [[$inst findITerm SI] getNet]
+        lappend domain_lengths $length
+        lappend lengths $length
+        dict set parities $chain [expr {$inversions % 2}]
     }
-    lappend lengths $length
-    dict set parities $chain [expr {$inversions % 2}]
+    if {[llength $domain_lengths] > 0} {
+        lappend spreads [expr {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths]}]
+    }
 }
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
-if {[llength $lengths] == 0} {
-    set lengths 0
-}
-set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+set spread [expr {[llength $spreads] ? [tcl::mathfunc::max {*}$spreads] : 0}]
 result chains [expr {[llength $chain_problems] == 0 && $unchained == 0 && $spread <= 1}] \
-    "lengths $lengths, $unchained scan flip-flops outside a chain [lrange $chain_problems 0 3]"
+    "lengths $lengths, longest over shortest of a clock $spread, $unchained scan flip-flops outside a chain [lrange $chain_problems 0 3]"
 
 if {[info exists ::env(CHECK_CHAINS)] && [file exists $::env(CHECK_CHAINS)]} {
     set recorded {}
