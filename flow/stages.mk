@@ -19,12 +19,17 @@ $(error PNR, the place-and-route command, comes from tools/tools.mk)
 endif
 
 ifeq ($(LEVEL),sfr_top)
-PART := top
+PART          := top
+PICTURE_WIDTH := 4400
 else
-PART := pipe
+PART          := pipe
+PICTURE_WIDTH := 1600
 endif
 
-STAGE_ENV = LEVEL=$(LEVEL) FLOW_DIR=flow OUT_DIR=$(OUT_DIR) KIT_DIR=$(KIT_DIR) \
+PARTITION_VIEWS ?= $(BUILD_DIR)/sfr_pipe/views
+PICTURE_BLOCKS   = $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe.lef)
+
+STAGE_ENV = PARTITION_VIEWS=$(PARTITION_VIEWS) LEVEL=$(LEVEL) FLOW_DIR=flow OUT_DIR=$(OUT_DIR) KIT_DIR=$(KIT_DIR) \
             PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS)
 
 # run_stage SCRIPT, INPUT, NAME[, MORE SETTINGS]
@@ -39,7 +44,7 @@ endef
 # Floorplan
 # -----------------------------------------------------------------------------
 
-$(OUT_DIR)/2_1_floorplan.odb: $(NETLIST) flow/floorplan_$(PART).tcl flow/open.tcl flow/settings/$(LEVEL).tcl
+$(OUT_DIR)/2_1_floorplan.odb: $(NETLIST) flow/floorplan_$(PART).tcl flow/open.tcl flow/settings/$(LEVEL).tcl $(PICTURE_BLOCKS)
 	$(call run_stage,floorplan_$(PART).tcl,$<,2_1_floorplan)
 
 $(OUT_DIR)/2_2_grid.odb: $(OUT_DIR)/2_1_floorplan.odb flow/grid_$(PART).tcl
@@ -47,6 +52,11 @@ $(OUT_DIR)/2_2_grid.odb: $(OUT_DIR)/2_1_floorplan.odb flow/grid_$(PART).tcl
 
 $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_2_grid.odb flow/scan_swap.tcl
 	$(call run_stage,scan_swap.tcl,$<,2_3_scan_swap)
+
+ifeq ($(LEVEL),sfr_top)
+$(PARTITION_VIEWS)/sfr_pipe.lef:
+	$(MAKE) --no-print-directory views LEVEL=sfr_pipe
+endif
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -63,8 +73,8 @@ $(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_global.odb flow/place_detail.tcl
 
 $(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PICTURE_LEFS="$(foreach m,$(shell sed -n 's/^set macro_masters *{\(.*\)}/\1/p' flow/settings/$(LEVEL).tcl),$(PLATFORM_DIR)/lef/$(m).lef)" \
-	    PICTURE_DEF=$(OUT_DIR)/3_place.def PICTURE_NETS=0 PICTURE_WIDTH=1600 PICTURE_PNG=$@ \
+	    PICTURE_LEFS="$(foreach m,$(shell sed -n 's/^set macro_masters *{\(.*\)}/\1/p' flow/settings/$(LEVEL).tcl),$(PLATFORM_DIR)/lef/$(m).lef) $(PICTURE_BLOCKS)" \
+	    PICTURE_DEF=$(OUT_DIR)/3_place.def PICTURE_NETS=0 PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
 	    $(LAYOUT_VIEW) flow/picture.tcl > $(OUT_DIR)/logs/3_place_picture.log 2>&1
 
 # -----------------------------------------------------------------------------
@@ -103,7 +113,7 @@ $(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb flow/ci_checks.tcl $(wil
 
 define check_floorplan
 	@status=0; \
-	LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) CHECK_DEF=$(OUT_DIR)/3_place.def \
+	LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS) CHECK_DEF=$(OUT_DIR)/3_place.def \
 	    CHECK_CHAINS=$(OUT_DIR)/scan_chains.txt CHECK_EDIT=$(CHECK_EDIT) \
 	    $(LAYOUT_VIEW) scripts/floorplan/check_floorplan.tcl > $(OUT_DIR)/logs/floorplan_check.log 2>&1 || status=$$?; \
 	grep "^floorplan" $(OUT_DIR)/logs/floorplan_check.log || true; \
