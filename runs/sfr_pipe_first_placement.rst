@@ -77,9 +77,12 @@ to ``g_row[2].u_hash.u_stage3.q[31]``. The path is almost all logic: 30
 full adders and majority gates in a chain (about 960 ps), with short wires.
 The dependent 32-bit additions of one mix step are mapped as ripple chains.
 Splitting the mix steps over more stages, or a faster adder form, would
-gain the most. The key register's fan-out to the four hash units, which
-limited an earlier state of the RTL, no longer appears among the worst
-200 endpoints.
+gain the most. Of the worst 200 endpoints, 155 are hash stage to hash
+stage, 20 are the seed registers (``u_regs``) into the first mix stage, 11
+are inside the admission unit, and 12 are the key register into the first
+mix stage, from +36 ps on. The key register drives all four hash units and
+is the path most exposed to placement: it limited an earlier state of the
+RTL by up to 37 ps.
 
 Hold misses by 33 ps with ideal clocks. It is repaired after the clock
 tree, and is not judged here.
