@@ -3,8 +3,6 @@
 // ============================================================================
 
 module sfr_reg_bridge (
-  input  logic        test_mode,
-
   // Register clock side
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -18,6 +16,7 @@ module sfr_reg_bridge (
   // Core clock side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        req_valid,
   output logic        req_write,
   output logic [15:0] req_addr,

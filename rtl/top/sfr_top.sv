@@ -98,17 +98,20 @@ module sfr_top
   assign scan_chain[0] = scan_in[7:0];
   assign scan_out      = {1'b0, scan_chain[PIPES]};
 
-  logic [RANK_W-1:0]       root_rank;
-  logic                    epoch_pulse;
-  logic [PIPES-1:0]        csr_cfg_valid;
-  logic                    csr_cfg_write;
-  logic [7:0]              csr_cfg_addr;
-  logic [31:0]             csr_cfg_wdata;
-  logic [PIPES-1:0]        strip_rvalid;
-  logic [PIPES-1:0][31:0]  strip_rdata;
-  logic [PIPES:0]          offer;
+  logic [RANK_W-1:0]          root_rank;
+  logic                       epoch_pulse;
+  logic [PIPES-1:0]           csr_cfg_valid;
+  logic                       csr_cfg_write;
+  logic [7:0]                 csr_cfg_addr;
+  logic [31:0]                csr_cfg_wdata;
+  logic [PIPES-1:0]           strip_rvalid;
+  logic [PIPES-1:0][31:0]     strip_rdata;
+
+  // Offers run west from the east column, slots run back east; stage 0
+  // opens each slot from its own offer register
+  logic [PIPES:0]             offer;
   logic [PIPES:0][PIPE_W-1:0] offer_owner;
-  slot_t                   slot [PIPES+1];
+  slot_t                      slot [PIPES+1];
 
   assign slot[0] = '0;
 
@@ -352,7 +355,6 @@ module sfr_top
   logic [31:0] resp_data;
 
   sfr_reg_bridge u_bridge (
-    .test_mode  (test_mode),
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_reset_n),
     .csr_req    (csr_req),
@@ -363,6 +365,7 @@ module sfr_top
     .csr_rdata  (csr_rdata),
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .test_mode  (test_mode),
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_addr   (req_addr),

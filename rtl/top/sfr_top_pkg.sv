@@ -8,35 +8,39 @@ package sfr_top_pkg;
 
   // ---------------------------------------------------------------- candidate path
   localparam int RECEIVER_ENTRIES = 4;
-  localparam int QUEUE_DEPTH      = 6;
   localparam int HASH_USED_W      = 16;
+
+  // An offer takes 12 cycles to come back as a free queue entry (four stages
+  // west, four east, the queue and the index stage), so six entries keep one
+  // slot every two cycles going
+  localparam int QUEUE_DEPTH      = 6;
 
   // Candidate as kept in a receiver; the row-0 hash bits above 15 are unused
   typedef struct packed {
-    logic                parity;
+    logic                   parity;
     logic [HASH_USED_W-1:0] hash;
-    logic [RANK_W-1:0]   rank;
-    logic [31:0]         estimate;
-    logic [KEY_W-1:0]    key;
+    logic [RANK_W-1:0]      rank;
+    logic [31:0]            estimate;
+    logic [KEY_W-1:0]       key;
   } cand_t;
 
   // Collector slot
   typedef struct packed {
-    logic                offered;
-    logic                filled;
-    logic [PIPE_W-1:0]   owner;
-    logic [PIPE_W-1:0]   pipe;
-    cand_t               cand;
+    logic                   offered;
+    logic                   filled;
+    logic [PIPE_W-1:0]      owner;
+    logic [PIPE_W-1:0]      pipe;
+    cand_t                  cand;
   } slot_t;
 
   // Candidate in the flow engine's input queue
   typedef struct packed {
-    logic                parity;
-    logic [ADDR_W-1:0]   set;
-    logic [TAG_W-1:0]    tag;
-    logic [RANK_W-1:0]   rank;
-    logic [31:0]         estimate;
-    logic [FLOW_KEY_W-1:0] key;
+    logic                   parity;
+    logic [ADDR_W-1:0]      set;
+    logic [TAG_W-1:0]       tag;
+    logic [RANK_W-1:0]      rank;
+    logic [31:0]            estimate;
+    logic [FLOW_KEY_W-1:0]  key;
   } flow_cand_t;
 
   // ---------------------------------------------------------------- flow engine

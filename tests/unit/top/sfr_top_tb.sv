@@ -526,14 +526,22 @@ module sfr_top_tb;
       csr_read_reg(16'h1000 + 16'(p) * 16'h100 + 16'h10, value);
       check(value == 32'hC0DE_0000 + 32'(p), $sformatf("partition %0d register forwarded", p));
     end
-    begin
-      realtime start_time;
-      start_time = $realtime;
-      csr_read_reg(A_ID, value);
-      $display("top register read: %0.1f ns from csr_req to the fall of csr_ack", $realtime - start_time);
-      start_time = $realtime;
-      csr_read_reg(16'h1310, value);
-      $display("partition register read: %0.1f ns from csr_req to the fall of csr_ack", $realtime - start_time);
+    // Acknowledge latency in register clock cycles
+    for (int k = 0; k < 2; k++) begin
+      automatic int waited = 0;
+      @(negedge reg_clk);
+      csr_req   = 1'b1;
+      csr_write = 1'b0;
+      csr_addr  = (k == 0) ? A_ID : 16'h1310;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (!csr_ack);
+      $display("%s register read acknowledged %0d register clock cycles after csr_req",
+               (k == 0) ? "top" : "partition", waited);
+      check(waited <= 6, "register access latency");
+      csr_req = 1'b0;
+      do @(negedge reg_clk); while (csr_ack);
     end
     csr_access(1'b1, 16'h1210, 32'h1, value);
     check(value == 32'h0, "partition write answers zero");
