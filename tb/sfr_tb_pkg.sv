@@ -1,0 +1,134 @@
+// ============================================================================
+// sfr_tb_pkg.sv   Random source and flow records of the testbench
+// ============================================================================
+
+package sfr_tb_pkg;
+
+  import sfr_model_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Random source: xorshift64*, the same sequence in every simulator
+  // ------------------------------------------------------------------------
+
+  class sfr_random;
+
+    logic [63:0] state;
+
+    function new(longint seed);
+      state = 64'(seed) ^ 64'h5DEE_CE66_D1CE_4E5B;
+      if (state == 0)
+        state = 64'h1;
+      repeat (4) void'(next64());
+    endfunction
+
+    function logic [63:0] next64();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function logic [31:0] next32();
+      logic [63:0] value;
+      value = next64();
+      return value[63:32];
+    endfunction
+
+    // uniform in 0 .. limit - 1
+    function int below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(next32() % 32'(limit));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    // skewed towards low indices, for heavy and light flows
+    function int skewed(int limit);
+      logic [63:0] first;
+      logic [63:0] second;
+      first  = 64'(next32());
+      second = 64'(next32());
+      return int'((first * second >> 32) * 64'(limit) >> 32);
+    endfunction
+
+  endclass
+
+  // ------------------------------------------------------------------------
+  // Flows
+  // ------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [3:0]   profile;
+    logic [7:0]   flags;
+    logic [103:0] tuple;
+  } flow_t;
+
+  function automatic flow_t random_flow(sfr_random random, logic [7:0] tag);
+    flow_t flow;
+    flow.tuple[31:0]   = {tag, random.next32() & 32'h00FF_FFFF};
+    flow.tuple[63:32]  = random.next32();
+    flow.tuple[79:64]  = 16'(random.next32());
+    flow.tuple[95:80]  = 16'(random.next32());
+    flow.tuple[103:96] = random.chance(70) ? 8'd6 : 8'd17;
+    flow.flags         = 8'(random.next32());
+    flow.profile       = 4'd0;
+    return flow;
+  endfunction
+
+  function automatic desc_t flow_descriptor(flow_t flow, logic [15:0] length, sfr_random random);
+    return make_descriptor(flow.tuple, flow.flags, length, flow.profile, 28'(random.next32()));
+  endfunction
+
+  function automatic int packet_length(sfr_random random);
+    int pick;
+    pick = random.below(100);
+    if (pick < 40)
+      return random.range(40, 128);
+    if (pick < 80)
+      return random.range(129, 1500);
+    if (pick < 97)
+      return random.range(1501, 9216);
+    return random.range(9217, 65535);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // What one flow showed in one epoch, for the checks of loaded runs
+  // ------------------------------------------------------------------------
+
+  class flow_history;
+    logic [31:0] estimates [$];
+    longint      cycles    [$];
+    bit          exported;
+
+    function void add(logic [31:0] estimate, longint cycle);
+      estimates.push_back(estimate);
+      cycles.push_back(cycle);
+    endfunction
+
+    // a descriptor with this estimate whose update fits the time seen
+    function bit explains(logic [31:0] estimate, longint time_seen, longint start_low,
+                          longint start_high, int latency_min, int latency_max);
+      foreach (estimates[index])
+        if (estimates[index] == estimate &&
+            time_seen >= cycles[index] + latency_min - start_high &&
+            time_seen <= cycles[index] + latency_max - start_low)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit has_estimate(logic [31:0] estimate);
+      foreach (estimates[index])
+        if (estimates[index] == estimate)
+          return 1;
+      return 0;
+    endfunction
+  endclass
+
+endpackage
