@@ -131,12 +131,18 @@ module sfr_flow_engine
   logic [OVERFLOW_IDX_W-1:0]   overflow_first_free;
 
   always_ff @(posedge clk) begin
-    root_held           <= held_q[root_slot];
-    overflow_free       <= !(&overflow_valid);
-    overflow_first_free <= '0;
-    for (int e = OVERFLOW_ENTRIES - 1; e >= 0; e--) begin
-      if (!overflow_valid[e]) begin
-        overflow_first_free <= OVERFLOW_IDX_W'(e);
+    if (!rst_n) begin
+      root_held           <= 1'b0;
+      overflow_free       <= 1'b1;
+      overflow_first_free <= '0;
+    end else begin
+      root_held           <= held_q[root_slot];
+      overflow_free       <= !(&overflow_valid);
+      overflow_first_free <= '0;
+      for (int e = OVERFLOW_ENTRIES - 1; e >= 0; e--) begin
+        if (!overflow_valid[e]) begin
+          overflow_first_free <= OVERFLOW_IDX_W'(e);
+        end
       end
     end
   end
@@ -183,15 +189,23 @@ module sfr_flow_engine
 
   // An insert in progress, or one starting in this cycle, may not yet have
   // written the index word that this read returns
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i_busy <= 1'b0;
+    end else if (index_read) begin
+      i_busy <= insert_active || insert_start;
+    end
+  end
+
   sfr_gated_register #(
-    .WIDTH (OVERFLOW_ENTRIES + 2 + 1)
+    .WIDTH (OVERFLOW_ENTRIES + 2)
   ) u_index_stage (
     .clk     (clk),
     .scan_en (test_mode),
     .reset_n (rst_n),
     .load    (index_read),
-    .d       ({overflow_hit, way_valid[head.set], insert_active || insert_start}),
-    .q       ({i_overflow_hit, i_way_valid, i_busy})
+    .d       ({overflow_hit, way_valid[head.set]}),
+    .q       ({i_overflow_hit, i_way_valid})
   );
 
   // Way match on the read data
@@ -302,8 +316,13 @@ module sfr_flow_engine
   end
 
   always_ff @(posedge clk) begin
-    c_next_slot_q      <= c_next_slot;
-    c_pending_single_q <= ((c_pending & (c_pending - 1'b1)) == '0);
+    if (!rst_n) begin
+      c_next_slot_q      <= '0;
+      c_pending_single_q <= 1'b1;
+    end else begin
+      c_next_slot_q      <= c_next_slot;
+      c_pending_single_q <= ((c_pending & (c_pending - 1'b1)) == '0);
+    end
   end
 
   sfr_gated_register #(
@@ -326,7 +345,14 @@ module sfr_flow_engine
   end
 
   always_ff @(posedge clk) begin
-    if (phase1) begin
+    if (!rst_n) begin
+      c_has     <= 1'b0;
+      c_slot    <= '0;
+      c_pending <= '0;
+      c_hit     <= 1'b0;
+      c_last    <= 1'b0;
+      c_stale   <= 1'b0;
+    end else if (phase1) begin
       if (c_free) begin
         c_has     <= (i_matches != '0);
         c_slot    <= i_first_slot;
@@ -361,21 +387,27 @@ module sfr_flow_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d_valid <= 1'b0;
+      d_valid     <= 1'b0;
+      d_confirmed <= 1'b0;
+      d_stale     <= 1'b0;
     end else begin
       d_valid <= phase1 && c_leave;
+      if (phase1 && c_leave) begin
+        d_confirmed <= c_hit || c_confirm;
+        d_stale     <= c_stale;
+      end
     end
   end
 
   sfr_gated_register #(
-    .WIDTH (1 + SLOT_W + $bits(flow_cand_t) + 32 + 2 + 1)
+    .WIDTH (SLOT_W + $bits(flow_cand_t) + 32 + 2)
   ) u_decide_stage (
     .clk     (clk),
     .scan_en (test_mode),
     .reset_n (rst_n),
     .load    (phase1 && c_leave),
-    .d       ({c_hit || c_confirm, c_slot, c_cand, c_word, c_way_valid, c_stale}),
-    .q       ({d_confirmed, d_slot, d_cand, d_word, d_way_valid, d_stale})
+    .d       ({c_slot, c_cand, c_word, c_way_valid}),
+    .q       ({d_slot, d_cand, d_word, d_way_valid})
   );
 
   logic [SLOT_W-1:0]           insert_slot;
@@ -431,15 +463,23 @@ module sfr_flow_engine
 
   assign insert_active = (window != '0);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_held <= 1'b0;
+    end else if (insert_start) begin
+      insert_held <= root_held;
+    end
+  end
+
   sfr_gated_register #(
-    .WIDTH ($bits(flow_cand_t) + 32 + 2 + SLOT_W + 1)
+    .WIDTH ($bits(flow_cand_t) + 32 + 2 + SLOT_W)
   ) u_insert (
     .clk     (clk),
     .scan_en (test_mode),
     .reset_n (rst_n),
     .load    (insert_start),
-    .d       ({d_cand, d_word, d_way_valid, root_slot, root_held}),
-    .q       ({insert_cand, insert_word, insert_way_valid, insert_slot, insert_held})
+    .d       ({d_cand, d_word, d_way_valid, root_slot}),
+    .q       ({insert_cand, insert_word, insert_way_valid, insert_slot})
   );
 
   // Evicted flow's location, from the record read in the previous cycle
@@ -475,7 +515,9 @@ module sfr_flow_engine
   logic [OVERFLOW_IDX_W-1:0]   evict_loc;
 
   sfr_gated_register #(
-    .WIDTH (3 + OVERFLOW_IDX_W + 1 + ADDR_W + OVERFLOW_IDX_W)
+    .WIDTH       (3 + OVERFLOW_IDX_W + 1 + ADDR_W + OVERFLOW_IDX_W),
+    .RESETTABLE  (1'b1),
+    .RESET_VALUE ('0)
   ) u_insert_location (
     .clk     (clk),
     .scan_en (test_mode),

@@ -160,7 +160,11 @@ module sfr_heap
   );
 
   always_ff @(posedge clk) begin
-    if (state == HEAP_IDLE && insert) begin
+    if (!rst_n) begin
+      hole   <= NODE_INDEX_W'(1);
+      move_q <= 1'b0;
+      last   <= 1'b1;
+    end else if (state == HEAP_IDLE && insert) begin
       hole <= NODE_INDEX_W'(1);
     end else if (state == HEAP_COMPARE) begin
       move_q <= move_up;
