@@ -52,11 +52,11 @@ set min_clock_layer          M4
 
 set strap_m5_width_um        0.12
 set strap_m5_spacing_um      0.072
-set strap_m5_pitch_um        5.4
+set strap_m5_pitch_um        1.62
 set strap_m5_offset_um       0.3
 set strap_m6_width_um        0.288
 set strap_m6_spacing_um      0.096
-set strap_m6_pitch_um        5.4
+set strap_m6_pitch_um        2.7
 set strap_m6_offset_um       0.513
 set supply_pin_layer         M6
 
