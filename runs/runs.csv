@@ -4,3 +4,4 @@ pipe-002,sfr_pipe,3_place,9.2,0.0,0.1,-33.2,2,,5354.4,53.8,b57a0eb,sfr_pipe_firs
 pipe-003,sfr_pipe,3_place,9.5,0.0,-1.9,-33.3,0,,5357.4,53.9,b57a0eb,sfr_pipe_first_placement.rst
 pipe-004,sfr_pipe,3_place,6.3,0.0,-3.5,-33.3,0,,5355.7,53.8,b57a0eb,sfr_pipe_first_placement.rst
 pipe-005,sfr_pipe,3_2_global (failed),,,,,,,,,b57a0eb,sfr_pipe_channel_fences.rst
+pipe-006,sfr_pipe,3_place,9.3,0.0,-1.9,-33.1,2,,5356.6,53.9,13de95c,sfr_pipe_grid_pitch.rst
