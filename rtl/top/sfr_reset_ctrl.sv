@@ -21,8 +21,8 @@ module sfr_reset_ctrl (
   );
 
   // Same stage as the four strip registers that drive the partitions. The
-  // export valid gate has a copy of its own beside the east pins, away from
-  // the reset tree of the core logic.
+  // export valid gate has a copy of its own, so that the output path stays
+  // off the reset tree of the core logic.
   always_ff @(posedge clk) begin
     core_reset_n   <= core_sync_n;
     export_reset_n <= core_sync_n;
