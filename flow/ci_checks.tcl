@@ -8,6 +8,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
+# A test case may change the design before it is checked.
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+
 proc fail {text} {
     global failures
     puts "check: FAIL $text"

@@ -65,7 +65,7 @@ endif
 $(OUT_DIR)/3_1_stitch.odb: $(OUT_DIR)/2_floorplan.odb flow/scan_stitch.tcl
 	$(call run_stage,scan_stitch.tcl,$<,3_1_stitch)
 
-$(OUT_DIR)/3_2_global.odb: $(OUT_DIR)/3_1_stitch.odb flow/place_global.tcl $(SDC_FILE)
+$(OUT_DIR)/3_2_global.odb: $(OUT_DIR)/3_1_stitch.odb flow/place_global.tcl $(SDC_FILE) $(wildcard constraints/$(LEVEL)_common*.sdc)
 	$(call run_stage,place_global.tcl,$<,3_2_global)
 
 $(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_global.odb flow/place_detail.tcl
@@ -100,11 +100,16 @@ $(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_slow.lib
 
 # Every mode's constraints are read on the placed design, each in a session
 # of its own.
-$(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb flow/ci_checks.tcl $(wildcard constraints/$(LEVEL)_*.sdc)
+# A test case (CHECK_EDIT, SDC_FILE) runs the checks again whatever their age.
+.PHONY: check-again
+check-again:
+CHECK_AGAIN = $(if $(CHECK_EDIT),check-again)
+
+$(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb flow/ci_checks.tcl $(wildcard constraints/$(LEVEL)_*.sdc) $(CHECK_AGAIN)
 	@rm -f $@
 	@for mode in $(MODES); do \
 	    sdc=$(SDC_FILE); sdc=$${sdc%_func.sdc}_$$mode.sdc; status=0; \
-	    $(STAGE_ENV) SDC_FILE=$$sdc STAGE_IN=$< $(PNR) flow/ci_checks.tcl \
+	    $(STAGE_ENV) SDC_FILE=$$sdc STAGE_IN=$< CHECK_EDIT=$(CHECK_EDIT) $(PNR) flow/ci_checks.tcl \
 	        > $(OUT_DIR)/logs/ci_checks_$$mode.log 2>&1 || status=$$?; \
 	    grep -h "^check" $(OUT_DIR)/logs/ci_checks_$$mode.log || true; \
 	    [ $$status -eq 0 ] || { tail -n 5 $(OUT_DIR)/logs/ci_checks_$$mode.log; exit 1; }; \
@@ -120,7 +125,7 @@ define check_floorplan
 	[ $$status -eq 0 ] || { tail -n 5 $(OUT_DIR)/logs/floorplan_check.log; exit 1; }
 endef
 
-$(OUT_DIR)/reports/floorplan_check.ok: $(OUT_DIR)/3_place.odb scripts/floorplan/check_floorplan.tcl
+$(OUT_DIR)/reports/floorplan_check.ok: $(OUT_DIR)/3_place.odb scripts/floorplan/check_floorplan.tcl $(CHECK_AGAIN)
 	@rm -f $@
 	$(check_floorplan)
 	@touch $@
@@ -152,7 +157,8 @@ place-picture: $(OUT_DIR)/reports/3_place.png
 
 views: $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib) $(OUT_DIR)/views/$(LEVEL).lef
 
-# CHECK_EDIT=tests/cases/floorplan/misplaced.tcl runs the check on a spoilt copy.
+# CHECK_EDIT=tests/cases/floorplan/misplaced.tcl runs the check on a spoilt
+# copy; broken_macro_supply.tcl does the same for ci-place.
 check-floorplan: $(OUT_DIR)/3_place.odb
 	$(check_floorplan)
 
