@@ -24,6 +24,18 @@ set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
+set netlist_area 0.0
+set netlist_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr netlist_flops
+    }
+}
+puts [format "derivation: netlist %.1f um2 of cells and %d flip-flops, settings assume %.1f um2 and %d" \
+    $netlist_area $netlist_flops $synth_cell_area_um2 $synth_flops]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)" \
     $die_x1 $die_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0]
 puts [format "derivation: cells %.0f um2 placed, %.0f um2 free at %.2f, macros %.0f um2, core %.0f um2 planned, %.0f um2 built" \

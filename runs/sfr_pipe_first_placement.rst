@@ -17,7 +17,7 @@ and detailed placement, then a trial global route that is not saved. Runs
 pipe-002 to pipe-004 repeat the last two steps from the same stitched
 database with placement seeds 2, 3 and 4, to see how far one draw can be
 trusted. The synthesized netlist held 31,355 cells, 7,266 flip-flops and
-4,531 um2 of standard cells.
+4,645.1 um2 of standard cells by their layout outlines.
 
 2. Outline
 ==========
@@ -29,14 +29,14 @@ settings file derives them.
 ==================================================  ============
 Figure                                              Value
 ==================================================  ============
-Standard cells after synthesis                      4,531.0 um2
+Standard cells after synthesis                      4,645.1 um2
 Growth from the scan swap (7,266 x 0.0729 um2)      529.7 um2
-Growth in placement (repair and buffers)            4.7 %
+Growth in placement (repair and buffers)            2.4 %
 Taps and end caps (2,025)                           59.0 um2
-Expected cell area after placement                  5,357.6 um2
-Free area at 54%                                    9,921.5 um2
+Expected cell area after placement                  5,358.0 um2
+Free area at 54%                                    9,922.2 um2
 SRAM area (4 x 16.72 x 84.0)                        5,617.9 um2
-Core area needed                                    15,539.4 um2
+Core area needed                                    15,540.1 um2
 Core width (4 SRAMs and two 36.5 um channels)       139.914 um
 Core height (412 rows)                              111.24 um
 Die, with 1.08 um margin                            142.074 x 113.4 um

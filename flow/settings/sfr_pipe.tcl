@@ -8,11 +8,11 @@ set sram_width_um            16.72
 set sram_height_um           84.0
 set sketch_rows              4
 
-set synth_cell_area_um2      4531.0
+set synth_cell_area_um2      4645.1
 set synth_flops              7266
 set scan_growth_um2          [expr {$synth_flops * (0.3645 - 0.2916)}]
 set tap_area_um2             59.0
-set repair_share             0.047
+set repair_share             0.024
 set placed_cell_area_um2     [expr {($synth_cell_area_um2 + $scan_growth_um2) * (1.0 + $repair_share) + $tap_area_um2}]
 
 set utilization              0.54
