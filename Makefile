@@ -106,11 +106,15 @@ $(BUILD_DIR)/kit.inputs: FORCE
 	@test -d "$(PLATFORM_DIR)/lib/NLDM" || { echo "no ASAP7 platform at '$(PLATFORM_DIR)'"; exit 1; }
 	$(call update_stamp,$(KIT_SOURCES),$(PLATFORM_DIR) $(KIT_MACROS))
 
+# Several make runs of the tree may meet here, so the folder is written under
+# a lock and replaced whole.
 $(KIT_FILES) &: $(BUILD_DIR)/kit.inputs
-	@rm -rf $(KIT_DIR).$$PPID.tmp
-	$(PYTHON) scripts/cells/kit_setup.py --platform $(PLATFORM_DIR) --out $(KIT_DIR).$$PPID.tmp --jobs 4 \
-	    $(addprefix --macro ,$(KIT_MACROS)) > /dev/null
-	@rm -rf $(KIT_DIR) && mv $(KIT_DIR).$$PPID.tmp $(KIT_DIR)
+	@echo "kit set-up from $(PLATFORM_DIR)"
+	@exec 9> $(BUILD_DIR)/kit.lock; flock 9; \
+	rm -rf $(KIT_DIR).tmp; \
+	$(PYTHON) scripts/cells/kit_setup.py --platform $(PLATFORM_DIR) --out $(KIT_DIR).tmp --jobs 4 \
+	    $(addprefix --macro ,$(KIT_MACROS)) > /dev/null; \
+	rm -rf $(KIT_DIR); mv -T $(KIT_DIR).tmp $(KIT_DIR)
 
 # ------------------------------------------------------------------------------
 # Synthesis
