@@ -143,27 +143,29 @@ CELL_ARGS = --kit $(KIT_DIR) $(addprefix --block ,$(BLOCKS))
 # $(call synthesize,PREFIX,PARAMETERS) writes PREFIX.v with its log, report,
 # stages (for the equivalence check) and tool reports. The netlist is moved
 # in last, and only once it holds approved cells alone within the SLVT share.
+# Other make runs of the tree may synthesize the same level at once, so each
+# works in a folder of its own.
 define synthesize
 	$(require_design)
 	@test -f $(SDC_FILE) || { echo "missing $(SDC_FILE)"; exit 1; }
-	@rm -rf $(1).tmp && mkdir -p $(1).tmp
+	@rm -rf $(1).$$PPID.tmp && mkdir -p $(1).$$PPID.tmp
 	@echo "synthesis of $(LEVEL) $(2)"
-	@$(SYNTH_ENV) SYNTH_OUT=$(1).tmp SYNTH_NETLIST=$(1).tmp/netlist.v SYNTH_PARAMETERS="$(2)" \
-	    $(SYNTH_RUN) > $(1).tmp/synth.log 2>&1 || { tail -n 30 $(1).tmp/synth.log; exit 1; }
-	@if grep -E '$(SYNTH_LOG_FAILURES)' $(1).tmp/synth.log; then \
+	@$(SYNTH_ENV) SYNTH_OUT=$(1).$$PPID.tmp SYNTH_NETLIST=$(1).$$PPID.tmp/netlist.v SYNTH_PARAMETERS="$(2)" \
+	    $(SYNTH_RUN) > $(1).$$PPID.tmp/synth.log 2>&1 || { tail -n 30 $(1).$$PPID.tmp/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_LOG_FAILURES)' $(1).$$PPID.tmp/synth.log; then \
 	    echo "synthesis of $(LEVEL) read its constraints only in part"; exit 1; fi
 	@{ echo "Synthesis of $(LEVEL) $(2)"; echo; \
-	   cat $(1).tmp/summary.txt; echo; \
-	   $(PYTHON) scripts/cells/cell_stats.py $(CELL_ARGS) $(1).tmp/netlist.v | grep -v '^FILE'; echo; \
-	   $(PYTHON) scripts/cells/check_cells.py $(CELL_ARGS) --limit 20 $(1).tmp/netlist.v | grep -v '^FILE'; echo; \
-	   $(PYTHON) scripts/cells/slvt_share.py $(CELL_ARGS) $(1).tmp/netlist.v | grep -v '^FILE'; \
-	 } > $(1).tmp/report.txt || { cat $(1).tmp/report.txt; exit 1; }
+	   cat $(1).$$PPID.tmp/summary.txt; echo; \
+	   $(PYTHON) scripts/cells/cell_stats.py $(CELL_ARGS) $(1).$$PPID.tmp/netlist.v | grep -v '^FILE'; echo; \
+	   $(PYTHON) scripts/cells/check_cells.py $(CELL_ARGS) --limit 20 $(1).$$PPID.tmp/netlist.v | grep -v '^FILE'; echo; \
+	   $(PYTHON) scripts/cells/slvt_share.py $(CELL_ARGS) $(1).$$PPID.tmp/netlist.v | grep -v '^FILE'; \
+	 } > $(1).$$PPID.tmp/report.txt || { cat $(1).$$PPID.tmp/report.txt; exit 1; }
 	@rm -rf $(1).stages $(1).details
-	@mv $(1).tmp/stages $(1).stages
-	@mv $(1).tmp/synth.log $(1).log
-	@mv $(1).tmp/report.txt $(1).report.txt
-	@mv $(1).tmp/netlist.v $(1).v
-	@mv $(1).tmp $(1).details
+	@mv $(1).$$PPID.tmp/stages $(1).stages
+	@mv $(1).$$PPID.tmp/synth.log $(1).log
+	@mv $(1).$$PPID.tmp/report.txt $(1).report.txt
+	@mv $(1).$$PPID.tmp/netlist.v $(1).v
+	@mv $(1).$$PPID.tmp $(1).details
 	@grep -E '^(SYNTH_WORST_SLACK_PS|CELLS|FLIP_FLOPS|CELL_AREA_UM2|MACROS|SLVT_SHARE_PCT|CELL_CHECK) ' $(1).report.txt | awk '!seen[$$0]++'
 endef
 
