@@ -337,6 +337,13 @@ module sfr_top_tb;
     end
   end
 
+  // Registers hold any value until the first reset has reached them
+  bit started = 0;
+
+  always @(posedge rst_n) begin
+    started = 1;
+  end
+
   longint epoch_end_cycle;
 
   always @(posedge clk) begin
@@ -350,7 +357,7 @@ module sfr_top_tb;
   always @(posedge clk) begin
     logic [3:0] pulse;
     pulse = {dut.u_pipe3.epoch_start, dut.u_pipe2.epoch_start, dut.u_pipe1.epoch_start, dut.u_pipe0.epoch_start};
-    if (pulse != 4'b0000) begin
+    if (started && dut.pipe_rst_n == 4'b1111 && pulse != 4'b0000) begin
       check(pulse == 4'b1111, "epoch_start reaches all four partitions in one cycle");
       epoch_start_cycle = cycle;
       epoch_starts++;
@@ -359,7 +366,7 @@ module sfr_top_tb;
 
   // The four thresholds always agree
   always @(posedge clk) begin
-    if (dut.core_reset_n) begin
+    if (started && dut.pipe_rst_n == 4'b1111) begin
       if (!(dut.u_pipe0.thresh_rank == dut.u_pipe1.thresh_rank &&
             dut.u_pipe0.thresh_rank == dut.u_pipe2.thresh_rank &&
             dut.u_pipe0.thresh_rank == dut.u_pipe3.thresh_rank)) begin
