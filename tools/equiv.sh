@@ -8,6 +8,9 @@ set -euo pipefail
 # The checker refuses paths through symbolic links and inputs in its own
 # working folder, so it runs in the real folder with its inputs in in/.
 work=$(realpath -m "$EQ_DIR")
+mkdir -p "$(dirname "$work")"
+exec 9> "$work.lock"
+flock 9
 rm -rf "$work"
 mkdir -p "$work/in"
 
