@@ -333,6 +333,29 @@ $(EQ_DIR).pass: $(EQ_DIR).inputs
 	@$(EQ_ENV) $(EQUIV_RUN) > $(EQ_DIR).log 2>&1 || { cat $(EQ_DIR).log; exit 1; }
 	@cp $(EQ_DIR)/verdict.txt $@
 
+# The job must prove the synthesized counter and refuse it with one gate
+# changed, by the checker's exit codes 0 and 1.
+EQ_TEST_DIR := $(BUILD_DIR)/eq/test
+
+.PHONY: test-eq
+test-eq: $(KIT_FILES)
+	@rm -rf $(EQ_TEST_DIR) && mkdir -p $(EQ_TEST_DIR)
+	@for netlist in good bad; do \
+	    status=0; \
+	    EQ_DIR=$(EQ_TEST_DIR)/$$netlist EQ_TOP=equiv_counter \
+	    EQ_NETLIST=$(CELL_CASES)/equiv_counter_$$netlist.v EQ_STAGES= \
+	    EQ_FILES=$(CELL_CASES)/equiv_counter.sv EQ_LIBS="$(SYNTH_LIBS)" EQ_MACRO_LIBS= \
+	    EQ_CLOCKS=clk EQ_SCAN=0 EQ_THREADS=$(EQUIV_THREADS) EQ_WALL_S=300 \
+	    SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
+	    $(EQUIV_RUN) > $(EQ_TEST_DIR)/$$netlist.log 2>&1 || status=$$?; \
+	    expected=$$([[ $$netlist == good ]] && echo 0 || echo 1); \
+	    if [[ $$status != $$expected ]]; then \
+	        tail -n 5 $(EQ_TEST_DIR)/$$netlist.log; \
+	        echo "$$netlist netlist: exit $$status, expected $$expected"; exit 1; \
+	    fi; \
+	    echo "$$netlist netlist: exit $$status as expected"; \
+	done
+
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
@@ -351,5 +374,6 @@ help:
 	@echo "make count-rows               sfr_pipe at ROWS = $(ROWS_CHOICES)"
 	@echo "make check-cells LEVEL=L      approved list and SLVT share at every checkpoint of L"
 	@echo "make test-cells               the cell checks on their bad inputs"
+	@echo "make test-eq                  the equivalence job on a good and a bad netlist"
 	@echo "make eq LEVEL=L [EQ_NETLIST=F] equivalence of a netlist of L with the RTL"
 	@echo "LEVEL is one of $(LEVELS); tools/README.rst names the tool of each step."
