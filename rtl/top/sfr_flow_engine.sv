@@ -38,6 +38,16 @@ module sfr_flow_engine
   output engine_events_t            events
 );
 
+  // Bit i is set when a bit below i is set, by a prefix OR of log depth
+  function automatic logic [MATCHES-1:0] below(input logic [MATCHES-1:0] bits);
+    logic [MATCHES-1:0] prefix;
+    prefix = bits;
+    for (int shift = 1; shift < MATCHES; shift = 2 * shift) begin
+      prefix = prefix | (prefix << shift);
+    end
+    return prefix << 1;
+  endfunction
+
   // ==========================================================================
   // Frame
   // ==========================================================================
@@ -197,15 +207,19 @@ module sfr_flow_engine
     end
   end
 
+  // The tag is copied for the way compare in phase 1, away from the head's
+  // fan-out to the overflow compare
+  logic [TAG_W-1:0]            i_tag;
+
   sfr_gated_register #(
-    .WIDTH (OVERFLOW_ENTRIES + 2)
+    .WIDTH (OVERFLOW_ENTRIES + 2 + TAG_W)
   ) u_index_stage (
     .clk     (clk),
     .scan_en (test_mode),
     .reset_n (rst_n),
     .load    (index_read),
-    .d       ({overflow_hit, way_valid[head.set]}),
-    .q       ({i_overflow_hit, i_way_valid})
+    .d       ({overflow_hit, way_valid[head.set], head.tag}),
+    .q       ({i_overflow_hit, i_way_valid, i_tag})
   );
 
   // Way match on the read data
@@ -218,12 +232,12 @@ module sfr_flow_engine
   assign way0 = index_rdata[WAY_W-1:0];
   assign way1 = index_rdata[2*WAY_W-1:WAY_W];
 
-  assign i_matches[0] = i_way_valid[0] && (way0[TAG_W-1:0] == head.tag);
-  assign i_matches[1] = i_way_valid[1] && (way1[TAG_W-1:0] == head.tag);
+  assign i_matches[0] = i_way_valid[0] && (way0[TAG_W-1:0] == i_tag);
+  assign i_matches[1] = i_way_valid[1] && (way1[TAG_W-1:0] == i_tag);
   assign i_matches[MATCHES-1:2] = i_overflow_hit;
 
   // Matches are tried way 0 first, then way 1, then the overflow entries in order
-  assign i_first = i_matches & (~i_matches + MATCHES'(1));
+  assign i_first = i_matches & ~below(i_matches);
 
   always_comb begin
     i_first_slot = '0;
@@ -248,7 +262,7 @@ module sfr_flow_engine
   logic [MATCHES-1:0]          i_rest;
   logic                        i_last;
 
-  assign i_overflow_rest   = i_overflow_hit & (i_overflow_hit - 1'b1);
+  assign i_overflow_rest   = i_overflow_hit & below({i_overflow_hit, 2'b00})[MATCHES-1:2];
   assign i_overflow_none   = (i_overflow_hit == '0);
   assign i_overflow_single = (i_overflow_rest == '0);
 
@@ -283,8 +297,8 @@ module sfr_flow_engine
   logic                        c_free;
   logic                        c_try;
   logic [MATCHES-1:0]          c_next;
+  logic [MATCHES-1:0]          c_next_q;
   logic [SLOT_W-1:0]           c_next_slot;
-  logic [SLOT_W-1:0]           c_next_slot_q;
   logic                        c_pending_single_q;
   logic                        c_confirm;
 
@@ -297,31 +311,31 @@ module sfr_flow_engine
   assign c_free    = !c_valid || c_leave;
   assign c_confirm = c_try && (record_rdata[FLOW_KEY_W-1:0] == c_cand.key);
 
-  // Next match, prepared in phase 0 for the end of phase 1
-  assign c_next = c_pending & (~c_pending + 1'b1);
-
-  always_comb begin
-    c_next_slot = '0;
-    if (c_next[0]) begin
-      c_next_slot = c_word[WAY_W-1 -: SLOT_W];
-    end
-    if (c_next[1]) begin
-      c_next_slot = c_word[2*WAY_W-1 -: SLOT_W];
-    end
-    for (int e = 0; e < OVERFLOW_ENTRIES; e++) begin
-      if (c_next[2+e]) begin
-        c_next_slot = overflow_slot[e];
-      end
-    end
-  end
+  // Next match: picked in phase 0, its slot selected in phase 1
+  assign c_next = c_pending & ~below(c_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c_next_slot_q      <= '0;
+      c_next_q           <= '0;
       c_pending_single_q <= 1'b1;
     end else begin
-      c_next_slot_q      <= c_next_slot;
-      c_pending_single_q <= ((c_pending & (c_pending - 1'b1)) == '0);
+      c_next_q           <= c_next;
+      c_pending_single_q <= ((c_pending & below(c_pending)) == '0);
+    end
+  end
+
+  always_comb begin
+    c_next_slot = '0;
+    if (c_next_q[0]) begin
+      c_next_slot = c_word[WAY_W-1 -: SLOT_W];
+    end
+    if (c_next_q[1]) begin
+      c_next_slot = c_word[2*WAY_W-1 -: SLOT_W];
+    end
+    for (int e = 0; e < OVERFLOW_ENTRIES; e++) begin
+      if (c_next_q[2+e]) begin
+        c_next_slot = overflow_slot[e];
+      end
     end
   end
 
@@ -361,11 +375,11 @@ module sfr_flow_engine
         c_last    <= i_last;
         c_stale   <= i_busy;
       end else begin
-        c_pending <= c_pending & ~c_next;
+        c_pending <= c_pending & ~c_next_q;
         c_hit     <= c_confirm;
         c_last    <= c_pending_single_q;
         if (!c_confirm) begin
-          c_slot  <= c_next_slot_q;
+          c_slot  <= c_next_slot;
         end
       end
     end else if (insert_start) begin
