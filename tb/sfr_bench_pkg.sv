@@ -1598,13 +1598,14 @@ package sfr_bench_pkg;
 
     bit hold_traffic = 0;
 
+    // every flow in turn, so that the heap fills and ranks decide admission
     task config_traffic(ref flow_t flows [$], ref int flow_pipe [$], ref bit stop);
-      int index;
+      int index = 0;
       while (!stop) begin
         while (hold_traffic)
           @(posedge vif.clk);
-        index = random.below(flows.size());
         send_sparse(flow_pipe[index], flow_descriptor(flows[index], 16'(packet_length(random)), random));
+        index = (index + 1) % flows.size();
       end
     endtask
 
@@ -1629,9 +1630,9 @@ package sfr_bench_pkg;
       watchdog_cycles = 300000;
       exact = 1;
       start_up();
-      for (int index = 0; index < 64; index++) begin
+      for (int index = 0; index < 280; index++) begin
         flow = fresh_flow(index % PIPES);
-        if (index % 2 == 0)
+        if (index % 4 < 2)
           flow.profile = 4'd3;
         flows.push_back(flow);
         flow_pipe.push_back(index % PIPES);
@@ -1642,7 +1643,7 @@ package sfr_bench_pkg;
       fork
         config_traffic(flows, flow_pipe, stop);
         begin
-          wait_cycles(3000);
+          wait_cycles(6000);
           for (int row = 0; row < rows; row++)
             reg_write(pipe_address(1, P_HASH_SEED + 8'(row)), random.next32());
           profile = {6'd0, 5'b00011, 5'b00001, 8'h02, 8'h12};
@@ -1658,7 +1659,7 @@ package sfr_bench_pkg;
 
           // a length ahead of the timer ends the epoch when the timer reaches it
           calibrate();
-          length = 32'(vif.cycle - epoch_start_low) + 32'd6000;
+          length = 32'(vif.cycle - epoch_start_low) + 32'd8000;
           reg_write(A_EPOCH_LENGTH, length);
           reg_check(A_EPOCH_LENGTH, "EPOCH_LENGTH");
           end_cycle = epoch_start_low + longint'(length);
@@ -1684,11 +1685,11 @@ package sfr_bench_pkg;
         config_traffic(flows, flow_pipe, stop);
         begin
           // admission acts at once, so it changes between descriptors
-          wait_cycles(4000);
+          wait_cycles(9000);
           admit_between(3, 0);
           wait_cycles(1500);
           admit_between(3, 1);
-          wait_cycles(2000);
+          wait_cycles(4000);
           stop = 1;
         end
       join

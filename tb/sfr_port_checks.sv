@@ -7,7 +7,6 @@ module sfr_port_checks (
   input logic         reg_clk,
   input logic         rst_n,
   input logic         reg_rst_n,
-  input logic [3:0]   desc_valid,
   input logic [3:0]   desc_ready,
   input logic         exp_valid,
   input logic         exp_ready,
@@ -18,7 +17,6 @@ module sfr_port_checks (
 );
 
   int errors = 0;
-  int transfers_in_reset = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -26,37 +24,42 @@ module sfr_port_checks (
       $display("BENCH FAIL port rule at %0.3f ns: %s", $realtime, text);
   endfunction
 
+  // Inputs are taken as the design samples them, at the rising edge. Outputs
+  // are read at the falling edge, once the cycle's values have settled.
+
   // ------------------------------------------------------------------------
   // Core clock side
   // ------------------------------------------------------------------------
 
   // Reset depth from the first edge that samples rst_n low: synchronizer
   // output in cycle 2, top reset register in cycle 3, partition register in
-  // cycle 4. Bit k of the history is rst_n as sampled k edges ago.
+  // cycle 4. Bit k of the history is rst_n as sampled k rising edges ago.
   logic [7:0]   core_history = '1;
   int           core_edges = 0;
   bit           core_reset_seen = 0;
+  logic         exp_ready_at_edge;
+
+  always @(posedge clk) begin
+    core_history      <= {core_history[6:0], rst_n};
+    core_edges        <= core_edges + 1;
+    exp_ready_at_edge <= exp_ready;
+    if (!rst_n)
+      core_reset_seen <= 1;
+  end
+
   bit           pipe_reset_last;
   bit           top_reset_last;
   logic [3:0]   ready_last;
   logic         exp_valid_last;
-  logic         exp_ready_last;
   logic [191:0] exp_data_last;
 
-  always @(posedge clk) begin
-    logic [7:0] history;
-    bit         top_reset;
-    bit         pipe_reset;
+  always @(negedge clk) begin
+    bit top_reset;
+    bit pipe_reset;
 
-    history      = {core_history[6:0], rst_n};
-    core_history <= history;
-    core_edges   <= core_edges + 1;
-    if (!rst_n)
-      core_reset_seen <= 1;
-
-    // the cycle that ends at this edge
-    top_reset  = !history[3];
-    pipe_reset = !history[4];
+    // the cycle that began at the last rising edge
+    top_reset  = !core_history[2];
+    pipe_reset = !core_history[3];
 
     if (core_reset_seen && core_edges >= 8) begin
 
@@ -67,8 +70,6 @@ module sfr_port_checks (
         else if (pipe_reset) begin
           if (desc_ready[pipe])
             fail($sformatf("desc%0d_ready high while partition %0d is in reset", pipe, pipe));
-          if (desc_ready[pipe] && desc_valid[pipe])
-            transfers_in_reset++;
         end else if (pipe_reset_last) begin
           if (!desc_ready[pipe])
             fail($sformatf("desc%0d_ready low in the first cycle out of reset", pipe));
@@ -76,13 +77,13 @@ module sfr_port_checks (
           fail($sformatf("desc%0d_ready %0d in two consecutive cycles", pipe, desc_ready[pipe]));
       end
 
-      // export port
+      // export port: a record not taken at the last edge must stay
       if ($isunknown(exp_valid))
         fail("exp_valid is unknown");
       else if (top_reset) begin
         if (exp_valid)
           fail("exp_valid high while the top is in reset");
-      end else if (!top_reset_last && exp_valid_last && !exp_ready_last) begin
+      end else if (!top_reset_last && exp_valid_last && !exp_ready_at_edge) begin
         if (!exp_valid)
           fail("exp_valid fell before its record was taken");
         else if (exp_data !== exp_data_last)
@@ -90,12 +91,11 @@ module sfr_port_checks (
       end
     end
 
-    pipe_reset_last <= pipe_reset;
-    top_reset_last  <= top_reset;
-    ready_last      <= desc_ready;
-    exp_valid_last  <= exp_valid;
-    exp_ready_last  <= exp_ready;
-    exp_data_last   <= exp_data;
+    pipe_reset_last = pipe_reset;
+    top_reset_last  = top_reset;
+    ready_last      = desc_ready;
+    exp_valid_last  = exp_valid;
+    exp_data_last   = exp_data;
   end
 
   // ------------------------------------------------------------------------
@@ -107,34 +107,36 @@ module sfr_port_checks (
   logic [7:0]  reg_history = '1;
   int          reg_edges = 0;
   bit          reg_reset_seen = 0;
+  logic        req_at_edge;
+
+  always @(posedge reg_clk) begin
+    reg_history <= {reg_history[6:0], reg_rst_n};
+    reg_edges   <= reg_edges + 1;
+    req_at_edge <= csr_req;
+    if (!reg_rst_n)
+      reg_reset_seen <= 1;
+  end
+
   bit          bridge_reset_last;
-  logic        req_last;
   logic        ack_last;
   logic [31:0] rdata_last;
 
-  always @(posedge reg_clk) begin
-    logic [7:0] history;
-    bit         bridge_reset;
+  // A host in the same reset drops its request when the reset is asserted,
+  // so the handshake rules rest until four edges have sampled the reset high.
+  always @(negedge reg_clk) begin
+    bit bridge_reset;
+    bridge_reset = !reg_history[2];
 
-    history     = {reg_history[6:0], reg_rst_n};
-    reg_history <= history;
-    reg_edges   <= reg_edges + 1;
-    if (!reg_rst_n)
-      reg_reset_seen <= 1;
-    bridge_reset = !history[3];
-
-    // A host in the same reset drops its request when the reset is asserted,
-    // so the handshake rules rest until four edges have sampled the reset high.
     if (reg_reset_seen && reg_edges >= 8) begin
       if ($isunknown(csr_ack))
         fail("csr_ack is unknown");
       else if (bridge_reset) begin
         if (csr_ack)
           fail("csr_ack high while the register domain is in reset");
-      end else if (history[3:0] == 4'b1111 && !bridge_reset_last) begin
-        if (csr_ack && !ack_last && !csr_req)
+      end else if (reg_history[3:0] == 4'b1111 && !bridge_reset_last) begin
+        if (csr_ack && !ack_last && !req_at_edge)
           fail("csr_ack rose with no request");
-        if (!csr_ack && ack_last && req_last)
+        if (!csr_ack && ack_last && req_at_edge)
           fail("csr_ack fell while csr_req was still high");
         if (csr_ack && ack_last && csr_rdata !== rdata_last)
           fail("csr_rdata changed while csr_ack was high");
@@ -143,10 +145,9 @@ module sfr_port_checks (
       end
     end
 
-    bridge_reset_last <= bridge_reset;
-    req_last          <= csr_req;
-    ack_last          <= csr_ack;
-    rdata_last        <= csr_rdata;
+    bridge_reset_last = bridge_reset;
+    ack_last          = csr_ack;
+    rdata_last        = csr_rdata;
   end
 
 endmodule
