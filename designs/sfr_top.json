@@ -93,6 +93,7 @@
   "spec": "doc/specification.rst",
   "model": "model/sfr_model_pkg.sv",
   "macros": [
+    "sfr_pipe",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_128x64",
