@@ -77,9 +77,11 @@ set column_x0 [expr {[um [[[dict get $partitions [expr {$partition_count - 1}]] 
 # -----------------------------------------------------------------------------
 
 # Record table, record counters and heap stand in one stack along the west
-# side of the column, mirrored so that their pins face the column's logic.
-# The index stands at the north end of the east edge, facing west, and the
-# export pins take the rest of that edge.
+# side of the column, from its south end, mirrored so that their pins face
+# the column's logic. Candidates reach the column at its south end from the
+# collector, and each of them reads the index and then the record table, so
+# the index stands at the south end too, facing the stack across a logic
+# channel. The export pins take the north part of the east edge.
 proc find_macro {master} {
     global block
     set found [lsearch -all -inline [lmap inst [$block getInsts] {
@@ -91,29 +93,32 @@ proc find_macro {master} {
     return [lindex $found 0]
 }
 
-# place_macro puts a macro on the routing tracks, which can lift it past the
-# core's edge by a few nanometres; it is then moved down by one track.
+# place_macro puts a macro on the routing tracks, which can move it past the
+# core's edge by a few nanometres; it is then moved back by one track.
 proc place_inside {inst x y orient} {
-    global core core_y1
-    set height [um [[$inst getMaster] getHeight]]
+    global core
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-    while {[[$inst getBBox] yMax] > [$core yMax] || [[$inst getBBox] xMax] > [$core xMax]} {
-        set y [expr {$y - 0.048}]
-        $inst setPlacementStatus PLACED
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    foreach {outside step} {
+        {[[$inst getBBox] yMax] > [$core yMax]} -0.048
+        {[[$inst getBBox] yMin] < [$core yMin]} 0.048
+    } {
+        while $outside {
+            set y [expr {$y + $step}]
+            $inst setPlacementStatus PLACED
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        }
     }
     um [[$inst getBBox] yMin]
 }
 
-set y $core_y1
-foreach master [list $record_table $record_counters $heap] {
+set y $core_y0
+foreach master $sram_stack {
     set inst [find_macro $master]
-    set y [place_inside $inst $column_x0 [expr {$y - [um [[$inst getMaster] getHeight]]}] MY]
+    place_inside $inst $column_x0 $y MY
+    set y [um [[$inst getBBox] yMax]]
 }
-set index_inst [find_macro $index]
-set index_width [um [[$index_inst getMaster] getWidth]]
-set index_height [um [[$index_inst getMaster] getHeight]]
-place_inside $index_inst [expr {$core_x1 - $index_width}] [expr {$core_y1 - $index_height}] R0
+set stack_east [um [[[find_macro [lindex $sram_stack 0]] getBBox] xMax]]
+place_inside [find_macro $index_master] [expr {$stack_east + $index_offset_um}] $core_y0 R0
 
 # -----------------------------------------------------------------------------
 # Keep-outs, rows and taps
@@ -203,9 +208,9 @@ place_column $csr_pins $pin_layer_horizontal 0 [expr {$core_y0 + 1.0}] $side_pin
 set scan_pins [concat [bus_bits scan_en] [bus_bits test_mode] [bus_bits scan_in] [bus_bits scan_out]]
 place_row $scan_pins $pin_layer_vertical [expr {$core_x0 + 5.0}] 0 $south_pin_pitch_um
 
-# Export pins up the east edge from its south end.
+# Export pins down the east edge from its north end.
 set export_pins [concat [bus_bits exp_valid] [bus_bits exp_data] [bus_bits exp_ready]]
-place_column $export_pins $pin_layer_horizontal $die_x1 [expr {$core_y0 + 1.0}] $side_pin_pitch_um
+place_column $export_pins $pin_layer_horizontal $die_x1 [expr {$core_y1 - 1.0}] [expr {-$side_pin_pitch_um}]
 
 set unplaced [lmap bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] ne "NONE" || [$bterm getSigType] in {POWER GROUND}} continue

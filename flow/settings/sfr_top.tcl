@@ -16,10 +16,12 @@ set north_strip_rows         15
 set south_strip_rows         130
 set east_column_um           60.0
 
-set record_table             fakeram_256x128
-set record_counters          fakeram_256x64
-set heap                     fakeram7_128x64
-set index                    fakeram7_256x32
+set record_table_master      fakeram_256x128
+set record_counters_master   fakeram_256x64
+set heap_master              fakeram7_128x64
+set index_master             fakeram7_256x32
+set sram_stack               [list $record_table_master $record_counters_master $heap_master]
+set index_offset_um          20.0
 set sram_halo_x_um           2.16
 set sram_halo_y_um           0.54
 
