@@ -5,3 +5,6 @@ pipe-003,sfr_pipe,3_place,9.5,0.0,-1.9,-33.3,0,,5357.4,53.9,b57a0eb,sfr_pipe_fir
 pipe-004,sfr_pipe,3_place,6.3,0.0,-3.5,-33.3,0,,5355.7,53.8,b57a0eb,sfr_pipe_first_placement.rst
 pipe-005,sfr_pipe,3_2_global (failed),,,,,,,,,b57a0eb,sfr_pipe_channel_fences.rst
 pipe-006,sfr_pipe,3_place,9.3,0.0,-1.9,-33.1,2,,5356.6,53.9,13de95c,sfr_pipe_grid_pitch.rst
+top-001,sfr_top,3_place,-3.9,-7.2,-2.8,10.8,113,,5411.4,16.2,c42457a,sfr_top_sram_column.rst
+top-002,sfr_top,3_place,5.8,0.0,-16.2,23.7,170,,5406.8,16.2,c42457a,sfr_top_sram_column.rst
+top-003,sfr_top,3_place,56.4,0.0,25.7,11.2,90,,5413.2,16.2,10fbb69,sfr_top_sram_column.rst
