@@ -74,6 +74,16 @@ set_output_delay {*}$register_reference -max 5000 $register_outputs
 set_output_delay {*}$register_reference -min    0 $register_outputs
 
 # -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Chains 0 to 7 shift on clk and chain 8 on reg_clk. The mode files time them.
+set core_scan_inputs      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set register_scan_inputs  [get_ports {scan_in[8]}]
+set register_scan_outputs [get_ports {scan_out[8]}]
+
+# -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
 

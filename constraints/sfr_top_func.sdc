@@ -29,6 +29,9 @@ source [file join [file dirname [info script]] sfr_top_common.sdc]
 # Scan outputs
 # -----------------------------------------------------------------------------
 
-# The scan outputs are observed only in scan shift, whose constraints time
-# them. Here they carry the last functional register of each chain.
-set_false_path -to [get_ports {scan_out[*]}]
+# Nothing samples the scan outputs in functional mode, where they carry the
+# last register of each chain. A nominal budget keeps them within the cycle.
+set_output_delay {*}$core_reference     -max 100 $core_scan_outputs
+set_output_delay {*}$core_reference     -min   0 $core_scan_outputs
+set_output_delay {*}$register_reference -max 100 $register_scan_outputs
+set_output_delay {*}$register_reference -min   0 $register_scan_outputs

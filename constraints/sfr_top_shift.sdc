@@ -25,12 +25,6 @@ source [file join [file dirname [info script]] sfr_top_common.sdc]
 # Scan ports
 # -----------------------------------------------------------------------------
 
-# Chains 0 to 7 shift on clk and chain 8 on reg_clk.
-set core_scan_inputs      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set register_scan_inputs  [get_ports {scan_in[8]}]
-set register_scan_outputs [get_ports {scan_out[8]}]
-
 set_input_delay  {*}$core_reference     -max 4000 $core_scan_inputs
 set_input_delay  {*}$core_reference     -min    0 $core_scan_inputs
 set_output_delay {*}$core_reference     -max 4000 $core_scan_outputs

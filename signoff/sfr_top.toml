@@ -23,8 +23,15 @@ name = "shift"
 sdc  = ["constraints/sfr_top_shift.sdc"]
 
 # -----------------------------------------------------------------------------
-# Port budgets in scan shift
+# Port budgets beyond the specification's
 # -----------------------------------------------------------------------------
+
+# Nothing samples the scan outputs in functional mode, so a nominal budget
+# only keeps them settling within the cycle.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.100]
 
 # The functional ports keep their budgets while the chains shift.
 [[timing.port]]
