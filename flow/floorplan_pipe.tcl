@@ -146,20 +146,31 @@ proc place_row {names x pitch y} {
     }
 }
 
-# Descriptor pins run in bit order over the two channels, west to east,
-# half of the bus above each channel.
+# The channels are the gaps between neighbouring SRAMs. Descriptor pins run
+# in bit order over them, west to east, an equal share above each.
+set edges [lsort -real -index 0 [lmap name [dict values $srams] {
+    set box [[$block findInst $name] getBBox]
+    list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}]]
+set channel_spans {}
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    if {[lindex $right 0] - [lindex $left 1] > 1.0} {
+        lappend channel_spans [list [lindex $left 1] [lindex $right 0]]
+    }
+}
 set north_pins [concat [bus_bits desc_valid] [bus_bits desc_data] [bus_bits desc_ready]]
-set per_channel [expr {int(ceil([llength $north_pins] / double($channels)))}]
-for {set channel 0} {$channel < $channels} {incr channel} {
-    set west [expr {$core_x0 + (2 * $channel + 1) * $sram_width_um + $channel * $channel_um}]
-    set names [lrange $north_pins [expr {$channel * $per_channel}] [expr {($channel + 1) * $per_channel - 1}]]
-    set span [expr {([llength $names] - 1) * $north_pin_pitch_um}]
-    set x [expr {$west + ($channel_um - $span) / 2.0}]
+set per_channel [expr {int(ceil([llength $north_pins] / double([llength $channel_spans])))}]
+set first 0
+foreach span $channel_spans {
+    set names [lrange $north_pins $first [expr {$first + $per_channel - 1}]]
+    incr first $per_channel
+    set width [expr {([llength $names] - 1) * $north_pin_pitch_um}]
+    set x [expr {([lindex $span 0] + [lindex $span 1] - $width) / 2.0}]
     place_row $names $x $north_pin_pitch_um $die_y1
 }
 
-# The clock pin sits at the centre of the south edge with a free track on
-# each side; the interfaces fan out west and east of it.
+# The clock pin sits at the centre of the south edge with a gap on each
+# side; the interfaces fan out west and east of it.
 set centre [expr {($core_x0 + $core_x1) / 2.0}]
 place_pin -pin_name clk -layer $pin_layer -location [list [on_track $centre] 0] -force_to_die_boundary
 

@@ -254,16 +254,19 @@ if {$level eq "sfr_pipe"} {
     result sram_rows [expr {[llength $problems] == 0}] \
         [expr {[llength $problems] ? [join $problems "; "] : "west to east, pairs facing their channels"}]
 
+    set edges [lsort -integer -index 0 [lmap macro [dict values $rows] {
+        list [[$macro getBBox] xMin] [[$macro getBBox] xMax]
+    }]]
     set channel_low {}
     set channel_high {}
-    for {set row 0} {$row + 1 < $sketch_rows && [dict exists $rows [expr {$row + 1}]]} {incr row 2} {
-        set left [[dict get $rows $row] getBBox]
-        set right [[dict get $rows [expr {$row + 1}]] getBBox]
-        set width [um [expr {[$right xMin] - [$left xMax]}]]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set width [um [expr {[lindex $right 0] - [lindex $left 1]}]]
+        if {$width < 1.0} continue
         result channel [expr {abs($width - $channel_um) < 0.5}] \
-            [format "rows %d and %d: %.2f um apart, planned %.1f" $row [expr {$row + 1}] $width $channel_um]
-        lappend channel_low [um [$left xMax]]
-        lappend channel_high [um [$right xMin]]
+            [format "%.2f um between SRAMs at %.1f and %.1f um, planned %.1f" \
+                $width [um [lindex $left 1]] [um [lindex $right 0]] $channel_um]
+        lappend channel_low [um [lindex $left 1]]
+        lappend channel_high [um [lindex $right 0]]
     }
 
     set north [concat [bus desc_valid] [bus desc_data*] [bus desc_ready]]
