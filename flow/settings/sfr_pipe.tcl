@@ -63,6 +63,7 @@ set supply_pin_layer         M6
 set place_density            0.62
 
 set scan_band_um             1.08
+set scan_enable_fanout       64
 set scan_chain_ports         {clk {0 1 2 3 4 5 6 7}}
 set scan_chain_heads         {}
 set scan_pairs               {sync_q1 sync_q2}

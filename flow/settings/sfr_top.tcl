@@ -61,6 +61,7 @@ set cut_pitch_m8_m9_um       0.114
 set supply_pin_layer         M9
 
 set scan_band_um             1.08
+set scan_enable_fanout       64
 set scan_chain_ports         {clk {0 1 2 3 4 5 6 7} reg_clk {8}}
 set scan_chain_heads         [list 0 u_pipe3/scan_out\[0\] 1 u_pipe3/scan_out\[1\] 2 u_pipe3/scan_out\[2\] 3 u_pipe3/scan_out\[3\] 4 u_pipe3/scan_out\[4\] 5 u_pipe3/scan_out\[5\] 6 u_pipe3/scan_out\[6\] 7 u_pipe3/scan_out\[7\]]
 set scan_pairs               {sync_q1 sync_q2}

@@ -511,6 +511,37 @@ set spread [expr {[llength $spreads] ? [tcl::mathfunc::max {*}$spreads] : 0}]
 result chains [expr {[llength $chain_problems] == 0 && $unchained == 0 && $spread <= 1}] \
     "lengths $lengths, longest over shortest of a clock $spread, $unchained scan flip-flops outside a chain [lrange $chain_problems 0 3]"
 
+# Scan enable reaches every scan flip-flop through a tree of buffers and
+# inverter pairs, no net of it driving more than the planned fanout. Clock
+# gates may take their test enable from elsewhere.
+set enable_pins [dict size $scan_flops]
+set reached 0
+set inverted 0
+set widest 0
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}
+    }] {}]
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master]} {
+            incr reached
+            incr inverted $parity
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            lappend pending [list [[$inst findITerm Y] getNet] $parity]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            lappend pending [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
+        }
+    }
+}
+result scan_enable [expr {$reached == $enable_pins && $inverted == 0 && $widest <= $scan_enable_fanout}] \
+    "$reached of $enable_pins enable pins reached, $inverted of them inverted, widest net drives $widest (at most $scan_enable_fanout)"
+
 if {[info exists ::env(CHECK_CHAINS)] && [file exists $::env(CHECK_CHAINS)]} {
     set recorded {}
     foreach line [lrange [split [string trim [exec cat $::env(CHECK_CHAINS)]] "\n"] 1 end] {
