@@ -105,6 +105,7 @@ package sfr_bench_pkg;
       history.delete();
       engine_stopped   = 0;
       quiet_until      = 0;
+      big_inserts      = 0;
       deferred_pipe    = -1;
       pipe_epoch       = 0;
       top_epoch        = 0;
@@ -213,6 +214,7 @@ package sfr_bench_pkg;
     // next descriptor waits until both have settled. An insert abandoned for a
     // full set may hold the window too. Other outcomes need a frame.
     longint quiet_until = 0;
+    int     big_inserts = 0;
 
     function void pace(outcome_e outcome);
       longint settled_at;
@@ -256,6 +258,8 @@ package sfr_bench_pkg;
       end
       outcome = top_model.candidate(pipe, cand, vif.cycle, 0);
       pace(outcome);
+      if (outcome == OUT_INSERT && cand.estimate >= 32'h0100_0000)
+        big_inserts++;
       if (verbose)
         note($sformatf("top: pipe %0d key %h %s slot %0d", pipe, cand.key, outcome_name(outcome),
                        top_model.last_slot));
@@ -1079,7 +1083,7 @@ package sfr_bench_pkg;
               register_reset_pulse(5);
             end
           join
-          // the first vif.cycle after the reset ends
+          // the first cycle after the reset ends
           reg_read(A_ID, value);
           if (value !== ID_VALUE)
             mismatch($sformatf("ID read at once after register reset %0d gave %h", trial, value));
@@ -1373,17 +1377,19 @@ package sfr_bench_pkg;
       flow_t known [PIPES][$];
       flow_t flow;
       int    pipe;
-      int    next_new;
+      int    new_flows = 0;
+      int    index = 0;
 
       watchdog_cycles = 400000;
       exact = 1;
       start_up();
 
       // inserts with held updates between them
-      for (int index = 0; index < 200; index++) begin
-        pipe = index % PIPES;
+      for (int fill = 0; fill < 200; fill++) begin
+        pipe = fill % PIPES;
         flow = fresh_flow(pipe);
         known[pipe].push_back(flow);
+        new_flows++;
         send(pipe, flow_descriptor(flow, 16'(packet_length(random)), random));
         // held updates during the insert, never of the flow being inserted
         for (int update = 0; update < 4; update++) begin
@@ -1400,19 +1406,23 @@ package sfr_bench_pkg;
       check_exact_registers("after the fill");
 
       // then the heap is full and new flows keep coming
-      for (int index = 0; index < 1900; index++) begin
+      while (new_flows < 2050) begin
         pipe = index % PIPES;
+        index++;
         if (random.chance(15) && known[pipe].size() > 0)
           flow = known[pipe][random.below(known[pipe].size())];
         else begin
           flow = fresh_flow(pipe);
           known[pipe].push_back(flow);
+          new_flows++;
         end
         send_sparse(pipe, flow_descriptor(flow, 16'(packet_length(random)), random));
       end
       wait_idle();
-      note($sformatf("inserts %0d, rank drops %0d, full drops %0d", top_model.inserts,
-                     top_model.drop_rank, top_model.drop_full));
+      note($sformatf("%0d new flows: inserts %0d, full drops %0d", new_flows, top_model.inserts,
+                     top_model.drop_full));
+      if (top_model.inserts <= 300)
+        mismatch($sformatf("model: only %0d inserts, the heap did not turn over", top_model.inserts));
       ready_percent = 60;
       exact_epoch_end();
       check_exact_registers("after the export");
@@ -1587,6 +1597,9 @@ package sfr_bench_pkg;
         send_sparse(index % PIPES, flow_descriptor(fresh_flow(index % PIPES), 16'd65535, random));
       sparse_round(probes, probe_pipe, 1, 65535);
 
+      if (big_inserts < PIPES)
+        mismatch($sformatf("model: %0d inserts with estimates past 2^24, expected one per pipe",
+                           big_inserts));
       ready_percent = 80;
       exact_epoch_end();
       check_exact_registers("after the big estimates");
@@ -1699,7 +1712,7 @@ package sfr_bench_pkg;
     endtask
 
     // --------------------------------------------------------------------------
-    // export_backpressure: vif.exp_ready low for 10,000 cycles with traffic
+    // export_backpressure: exp_ready low for 10,000 cycles with traffic
     // --------------------------------------------------------------------------
 
     task test_export_backpressure();
