@@ -98,8 +98,9 @@ Rule      Statement
 P1        ``cand_valid`` is high for one cycle per candidate. The partition
           sends only while it holds a credit. It holds four after reset, one
           is spent per candidate and one returns per ``cand_credit`` pulse.
-P2        ``thresh_rank`` is registered at the partition input. A new value
-          is used by the admission compare two cycles after it arrives.
+P2        ``thresh_rank`` is registered at the partition input. A value
+          present at the pin in cycle c is used by the admission compare in
+          cycle c+1.
 P3        ``epoch_start`` is a one-cycle pulse. It is acted on at the next
           frame boundary (design specification, section 2.6).
 P4        Each ``cfg_valid`` pulse is answered by exactly one ``cfg_rvalid``
