@@ -18,21 +18,46 @@ at the end of the epoch. The partition is hardened once and placed four times
 approved cell list at 850 MHz (1.176 ns) at the slow corner (SS, 0.63 V,
 100 C).
 
-The planned size is given below. All counts are estimates until they are
-measured, and the measured figures are kept in the README.
+The planned size is given below. The first estimate was 26,000 cells for a
+partition and 14,000 for the top's own logic, 118,000 in all. The first
+full-size synthesis counted more, and the planned size below is corrected to
+it (section 1.1). The counts are estimates until the layout is final, and the
+README keeps the measured figures.
 
 =================  ==========  ============  ==========================================
 Level              Instances   Cells (each)  SRAM macros (each)
 =================  ==========  ============  ==========================================
-``sfr_pipe``       4           26,000        4 x ``fakeram_256x128``
-``sfr_top`` logic  1           14,000        ``fakeram_256x128``, ``fakeram_256x64``,
+``sfr_pipe``       4           31,400        4 x ``fakeram_256x128``
+``sfr_top`` logic  1           24,200        ``fakeram_256x128``, ``fakeram_256x64``,
                                              ``fakeram7_128x64``, ``fakeram7_256x32``
-Total                          118,000       20
+Total                          149,800       20
 =================  ==========  ============  ==========================================
 
-The parameter ``ROWS`` of ``sfr_pipe`` sets the number of sketch rows. It is
-planned at 4 and may be set from 3 to 5. Each row adds a hash unit, an update
-pipeline and one 256x128 SRAM.
+1.1 Number of sketch rows
+-------------------------
+
+The parameter ``ROWS`` of ``sfr_pipe`` sets the number of sketch rows. It may
+be set from 3 to 5. Each row adds a hash unit, an update pipeline and one
+256x128 SRAM. The first synthesis at the slow corner with the approved cells
+gave the counts below (``make count-rows``).
+
+======  ======  ===========  ===============  ================  =================
+ROWS    Cells   Flip-flops   Cell area um2    Macro area um2    Total area um2
+======  ======  ===========  ===============  ================  =================
+3       25,777  6,170        3,843            4,213             8,056
+4       31,351  7,266        4,645            5,618             10,263
+5       37,451  8,362        5,498            7,022             12,520
+======  ======  ===========  ===============  ================  =================
+
+Cells and macros are added by area, the only measure that they share. The
+planned partition, 5,100 um2 of cells and four macros of 5,617 um2, comes to
+10,717 um2, and ``ROWS`` = 4 is nearest to it (4% under). ``ROWS`` is
+therefore kept at 4, which also keeps the sixteen sketch SRAMs and twenty
+macros in all that the requirements name. The cell count is then corrected
+from 26,000 to 31,400. About 5,700 of the partition's cells and 7,600 of the
+top's are inverters behind flip-flops, because the approved flip-flops with a
+scan twin have an inverted output only and synthesis keeps every register's
+polarity, so that the equivalence check can pair registers.
 
 2. Partition function
 =====================
@@ -79,11 +104,16 @@ Cycle      Unit                    Work
                                    saturating add of the length
 11                                 SRAM write of the whole 128-bit word
 11         ``sfr_row_min``         minimum of the updated lane values (the estimate)
-12 to 15   ``sfr_admission``       generator step, reciprocal, rank, threshold compare
-16         ``sfr_cand_out``        candidate register, credit counter
+12         ``sfr_admission``       generator step, estimate normalised
+13                                 ``u`` normalised, reciprocal looked up
+14                                 19 x 19 multiply
+15                                 rank formed and compared with the threshold
+16         ``sfr_cand_out``        candidate register, credit check
 =========  ======================  ==================================================
 
 The read is issued in phase 0 and the write in phase 1, three cycles later.
+A candidate is on ``cand_valid`` in cycle 17. The key, length, parity, row-0
+hash and estimate travel in registers that are loaded every second cycle.
 
 2.3 Key select
 --------------
@@ -161,9 +191,11 @@ epoch change.
 ---------------------------------
 
 The top sends a one-cycle ``epoch_start`` pulse to the four partitions in the
-same cycle. The partition turns it into a marker that enters the key-select
-stage at the next frame boundary and then travels down the pipeline with the
-descriptors. Each stage switches to the new epoch when the marker reaches it.
+same cycle. The partition turns it into a marker that travels down the
+pipeline in the empty slot between two descriptors, so that it never shares a
+stage with one. If ``epoch_start`` is high at edge t, descriptors accepted up
+to edge t+1 are old and those accepted from edge t+2 on are new. Each stage
+switches to the new epoch when the marker passes it.
 
 ============================  ==================================================
 Stage reached by the marker   Switch
@@ -171,7 +203,8 @@ Stage reached by the marker   Switch
 key select (cycle 1)          working key profiles loaded from the shadow
                               registers, descriptor epoch parity toggled
 hash input (cycle 2)          working hash seeds loaded from the shadow registers
-read stage (cycle 8)          word-valid arrays cleared, row epoch toggled
+read stage (cycle 8)          word-valid arrays cleared, row epoch toggled,
+                              ``EPOCH_CHANGES`` counted
 admission (cycle 12)          generator reloaded if a new seed was written
 ============================  ==================================================
 
@@ -231,7 +264,8 @@ Bits       Field
 196        epoch parity of the descriptor
 =========  =======================================
 
-The four partitions are identical and have no pipe number input.
+The four partitions are identical and have no pipe number input. A
+returned credit can be spent two cycles after its pulse.
 
 3. Top function
 ===============
@@ -243,12 +277,14 @@ Each partition has a receiver of four entries in the top, placed under the
 partition. A receiver returns one ``cand_credit`` pulse for every entry that
 it frees. The collector is a chain of registered stages in the south strip,
 one under each partition, that carries a single candidate bus from west to
-east. The bus offers one slot every two cycles. Each slot has an owner pipe in
-rotation (0, 1, 2, 3). The owner fills the slot when it holds a candidate,
-and otherwise the first pipe east of it that holds one does, so no pipe gets
-less than a quarter of the slots. A slot is only offered when the flow
-engine's input queue has room for it. The collector adds the pipe number to
-the candidate.
+east. The bus offers one slot every two cycles. An offer starts at the east
+end, travels west one stage per cycle and opens the slot at stage 0, from
+where the slot travels east. Each slot has an owner pipe in rotation (0, 1,
+2, 3). The owner fills the slot when it holds a candidate, and otherwise the
+first pipe east of it that holds one does, so no pipe gets less than a
+quarter of the slots. The flow engine has an input queue of six entries, and
+a slot is offered only while the slots in flight and the queued candidates
+are fewer than six. The collector adds the pipe number to the candidate.
 
 3.2 Flow identity and index
 ---------------------------
@@ -288,7 +324,12 @@ which slots hold a live flow.
 
 The flow engine takes candidates from its input queue in arrival order, one
 frame of two cycles each, and discards (and counts in ``CAND_STALE``) a
-candidate whose epoch parity differs from the top's. For each candidate it
+candidate whose epoch parity differs from the top's. The index is read in
+phase 0 of frame F, the confirm read and key compare follow in frame F+1, and
+the held write or the insert decision is made in phase 0 of frame F+2. Each
+further confirm costs one more frame. ``CAND_RECEIVED`` counts every
+candidate taken and equals the sum of ``CAND_STALE``, ``HELD_UPDATES``,
+``HELD_DISCARDED``, ``INSERTS`` and the three drop counters. For each candidate it
 reads the index word of its set and searches the overflow table. Every valid
 way and overflow entry with the candidate's set and tag is a possible match.
 A match is confirmed by reading the record table at its slot and comparing
@@ -305,14 +346,18 @@ A flow with no confirmed match is new. It is inserted only if all of the
 following hold, otherwise it is dropped and counted by cause.
 
 =============================================  ========================
-Condition                                      Counter when it fails
+Condition, checked in this order               Counter when it fails
 =============================================  ========================
 rank below the current root (the threshold)    ``DROP_RANK``
-no insert in progress when its index was read  ``DROP_BUSY``
+no insert in progress at its index read or     ``DROP_BUSY``
+started since
 a free way in its set or a free overflow       ``DROP_FULL``
 entry, counting the way that the insert
 evicts
 =============================================  ========================
+
+An insert is in progress for the 32 cycles from its decision, also when it is
+abandoned for lack of a free location.
 
 The rank is checked again at the top because the threshold used in the
 partition can be up to three cycles old.
@@ -323,16 +368,18 @@ partition can be up to three cycles old.
 An insert takes the slot of the root, which holds the largest rank. It runs
 as follows, and no other insert is accepted for 32 cycles from its start.
 
-#. If the slot is held, the record table is read at the slot for the evicted
-   flow's set and location.
-#. The new flow's location is chosen: a free way of its set (the evicted way
-   counts as free when it is in the same set), else a free overflow entry
-   (the evicted entry counts as free), else the insert is abandoned and the
-   flow is dropped in ``DROP_FULL`` with nothing changed.
-#. The evicted location is cleared, the record table is written with the new
-   key and location, the index word or overflow entry is written, the
-   counters are written with the estimate and time, and the slot is marked
-   held (``INSERTS``).
+#. In phase 0 of a frame the insert is decided. If the root's slot is held,
+   the record table is read at the slot in phase 1 for the evicted flow's set
+   and location.
+#. In phase 0 of the next frame the new flow's location is chosen: a free way
+   of its set, way 0 first (the evicted way counts as free when it is in the
+   same set), else the lowest free overflow entry (the evicted entry counts as
+   free), else the insert is abandoned and the flow is dropped in
+   ``DROP_FULL`` with nothing changed.
+#. In phase 1 the evicted location is cleared, the record table is written
+   with the new key and location, the index word or overflow entry is
+   written, the counters are written with the estimate and time, and the slot
+   is marked held (``INSERTS``).
 #. The heap replaces its root with the new rank and the slot, and sifts it
    down (section 3.5).
 
@@ -350,7 +397,9 @@ i-1 of the 128x64 SRAM, node 2i in bits 31:0 and node 2i+1 in bits 63:32,
 each rank in bits 31:8 and slot in bits 7:0. Node 256 stands alone in word
 127, whose upper half is unused.
 
-An insert sifts down by the hole method. The new node is compared with the
+An insert sifts down by the hole method. The root level takes two cycles
+and each lower level a read, a compare and a write, so the root changes six
+cycles after the insert decision and the sift-down ends within 28 cycles. The new node is compared with the
 larger child of the hole (the left one on a tie, node 256 having no sibling),
 and the child moves up when its rank is strictly greater. Each level costs one
 read and one write of the SRAM. The root register is written once per insert,
@@ -369,14 +418,18 @@ again at the partition input, so the admission compare uses a new threshold
 in the third cycle after the root changes, in all four partitions in the same
 cycle.
 
+At every epoch change, the initialisation starts in the cycle of the change
+and slots are offered again when it ends.
+
 3.6 Epoch and export
 --------------------
 
 An epoch timer counts core cycles from the epoch start. The epoch ends when
 the count reaches or passes ``EPOCH_LENGTH``. The top then stops offering
-slots, lets the flow engine finish its queue and any insert, and exports one
-192-bit record for every held slot, in slot order, on ``exp_valid``,
-``exp_data`` and ``exp_ready``. The records are listed below.
+slots (one cycle later), lets the flow engine finish its queue and any
+insert, and exports one 192-bit record for every held slot, in slot order, on
+``exp_valid``, ``exp_data`` and ``exp_ready``. Each held slot takes at least
+three cycles and each free slot one. The records are listed below.
 
 =========  ===========================================
 Bits       Field
@@ -389,10 +442,12 @@ Bits       Field
 191:182    epoch number (``EPOCH_COUNT`` bits 9:0)
 =========  ===========================================
 
-After the last record the heap is initialised, the index valid bits, the
-overflow table and the held flags are cleared, the epoch parity is toggled,
-``epoch_start`` goes to the four partitions on equal-latency paths, the timer
-restarts and slots are offered again. The sketches and the timer therefore
+If the last record transfers in cycle c, the epoch changes in cycle c+1: the
+heap initialisation starts, the index valid bits, the overflow table and the
+held flags are cleared, the epoch parity is toggled and the timer restarts.
+``epoch_start`` is high at the four partitions in cycle c+3, in the same
+cycle, on equal-latency paths. Slots are offered again once the heap is
+initialised. The sketches and the timer therefore
 cover the same window, and back-pressure never cuts an export short.
 Descriptors that arrive during the export count in the old sketch. Their
 candidates carry the old parity and are discarded at the top (``CAND_STALE``)
@@ -413,10 +468,18 @@ which is synchronized back. The bridge accepts a new request only when the
 synchronized acknowledge of the last one is low.
 
 All configuration and status registers are in the core domain. The top
-decodes partition addresses and forwards them on each partition's ``cfg_*``
-port. The partition answers every ``cfg_valid`` with one ``cfg_rvalid`` pulse
-two cycles later (read data for a read, zero for a write), and the top sends
-no new request before that answer.
+decodes partition addresses (0x1000 to 0x13FF, pipe in address bits 9:8,
+offset in bits 7:0) and forwards them on each partition's ``cfg_*`` port. The
+partition answers every ``cfg_valid`` with one ``cfg_rvalid`` pulse two
+cycles later (read data for a read, zero for a write), and the top sends no
+new request before that answer. A write takes effect at the edge after
+``cfg_valid``. A shadow write in the cycle of the epoch copy belongs to the
+following epoch.
+
+``csr_ack`` rises four ``reg_clk`` cycles after ``csr_req`` for a top
+register and five for a partition register when the core clock runs at
+850 MHz. The bridge's capture registers are not reset, so a write that the
+core has taken completes after a register reset.
 
 4. Memories
 ===========
@@ -517,7 +580,10 @@ Address     Name              Type  Reset         Contents
 0x0019      ``EXPORTED``      RO    0             records exported
 ==========  ================  ====  ============  =========================================
 
-Counters are 32 bits wide, wrap, and are cleared only by the core reset. The
+Counters are 32 bits wide, wrap, and are cleared only by the core reset.
+Each counts one cycle after its event. ``STATUS`` bit 2 is high from the
+epoch end until the last record has transferred, and the record's epoch field
+is ``EPOCH_COUNT`` during the export. The
 partition registers appear at ``0x1000 + 0x100 * pipe + offset``, and the
 offsets below are the partition's ``cfg_addr``.
 
@@ -539,7 +605,8 @@ Offset      Name                  Type  Reset           Contents
 
 Shadow registers read back the last value written. They are copied to the
 working registers at the epoch change (section 2.6). ``CONTROL`` acts at
-once.
+once. Unused bits of ``CONTROL`` and ``KEY_PROFILE`` are not stored and read
+as zero, and ``HASH_SEED[r]`` for r of ``ROWS`` or more reads zero.
 
 7. Ports
 ========
@@ -582,4 +649,6 @@ Port                                             Dir    Width           Edge
 The scan chains are planned as eight core chains, each through the four
 partitions in order and then the top's own core flip-flops, and chain 8 for
 the register-clock flip-flops. The scan ports are declared in the RTL of both
-levels and the chains are stitched in the layout.
+levels and the chains are stitched in the layout. ``test_mode`` drives the
+test enable of the top's clock gates, and ``scan_en`` that of the
+partitions'.
