@@ -8,9 +8,11 @@ source $::env(FLOW_DIR)/open.tcl
 # Outline
 # -----------------------------------------------------------------------------
 
-initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin_um
+set core_box [list $core_margin_um $core_margin_um \
+    [expr {$core_margin_um + $core_sites * $site_um}] [expr {$core_margin_um + $core_rows * $row_um}]]
+set die_box [list 0 0 [expr {[lindex $core_box 2] + $core_margin_um}] [expr {[lindex $core_box 3] + $core_margin_um}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
-align_tracks
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 set block [ord::get_db_block]

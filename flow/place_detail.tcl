@@ -23,8 +23,7 @@ estimate_parasitics -placement
 # Utilization
 # -----------------------------------------------------------------------------
 
-# Standard cells with taps and buffers over the core less the macros, as
-# the specification defines it. Fill and decap do not count.
+# Standard cells with taps and buffers count, fill and decap do not.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -40,10 +39,10 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set outside_macros [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "place: %d cells, %.1f um2, core %.1f um2, macros %.1f um2" $cells $cell_area $core_area $macro_area]
-puts [format "place: utilization %.1f%% outside the macros, %.1f%% with them" $utilization $with_macros]
+puts [format "place: utilization %.1f%% outside the macros, %.1f%% with them" $outside_macros $with_macros]
 
 # -----------------------------------------------------------------------------
 # Timing at the slow corner
@@ -54,7 +53,7 @@ set tns [sta::total_negative_slack -max]
 puts [format "place: worst setup slack %.1f ps, WNS %.1f ps, TNS %.1f ps" $worst [expr {min(0.0, $worst)}] $tns]
 
 # The worst path to each of the 200 worst endpoints, by start and end
-# register, for the RTL owners.
+# register
 set paths [open $reports/3_place_paths.tsv w]
 puts $paths "slack_ps\tstartpoint\tendpoint"
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
@@ -65,7 +64,6 @@ close $paths
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $reports/3_place_ends.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/3_place_failing.tsv
 report_cell_usage > $reports/3_place_cells.rpt
 report_design_area
 
