@@ -8,3 +8,4 @@ pipe-006,sfr_pipe,3_place,9.3,0.0,-1.9,-33.1,2,,5356.6,53.9,13de95c,sfr_pipe_gri
 top-001,sfr_top,3_place,-3.9,-7.2,-2.8,10.8,113,,5411.4,16.2,c42457a,sfr_top_sram_column.rst
 top-002,sfr_top,3_place,5.8,0.0,-16.2,23.7,170,,5406.8,16.2,c42457a,sfr_top_sram_column.rst
 top-003,sfr_top,3_place,56.4,0.0,25.7,11.2,90,,5413.2,16.2,10fbb69,sfr_top_sram_column.rst
+top-004,sfr_top,3_place,58.0,0.0,-62.2,6.1,,,5433.7,16.3,8d547ff,sfr_top_sram_column.rst
