@@ -52,7 +52,28 @@ counters and the heap, mirrored to face east, and the index 20 um east of
 them facing west. The export pins run down the east edge from its north
 end.
 
-4. Open
+4. Threshold distribution
+=========================
+
+Run top-004 repeated top-003 with the outline built from explicit die and
+core boxes, the same geometry. Its placement took a different course
+(33,184 cells against 32,900) and the trial route showed the heap's root
+register driving the threshold registers under partition 0, about 600 um
+away, through fourteen weak buffers::
+
+    Startpoint: u_heap.root_rank[1]$_SDFFE_PP1P_
+    Endpoint: u_strip0.u_regs.thresh_rank[1]$_SDFF_PP1_
+    ...  load_slew5865/Y (BUFx2_ASAP7_75t_R)   17.7 fF   122.5 ps
+    -62.2   slack (VIOLATED)
+
+Setup repair on the global routes of the same database (not part of the
+placement stage) sized that chain to BUFx12f and BUFx16f repeaters and
+closed every endpoint: the path then arrives at 683.8 ps. The one-cycle hop
+from the root to the farthest strip register is therefore feasible, but it
+holds about 450 ps of wire, and it will bind again if the heap moves north
+or east.
+
+5. Open
 =======
 
 The trial route of top-003 leaves 90 tracks of overflow on 88 gcell edges,
