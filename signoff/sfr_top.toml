@@ -85,14 +85,7 @@ lib  = { slow = "build/sfr_pipe/views/sfr_pipe_slow.lib", typical = "build/sfr_p
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
 reason = "asynchronous reset pins, each into a plain two-flop synchronizer of its own clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "the resets are held inactive while the chains shift, and the synchronizer flip-flops are chain members"
 
 [[crossing]]
 scheme   = "synchroniser"
