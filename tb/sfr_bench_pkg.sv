@@ -106,6 +106,7 @@ package sfr_bench_pkg;
       engine_stopped   = 0;
       quiet_until      = 0;
       big_inserts      = 0;
+      pipe_switch_cycle = -1;
       deferred_pipe    = -1;
       pipe_epoch       = 0;
       top_epoch        = 0;
@@ -187,6 +188,9 @@ package sfr_bench_pkg;
     function void on_accept(int pipe, desc_t descriptor);
       sample_t   sample;
       flow_key_t key;
+
+      if (pipe_switch_cycle > 0 && vif.cycle >= pipe_switch_cycle)
+        switch_pipes();
 
       if (measure_gaps && accepted[pipe] > 0 && vif.cycle - last_accept[pipe] != 2)
         gap_errors++;
@@ -338,6 +342,8 @@ package sfr_bench_pkg;
                              record.time_seen, low, high));
       end
       export_index++;
+      if (export_index == expected_records.size())
+        pipe_switch_cycle = vif.cycle + 5;
     endfunction
 
     function void loose_record(record_t record);
@@ -650,14 +656,27 @@ package sfr_bench_pkg;
       end
     endtask
 
+    // A last record taken in cycle c puts epoch_start at the partitions in
+    // cycle c+3, so descriptors seen from cycle c+5 on belong to the new epoch.
+    // -1: no switch due, 0: switched already, else the first new cycle.
+    longint pipe_switch_cycle = -1;
+    int     boundary_tail = 40;
+
+    function void switch_pipes();
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        pipe_model[pipe].epoch_change();
+      pipe_epoch++;
+      pipe_switch_cycle = 0;
+    endfunction
+
     // the bench side of an epoch start, once the design has shown it
     function void models_epoch_start();
       top_model.epoch_start();
       drain_receivers();
-      for (int pipe = 0; pipe < PIPES; pipe++)
-        pipe_model[pipe].epoch_change();
+      if (pipe_switch_cycle != 0)
+        switch_pipes();
+      pipe_switch_cycle = -1;
       engine_stopped   = 0;
-      pipe_epoch++;
       top_epoch++;
       history.delete();
       export_count     = 0;
@@ -667,8 +686,9 @@ package sfr_bench_pkg;
 
     // Ends the epoch by a short EPOCH_LENGTH, or waits for it to end by itself.
     // Traffic must be idle unless the caller keeps it going during the export.
+    // boundary_pipe streams its population, admission off, across the last record.
     task exact_epoch_end(bit by_write = 1, int hold_cycles = 0,
-                                   bit traffic_during_export = 0);
+                         bit traffic_during_export = 0, int boundary_pipe = -1);
       bit parity;
       int waited;
 
@@ -681,6 +701,8 @@ package sfr_bench_pkg;
       export_index  = 0;
       export_count  = 0;
       export_limit  = (hold_cycles > 0) ? 0 : (1 << 30);
+      if (boundary_pipe >= 0 && expected_records.size() > 0)
+        export_limit = expected_records.size() - 1;
       parity        = !top_model.parity;
       note($sformatf("epoch %0d ends, %0d records expected", top_epoch, expected_records.size()));
 
@@ -699,6 +721,14 @@ package sfr_bench_pkg;
         export_limit = 1 << 30;
       end
 
+      if (boundary_pipe >= 0 && expected_records.size() > 0) begin
+        while (export_count < export_limit)
+          @(posedge vif.clk);
+        stream_on[boundary_pipe] = 1;
+        wait_cycles(12);
+        export_limit = 1 << 30;
+      end
+
       waited = 0;
       while (export_index < expected_records.size() && waited < 400000) begin
         @(posedge vif.clk);
@@ -707,7 +737,11 @@ package sfr_bench_pkg;
       if (export_index < expected_records.size())
         mismatch($sformatf("export stopped after %0d of %0d records", export_index,
                            expected_records.size()));
-      if (traffic_during_export)
+      if (boundary_pipe >= 0) begin
+        wait_cycles(boundary_tail);
+        stream_on[boundary_pipe] = 0;
+      end
+      if (traffic_during_export || boundary_pipe >= 0)
         wait_idle(0);
 
       wait_epoch_switch(parity);
@@ -1500,6 +1534,7 @@ package sfr_bench_pkg;
       flow_t      newer;
       flow_t      later;
       flow_t      extra;
+      flow_t      boundary;
       logic [7:0] set;
 
       watchdog_cycles = 300000;
@@ -1536,8 +1571,22 @@ package sfr_bench_pkg;
       send_sparse(0, flow_descriptor(extra, 16'd250, random));
       send_sparse(0, flow_descriptor(held_one, 16'd250, random));
       send_sparse(3, flow_descriptor(newer, 16'd250, random));
-      exact_epoch_end();
+
+      // one flow back to back on pipe 1 across the change: no word is
+      // forwarded into the new epoch, so its count restarts there
+      boundary = fresh_flow(1);
+      population[1].delete();
+      population[1].push_back(boundary);
+      reg_write(pipe_address(1, P_CONTROL), 32'd0);
+      exact_epoch_end(1, 0, 0, 1);
       check_exact_registers("after epoch 2");
+
+      // epoch 3: the flow's count from the new epoch alone
+      reg_write(pipe_address(1, P_CONTROL), 32'd1);
+      send_sparse(1, flow_descriptor(boundary, 16'd1, random));
+      send_sparse(0, flow_descriptor(held_one, 16'd250, random));
+      exact_epoch_end();
+      check_exact_registers("after epoch 3");
 
       // epochs of the minimum length under load, with new flows in each
       exact = 0;

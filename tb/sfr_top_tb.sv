@@ -132,6 +132,7 @@ module sfr_top_tb;
       bench.verbose = 1;
     void'($value$plusargs("sparse_gap=%d", bench.sparse_gap));
     void'($value$plusargs("fill_gap=%d", bench.fill_gap));
+    void'($value$plusargs("boundary_tail=%d", bench.boundary_tail));
     bench.note($sformatf("test %s seed %0d period %0.4f ns", test_name, seed, period_ns));
     bench.run_test();
     finish_bench();
