@@ -27,13 +27,32 @@ foreach query $unmatched {
     fail "[file tail $sdc_file]: constraint matches nothing: $query"
 }
 
+# An endpoint that only a set_max_delay bounds, such as the first stage of a
+# reset synchronizer, counts as constrained, as sign-off counts it.
 set setup_report $out_dir/reports/ci_setup_[file rootname [file tail $sdc_file]].rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $setup_report
 set handle [open $setup_report]
-set findings [lsearch -all -inline -regexp [split [read $handle] "\n"] {^Warning}]
+set findings {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> finding]} {
+        dict set findings $finding {}
+    } elseif {[info exists finding] && [regexp {^  (\S+)$} $line -> name]} {
+        dict lappend findings $finding $name
+    }
+}
 close $handle
-foreach finding $findings {
-    fail "[file tail $sdc_file]: [string trimleft [string range $finding 8 end]] (see $setup_report)"
+dict for {finding names} $findings {
+    if {[llength $names] == 0} {
+        fail "[file tail $sdc_file]: $finding (see $setup_report)"
+    }
+    foreach name $names {
+        set object [expr {[string first / $name] >= 0 ? [_get_pins -quiet $name] : [_get_ports -quiet $name]}]
+        if {[string match "*unconstrained endpoint*" $finding] && [llength $object]
+                && [llength [find_timing_paths -to $object -path_delay max]]} {
+            continue
+        }
+        fail "[file tail $sdc_file]: $finding: $name (see $setup_report)"
+    }
 }
 
 # -----------------------------------------------------------------------------
