@@ -78,6 +78,4 @@ or east.
 
 The trial route of top-003 leaves 90 tracks of overflow on 88 gcell edges,
 mostly on M2 and M4, the tightest at (505.0, 33.1) um, the top of the
-south strip under partition 3. The functional constraints of the top leave
-the first stages of both reset synchronizers unconstrained, which the CI
-check reports. Clock tree, routing and DRC were not run.
+south strip under partition 3. Clock tree, routing and DRC were not run.
