@@ -93,7 +93,7 @@ set reset_inputs [get_ports {rst_n reg_rst_n}]
 # path from each pin to the first stage is bounded to one core period, and its
 # hold is not checked because that stage may go metastable.
 set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs ;# asynchronous pin
+set_false_path -hold -from $reset_inputs ;# asynchronous reset pins
 
 # -----------------------------------------------------------------------------
 # Register bridge crossing (reg_clk and clk)
