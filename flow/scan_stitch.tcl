@@ -168,9 +168,21 @@ proc output_net {inst} {
     return $net
 }
 
+# At the top a chain first runs through the partitions, one after another,
+# so its scan input sees their flip-flops as well as the top's own.
+set partition_chains {}
+if {[info exists partition_master] && [file exists $::env(PARTITION_VIEWS)/${partition_master}_scan_chains.txt]} {
+    set handle [open $::env(PARTITION_VIEWS)/${partition_master}_scan_chains.txt]
+    foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+        lassign $line chain length
+        dict set partition_chains $chain $length
+    }
+    close $handle
+}
+
 set summary [open $out_dir/scan_chains.txt w]
 set listing [open $out_dir/scan_chains.tsv w]
-puts $summary [format "%-6s %-7s %s" chain length inverting]
+puts $summary [format "%-6s %-7s %-10s %-13s %s" chain length inverting length_in_all inverting_in_all]
 puts $listing "chain\tposition\tinstance"
 
 # A chain starts at its scan input, or where the settings name a pin, at the
@@ -240,7 +252,13 @@ dict for {chain members} $chains {
     } else {
         error "scan: scan_out\[$chain\] is still driven by [$port_buffer getName]"
     }
-    puts $summary [format "%-6s %-7d %s" $chain [llength $members] [expr {[llength $members] % 2 ? "yes" : "no"}]]
+    set own [llength $members]
+    set all $own
+    if {[dict exists $scan_chain_heads $chain] && [dict exists $partition_chains $chain]} {
+        set all [expr {$own + $partition_count * [dict get $partition_chains $chain]}]
+    }
+    puts $summary [format "%-6s %-7d %-10s %-13d %s" $chain $own [expr {$own % 2 ? "yes" : "no"}] \
+        $all [expr {$all % 2 ? "yes" : "no"}]]
     puts "scan: chain $chain, [llength $members] flip-flops, [expr {[llength $members] % 2 ? "inverting" : "not inverting"}]"
 }
 close $summary

@@ -28,6 +28,7 @@ endif
 
 PARTITION_VIEWS ?= $(BUILD_DIR)/sfr_pipe/views
 PICTURE_BLOCKS   = $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe.lef)
+PARTITION_CHAINS = $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe_scan_chains.txt)
 
 STAGE_ENV = PARTITION_VIEWS=$(PARTITION_VIEWS) LEVEL=$(LEVEL) FLOW_DIR=flow OUT_DIR=$(OUT_DIR) KIT_DIR=$(KIT_DIR) \
             PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS)
@@ -54,7 +55,7 @@ $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_2_grid.odb flow/scan_swap.tcl
 	$(call run_stage,scan_swap.tcl,$<,2_3_scan_swap)
 
 ifeq ($(LEVEL),sfr_top)
-$(PARTITION_VIEWS)/sfr_pipe.lef:
+$(PARTITION_VIEWS)/sfr_pipe.lef $(PARTITION_VIEWS)/sfr_pipe_scan_chains.txt:
 	$(MAKE) --no-print-directory views LEVEL=sfr_pipe
 endif
 
@@ -62,7 +63,7 @@ endif
 # Placement
 # -----------------------------------------------------------------------------
 
-$(OUT_DIR)/3_1_stitch.odb: $(OUT_DIR)/2_floorplan.odb flow/scan_stitch.tcl
+$(OUT_DIR)/3_1_stitch.odb: $(OUT_DIR)/2_floorplan.odb flow/scan_stitch.tcl $(PARTITION_CHAINS)
 	$(call run_stage,scan_stitch.tcl,$<,3_1_stitch)
 
 $(OUT_DIR)/3_2_global.odb: $(OUT_DIR)/3_1_stitch.odb flow/place_global.tcl $(SDC_FILE) $(wildcard constraints/$(LEVEL)_common*.sdc)
@@ -93,6 +94,10 @@ $(OUT_DIR)/views/$(LEVEL)_%.lib: $(VIEW_SOURCE) $(OUT_DIR)/views/$(LEVEL).sdc fl
 	$(call run_stage,views_$(PART).tcl,$<,views_$*,LIB_CORNER=$* SDC_FILE=$(OUT_DIR)/views/$(LEVEL).sdc)
 
 $(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_slow.lib
+
+$(OUT_DIR)/views/$(LEVEL)_scan_chains.txt: $(VIEW_SOURCE)
+	@mkdir -p $(@D)
+	cp $(OUT_DIR)/scan_chains.txt $@
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -155,7 +160,8 @@ place: $(OUT_DIR)/3_place.odb $(OUT_DIR)/reports/3_place.png
 
 place-picture: $(OUT_DIR)/reports/3_place.png
 
-views: $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib) $(OUT_DIR)/views/$(LEVEL).lef
+views: $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib) $(OUT_DIR)/views/$(LEVEL).lef \
+       $(OUT_DIR)/views/$(LEVEL)_scan_chains.txt
 
 # CHECK_EDIT=tests/cases/floorplan/misplaced.tcl runs the check on a spoilt
 # copy; broken_macro_supply.tcl does the same for ci-place.
