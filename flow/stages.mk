@@ -85,7 +85,7 @@ $(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb flow/picture.tcl
 VIEW_CORNERS := slow typical fast
 VIEW_SOURCE  ?= $(OUT_DIR)/3_place.odb
 
-$(OUT_DIR)/views/$(LEVEL).sdc: $(SDC_FILE) flow/strip_sdc.tcl
+$(OUT_DIR)/views/$(LEVEL).sdc: $(SDC_FILE) $(wildcard constraints/$(LEVEL)_common*.sdc) flow/strip_sdc.tcl
 	@mkdir -p $(@D)
 	tclsh flow/strip_sdc.tcl $(SDC_FILE) $@
 
@@ -103,13 +103,13 @@ $(OUT_DIR)/views/$(LEVEL)_scan_chains.txt: $(VIEW_SOURCE)
 # Checks
 # -----------------------------------------------------------------------------
 
-# Every mode's constraints are read on the placed design, each in a session
-# of its own.
-# A test case (CHECK_EDIT, SDC_FILE) runs the checks again whatever their age.
+# A test case (CHECK_EDIT) runs the checks again whatever their age.
 .PHONY: check-again
 check-again:
 CHECK_AGAIN = $(if $(CHECK_EDIT),check-again)
 
+# Every mode's constraints are read on the placed design, each in a session
+# of its own.
 $(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb flow/ci_checks.tcl $(wildcard constraints/$(LEVEL)_*.sdc) $(CHECK_AGAIN)
 	@rm -f $@
 	@for mode in $(MODES); do \
