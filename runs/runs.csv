@@ -1,4 +1,4 @@
-run,level,stage,setup_wns_ps,setup_tns_ps,setup_wns_groute_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,utilization_pct,commit,record
+run,level,stage,setup_wns_ps,setup_tns_ps,setup_wns_groute_ps,hold_wns_ps,overflow_tracks,drc,cell_area_um2,utilization_pct,commit,record
 pipe-001,sfr_pipe,3_place,10.4,0.0,1.0,-33.1,0,,5356.6,53.9,b57a0eb,sfr_pipe_first_placement.rst
 pipe-002,sfr_pipe,3_place,9.2,0.0,0.1,-33.2,2,,5354.4,53.8,b57a0eb,sfr_pipe_first_placement.rst
 pipe-003,sfr_pipe,3_place,9.5,0.0,-1.9,-33.3,0,,5357.4,53.9,b57a0eb,sfr_pipe_first_placement.rst
@@ -8,4 +8,4 @@ pipe-006,sfr_pipe,3_place,9.3,0.0,-1.9,-33.1,2,,5356.6,53.9,13de95c,sfr_pipe_gri
 top-001,sfr_top,3_place,-3.9,-7.2,-2.8,10.8,113,,5411.4,16.2,c42457a,sfr_top_sram_column.rst
 top-002,sfr_top,3_place,5.8,0.0,-16.2,23.7,170,,5406.8,16.2,c42457a,sfr_top_sram_column.rst
 top-003,sfr_top,3_place,56.4,0.0,25.7,11.2,90,,5413.2,16.2,10fbb69,sfr_top_sram_column.rst
-top-004,sfr_top,3_place,58.0,0.0,-62.2,6.1,,,5433.7,16.3,8d547ff,sfr_top_sram_column.rst
+top-004,sfr_top,3_place,58.0,0.0,-62.2,6.1,54,,5433.7,16.3,8d547ff,sfr_top_sram_column.rst

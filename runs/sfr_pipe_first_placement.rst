@@ -53,7 +53,7 @@ ideal clocks, 5% derates, 10% on the SRAMs and 35 ps setup uncertainty.
 
 =========  ==========  ==========  ===============  =============  ========
 Run        Seed        Setup WNS   WNS at trial     Hold WNS       Overflow
-                       (ps)        route (ps)       (ps)           (edges)
+                       (ps)        route (ps)       (ps)           (tracks)
 =========  ==========  ==========  ===============  =============  ========
 pipe-001   1           +10.4       +1.0             -33.1          0
 pipe-002   2           +9.2        +0.1             -33.2          2
