@@ -652,3 +652,147 @@ the register-clock flip-flops. The scan ports are declared in the RTL of both
 levels and the chains are stitched in the layout. ``test_mode`` drives the
 test enable of the top's clock gates, and ``scan_en`` that of the
 partitions'.
+
+8. Floorplan
+============
+
+8.1 Partition
+-------------
+
+The partition is a rectangle. Its four SRAMs stand full height between the
+north and south logic bands and face two logic channels: row 0 at the west
+edge in MY, row 1 in R0 facing it, rows 2 and 3 likewise, with row 3 flush
+with the east edge. Each channel holds the hash and update logic of its two
+rows. The descriptor pins lie along the north edge, split over the two
+channels in bit order. The clock pin is at the centre of the south edge,
+with the control, configuration and scan pins to its west and the candidate
+bus to its east, facing the south strip of the top.
+
+The outline is derived from the first full-size synthesis as listed below.
+
+==================================================  ================
+Figure                                              Value
+==================================================  ================
+Standard cells after synthesis                      4,645.1 um2
+Growth from the scan swap (7,266 x 0.0729 um2)      529.7 um2
+Growth in placement (repair and buffers)            2.4%
+Taps and end caps                                   59.0 um2
+Expected cell area after placement                  5,358.0 um2
+Free area at 54% utilization                        9,922.2 um2
+SRAM area (4 x 16.72 x 84.0 um)                     5,617.9 um2
+Core area                                           15,540.1 um2
+Core width (4 SRAMs, two channels of 36.5 um)       139.914 um
+Core height (412 rows of 0.27 um)                   111.24 um
+Die, with a margin of 1.08 um                       142.074 x 113.4 um
+==================================================  ================
+
+Utilization is the standard-cell area (taps and buffers included, fill and
+decap excluded) over the core area less the macro area, measured after
+placement with the scan flip-flops in. The sign-off figure
+``utilisation_pct`` also counts the macros. The first placement measured
+53.9% and 70.5% respectively.
+
+8.2 Top
+-------
+
+The die is a rectangle of 661.554 x 154.71 um. The four partitions stand in a
+row, pipe 0 at the west, all in R0, with plain channels of 10 um between
+them. A north strip of 15 standard-cell rows (4.05 um) above them holds one
+buffer for each descriptor port, directly above the partition pin that it
+drives. A south strip of 130 rows (35.1 um) under them holds the credit
+receivers, the collector stages, the threshold, epoch and reset registers of
+each partition, and the register bridge at its west end beside the clock
+and reset pins. A column of 60 um at the east edge holds the flow engine,
+the heap, the export and the four top SRAMs, with the export pins on the
+east edge.
+
+8.3 Layers and power grid
+-------------------------
+
+Signals route on M1 to M6 in the partitions and M1 to M7 at the top. The
+partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top grid adds M7, M8 and M9 straps over the whole die. M8 and M9
+carry only power.
+
+Static IR drop is analysed with feed points on the M9 straps under bumps of
+each rail 50 um apart, with 3.0 mW per 256x128 macro, 2.0 mW per 256x64 and
+1.5 mW per 128x64 or 256x32. The drops of the two levels add, so the budget
+of 3% per rail is split as 1% to each partition and 2% to the top.
+
+9. Clock distribution
+=====================
+
+The core clock enters at the southwest corner and must reach every register
+within 600 ps of the pin, with at most 100 ps of skew over all four
+partitions and the top. The budget is 300 ps from the pin to each partition
+clock pin, 250 ps inside a partition and 50 ps of margin. The top trunk runs
+on M7 and M6 with double width and spacing, from large LVT buffers, and ends
+in a balanced H-tree to the four partition clock pins and the east column.
+The partition trees are built with a latency target. Every group of top
+sinks (the strip registers, the bridge's core side and the east column) gets
+a latency target equal to the partition's measured insertion, because a
+short top tree beside the partitions would alone exceed the skew cap. SRAM
+clock pins are on the register tree. Insertion delay and skew are measured
+flat over both levels, at the slow and fast corners, by the project's own
+script.
+
+10. Timing budgets
+==================
+
+Every budget applies at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+derates early and late, 35 ps setup and 8 ps hold uncertainty, and 10%
+derate on the SRAMs, which have a typical view only. Hold is also closed at
+the fast corner (FF). Port delays count from the mean clock arrival at the
+registers. The top's budgets are listed below.
+
+===========================  ===========================================
+Ports                        Budget
+===========================  ===========================================
+``descN_valid``, ``data``    530 ps input delay (0 ps minimum)
+``descN_ready``              530 ps output delay
+``exp_*``                    470 ps each way
+``csr_*``                    5.0 ns each way on ``reg_clk``
+``scan_in``, ``scan_out``    4.0 ns each way in ``shift``
+===========================  ===========================================
+
+The partition's budgets follow from the top's budgets and the top's wire
+and buffer delays, as listed below.
+
+===========================  ==========  ==========  ===========================================
+Partition ports              Max (ps)    Min (ps)    Derivation
+===========================  ==========  ==========  ===========================================
+``desc_valid``, ``data``     640         -35         530 ps at the top pin, plus the north strip
+                                                     buffer and about 4 um of wire (110 ps)
+``desc_ready``               640         -35         530 ps at the top pin, plus the strip buffer
+                                                     and wire on the way out (110 ps)
+strip inputs (``rst_n``,     250         -25         clock to output of a strip register beside
+``cand_credit``,                                     the south edge and its wire
+``thresh_rank``,
+``epoch_start``, ``cfg_*``)
+strip outputs (``cand_*``,   250         -50         wire and setup of the receiving strip
+``cfg_rvalid``, ``rdata``)                           register beside the south edge
+===========================  ==========  ==========  ===========================================
+
+The negative minimum delays allow for the skew between a partition's
+registers and the top's strip registers (design review S4). The sketch row
+loop is closed in one cycle without an exception, and a new threshold
+reaches all four partitions within three cycles. No multicycle path is
+used. The register-port crossing and the reset inputs are bounded by
+maximum delays and listed as crossings.
+
+11. Approved cell list
+======================
+
+The set-up script (``make kit``) derives the approved list from the
+installed ASAP7 libraries at every build and only removes cells. It removes
+cells below unit drive (names with ``xp``), AND-OR and OR-AND gates of more
+than six inputs (inverting forms included, inputs counted from the Liberty
+pins), latches other than the integrated clock gates, and every SLVT
+sequential cell. It also leaves out the ``_SRAM`` flavour, which is not a
+logic flavour, and the multi-bit flip-flops that have no layout. Of the
+installed cells, 339 are approved (122 LVT, 122 RVT, 95 SLVT). Filler, tap
+and decap cells are exempt. Synthesis, placement, tree building and repair
+use the list as their don't-use list, and a project script checks every
+checkpoint and the final netlists against it. SLVT cells are held to 25% of
+instances. Hold is fixed with unit-drive buffers, because no delay cell
+below unit drive is on the list.
