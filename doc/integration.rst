@@ -85,7 +85,8 @@ the M9 straps.
 6. Scan
 =======
 
-``scan_en`` and ``test_mode`` are held at 0 in functional operation. In scan
+``scan_en``, ``test_mode`` and the ``scan_in`` inputs are held at 0 in
+functional operation. In scan
 shift both are held at 1 and both clocks run at 100 MHz. Chains 0 to 7 are on
 ``clk`` and pass through the four partitions and the top's own flip-flops.
 Chain 8 holds the register-clock flip-flops only. Chains never cross a clock

@@ -756,24 +756,33 @@ Ports                        Budget
 ===========================  ===========================================
 
 The partition's budgets follow from the top's budgets and the top's wire
-and buffer delays, as listed below.
+and buffer delays at the slow corner, as listed below. Each counts from the
+partition's own mean clock arrival and allows 50 ps of offset between that
+mean and the top's, the margin of the clock budget (section 9).
 
 ===========================  ==========  ==========  ===========================================
-Partition ports              Max (ps)    Min (ps)    Derivation
+Partition ports              Max (ps)    Min (ps)    Made up of
 ===========================  ==========  ==========  ===========================================
-``desc_valid``, ``data``     640         -35         530 ps at the top pin, plus the north strip
-                                                     buffer and about 4 um of wire (110 ps)
-``desc_ready``               640         -35         530 ps at the top pin, plus the strip buffer
-                                                     and wire on the way out (110 ps)
-strip inputs (``rst_n``,     250         -25         clock to output of a strip register beside
-``cand_credit``,                                     the south edge and its wire
-``thresh_rank``,
-``epoch_start``, ``cfg_*``)
-strip outputs (``cand_*``,   250         -50         wire and setup of the receiving strip
-``cfg_rvalid``, ``rdata``)                           register beside the south edge
+``desc_valid``, ``data``     640         -35         530 top budget, 9 port driver, 42 north
+                                                     strip buffer, 4 wire, 50 offset. The
+                                                     minimum is 15 (fast buffer) less 50.
+``desc_ready``               640         -35         530 top budget, 60 for the strip buffer
+                                                     into the 4 fF port, 50 offset
+``rst_n``, ``cand_credit``,  250         -25         71 strip register clock to output, 75 for
+``thresh_rank``,                                     up to 100 um of strip wire with one
+``epoch_start``, ``cfg_*``                           repeater, 50 offset. The minimum is 25
+inputs                                               (fast clock to output) less 50.
+``cand_*``, ``cfg_rvalid``,  250         -50         75 wire, 31 receiver setup, 50 offset
+``cfg_rdata``
+``scan_in``, ``scan_out``    700         -25, -50    a hop between partitions needs at least
+in ``func``                                          1176 - 35 + 115 (150 um of strip wire)
+                                                     + 2 x 50 = 1356 over both ends
+``scan_in``, ``scan_out``    4350        -50         4000 tester budget, 9 driver, 230 for up
+in ``shift``                                         to 300 um from the west-half pins, 50
+                                                     offset
 ===========================  ==========  ==========  ===========================================
 
-The negative minimum delays allow for the skew between a partition's
+The negative minimum delays allow for the offset between a partition's
 registers and the top's strip registers (design review S4). The sketch row
 loop is closed in one cycle without an exception, and a new threshold
 reaches all four partitions within three cycles. No multicycle path is
