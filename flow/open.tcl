@@ -39,15 +39,25 @@ if {[info exists partition_master]} {
 # Timing views, slow corner unless named
 # -----------------------------------------------------------------------------
 
+# LIB_CORNERS names several corners for one session, as the repair after the
+# clock tree needs; the first is the main one.
 set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "slow"}]
-foreach lib [read_list $kit_dir/${corner}_lib.txt] {
-    read_liberty $lib
+set corners [expr {[info exists ::env(LIB_CORNERS)] ? $::env(LIB_CORNERS) : [list $corner]}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
-if {[info exists partition_master]} {
-    read_liberty $::env(PARTITION_VIEWS)/${partition_master}_$corner.lib
+foreach lib_corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+    foreach lib [read_list $kit_dir/${lib_corner}_lib.txt] {
+        read_liberty {*}$scope $lib
+    }
+    foreach master $macro_masters {
+        read_liberty {*}$scope $platform/lib/NLDM/$master.lib
+    }
+    if {[info exists partition_master]} {
+        read_liberty {*}$scope $::env(PARTITION_VIEWS)/${partition_master}_$lib_corner.lib
+    }
 }
 
 # -----------------------------------------------------------------------------
