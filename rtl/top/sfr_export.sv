@@ -38,12 +38,22 @@ module sfr_export
 
   export_state_t state;
   logic          valid_q;
-  logic          last_slot;
+  logic          held_above;
 
-  assign last_slot = (slot == SLOT_W'(SLOTS - 1));
-  assign active    = (state != EXPORT_IDLE);
-  assign read      = (state == EXPORT_SCAN) && held[slot];
-  assign done      = (state == EXPORT_DONE);
+  assign active = (state != EXPORT_IDLE);
+  assign read   = (state == EXPORT_SCAN) && held[slot];
+  assign done   = (state == EXPORT_DONE);
+
+  // The walk stops after the last held slot, so that the epoch changes in
+  // the cycle after the last record and not after a walk over free slots
+  always_comb begin
+    held_above = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (SLOT_W'(s) > slot) begin
+        held_above = held_above | held[s];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------- slot walk
   always_ff @(posedge clk) begin
@@ -63,7 +73,7 @@ module sfr_export
         EXPORT_SCAN: begin
           if (held[slot]) begin
             state <= EXPORT_LOAD;
-          end else if (last_slot) begin
+          end else if (!held_above) begin
             state <= EXPORT_DONE;
           end else begin
             slot <= slot + 1'b1;
@@ -78,7 +88,7 @@ module sfr_export
         EXPORT_SEND: begin
           if (exp_ready) begin
             valid_q <= 1'b0;
-            if (last_slot) begin
+            if (!held_above) begin
               state <= EXPORT_DONE;
             end else begin
               state <= EXPORT_SCAN;
