@@ -78,12 +78,14 @@ set column_x0 [expr {[um [[[dict get $partitions [expr {$partition_count - 1}]] 
 # SRAM column
 # -----------------------------------------------------------------------------
 
-# Record table, record counters and heap stand in one stack along the west
-# side of the column, from its south end, mirrored so that their pins face
-# the column's logic. Candidates reach the column at its south end from the
-# collector, and each of them reads the index and then the record table, so
-# the index stands at the south end too, facing the stack across a logic
-# channel. The export pins take the north part of the east edge.
+# The SRAMs close M1 to M4, so a stack from the column's south end would
+# wall the strip off from the column, and the engine, which fills both, could
+# only cross it on M6. The strip therefore runs on under the west stack: the
+# record table and the heap stand above the strip against partition 3,
+# mirrored to face east. The index and the record counters stand flush with
+# the east edge from its south end, facing west, the index beside the
+# collector's end, where each candidate reads it first. The export pins take
+# the east edge above them.
 proc find_macro {master} {
     global block
     set found [lsearch -all -inline [lmap inst [$block getInsts] {
@@ -100,12 +102,14 @@ proc find_macro {master} {
 proc place_inside {inst x y orient} {
     global core
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-    foreach {outside step} {
-        {[[$inst getBBox] yMax] > [$core yMax]} -0.048
-        {[[$inst getBBox] yMin] < [$core yMin]} 0.048
+    foreach {outside step_x step_y} {
+        {[[$inst getBBox] yMax] > [$core yMax]} 0 -0.048
+        {[[$inst getBBox] yMin] < [$core yMin]} 0 0.048
+        {[[$inst getBBox] xMax] > [$core xMax]} -0.048 0
     } {
         while $outside {
-            set y [expr {$y + $step}]
+            set x [expr {$x + $step_x}]
+            set y [expr {$y + $step_y}]
             $inst setPlacementStatus PLACED
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         }
@@ -113,14 +117,20 @@ proc place_inside {inst x y orient} {
     um [[$inst getBBox] yMin]
 }
 
-set y $core_y0
-foreach master $sram_stack {
+set y $strip_top
+foreach master $column_west_stack {
     set inst [find_macro $master]
     place_inside $inst $column_x0 $y MY
-    set y [um [[$inst getBBox] yMax]]
+    set y [expr {[um [[$inst getBBox] yMax]] + $sram_gap_um}]
 }
-set stack_east [um [[[find_macro [lindex $sram_stack 0]] getBBox] xMax]]
-place_inside [find_macro $index_master] [expr {$stack_east + $index_offset_um}] $core_y0 R0
+set y $core_y0
+foreach master $column_east_stack {
+    set inst [find_macro $master]
+    set width [um [[$db findMaster $master] getWidth]]
+    place_inside $inst [expr {$core_x1 - $width}] $y R0
+    set y [expr {[um [[$inst getBBox] yMax]] + $sram_gap_um}]
+}
+set east_stack_top [expr {$y - $sram_gap_um}]
 
 # -----------------------------------------------------------------------------
 # Keep-outs, rows and taps
@@ -147,6 +157,16 @@ for {set number 0} {$number + 1 < $partition_count} {incr number} {
     set west [um [[[dict get $partitions $number] getBBox] xMax]]
     set east [um [[[dict get $partitions [expr {$number + 1}]] getBBox] xMin]]
     create_blockage -region [list $west $strip_top $east $partition_top]
+}
+
+# Each partition drops over 300 pins into the top of the strip at a pitch of
+# 0.192 um, and every one needs a way down and a turn. A soft blockage keeps
+# the placer out of a band under each partition, so that these wires and the
+# buses along the strip find tracks there. Repair buffers may still stand in
+# it.
+for {set number 0} {$number < $partition_count} {incr number} {
+    set box [[dict get $partitions $number] getBBox]
+    create_blockage -soft -region [list [um [$box xMin]] [expr {$strip_top - $pin_band_um}] [um [$box xMax]] $strip_top]
 }
 
 # Rows keep the SRAMs' wider halo at the sides and the partitions' narrow one
@@ -210,9 +230,14 @@ place_column $csr_pins $pin_layer_horizontal 0 [expr {$core_y0 + 1.0}] $side_pin
 set scan_pins [concat [bus_bits scan_en] [bus_bits test_mode] [bus_bits scan_in] [bus_bits scan_out]]
 place_row $scan_pins $pin_layer_vertical [expr {$core_x0 + 5.0}] 0 $south_pin_pitch_um
 
-# Export pins down the east edge from its north end.
+# Export pins down the east edge from its north end, clear of the east stack.
 set export_pins [concat [bus_bits exp_valid] [bus_bits exp_data] [bus_bits exp_ready]]
-place_column $export_pins $pin_layer_horizontal $die_x1 [expr {$core_y1 - 1.0}] [expr {-$side_pin_pitch_um}]
+set export_low [expr {$core_y1 - 1.0 - ([llength $export_pins] - 1) * $export_pin_pitch_um}]
+if {$export_low < $east_stack_top + $sram_halo_y_um} {
+    error [format "floorplan: export pins reach down to %.2f um, into the east stack below %.2f um" \
+        $export_low [expr {$east_stack_top + $sram_halo_y_um}]]
+}
+place_column $export_pins $pin_layer_horizontal $die_x1 [expr {$core_y1 - 1.0}] [expr {-$export_pin_pitch_um}]
 
 set unplaced [lmap bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] ne "NONE" || [$bterm getSigType] in {POWER GROUND}} continue

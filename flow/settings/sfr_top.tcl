@@ -20,10 +20,13 @@ set record_table_master      fakeram_256x128
 set record_counters_master   fakeram_256x64
 set heap_master              fakeram7_128x64
 set index_master             fakeram7_256x32
-set sram_stack               [list $record_table_master $record_counters_master $heap_master]
-set index_offset_um          20.0
+set column_west_stack        [list $record_table_master $heap_master]
+set column_east_stack        [list $index_master $record_counters_master]
+set sram_gap_um              1.08
 set sram_halo_x_um           2.16
 set sram_halo_y_um           0.54
+
+set pin_band_um              3.24
 
 set tap_distance_um          25
 set row_min_width_um         14.0
@@ -32,6 +35,7 @@ set pin_layer_vertical       M5
 set pin_layer_horizontal     M4
 set side_pin_pitch_um        0.384
 set south_pin_pitch_um       0.384
+set export_pin_pitch_um      0.288
 set north_buffer             BUFx2_ASAP7_75t_R
 set ready_buffer             BUFx4_ASAP7_75t_R
 
@@ -65,4 +69,4 @@ set scan_enable_fanout       64
 set scan_chain_ports         {clk {0 1 2 3 4 5 6 7} reg_clk {8}}
 set scan_chain_heads         [list 0 u_pipe3/scan_out\[0\] 1 u_pipe3/scan_out\[1\] 2 u_pipe3/scan_out\[2\] 3 u_pipe3/scan_out\[3\] 4 u_pipe3/scan_out\[4\] 5 u_pipe3/scan_out\[5\] 6 u_pipe3/scan_out\[6\] 7 u_pipe3/scan_out\[7\]]
 set scan_pairs               {sync_q1 sync_q2}
-set place_density            0.62
+set place_density            0.45
