@@ -9,3 +9,4 @@ top-001,sfr_top,3_place,-3.9,-7.2,-2.8,10.8,113,,5411.4,16.2,c42457a,sfr_top_sra
 top-002,sfr_top,3_place,5.8,0.0,-16.2,23.7,170,,5406.8,16.2,c42457a,sfr_top_sram_column.rst
 top-003,sfr_top,3_place,56.4,0.0,25.7,11.2,90,,5413.2,16.2,10fbb69,sfr_top_sram_column.rst
 top-004,sfr_top,3_place,58.0,0.0,-62.2,6.1,54,,5433.7,16.3,8d547ff,sfr_top_sram_column.rst
+top-005,sfr_top,3_place,157.1,0.0,105.0,2.1,1,,5426.4,16.3,c0b89b2,sfr_top_routability.rst
