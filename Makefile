@@ -363,6 +363,14 @@ test-eq: $(KIT_FILES)
 -include flow/stages.mk
 
 # ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	scripts/ci/landing_checks.sh
+
+# ------------------------------------------------------------------------------
 # Help
 # ------------------------------------------------------------------------------
 
@@ -376,4 +384,5 @@ help:
 	@echo "make test-cells               the cell checks on their bad inputs"
 	@echo "make test-eq                  the equivalence job on a good and a bad netlist"
 	@echo "make eq LEVEL=L [EQ_NETLIST=F] equivalence of a netlist of L with the RTL"
+	@echo "make ci                       the checks run on every landing"
 	@echo "LEVEL is one of $(LEVELS); tools/README.rst names the tool of each step."

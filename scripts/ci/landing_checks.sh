@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# ============================================================================
+# landing_checks.sh   Checks run on every landing
+# ============================================================================
+set -u -o pipefail
+
+cd "$(dirname "$0")/../.."
+
+# ---------------------------------------------------------------- steps
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - started)) s)"
+  fi
+}
+
+signoff_ok() {
+  local log="$1"
+  shift
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  tail -n 1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/ci
+
+step "approved cell list" make kit
+step "cell checks seen to fail on bad inputs" make test-cells
+step "equivalence check seen to fail on a bad netlist" make test-eq
+step "reference model unit tests" model/run_tests.sh
+step "RTL unit benches" tests/unit/run
+
+for level in sfr_top sfr_pipe; do
+  step "sign-off function of $level" \
+    signoff_ok build/ci/$level.function.log signoff/$level.toml \
+      --only lock,design,bench,mutants --out build/ci/signoff_$level
+done
+
+step "flow of sfr_pipe through placement" make ci-place LEVEL=sfr_pipe
+step "approved cells at every checkpoint of sfr_pipe" make check-cells LEVEL=sfr_pipe
+step "placed sfr_pipe equal to its RTL" make eq LEVEL=sfr_pipe EQ_NETLIST=build/sfr_pipe/3_place.odb
+step "early sign-off of sfr_pipe" make early LEVEL=sfr_pipe
+step "synthesis of sfr_top" make synth LEVEL=sfr_top
+step "approved cells in sfr_top" make check-cells LEVEL=sfr_top
+step "early sign-off of sfr_top" make early LEVEL=sfr_top
+
+# ---------------------------------------------------------------- summary
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
