@@ -23,6 +23,10 @@ proc draw {} {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Nets/*" visible [expr {$::env(PICTURE_NETS) eq "1"}]
+    if {[info exists ::env(PICTURE_SUPPLY)] && $::env(PICTURE_SUPPLY) eq "0"} {
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+    }
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible [expr {$::env(PICTURE_NETS) eq "1"}]
     gui::set_display_controls "Misc/Instances/Names" visible true
