@@ -38,7 +38,7 @@ define run_stage
 	@mkdir -p $(OUT_DIR)/logs $(OUT_DIR)/reports
 	$(STAGE_ENV) STAGE_IN=$(2) $(4) $(PNR) flow/$(1) > $(OUT_DIR)/logs/$(3).log 2>&1 \
 	    || { tail -n 20 $(OUT_DIR)/logs/$(3).log; exit 1; }
-	@grep -h "^outline\|^derivation\|^scan\|^place\|^check" $(OUT_DIR)/logs/$(3).log || true
+	@grep -h "^outline\|^derivation\|^scan\|^place\|^check\|^cts\|^route\|^final" $(OUT_DIR)/logs/$(3).log || true
 endef
 
 # -----------------------------------------------------------------------------
@@ -79,11 +79,59 @@ $(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb flow/picture.tcl
 	    $(LAYOUT_VIEW) flow/picture.tcl > $(OUT_DIR)/logs/3_place_picture.log 2>&1
 
 # -----------------------------------------------------------------------------
+# Clock tree, routing and final partition
+# -----------------------------------------------------------------------------
+
+# Repair after the tree times the slow and the fast corner in one session.
+ifeq ($(LEVEL),sfr_pipe)
+REPAIR_CORNERS := slow fast
+FINAL_GDS_LEFS  = $(KIT_TECH_LEF) $(shell cat $(KIT_DIR)/cells_lef.txt) $(MACRO_LEFS)
+FINAL_GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/*.gds)
+
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb flow/cts.tcl flow/clock_report.tcl
+	$(call run_stage,cts.tcl,$<,4_cts,LIB_CORNERS="$(REPAIR_CORNERS)")
+
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb flow/route.tcl
+	$(call run_stage,route.tcl,$<,5_route,LIB_CORNERS="$(REPAIR_CORNERS)")
+
+$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_route.odb flow/final.tcl flow/clock_report.tcl
+	$(call run_stage,final.tcl,$<,6_final,LIB_CORNERS="$(REPAIR_CORNERS)")
+
+$(OUT_DIR)/6_final.def $(OUT_DIR)/6_final.v $(OUT_DIR)/6_final.spef: $(OUT_DIR)/6_final.odb
+
+# Cells stay instances of the kit's layouts; the SRAMs have none and stay
+# empty.
+$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(FINAL_GDS_LEFS),--lef $(lef)) $(foreach gds,$(FINAL_GDS_CELLS),--gds $(gds)) \
+	    --allow-empty 'fakeram.*' --out $@.tmp > $(OUT_DIR)/logs/6_final_gds.log 2>&1 \
+	    || { tail -n 5 $(OUT_DIR)/logs/6_final_gds.log; exit 1; }
+	@mv $@.tmp $@
+	@tail -n 1 $(OUT_DIR)/logs/6_final_gds.log
+
+$(OUT_DIR)/reports/6_final.png: $(OUT_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(MACRO_LEFS)" \
+	    PICTURE_DEF=$< PICTURE_NETS=1 PICTURE_SUPPLY=0 PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
+	    $(LAYOUT_VIEW) flow/picture.tcl > $(OUT_DIR)/logs/6_final_picture.log 2>&1
+
+# The documents keep a small copy of the picture.
+doc/images/$(LEVEL)_routed.png: $(OUT_DIR)/reports/6_final.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -colors 64 -strip PNG8:$@
+
+.PHONY: cts route final final-picture
+cts: $(OUT_DIR)/4_cts.odb
+route: $(OUT_DIR)/5_route.odb
+final: $(OUT_DIR)/6_final.gds
+final-picture: $(OUT_DIR)/reports/6_final.png doc/images/$(LEVEL)_routed.png
+endif
+
+# -----------------------------------------------------------------------------
 # Views for the level above
 # -----------------------------------------------------------------------------
 
 VIEW_CORNERS := slow typical fast
-VIEW_SOURCE  ?= $(OUT_DIR)/3_place.odb
+VIEW_SOURCE  ?= $(if $(filter sfr_pipe,$(LEVEL)),$(OUT_DIR)/6_final.odb,$(OUT_DIR)/3_place.odb)
 
 $(OUT_DIR)/views/$(LEVEL).sdc: $(SDC_FILE) $(wildcard constraints/$(LEVEL)_common*.sdc) flow/strip_sdc.tcl
 	@mkdir -p $(@D)
@@ -98,6 +146,23 @@ $(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_slow.lib
 $(OUT_DIR)/views/$(LEVEL)_scan_chains.txt: $(VIEW_SOURCE)
 	@mkdir -p $(@D)
 	cp $(OUT_DIR)/scan_chains.txt $@
+
+# The kit has one set of extraction rules, so every corner gets the same
+# parasitics.
+$(OUT_DIR)/views/$(LEVEL)_%.spef: $(OUT_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(OUT_DIR)/views/$(LEVEL).v: $(OUT_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(OUT_DIR)/views/$(LEVEL).gds: $(OUT_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS = $(if $(filter sfr_pipe,$(LEVEL)),$(OUT_DIR)/views/$(LEVEL).v $(OUT_DIR)/views/$(LEVEL).gds \
+                  $(OUT_DIR)/views/$(LEVEL).sdc $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).spef))
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -161,7 +226,7 @@ place: $(OUT_DIR)/3_place.odb $(OUT_DIR)/reports/3_place.png
 place-picture: $(OUT_DIR)/reports/3_place.png
 
 views: $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib) $(OUT_DIR)/views/$(LEVEL).lef \
-       $(OUT_DIR)/views/$(LEVEL)_scan_chains.txt
+       $(OUT_DIR)/views/$(LEVEL)_scan_chains.txt $(HANDOFF_VIEWS)
 
 # CHECK_EDIT=tests/cases/floorplan/misplaced.tcl runs the check on a spoilt
 # copy; broken_macro_supply.tcl does the same for ci-place.

@@ -2,12 +2,16 @@
 # views_pipe.tcl   Partition abstract and timing view of one corner
 # =============================================================================
 
+# The routed partition is timed with its tree and extracted wires, and the
+# port delays count from the tree's mean arrival.
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open.tcl
 
 set views $out_dir/views
 file mkdir $views
 
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out_dir/6_final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # The abstract closes M1 to M6 over the whole partition, because the top

@@ -67,3 +67,30 @@ set scan_enable_fanout       64
 set scan_chain_ports         {clk {0 1 2 3 4 5 6 7}}
 set scan_chain_heads         {}
 set scan_pairs               {sync_q1 sync_q2}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_wire_layer         M5
+set clock_root_buffer        BUFx24_ASAP7_75t_L
+set clock_buffers            {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew_ps        30
+set clock_latency_budget_ps  250
+set clock_cluster_size       24
+set clock_cluster_um         20
+
+set setup_margin_ps          10
+set hold_margin_ps           10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_adjustment         0.25
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+set fill_masters             {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,155 @@
+# =============================================================================
+# cts.tcl   Clock tree, SRAM clock pins and timing repair
+# =============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $out_dir/reports
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a tree of their own, balanced apart
+# from the registers. Their clock pins are taken off the clock net here and
+# joined to a leaf of the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "cts: [$inst getName] has no clock"
+    }
+    dict set sram_clocks [$inst getName] [$net getName]
+    $iterm disconnect
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the clock net"
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+    -max_skew $clock_max_skew_ps -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_um
+report_cts -out_file $reports/4_cts_tree.rpt
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# -----------------------------------------------------------------------------
+
+# Leaves are the nets of the tree that reach a flip-flop straight from the
+# clock port through tree buffers alone, so that no clock gate stands above
+# them.
+proc tree_leaves {port_net} {
+    set leaves {}
+    set nets [list $port_net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^BUF} [$master getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend nets $next
+                }
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr flops
+            }
+        }
+        if {$flops > 0 && [$net getFirstOutput] ne "NULL"} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc iterm_xy {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# Each SRAM joins the leaf whose driver stands nearest its clock pin.
+dict for {name net_name} $sram_clocks {
+    set leaves [tree_leaves [$block findNet $net_name]]
+    if {[llength $leaves] == 0} {
+        error "cts: no leaf of the tree under $net_name"
+    }
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [iterm_xy $iterm] pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+        lassign [iterm_xy [$leaf getFirstOutput]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s clock on %s, driver %.1f um away" $name [$best getName] $best_distance]
+}
+save_stage 4_1_tree
+
+# -----------------------------------------------------------------------------
+# Constraints on the built tree
+# -----------------------------------------------------------------------------
+
+# Port delays now count from the mean arrival at the registers, which the
+# constraints take from the tree once this flag is set.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_corners {stage} {
+    foreach scene [sta::scenes] {
+        puts [format "%s: %s worst setup slack %.1f ps, worst hold slack %.1f ps, setup TNS %.1f ps" $stage [$scene name] \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+    }
+}
+report_corners "cts: before repair"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corners "cts: after repair"
+
+# -----------------------------------------------------------------------------
+# Insertion and skew
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/clock_report.tcl
+report_clock_spread cts $reports/4_cts_clock.rpt
+foreach scene [sta::scenes] {
+    report_clock_skew -scenes [$scene name] -digits 1 >> $reports/4_cts_skew.rpt
+    report_clock_skew -hold -scenes [$scene name] -digits 1 >> $reports/4_cts_skew.rpt
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/4_cts_hold.rpt
+
+save_stage 4_cts

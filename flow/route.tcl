@@ -1,0 +1,99 @@
+# =============================================================================
+# route.tcl   Global route, antennas, detailed route and routed repair
+# =============================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open.tcl
+
+set block [ord::get_db_block]
+set reports $out_dir/reports
+set rules $platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+
+# Estimates on global routes foretell the extraction by the same rules.
+set_extraction_rules_file $rules
+
+proc read_file {name} {
+    set handle [open $name]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+proc report_corners {stage} {
+    foreach scene [sta::scenes] {
+        puts [format "%s: %s worst setup slack %.1f ps, worst hold slack %.1f ps, setup TNS %.1f ps" $stage [$scene name] \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# A quarter of each layer is kept back for the detailed router. The route
+# fails on any overflow.
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "route: global"
+
+# Repair on the global routes, then route what moved again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners "route: global, repaired"
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+set antenna_nets [check_antennas]
+puts "route: $antenna_nets nets break antenna rules after global route"
+if {$antenna_nets > 0} {
+    repair_antennas -jumper_only
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+    -droute_end_iter 64 -verbose 1
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules -for_timing
+report_corners "route: extracted"
+repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin [expr {$setup_margin_ps / 2.0}] -hold_margin [expr {$hold_margin_ps / 2.0}]
+report_corners "route: extracted, repaired"
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# The router's report names one violation a line under "violation type".
+set drc_report $reports/5_route_drc.rpt
+file delete $drc_report
+detailed_route -check_only -output_drc $drc_report
+if {![file exists $drc_report]} {
+    error "route: the router wrote no violation report"
+}
+set violations [llength [regexp -all -inline -line {violation type} [read_file $drc_report]]]
+set antenna_nets [check_antennas]
+set wiring_faults [check_wiring]
+puts "route: $violations router violations, $antenna_nets antenna nets, $wiring_faults wiring faults"
+check_placement
+
+save_stage 5_route
+if {$violations > 0 || $antenna_nets > 0} {
+    error "route: violations left"
+}
