@@ -3,9 +3,7 @@
   "files": [
     "rtl/common/sfr_pkg.sv",
     "rtl/pipe/sfr_pipe_pkg.sv",
-    "rtl/common/sfr_clock_gate.sv",
     "rtl/common/sfr_sram_256x128.sv",
-    "rtl/pipe/sfr_gated_register.sv",
     "rtl/pipe/sfr_desc_in.sv",
     "rtl/pipe/sfr_key_select.sv",
     "rtl/pipe/sfr_hash.sv",

@@ -8,7 +8,6 @@ module sfr_admission
 (
   input  logic                  clk,
   input  logic                  reset_n,
-  input  logic                  scan_en,
 
   // descriptor presence in cycles 12 to 15
   input  logic [15:12]          stage_cycle,
@@ -60,33 +59,25 @@ module sfr_admission
 
   assign seed_nonzero = (generator_seed == '0) ? GEN_SEED_DEFAULT : generator_seed;
 
-  sfr_gated_register #(
-    .WIDTH       (64),
-    .RESETTABLE  (1'b1),
-    .RESET_VALUE (GEN_SEED_DEFAULT)
-  ) u_generator (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[12] | generator_reload),
-    .d       (generator_reload ? seed_nonzero : state_step),
-    .q       (state_q)
-  );
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state_q <= GEN_SEED_DEFAULT;
+    end else if (stage_cycle[12] | generator_reload) begin
+      state_q <= generator_reload ? seed_nonzero : state_step;
+    end
+  end
 
   assign estimate_zero   = estimate == '0;
   assign estimate_lead   = leading_one(estimate);
   assign estimate_normal = estimate << (5'd31 - estimate_lead);
 
-  sfr_gated_register #(
-    .WIDTH (1 + 5 + 8)
-  ) u_stage12 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[12]),
-    .d       ({estimate_zero, estimate_lead, estimate_normal[30:23]}),
-    .q       ({estimate_zero_q12, estimate_lead_q12, estimate_index_q12})
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[12]) begin
+      estimate_zero_q12  <= estimate_zero;
+      estimate_lead_q12  <= estimate_lead;
+      estimate_index_q12 <= estimate_normal[30:23];
+    end
+  end
 
   // ---------------------------------------------------------------- cycle 13: uniform, reciprocal
   logic [UNIFORM_W-1:0]    uniform;
@@ -112,18 +103,15 @@ module sfr_admission
   // E = Q + K - L - 3 with Q = 35 + P[36], so the base is 32 + K - L
   assign exponent_base = 6'd32 + 6'(uniform_lead) - 6'(estimate_lead_q12);
 
-  sfr_gated_register #(
-    .WIDTH (2 + EXPONENT_W + NORMAL_W + RECIPROCAL_W)
-  ) u_stage13 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[13]),
-    .d       ({estimate_zero_q12, uniform_zero, exponent_base,
-               uniform_normal[UNIFORM_W-1 -: NORMAL_W], reciprocal}),
-    .q       ({estimate_zero_q13, uniform_zero_q13, exponent_base_q13,
-               uniform_normal_q13, reciprocal_q13})
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[13]) begin
+      estimate_zero_q13  <= estimate_zero_q12;
+      uniform_zero_q13   <= uniform_zero;
+      exponent_base_q13  <= exponent_base;
+      uniform_normal_q13 <= uniform_normal[UNIFORM_W-1 -: NORMAL_W];
+      reciprocal_q13     <= reciprocal;
+    end
+  end
 
   // ---------------------------------------------------------------- cycle 14: product
   logic [NORMAL_W+RECIPROCAL_W-1:0] product;
@@ -134,16 +122,14 @@ module sfr_admission
 
   assign product = uniform_normal_q13 * reciprocal_q13;
 
-  sfr_gated_register #(
-    .WIDTH (2 + EXPONENT_W + 20)
-  ) u_stage14 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[14]),
-    .d       ({estimate_zero_q13, uniform_zero_q13, exponent_base_q13, product[36:17]}),
-    .q       ({estimate_zero_q14, uniform_zero_q14, exponent_base_q14, product_q14})
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[14]) begin
+      estimate_zero_q14 <= estimate_zero_q13;
+      uniform_zero_q14  <= uniform_zero_q13;
+      exponent_base_q14 <= exponent_base_q13;
+      product_q14       <= product[36:17];
+    end
+  end
 
   // ---------------------------------------------------------------- cycle 15: rank, threshold compare
   logic [EXPONENT_W-1:0] exponent;
@@ -163,16 +149,11 @@ module sfr_admission
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH (RANK_W)
-  ) u_rank (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[15]),
-    .d       (rank),
-    .q       (rank_q)
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[15]) begin
+      rank_q <= rank;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

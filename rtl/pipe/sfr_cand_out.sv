@@ -8,7 +8,6 @@ module sfr_cand_out
 (
   input  logic              clk,
   input  logic              reset_n,
-  input  logic              scan_en,
 
   input  logic              candidate,
   input  logic [CAND_W-1:0] candidate_data,
@@ -54,15 +53,10 @@ module sfr_cand_out
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH (CAND_W)
-  ) u_candidate (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (send),
-    .d       (candidate_data),
-    .q       (cand_data)
-  );
+  always_ff @(posedge clk) begin
+    if (send) begin
+      cand_data <= candidate_data;
+    end
+  end
 
 endmodule

@@ -9,7 +9,6 @@ module sfr_desc_in
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   reset_n,
-  input  logic                   scan_en,
 
   input  logic                   desc_valid,
   input  logic [DESC_W-1:0]      desc_data,
@@ -55,16 +54,11 @@ module sfr_desc_in
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH (DESC_USED_W)
-  ) u_descriptor (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (accept),
-    .d       (desc_data[DESC_USED_W-1:0]),
-    .q       (descriptor_q)
-  );
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      descriptor_q <= desc_data[DESC_USED_W-1:0];
+    end
+  end
 
   // ---------------------------------------------------------------- epoch marker
   // The marker takes the phase 1 slot, which never holds a descriptor, and

@@ -7,8 +7,6 @@ module sfr_hash
   import sfr_pipe_pkg::*;
 (
   input  logic              clk,
-  input  logic              reset_n,
-  input  logic              scan_en,
 
   // descriptor presence in cycles 2 to 7
   input  logic [7:2]        stage_cycle,
@@ -55,16 +53,13 @@ module sfr_hash
   assign b1 = (b0 - a1) ^ rotate(a1, 6);
   assign a2 = a1 + c1;
 
-  sfr_gated_register #(
-    .WIDTH (96)
-  ) u_stage2 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[2]),
-    .d       ({a2, b1, c1}),
-    .q       ({a2_q, b1_q, c1_q})
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[2]) begin
+      a2_q <= a2;
+      b1_q <= b1;
+      c1_q <= c1;
+    end
+  end
 
   // ---------------------------------------------------------------- cycle 3: mix 3 and 4
   logic [31:0] b2, c2;
@@ -77,16 +72,13 @@ module sfr_hash
   assign a3 = (a2_q - c2) ^ rotate(c2, 16);
   assign c3 = c2 + b2;
 
-  sfr_gated_register #(
-    .WIDTH (96)
-  ) u_stage3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[3]),
-    .d       ({a3, b2, c3}),
-    .q       ({a3_q, b2_q, c3_q})
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[3]) begin
+      a3_q <= a3;
+      b2_q <= b2;
+      c3_q <= c3;
+    end
+  end
 
   // ---------------------------------------------------------------- cycle 4: mix 5 and 6, add k3
   logic [31:0] b3;
@@ -101,16 +93,13 @@ module sfr_hash
 
   assign a5 = a3_q + c3_q + k3;
 
-  sfr_gated_register #(
-    .WIDTH (96)
-  ) u_stage4 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[4]),
-    .d       ({a5, b4, c4}),
-    .q       ({a5_q, b4_q, c4_q})
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[4]) begin
+      a5_q <= a5;
+      b4_q <= b4;
+      c4_q <= c4;
+    end
+  end
 
   // ---------------------------------------------------------------- cycle 5: final 1 and 2
   logic [31:0] c5;
@@ -120,16 +109,13 @@ module sfr_hash
   assign c5 = (c4_q ^ b4_q) - rotate(b4_q, 14);
   assign a6 = (a5_q ^ c5) - rotate(c5, 11);
 
-  sfr_gated_register #(
-    .WIDTH (96)
-  ) u_stage5 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[5]),
-    .d       ({a6, b4_q, c5}),
-    .q       ({a6_q, b4_held_q, c5_q})
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[5]) begin
+      a6_q      <= a6;
+      b4_held_q <= b4_q;
+      c5_q      <= c5;
+    end
+  end
 
   // ---------------------------------------------------------------- cycle 6: final 3 and 4
   logic [31:0] b5;
@@ -139,16 +125,13 @@ module sfr_hash
   assign b5 = (b4_held_q ^ a6_q) - rotate(a6_q, 25);
   assign c6 = (c5_q ^ b5) - rotate(b5, 16);
 
-  sfr_gated_register #(
-    .WIDTH (96)
-  ) u_stage6 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[6]),
-    .d       ({a6_q, b5, c6}),
-    .q       ({a6_held_q, b5_q, c6_q})
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[6]) begin
+      a6_held_q <= a6_q;
+      b5_q      <= b5;
+      c6_q      <= c6;
+    end
+  end
 
   // ---------------------------------------------------------------- cycle 7: final 5 to 7
   logic [31:0] a7;
@@ -159,15 +142,10 @@ module sfr_hash
   assign b6 = (b5_q ^ a7) - rotate(a7, 14);
   assign c7 = (c6_q ^ b6) - rotate(b6, 24);
 
-  sfr_gated_register #(
-    .WIDTH (HASH_W)
-  ) u_stage7 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (stage_cycle[7]),
-    .d       (c7),
-    .q       (hash_q)
-  );
+  always_ff @(posedge clk) begin
+    if (stage_cycle[7]) begin
+      hash_q <= c7;
+    end
+  end
 
 endmodule

@@ -8,7 +8,6 @@ module sfr_key_select
 (
   input  logic                          clk,
   input  logic                          reset_n,
-  input  logic                          scan_en,
 
   input  logic                          key_cycle,
   input  logic                          epoch_marker,
@@ -62,15 +61,12 @@ module sfr_key_select
   end
 
   // ---------------------------------------------------------------- key register
-  sfr_gated_register #(
-    .WIDTH (1 + LENGTH_W + KEY_W)
-  ) u_key (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (key_cycle),
-    .d       ({epoch_parity_q, descriptor[LENGTH_LSB +: LENGTH_W], profile_number, masked_tuple}),
-    .q       ({parity_q, length_q, key_q})
-  );
+  always_ff @(posedge clk) begin
+    if (key_cycle) begin
+      parity_q <= epoch_parity_q;
+      length_q <= descriptor[LENGTH_LSB +: LENGTH_W];
+      key_q    <= {profile_number, masked_tuple};
+    end
+  end
 
 endmodule

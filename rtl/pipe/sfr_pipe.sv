@@ -73,7 +73,6 @@ module sfr_pipe
     .clk          (clk),
     .rst_n        (rst_n),
     .reset_n      (reset_n),
-    .scan_en      (scan_en),
     .desc_valid   (desc_valid),
     .desc_data    (desc_data),
     .desc_ready   (desc_ready),
@@ -93,7 +92,6 @@ module sfr_pipe
   sfr_key_select u_key_select (
     .clk            (clk),
     .reset_n        (reset_n),
-    .scan_en        (scan_en),
     .key_cycle      (in_cycle[1]),
     .epoch_marker   (marker_cycle[1]),
     .descriptor     (descriptor),
@@ -113,82 +111,47 @@ module sfr_pipe
   logic [LONG_W-1:0]  line3, line5, line7, line9;
   logic [SHORT_W-1:0] line11, line13, line15;
 
-  sfr_gated_register #(
-    .WIDTH (LONG_W)
-  ) u_line3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[3]),
-    .d       ({parity1, length1, key1}),
-    .q       (line3)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[3]) begin
+      line3 <= {parity1, length1, key1};
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (LONG_W)
-  ) u_line5 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[5]),
-    .d       (line3),
-    .q       (line5)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[5]) begin
+      line5 <= line3;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (LONG_W)
-  ) u_line7 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[7]),
-    .d       (line5),
-    .q       (line7)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[7]) begin
+      line7 <= line5;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (LONG_W)
-  ) u_line9 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[9]),
-    .d       (line7),
-    .q       (line9)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[9]) begin
+      line9 <= line7;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (SHORT_W)
-  ) u_line11 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[11]),
-    .d       ({line9[LONG_W-1], line9[KEY_W-1:0]}),
-    .q       (line11)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[11]) begin
+      line11 <= {line9[LONG_W-1], line9[KEY_W-1:0]};
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (SHORT_W)
-  ) u_line13 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[13]),
-    .d       (line11),
-    .q       (line13)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[13]) begin
+      line13 <= line11;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (SHORT_W)
-  ) u_line15 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[15]),
-    .d       (line13),
-    .q       (line15)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[15]) begin
+      line15 <= line13;
+    end
+  end
 
   // ---------------------------------------------------------------- rows
   // The rows switch epoch when the marker reaches the read stage
@@ -210,8 +173,6 @@ module sfr_pipe
     // cycles 2 to 7
     sfr_hash u_hash (
       .clk         (clk),
-      .reset_n     (reset_n),
-      .scan_en     (scan_en),
       .stage_cycle (in_cycle[7:2]),
       .base        (hash_bases[r*HASH_W +: HASH_W]),
       .key_low     (key1[95:0]),
@@ -223,7 +184,6 @@ module sfr_pipe
     sfr_sketch_row u_row (
       .clk            (clk),
       .reset_n        (reset_n),
-      .scan_en        (scan_en),
       .read_cycle     (in_cycle[8]),
       .compare_cycle  (in_cycle[9]),
       .update_cycle   (in_cycle[10]),
@@ -248,81 +208,49 @@ module sfr_pipe
     .ROWS (ROWS)
   ) u_row_min (
     .clk        (clk),
-    .reset_n    (reset_n),
-    .scan_en    (scan_en),
     .min_cycle  (in_cycle[11]),
     .lanes      (lanes),
     .estimate_q (estimate11)
   );
 
-  sfr_gated_register #(
-    .WIDTH (LANE_W)
-  ) u_estimate13 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[13]),
-    .d       (estimate11),
-    .q       (estimate13)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[13]) begin
+      estimate13 <= estimate11;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (LANE_W)
-  ) u_estimate15 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[15]),
-    .d       (estimate13),
-    .q       (estimate15)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[15]) begin
+      estimate15 <= estimate13;
+    end
+  end
 
   // ---------------------------------------------------------------- row-0 hash line
   logic [HASH_W-1:0] hash9, hash11, hash13, hash15;
 
-  sfr_gated_register #(
-    .WIDTH (HASH_W)
-  ) u_hash9 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[9]),
-    .d       (hashes[HASH_W-1:0]),
-    .q       (hash9)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[9]) begin
+      hash9 <= hashes[HASH_W-1:0];
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (HASH_W)
-  ) u_hash11 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[11]),
-    .d       (hash9),
-    .q       (hash11)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[11]) begin
+      hash11 <= hash9;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (HASH_W)
-  ) u_hash13 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[13]),
-    .d       (hash11),
-    .q       (hash13)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[13]) begin
+      hash13 <= hash11;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (HASH_W)
-  ) u_hash15 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (in_cycle[15]),
-    .d       (hash13),
-    .q       (hash15)
-  );
+  always_ff @(posedge clk) begin
+    if (in_cycle[15]) begin
+      hash15 <= hash13;
+    end
+  end
 
   // ---------------------------------------------------------------- cycles 12 to 15: admission
   logic                 admit;
@@ -334,7 +262,6 @@ module sfr_pipe
   sfr_admission u_admission (
     .clk              (clk),
     .reset_n          (reset_n),
-    .scan_en          (scan_en),
     .stage_cycle      (in_cycle[15:12]),
     .generator_reload (generator_reload),
     .generator_seed   (generator_seed),
@@ -358,7 +285,6 @@ module sfr_pipe
   sfr_cand_out u_cand_out (
     .clk            (clk),
     .reset_n        (reset_n),
-    .scan_en        (scan_en),
     .candidate      (candidate15),
     .candidate_data (candidate_data),
     .cand_valid     (cand_valid),
@@ -373,7 +299,6 @@ module sfr_pipe
   ) u_regs (
     .clk              (clk),
     .reset_n          (reset_n),
-    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

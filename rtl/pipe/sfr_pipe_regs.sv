@@ -10,7 +10,6 @@ module sfr_pipe_regs
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
-  input  logic                          scan_en,
 
   // register port
   input  logic                          cfg_valid,
@@ -53,16 +52,13 @@ module sfr_pipe_regs
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH (1 + 8 + 32)
-  ) u_request (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (cfg_valid),
-    .d       ({cfg_write, cfg_addr, cfg_wdata}),
-    .q       ({write_q, address_q, write_data_q})
-  );
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      write_q      <= cfg_write;
+      address_q    <= cfg_addr;
+      write_data_q <= cfg_wdata;
+    end
+  end
 
   assign write_request = request_q & write_q;
 
@@ -89,29 +85,21 @@ module sfr_pipe_regs
   assign seed_lo_write = write_request & (address_q == P_GEN_SEED_LO);
   assign seed_hi_write = write_request & (address_q == P_GEN_SEED_HI);
 
-  sfr_gated_register #(
-    .WIDTH      (32),
-    .RESETTABLE (1'b1)
-  ) u_seed_lo (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (seed_lo_write),
-    .d       (write_data_q),
-    .q       (seed_lo_q)
-  );
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      seed_lo_q <= '0;
+    end else if (seed_lo_write) begin
+      seed_lo_q <= write_data_q;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH      (32),
-    .RESETTABLE (1'b1)
-  ) u_seed_hi (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (seed_hi_write),
-    .d       (write_data_q),
-    .q       (seed_hi_q)
-  );
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      seed_hi_q <= '0;
+    end else if (seed_hi_write) begin
+      seed_hi_q <= write_data_q;
+    end
+  end
 
   assign generator_seed   = {seed_hi_q, seed_lo_q};
   assign generator_reload = generator_marker & seed_pending_q;
@@ -134,32 +122,28 @@ module sfr_pipe_regs
 
     localparam logic [HASH_W-1:0] SEED_RESET = HASH_W'(r) * HASH_SEED_STEP;
 
-    sfr_gated_register #(
-      .WIDTH       (HASH_W),
-      .RESETTABLE  (1'b1),
-      .RESET_VALUE (SEED_RESET)
-    ) u_seed_shadow (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .reset_n (reset_n),
-      .load    (write_request && (address_q == P_HASH_SEED + 8'(r))),
-      .d       (write_data_q),
-      .q       (hash_seeds[r*HASH_W +: HASH_W])
-    );
+    logic [HASH_W-1:0] seed_q;
+    logic [HASH_W-1:0] base_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        seed_q <= SEED_RESET;
+      end else if (write_request && (address_q == P_HASH_SEED + 8'(r))) begin
+        seed_q <= write_data_q;
+      end
+    end
 
     // The working bank keeps the hash's initial state rather than the seed
-    sfr_gated_register #(
-      .WIDTH       (HASH_W),
-      .RESETTABLE  (1'b1),
-      .RESET_VALUE (LOOKUP3_INIT + SEED_RESET)
-    ) u_seed_working (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .reset_n (reset_n),
-      .load    (seed_marker),
-      .d       (LOOKUP3_INIT + hash_seeds[r*HASH_W +: HASH_W]),
-      .q       (hash_bases[r*HASH_W +: HASH_W])
-    );
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        base_q <= LOOKUP3_INIT + SEED_RESET;
+      end else if (seed_marker) begin
+        base_q <= LOOKUP3_INIT + seed_q;
+      end
+    end
+
+    assign hash_seeds[r*HASH_W +: HASH_W] = seed_q;
+    assign hash_bases[r*HASH_W +: HASH_W] = base_q;
 
   end
 
@@ -168,31 +152,27 @@ module sfr_pipe_regs
 
   for (genvar p = 0; p < PROFILES; p++) begin : g_profile
 
-    sfr_gated_register #(
-      .WIDTH       (PROFILE_W),
-      .RESETTABLE  (1'b1),
-      .RESET_VALUE (PROFILE_RESET[PROFILE_W-1:0])
-    ) u_profile_shadow (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .reset_n (reset_n),
-      .load    (write_request && (address_q == P_KEY_PROFILE + 8'(p))),
-      .d       (write_data_q[PROFILE_W-1:0]),
-      .q       (profile_shadows[p*PROFILE_W +: PROFILE_W])
-    );
+    logic [PROFILE_W-1:0] shadow_q;
+    logic [PROFILE_W-1:0] working_q;
 
-    sfr_gated_register #(
-      .WIDTH       (PROFILE_W),
-      .RESETTABLE  (1'b1),
-      .RESET_VALUE (PROFILE_RESET[PROFILE_W-1:0])
-    ) u_profile_working (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .reset_n (reset_n),
-      .load    (profile_marker),
-      .d       (profile_shadows[p*PROFILE_W +: PROFILE_W]),
-      .q       (profiles[p*PROFILE_W +: PROFILE_W])
-    );
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        shadow_q <= PROFILE_RESET[PROFILE_W-1:0];
+      end else if (write_request && (address_q == P_KEY_PROFILE + 8'(p))) begin
+        shadow_q <= write_data_q[PROFILE_W-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        working_q <= PROFILE_RESET[PROFILE_W-1:0];
+      end else if (profile_marker) begin
+        working_q <= shadow_q;
+      end
+    end
+
+    assign profile_shadows[p*PROFILE_W +: PROFILE_W] = shadow_q;
+    assign profiles[p*PROFILE_W +: PROFILE_W]        = working_q;
 
   end
 
@@ -253,15 +233,10 @@ module sfr_pipe_regs
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH (32)
-  ) u_answer (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (request_q),
-    .d       (write_q ? 32'b0 : read_value),
-    .q       (cfg_rdata)
-  );
+  always_ff @(posedge clk) begin
+    if (request_q) begin
+      cfg_rdata <= write_q ? 32'b0 : read_value;
+    end
+  end
 
 endmodule

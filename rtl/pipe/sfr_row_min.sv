@@ -8,8 +8,6 @@ module sfr_row_min
   parameter int ROWS = 4
 ) (
   input  logic                     clk,
-  input  logic                     reset_n,
-  input  logic                     scan_en,
 
   input  logic                     min_cycle,
   input  logic [ROWS*LANE_W-1:0]   lanes,
@@ -42,15 +40,10 @@ module sfr_row_min
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH (LANE_W)
-  ) u_estimate (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (min_cycle),
-    .d       (estimate),
-    .q       (estimate_q)
-  );
+  always_ff @(posedge clk) begin
+    if (min_cycle) begin
+      estimate_q <= estimate;
+    end
+  end
 
 endmodule

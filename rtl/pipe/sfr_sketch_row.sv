@@ -8,7 +8,6 @@ module sfr_sketch_row
 (
   input  logic                  clk,
   input  logic                  reset_n,
-  input  logic                  scan_en,
 
   // descriptor presence by cycle
   input  logic                  read_cycle,
@@ -52,16 +51,12 @@ module sfr_sketch_row
 
   assign read_word = read_word_valid_q ? ram_read_data : '0;
 
-  sfr_gated_register #(
-    .WIDTH (ROW_HASH_W + WORD_W)
-  ) u_read_stage (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (compare_cycle),
-    .d       ({hash, read_word}),
-    .q       ({update_hash_q, read_word_q})
-  );
+  always_ff @(posedge clk) begin
+    if (compare_cycle) begin
+      update_hash_q <= hash;
+      read_word_q   <= read_word;
+    end
+  end
 
   // The older descriptor two cycles ahead is in its write cycle now
   assign forward = compare_cycle
@@ -101,16 +96,12 @@ module sfr_sketch_row
     word_updated[lane*LANE_W +: LANE_W] = lane_updated;
   end
 
-  sfr_gated_register #(
-    .WIDTH (WORD_W + LANE_W)
-  ) u_update_stage (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .reset_n (reset_n),
-    .load    (update_cycle),
-    .d       ({word_updated, lane_updated}),
-    .q       ({sum_q, lane_q})
-  );
+  always_ff @(posedge clk) begin
+    if (update_cycle) begin
+      sum_q  <= word_updated;
+      lane_q <= lane_updated;
+    end
+  end
 
   // ---------------------------------------------------------------- write (cycle 11)
   assign write_address = update_hash_q[ROW_HASH_W-1:2];

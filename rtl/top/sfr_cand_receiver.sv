@@ -8,7 +8,6 @@ module sfr_cand_receiver
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_mode,
 
   input  logic              cand_valid,
   input  logic [CAND_W-1:0] cand_data,
@@ -33,16 +32,15 @@ module sfr_cand_receiver
   assign incoming.key      = cand_data[CAND_KEY_LSB +: KEY_W];
 
   for (genvar i = 0; i < RECEIVER_ENTRIES; i++) begin : g_entry
-    sfr_gated_register #(
-      .WIDTH ($bits(cand_t))
-    ) u_entry (
-      .clk     (clk),
-      .scan_en (test_mode),
-      .reset_n (rst_n),
-      .load    (cand_valid && (write_ptr == 2'(i))),
-      .d       (incoming),
-      .q       (entry[i])
-    );
+    cand_t value_q;
+
+    always_ff @(posedge clk) begin
+      if (cand_valid && (write_ptr == 2'(i))) begin
+        value_q <= incoming;
+      end
+    end
+
+    assign entry[i] = value_q;
   end
 
   // ---------------------------------------------------------------- pointers

@@ -8,7 +8,6 @@ module sfr_collector
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_mode,
 
   input  logic              offer_enable,
   output logic              offer,
@@ -83,16 +82,15 @@ module sfr_collector
       assign next  = incoming;
     end
 
-    sfr_gated_register #(
-      .WIDTH ($bits(flow_cand_t))
-    ) u_entry (
-      .clk     (clk),
-      .scan_en (test_mode),
-      .reset_n (rst_n),
-      .load    (take || shift),
-      .d       (take ? incoming : next),
-      .q       (entry[i])
-    );
+    flow_cand_t value_q;
+
+    always_ff @(posedge clk) begin
+      if (take || shift) begin
+        value_q <= take ? incoming : next;
+      end
+    end
+
+    assign entry[i] = value_q;
   end
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,6 @@
 module sfr_counter (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        clear,
   input  logic        step,
   output logic [31:0] count
@@ -25,31 +24,21 @@ module sfr_counter (
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH       (16),
-    .RESETTABLE  (1'b1),
-    .RESET_VALUE ('0)
-  ) u_low (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (step || clear),
-    .d       (clear ? 16'd0 : low + 1'b1),
-    .q       (low)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      low <= '0;
+    end else if (step) begin
+      low <= low + 1'b1;
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH       (16),
-    .RESETTABLE  (1'b1),
-    .RESET_VALUE ('0)
-  ) u_high (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    ((step && low_full) || clear),
-    .d       (clear ? 16'd0 : high + 1'b1),
-    .q       (high)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      high <= '0;
+    end else if (step && low_full) begin
+      high <= high + 1'b1;
+    end
+  end
 
   assign count = {high, low};
 

@@ -8,7 +8,6 @@ module sfr_csr
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
 
   input  logic                      req_valid,
   input  logic                      req_write,
@@ -71,7 +70,6 @@ module sfr_csr
     sfr_counter u_counter (
       .clk       (clk),
       .rst_n     (rst_n),
-      .test_mode (test_mode),
       .clear     (1'b0),
       .step      (count_event_q[i]),
       .count     (counter[i])
@@ -96,16 +94,13 @@ module sfr_csr
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH (1 + 16 + 32)
-  ) u_request (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (req_valid),
-    .d       ({req_write, req_addr, req_wdata}),
-    .q       ({request_write, request_addr, request_wdata})
-  );
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      request_write <= req_write;
+      request_addr  <= req_addr;
+      request_wdata <= req_wdata;
+    end
+  end
 
   logic              pipe_access;
   logic [PIPE_W-1:0] pipe;
@@ -174,18 +169,17 @@ module sfr_csr
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH       (1 + 8 + 32),
-    .RESETTABLE  (1'b1),
-    .RESET_VALUE ('0)
-  ) u_forward (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (request && pipe_access),
-    .d       ({request_write, request_addr[7:0], request_wdata}),
-    .q       ({cfg_write, cfg_addr, cfg_wdata})
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_write <= 1'b0;
+      cfg_addr  <= '0;
+      cfg_wdata <= '0;
+    end else if (request && pipe_access) begin
+      cfg_write <= request_write;
+      cfg_addr  <= request_addr[7:0];
+      cfg_wdata <= request_wdata;
+    end
+  end
 
   // Writes answer zero
   logic answer_top;
@@ -194,15 +188,10 @@ module sfr_csr
   assign answer_top  = request && !pipe_access;
   assign answer_pipe = waiting && cfg_rvalid[wait_pipe];
 
-  sfr_gated_register #(
-    .WIDTH (32)
-  ) u_response (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (answer_top || answer_pipe),
-    .d       (answer_pipe ? cfg_rdata[wait_pipe] : (request_write ? '0 : read_value)),
-    .q       (resp_data)
-  );
+  always_ff @(posedge clk) begin
+    if (answer_top || answer_pipe) begin
+      resp_data <= answer_pipe ? cfg_rdata[wait_pipe] : (request_write ? '0 : read_value);
+    end
+  end
 
 endmodule

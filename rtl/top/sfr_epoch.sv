@@ -8,7 +8,6 @@ module sfr_epoch
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_mode,
 
   input  logic [31:0]       epoch_length,
   input  logic              drained,
@@ -67,7 +66,6 @@ module sfr_epoch
   sfr_counter u_timer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .clear     (epoch_change),
     .step      (1'b1),
     .count     (epoch_time)
@@ -76,7 +74,6 @@ module sfr_epoch
   sfr_counter u_epochs (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .clear     (1'b0),
     .step      (epoch_change),
     .count     (epoch_count)

@@ -8,7 +8,6 @@ module sfr_export
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
   input  logic                      gate_n,
 
   input  logic                      start,
@@ -116,16 +115,11 @@ module sfr_export
     assembled[EXP_EPOCH_LSB +: EPOCH_NUMBER_W] = epoch_number;
   end
 
-  sfr_gated_register #(
-    .WIDTH (EXP_W)
-  ) u_record (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (state == EXPORT_LOAD),
-    .d       (assembled),
-    .q       (exp_data)
-  );
+  always_ff @(posedge clk) begin
+    if (state == EXPORT_LOAD) begin
+      exp_data <= assembled;
+    end
+  end
 
   // Gated by a clocked reset register, so the bus drops in the first cycle
   // of a core reset

@@ -8,7 +8,6 @@ module sfr_flow_engine
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
 
   input  logic                      parity,
   input  logic [TIME_W-1:0]         epoch_time,
@@ -211,16 +210,13 @@ module sfr_flow_engine
   // fan-out to the overflow compare
   logic [TAG_W-1:0]            i_tag;
 
-  sfr_gated_register #(
-    .WIDTH (OVERFLOW_ENTRIES + 2 + TAG_W)
-  ) u_index_stage (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (index_read),
-    .d       ({overflow_hit, way_valid[head.set], head.tag}),
-    .q       ({i_overflow_hit, i_way_valid, i_tag})
-  );
+  always_ff @(posedge clk) begin
+    if (index_read) begin
+      i_overflow_hit <= overflow_hit;
+      i_way_valid    <= way_valid[head.set];
+      i_tag          <= head.tag;
+    end
+  end
 
   // Way match on the read data
   logic [WAY_W-1:0]            way0;
@@ -339,16 +335,13 @@ module sfr_flow_engine
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH ($bits(flow_cand_t) + 32 + 2)
-  ) u_confirm_stage (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (phase1 && c_free),
-    .d       ({head, index_rdata, i_way_valid}),
-    .q       ({c_cand, c_word, c_way_valid})
-  );
+  always_ff @(posedge clk) begin
+    if (phase1 && c_free) begin
+      c_cand      <= head;
+      c_word      <= index_rdata;
+      c_way_valid <= i_way_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -413,16 +406,14 @@ module sfr_flow_engine
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH (SLOT_W + $bits(flow_cand_t) + 32 + 2)
-  ) u_decide_stage (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (phase1 && c_leave),
-    .d       ({c_slot, c_cand, c_word, c_way_valid}),
-    .q       ({d_slot, d_cand, d_word, d_way_valid})
-  );
+  always_ff @(posedge clk) begin
+    if (phase1 && c_leave) begin
+      d_slot      <= c_slot;
+      d_cand      <= c_cand;
+      d_word      <= c_word;
+      d_way_valid <= c_way_valid;
+    end
+  end
 
   logic [SLOT_W-1:0]           insert_slot;
   logic                        d_held;
@@ -485,16 +476,14 @@ module sfr_flow_engine
     end
   end
 
-  sfr_gated_register #(
-    .WIDTH ($bits(flow_cand_t) + 32 + 2 + SLOT_W)
-  ) u_insert (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (insert_start),
-    .d       ({d_cand, d_word, d_way_valid, root_slot}),
-    .q       ({insert_cand, insert_word, insert_way_valid, insert_slot})
-  );
+  always_ff @(posedge clk) begin
+    if (insert_start) begin
+      insert_cand      <= d_cand;
+      insert_word      <= d_word;
+      insert_way_valid <= d_way_valid;
+      insert_slot      <= root_slot;
+    end
+  end
 
   // Evicted flow's location, from the record read in the previous cycle
   logic [ADDR_W-1:0]           evicted_set;
@@ -528,21 +517,25 @@ module sfr_flow_engine
   logic [ADDR_W-1:0]           evict_set;
   logic [OVERFLOW_IDX_W-1:0]   evict_loc;
 
-  sfr_gated_register #(
-    .WIDTH       (3 + OVERFLOW_IDX_W + 1 + ADDR_W + OVERFLOW_IDX_W),
-    .RESETTABLE  (1'b1),
-    .RESET_VALUE ('0)
-  ) u_insert_location (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (insert_state == INSERT_DECIDE),
-    .d       ({(|way_free) || entry_free, !(|way_free), !way_free[0],
-               use_evicted_entry ? evicted_loc : overflow_first_free,
-               evicted_overflow, evicted_set, evicted_loc}),
-    .q       ({insert_go, insert_to_overflow, insert_way, insert_entry,
-               evict_overflow, evict_set, evict_loc})
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_go          <= 1'b0;
+      insert_to_overflow <= 1'b0;
+      insert_way         <= 1'b0;
+      insert_entry       <= '0;
+      evict_overflow     <= 1'b0;
+      evict_set          <= '0;
+      evict_loc          <= '0;
+    end else if (insert_state == INSERT_DECIDE) begin
+      insert_go          <= (|way_free) || entry_free;
+      insert_to_overflow <= !(|way_free);
+      insert_way         <= !way_free[0];
+      insert_entry       <= use_evicted_entry ? evicted_loc : overflow_first_free;
+      evict_overflow     <= evicted_overflow;
+      evict_set          <= evicted_set;
+      evict_loc          <= evicted_loc;
+    end
+  end
 
   logic                        insert_commit;
   logic [WAY_W-1:0]            new_way;
@@ -617,16 +610,21 @@ module sfr_flow_engine
   end
 
   for (genvar e = 0; e < OVERFLOW_ENTRIES; e++) begin : g_overflow
-    sfr_gated_register #(
-      .WIDTH (ADDR_W + TAG_W + SLOT_W)
-    ) u_entry (
-      .clk     (clk),
-      .scan_en (test_mode),
-      .reset_n (rst_n),
-      .load    (insert_commit && insert_to_overflow && (insert_entry == OVERFLOW_IDX_W'(e))),
-      .d       ({insert_cand.set, insert_cand.tag, insert_slot}),
-      .q       ({overflow_set[e], overflow_tag[e], overflow_slot[e]})
-    );
+    logic [ADDR_W-1:0] set_q;
+    logic [TAG_W-1:0]  tag_q;
+    logic [SLOT_W-1:0] slot_q;
+
+    always_ff @(posedge clk) begin
+      if (insert_commit && insert_to_overflow && (insert_entry == OVERFLOW_IDX_W'(e))) begin
+        set_q  <= insert_cand.set;
+        tag_q  <= insert_cand.tag;
+        slot_q <= insert_slot;
+      end
+    end
+
+    assign overflow_set[e]  = set_q;
+    assign overflow_tag[e]  = tag_q;
+    assign overflow_slot[e] = slot_q;
   end
 
   // ==========================================================================

@@ -8,7 +8,6 @@ module sfr_heap
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_mode,
 
   input  logic              init,
   input  logic              insert,
@@ -137,27 +136,21 @@ module sfr_heap
   // ---------------------------------------------------------------- hole
   // The word of the hole is written in the next cycle from registers, so the
   // compare drives only the hole, the root and the moving child
-  sfr_gated_register #(
-    .WIDTH (NODE_W)
-  ) u_node (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (state == HEAP_IDLE && insert),
-    .d       ({insert_rank, insert_slot}),
-    .q       (node)
-  );
+  always_ff @(posedge clk) begin
+    if (state == HEAP_IDLE && insert) begin
+      node <= {insert_rank, insert_slot};
+    end
+  end
 
-  sfr_gated_register #(
-    .WIDTH (5 * NODE_W + HEAP_ADDR_W + 1)
-  ) u_words (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (state == HEAP_COMPARE),
-    .d       ({ram_rdata, hole_word, child, HEAP_ADDR_W'(hole[NODE_INDEX_W-1:1] - 1'b1), hole[0]}),
-    .q       ({hole_word, parent_word, child_q, write_address, odd_q})
-  );
+  always_ff @(posedge clk) begin
+    if (state == HEAP_COMPARE) begin
+      hole_word     <= ram_rdata;
+      parent_word   <= hole_word;
+      child_q       <= child;
+      write_address <= HEAP_ADDR_W'(hole[NODE_INDEX_W-1:1] - 1'b1);
+      odd_q         <= hole[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -16,7 +16,6 @@ module sfr_reg_bridge (
   // Core clock side
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   output logic        req_valid,
   output logic        req_write,
   output logic [15:0] req_addr,
@@ -68,28 +67,20 @@ module sfr_reg_bridge (
   end
 
   // Not reset: the core may still be reading them after a register reset
-  sfr_gated_register #(
-    .WIDTH (1 + 16 + 32)
-  ) u_capture (
-    .clk     (reg_clk),
-    .scan_en (test_mode),
-    .reset_n (reg_rst_n),
-    .load    (accept),
-    .d       ({csr_write, csr_addr, csr_wdata}),
-    .q       ({capture_write, capture_addr, capture_wdata})
-  );
+  always_ff @(posedge reg_clk) begin
+    if (accept) begin
+      capture_write <= csr_write;
+      capture_addr  <= csr_addr;
+      capture_wdata <= csr_wdata;
+    end
+  end
 
   // hold_q is stable while the synchronized acknowledge is high
-  sfr_gated_register #(
-    .WIDTH (32)
-  ) u_read_data (
-    .clk     (reg_clk),
-    .scan_en (test_mode),
-    .reset_n (reg_rst_n),
-    .load    (request_q && core_ack_sync),
-    .d       (hold_q),
-    .q       (csr_rdata)
-  );
+  always_ff @(posedge reg_clk) begin
+    if (request_q && core_ack_sync) begin
+      csr_rdata <= hold_q;
+    end
+  end
 
   assign csr_ack = ack_q && reg_rst_n;
 
@@ -126,28 +117,20 @@ module sfr_reg_bridge (
   end
 
   // The captured request is stable while the synchronized request is high
-  sfr_gated_register #(
-    .WIDTH (1 + 16 + 32)
-  ) u_request (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (request_sync && !serving && !core_ack_q),
-    .d       ({capture_write, capture_addr, capture_wdata}),
-    .q       ({req_write, req_addr, req_wdata})
-  );
+  always_ff @(posedge clk) begin
+    if (request_sync && !serving && !core_ack_q) begin
+      req_write <= capture_write;
+      req_addr  <= capture_addr;
+      req_wdata <= capture_wdata;
+    end
+  end
 
   // Read-data holding register: not reset, and loaded only when the core
   // serves a request, so a core reset never changes data that is crossing
-  sfr_gated_register #(
-    .WIDTH (32)
-  ) u_hold (
-    .clk     (clk),
-    .scan_en (test_mode),
-    .reset_n (rst_n),
-    .load    (serving && resp_valid),
-    .d       (resp_data),
-    .q       (hold_q)
-  );
+  always_ff @(posedge clk) begin
+    if (serving && resp_valid) begin
+      hold_q <= resp_data;
+    end
+  end
 
 endmodule

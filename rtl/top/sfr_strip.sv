@@ -9,7 +9,6 @@ module sfr_strip
   parameter int PIPE = 0
 ) (
   input  logic              clk,
-  input  logic              test_mode,
   input  logic              core_sync_n,
 
   // Partition side
@@ -74,7 +73,6 @@ module sfr_strip
   sfr_cand_receiver u_receiver (
     .clk         (clk),
     .rst_n       (pipe_rst_n),
-    .test_mode   (test_mode),
     .cand_valid  (cand_valid),
     .cand_data   (cand_data),
     .cand_credit (cand_credit),

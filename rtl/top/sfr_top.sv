@@ -142,7 +142,6 @@ module sfr_top
     .PIPE (0)
   ) u_strip0 (
     .clk             (clk),
-    .test_mode       (test_mode),
     .core_sync_n     (core_sync_n),
     .pipe_rst_n      (pipe_rst_n[0]),
     .cand_valid      (cand_valid[0]),
@@ -199,7 +198,6 @@ module sfr_top
     .PIPE (1)
   ) u_strip1 (
     .clk             (clk),
-    .test_mode       (test_mode),
     .core_sync_n     (core_sync_n),
     .pipe_rst_n      (pipe_rst_n[1]),
     .cand_valid      (cand_valid[1]),
@@ -256,7 +254,6 @@ module sfr_top
     .PIPE (2)
   ) u_strip2 (
     .clk             (clk),
-    .test_mode       (test_mode),
     .core_sync_n     (core_sync_n),
     .pipe_rst_n      (pipe_rst_n[2]),
     .cand_valid      (cand_valid[2]),
@@ -313,7 +310,6 @@ module sfr_top
     .PIPE (3)
   ) u_strip3 (
     .clk             (clk),
-    .test_mode       (test_mode),
     .core_sync_n     (core_sync_n),
     .pipe_rst_n      (pipe_rst_n[3]),
     .cand_valid      (cand_valid[3]),
@@ -365,7 +361,6 @@ module sfr_top
     .csr_rdata  (csr_rdata),
     .clk        (clk),
     .rst_n      (core_reset_n),
-    .test_mode  (test_mode),
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_addr   (req_addr),
@@ -389,7 +384,6 @@ module sfr_top
   sfr_csr u_csr (
     .clk               (clk),
     .rst_n             (core_reset_n),
-    .test_mode         (test_mode),
     .req_valid         (req_valid),
     .req_write         (req_write),
     .req_addr          (req_addr),
@@ -428,7 +422,6 @@ module sfr_top
   sfr_collector u_collector (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .test_mode    (test_mode),
     .offer_enable (offer_enable),
     .offer        (offer[PIPES]),
     .offer_owner  (offer_owner[PIPES]),
@@ -456,7 +449,6 @@ module sfr_top
   sfr_flow_engine u_engine (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .test_mode     (test_mode),
     .parity        (parity),
     .epoch_time    (epoch_time),
     .epoch_clear   (epoch_change),
@@ -484,7 +476,6 @@ module sfr_top
   sfr_heap u_heap (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .test_mode    (test_mode),
     .init         (epoch_change),
     .insert       (heap_insert),
     .insert_rank  (heap_rank),
@@ -504,7 +495,6 @@ module sfr_top
   sfr_epoch u_epoch (
     .clk               (clk),
     .rst_n             (core_reset_n),
-    .test_mode         (test_mode),
     .epoch_length      (epoch_length),
     .drained           (drained),
     .heap_initialising (heap_initialising),
@@ -522,7 +512,6 @@ module sfr_top
   sfr_export u_export (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .test_mode    (test_mode),
     .gate_n       (export_reset_n),
     .start        (export_start),
     .held         (held),

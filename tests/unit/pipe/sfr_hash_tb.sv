@@ -11,7 +11,6 @@ module sfr_hash_tb;
   localparam int RANDOM = 2000;
 
   logic clk = 1'b0;
-  logic reset_n = 1'b0;
 
   always #1 clk = !clk;
 
@@ -58,8 +57,6 @@ module sfr_hash_tb;
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     sfr_hash u_hash (
       .clk         (clk),
-      .reset_n     (reset_n),
-      .scan_en     (1'b0),
       .stage_cycle (stage_cycle[7:2]),
       .base        (LOOKUP3_INIT + 32'(r) * HASH_SEED_STEP),
       .key_low     (key1[95:0]),
@@ -111,7 +108,6 @@ module sfr_hash_tb;
     launch = 1'b0;
     repeat (3) @(posedge clk);
     #0.1;
-    reset_n = 1'b1;
 
     // known answers, back to back
     if (!$value$plusargs("known=%s", known_path)) known_path = "tests/cases/pipe_lookup3_known.txt";

@@ -1,6 +1,4 @@
 rtl/common/sfr_pkg.sv
-rtl/pipe/sfr_gated_register.sv
-rtl/common/sfr_clock_gate.sv
 rtl/common/sfr_sram_256x128.sv
 -f rtl/sfr_top.f
 rtl/macros/fakeram_256x128.sv
