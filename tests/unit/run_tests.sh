@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_tests.sh   Build and run every unit bench of both levels
+# ============================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${UNIT_TEST_DIR:-$root/build/unit}
+jobs=${UNIT_TEST_JOBS:-4}
+cd "$root"
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# ----------------------------------------------------------------------------
+# File lists
+# ----------------------------------------------------------------------------
+
+# Paths in the lists are relative to the repository root, where every
+# build runs.
+{
+    echo "-f rtl/sfr_pipe.f"
+    echo "rtl/macros/fakeram_256x128.sv"
+    echo "tests/unit/pipe/sfr_pipe_ref_pkg.sv"
+} > "$work/pipe.f"
+
+sed 's#^tests/unit/top/sfr_pipe_stub.sv$#tests/cases/top/sfr_pipe_no_credit.sv#' \
+    tests/unit/top/sfr_top_tb.f > "$work/top_no_credit.f"
+
+# ----------------------------------------------------------------------------
+# Cases: name, expected outcome, bench top, files, options, plusargs
+# ----------------------------------------------------------------------------
+
+# A case expected to fail runs a deliberate fault, so that the bench is seen
+# to catch it, and names the message that the bench must give.
+cases=(
+    "hash|pass|sfr_hash_tb|$work/pipe.f tests/unit/pipe/sfr_hash_tb.sv||"
+    "hash_bad_answers|fail:hash dcfa62d2 expected dcfa62d3|sfr_hash_tb|$work/pipe.f tests/unit/pipe/sfr_hash_tb.sv||+known=tests/cases/pipe_lookup3_known_bad.txt"
+    "pipe_rows3|pass|sfr_pipe_tb|$work/pipe.f tests/unit/pipe/sfr_pipe_tb.sv|-GROWS=3|"
+    "pipe_rows4|pass|sfr_pipe_tb|$work/pipe.f tests/unit/pipe/sfr_pipe_tb.sv|-GROWS=4|"
+    "pipe_rows5|pass|sfr_pipe_tb|$work/pipe.f tests/unit/pipe/sfr_pipe_tb.sv|-GROWS=5|"
+    "top|pass|sfr_top_tb|tests/unit/top/sfr_top_tb.f||"
+    "top_no_credit|fail:candidate received with no free entry|sfr_top_tb|$work/top_no_credit.f||"
+)
+
+# ----------------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------------
+
+run_case() {
+    local name expected top files options plusargs
+    IFS='|' read -r name expected top files options plusargs <<< "$1"
+    local folder=$work/$name
+    mkdir -p "$folder"
+
+    local file_options=()
+    local file
+    for file in $files; do
+        if [[ $file == *.f ]]; then
+            file_options+=(-f "$file")
+        else
+            file_options+=("$file")
+        fi
+    done
+
+    # The runs are short, so the C++ is compiled without optimisation
+    if ! verilator --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
+            -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+            --top-module "$top" $options --Mdir "$folder/obj" "${file_options[@]}" \
+            > "$folder/build.log" 2>&1; then
+        echo "FAIL $name (no build, see $folder/build.log)"
+        return
+    fi
+
+    "$folder/obj/V$top" $plusargs > "$folder/run.log" 2>&1
+    local status=$?
+    local summary
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$folder/run.log" | tail -n 1)
+
+    if [[ $expected == pass ]]; then
+        if [[ $status -eq 0 && $summary == *", 0 failed" ]]; then
+            echo "PASS $name (${summary})"
+        else
+            echo "FAIL $name (exit $status, ${summary:-no summary}, see $folder/run.log)"
+        fi
+    elif [[ $status -ne 0 ]] && grep -qF "${expected#fail:}" "$folder/run.log"; then
+        echo "PASS $name (fails as it must: ${expected#fail:})"
+    else
+        echo "FAIL $name (exit $status without '${expected#fail:}', see $folder/run.log)"
+    fi
+}
+
+export -f run_case
+export work
+
+printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case "$1"' _ {} | sort > "$work/results.txt"
+cat "$work/results.txt"
+
+passed=$(grep -c '^PASS ' "$work/results.txt")
+failed=$(( ${#cases[@]} - passed ))
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
