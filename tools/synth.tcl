@@ -60,6 +60,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # Synthesis and results
 # ------------------------------------------------------------------------------
 
+# Register enables become integrated clock gates of the kit; the RTL has
+# plain enable registers only.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 32
+
 synthesize -stages $out/stages
 write_netlist $netlist
 
