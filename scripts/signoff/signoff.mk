@@ -1,0 +1,274 @@
+# =============================================================================
+# signoff.mk   Full sign-off run and the project's own checks
+# =============================================================================
+
+SIGNOFF_WORK    ?= $(BUILD_DIR)/vscripts_dev
+SIGNOFF_STAGE   ?= 6_final
+SIGNOFF_OUT     ?= $(BUILD_DIR)/signoff
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_THREADS ?= 2
+SIGNOFF_TIMEOUT ?= 3600
+SIGNOFF_SCRIPTS := scripts/signoff
+SIGNOFF_LOGS     = $(SIGNOFF_WORK)/logs
+
+# The simulator's command lines come from tools/tools.mk: SIM_RUN compiles
+# and runs the files of a -f list, SIM_GATE_FLAGS suits it to kit netlists.
+SIGNOFF_SIM      = $(SIM_RUN)
+SIGNOFF_GATE_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS)
+
+SIGNOFF_MODELS       = $(SIGNOFF_WORK)/cells_sim.v
+SIGNOFF_MACRO_MODELS = $(sort $(wildcard rtl/macros/*.sv))
+PARTITION_COPIES    := u_pipe0 u_pipe1 u_pipe2 u_pipe3
+FLAT_SPEF_sfr_pipe  ?= $(wildcard $(BUILD_DIR)/sfr_pipe/$(SIGNOFF_STAGE).spef)
+FLAT_SPEF_sfr_top   ?= $(wildcard $(BUILD_DIR)/sfr_top/$(SIGNOFF_STAGE).spef)
+SIGNOFF_CASES       := tests/cases/signoff
+
+stage_netlist = $(SIGNOFF_WORK)/netlist/$(1)_$(SIGNOFF_STAGE).v
+
+# -----------------------------------------------------------------------------
+# Shared steps
+# -----------------------------------------------------------------------------
+
+# $(call write_netlist,LEVEL,CHECK) writes the stage's netlist of a level,
+# without fill, decap and tap cells, or prints the check's failure.
+define write_netlist
+mkdir -p $(SIGNOFF_WORK)/netlist && \
+NETLIST_DB=$(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb NETLIST_OUT=$(call stage_netlist,$(1)) \
+    NETLIST_EXEMPT=$(KIT_DIR)/exempt.txt timeout $(SIGNOFF_TIMEOUT) $(PNR_SCRIPT) $(SIGNOFF_SCRIPTS)/netlist.tcl \
+    > $(SIGNOFF_WORK)/netlist/$(1).log 2>&1 \
+    || { tail -n 3 $(SIGNOFF_WORK)/netlist/$(1).log; \
+         echo "$(2) FAIL cannot run: no netlist of $(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb"; false; }
+endef
+
+define write_models
+$(PYTHON) $(SIGNOFF_SCRIPTS)/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(SIGNOFF_MODELS) \
+    || { echo "$(1) FAIL cannot run: no cell models"; false; }
+endef
+
+define require_simulator
+test -n "$(strip $(SIM_RUN))" || { echo "$(1) FAIL cannot run: tools/tools.mk sets no SIM_RUN"; false; }
+endef
+
+# $(call flat_run,MODE,CORNER) times both levels flat in one session.
+define flat_run
+FLAT_TOP=sfr_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(SIGNOFF_WORK)/flat/$(1)_$(2) \
+    FLAT_SDC=constraints/sfr_top_$(1).sdc FLAT_THREADS=$(SIGNOFF_THREADS) FLAT_LIB_LIST=$(KIT_DIR)/$(2)_lib.txt \
+    FLAT_MACRO_LIBS="$(MACRO_LIBS)" FLAT_NETLISTS="$(call stage_netlist,sfr_top) $(call stage_netlist,sfr_pipe)" \
+    FLAT_TOP_SPEF="$(FLAT_SPEF_sfr_top)" FLAT_BLOCK_SPEF="$(FLAT_SPEF_sfr_pipe)" \
+    FLAT_BLOCK_INSTANCES="$(PARTITION_COPIES)" FLAT_CLOCK=$(if $(filter func,$(1)),clk) \
+    timeout $(SIGNOFF_TIMEOUT) $(PNR) $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $(SIGNOFF_WORK)/flat/$(1)_$(2).log 2>&1 \
+    || tail -n 5 $(SIGNOFF_WORK)/flat/$(1)_$(2).log
+endef
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-scan
+signoff-scan: $(KIT_FILES)
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/scan.log
+	@{ { $(call require_simulator,SCAN_SHIFT) && \
+	     $(call write_models,SCAN_SHIFT) && \
+	     $(call write_netlist,sfr_pipe,SCAN_SHIFT) && \
+	     $(call write_netlist,sfr_top,SCAN_SHIFT); } || exit 1; \
+	   status=0; \
+	   $(PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_pipe --design designs/sfr_pipe.json \
+	       --chains $(BUILD_DIR)/sfr_pipe/scan_chains.txt --netlist $(call stage_netlist,sfr_pipe) \
+	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) --hold scan_en=1 \
+	       --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/scan/sfr_pipe --timeout $(SIGNOFF_TIMEOUT) || status=1; \
+	   $(PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_top --design designs/sfr_top.json \
+	       --chains $(BUILD_DIR)/sfr_top/scan_chains.txt \
+	       --netlist $(call stage_netlist,sfr_top) --netlist $(call stage_netlist,sfr_pipe) \
+	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
+	       --hold scan_en=1 --hold test_mode=1 \
+	       --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/scan/sfr_top --timeout $(SIGNOFF_TIMEOUT) || status=1; \
+	   exit $$status; } 2>&1 | tee $(SIGNOFF_LOGS)/scan.log
+
+# -----------------------------------------------------------------------------
+# Four-state run after reset
+# -----------------------------------------------------------------------------
+
+# The RTL, the synthesized netlists and the stage's netlists, each with both
+# levels.
+.PHONY: signoff-xcheck
+signoff-xcheck: $(KIT_FILES)
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/xcheck.log
+	@{ { $(call require_simulator,XCHECK) && $(call write_models,XCHECK); } || exit 1; \
+	   status=0; \
+	   $(PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name rtl --design designs/sfr_top.json \
+	       $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
+	       --sim "$(SIGNOFF_SIM)" --work $(SIGNOFF_WORK)/xcheck/rtl --timeout $(SIGNOFF_TIMEOUT) || status=1; \
+	   $(PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name synth --design designs/sfr_top.json \
+	       --netlist $(BUILD_DIR)/sfr_top/1_synth.v --netlist $(BUILD_DIR)/sfr_pipe/1_synth.v \
+	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
+	       --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/xcheck/synth --timeout $(SIGNOFF_TIMEOUT) || status=1; \
+	   { $(call write_netlist,sfr_pipe,XCHECK) && $(call write_netlist,sfr_top,XCHECK) && \
+	     $(PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name $(SIGNOFF_STAGE) --design designs/sfr_top.json \
+	         --netlist $(call stage_netlist,sfr_top) --netlist $(call stage_netlist,sfr_pipe) \
+	         --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
+	         --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/xcheck/$(SIGNOFF_STAGE) \
+	         --timeout $(SIGNOFF_TIMEOUT); } || status=1; \
+	   exit $$status; } 2>&1 | tee $(SIGNOFF_LOGS)/xcheck.log
+
+# -----------------------------------------------------------------------------
+# Flat timing, clock insertion and skew
+# -----------------------------------------------------------------------------
+
+FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+
+.PHONY: signoff-timing
+signoff-timing: $(KIT_FILES)
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_WORK)/flat
+	@rm -f $(SIGNOFF_LOGS)/timing.log $(SIGNOFF_LOGS)/clock.log $(SIGNOFF_WORK)/flat/*
+	@{ $(call write_netlist,sfr_pipe,FLAT_TIMING) && $(call write_netlist,sfr_top,FLAT_TIMING) && \
+	   { $(foreach run,$(FLAT_RUNS),$(call flat_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))); ) \
+	     true; } && \
+	   $(PYTHON) $(SIGNOFF_SCRIPTS)/flat_timing.py \
+	       $(foreach run,$(FLAT_RUNS),--run $(run):$(SIGNOFF_WORK)/flat/$(subst :,_,$(run))); \
+	 } 2>&1 | tee $(SIGNOFF_LOGS)/timing.log || status=1; \
+	$(PYTHON) $(SIGNOFF_SCRIPTS)/clock_tree.py \
+	    --run slow:$(SIGNOFF_WORK)/flat/func_slow --run fast:$(SIGNOFF_WORK)/flat/func_fast \
+	    2>&1 | tee $(SIGNOFF_LOGS)/clock.log || status=1; \
+	exit $${status:-0}
+
+# -----------------------------------------------------------------------------
+# Utilization and channels
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-floorplan
+signoff-floorplan: $(KIT_FILES)
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_WORK)/layout && rm -f $(SIGNOFF_LOGS)/floorplan.log
+	@{ for level in sfr_pipe sfr_top; do \
+	       rm -f $(SIGNOFF_WORK)/layout/$$level.tsv; \
+	       LAYOUT_DB=$(BUILD_DIR)/$$level/$(SIGNOFF_STAGE).odb LAYOUT_OUT=$(SIGNOFF_WORK)/layout/$$level.tsv \
+	           timeout $(SIGNOFF_TIMEOUT) $(PNR_SCRIPT) $(SIGNOFF_SCRIPTS)/layout_figures.tcl \
+	           > $(SIGNOFF_WORK)/layout/$$level.log 2>&1 || tail -n 3 $(SIGNOFF_WORK)/layout/$$level.log; \
+	   done; \
+	   $(PYTHON) $(SIGNOFF_SCRIPTS)/floorplan.py --partition $(SIGNOFF_WORK)/layout/sfr_pipe.tsv \
+	       --top $(SIGNOFF_WORK)/layout/sfr_top.tsv --report $(SIGNOFF_OUT)/sfr_pipe/report.json; \
+	 } 2>&1 | tee $(SIGNOFF_LOGS)/floorplan.log
+
+# -----------------------------------------------------------------------------
+# IR drop over both levels, approved cells and SLVT share
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-ir signoff-cells
+signoff-ir:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/ir.log
+	@$(PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py --partition $(SIGNOFF_OUT)/sfr_pipe/report.json \
+	    --top $(SIGNOFF_OUT)/sfr_top/report.json 2>&1 | tee $(SIGNOFF_LOGS)/ir.log
+
+# Every checkpoint of each level, the final netlist among them
+signoff-cells:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/cells.log
+	@{ status=0; \
+	   for level in $(LEVELS); do \
+	       $(MAKE) --no-print-directory check-cells LEVEL=$$level || status=1; \
+	   done; \
+	   exit $$status; } 2>&1 | tee $(SIGNOFF_LOGS)/cells.log
+
+# -----------------------------------------------------------------------------
+# All checks, and the full run
+# -----------------------------------------------------------------------------
+
+SIGNOFF_CHECKS := scan xcheck timing clock floorplan ir cells
+SIGNOFF_TARGETS := signoff-scan signoff-xcheck signoff-timing signoff-floorplan signoff-ir signoff-cells
+
+define signoff_summary
+$(PYTHON) $(SIGNOFF_SCRIPTS)/summary.py $(foreach level,$(LEVELS),--report $(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
+    --log flow=$(SIGNOFF_LOGS)/flow.log $(foreach check,$(SIGNOFF_CHECKS),--log $(check)=$(SIGNOFF_LOGS)/$(check).log)
+endef
+
+# Each check runs whatever the others gave, so that one run lists every miss.
+.PHONY: signoff-scripts
+signoff-scripts:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(foreach check,$(SIGNOFF_CHECKS),$(SIGNOFF_LOGS)/$(check).log)
+	@status=0; \
+	for target in $(SIGNOFF_TARGETS); do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Every level is built to GDS, signed off whole, the partition first, and
+# checked by the project's scripts. The run goes on past a failure so that it
+# lists every miss.
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.log
+	@for level in $(LEVELS); do \
+	    echo "=== final layout of $$level"; \
+	    if $(MAKE) --no-print-directory final LEVEL=$$level; then \
+	        echo "FLOW PASS $$level built to $(BUILD_DIR)/$$level/6_final.gds" >> $(SIGNOFF_LOGS)/flow.log; \
+	    else \
+	        echo "FLOW FAIL $$level did not reach GDS" >> $(SIGNOFF_LOGS)/flow.log; \
+	    fi; \
+	done
+	@for level in $(LEVELS); do \
+	    echo "=== sign-off of $$level"; \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	        > $(SIGNOFF_LOGS)/signoff_$$level.log 2>&1 || true; \
+	    tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log; \
+	done
+	@$(MAKE) --no-print-directory signoff-scripts SIGNOFF_STAGE=6_final || true
+	@echo "=== summary"
+	@$(signoff_summary) | tee $(SIGNOFF_LOGS)/summary.txt
+
+.PHONY: signoff-summary
+signoff-summary:
+	@$(signoff_summary)
+
+# -----------------------------------------------------------------------------
+# The checks on their bad inputs
+# -----------------------------------------------------------------------------
+
+SIGNOFF_TEST = $(SIGNOFF_WORK)/test
+
+# $(call expect_failure,NAME,COMMAND) passes only when the command fails and
+# prints the line EXPECT_NAME.
+define expect_failure
+if $(2) > $(SIGNOFF_TEST)/$(1).log 2>&1; then \
+    echo "$(1): passed a bad input"; status=1; \
+elif ! grep -qF "$(EXPECT_$(1))" $(SIGNOFF_TEST)/$(1).log; then \
+    tail -n 5 $(SIGNOFF_TEST)/$(1).log; echo "$(1): failed without '$(EXPECT_$(1))'"; status=1; \
+else \
+    echo "$(1): fails as expected ($(EXPECT_$(1)))"; \
+fi
+endef
+
+EXPECT_scan      := chain 1: expected 4 not inverting, seen 3 inverting
+EXPECT_xcheck    := first unknown: u_pipe0.cfg_rvalid
+EXPECT_timing    := FLAT_TIMING FAIL setup in func at slow fails
+EXPECT_clock     := CLOCK_TREE FAIL insertion
+EXPECT_floorplan := channel u_pipe1 to u_pipe2 is 14.990 um
+EXPECT_ir        := IR_SPLIT FAIL VDD drops 3.200%
+
+.PHONY: test-signoff-scripts
+test-signoff-scripts: $(KIT_FILES)
+	@rm -rf $(SIGNOFF_TEST) && mkdir -p $(SIGNOFF_TEST)/flat
+	@$(call require_simulator,TEST)
+	@$(call write_models,TEST)
+	@FLAT_TOP=flat_case FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(SIGNOFF_TEST)/flat/case \
+	    FLAT_SDC=$(SIGNOFF_CASES)/flat_case.sdc FLAT_THREADS=$(SIGNOFF_THREADS) FLAT_LIB_LIST=$(KIT_DIR)/slow_lib.txt \
+	    FLAT_MACRO_LIBS= FLAT_NETLISTS=$(SIGNOFF_CASES)/flat_case.v FLAT_TOP_SPEF=$(SIGNOFF_CASES)/flat_case_top.spef \
+	    FLAT_BLOCK_SPEF=$(SIGNOFF_CASES)/flat_case_block.spef FLAT_BLOCK_INSTANCES="u_pipe0 u_pipe1" FLAT_CLOCK=clk \
+	    timeout 600 $(PNR) $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $(SIGNOFF_TEST)/flat/case.log 2>&1 \
+	    || { tail -n 5 $(SIGNOFF_TEST)/flat/case.log; exit 1; }
+	@status=0; \
+	$(call expect_failure,scan,$(PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level scan_broken \
+	    --design $(SIGNOFF_CASES)/scan_broken.json --chains $(SIGNOFF_CASES)/scan_broken_chains.txt \
+	    --netlist $(SIGNOFF_CASES)/scan_broken.v --library $(SIGNOFF_MODELS) --hold scan_en=1 \
+	    --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_TEST)/scan --timeout 600); \
+	$(call expect_failure,xcheck,$(PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name unreset --design designs/sfr_top.json \
+	    --replace rtl/pipe/sfr_pipe.sv=$(SIGNOFF_CASES)/sfr_pipe_unreset.sv \
+	    $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) --sim "$(SIGNOFF_SIM)" --work $(SIGNOFF_TEST)/xcheck \
+	    --timeout 600); \
+	$(call expect_failure,timing,$(PYTHON) $(SIGNOFF_SCRIPTS)/flat_timing.py --run func:slow:$(SIGNOFF_TEST)/flat/case); \
+	$(call expect_failure,clock,$(PYTHON) $(SIGNOFF_SCRIPTS)/clock_tree.py --blocks 2 \
+	    --run slow:$(SIGNOFF_TEST)/flat/case); \
+	$(call expect_failure,floorplan,$(PYTHON) $(SIGNOFF_SCRIPTS)/floorplan.py \
+	    --partition $(SIGNOFF_CASES)/floorplan_partition.tsv --top $(SIGNOFF_CASES)/floorplan_top.tsv \
+	    --report $(SIGNOFF_CASES)/floorplan_report.json); \
+	$(call expect_failure,ir,$(PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py \
+	    --partition $(SIGNOFF_CASES)/ir_partition_report.json --top $(SIGNOFF_CASES)/ir_top_report.json); \
+	exit $$status
