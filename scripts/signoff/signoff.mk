@@ -2,6 +2,7 @@
 # signoff.mk   Full sign-off run and the project's own checks
 # =============================================================================
 
+SIGNOFF         ?= signoff
 SIGNOFF_WORK    ?= $(BUILD_DIR)/vscripts_dev
 SIGNOFF_STAGE   ?= 6_final
 SIGNOFF_OUT     ?= $(BUILD_DIR)/signoff
@@ -9,6 +10,7 @@ SIGNOFF_JOBS    ?= 4
 SIGNOFF_THREADS ?= 2
 SIGNOFF_TIMEOUT ?= 3600
 SIGNOFF_SCRIPTS := scripts/signoff
+SIGNOFF_PYTHON   = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 SIGNOFF_LOGS     = $(SIGNOFF_WORK)/logs
 
 # The simulator's command lines come from tools/tools.mk: SIM_RUN compiles
@@ -41,7 +43,7 @@ NETLIST_DB=$(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb NETLIST_OUT=$(call stage_netli
 endef
 
 define write_models
-$(PYTHON) $(SIGNOFF_SCRIPTS)/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(SIGNOFF_MODELS) \
+$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(SIGNOFF_MODELS) \
     || { echo "$(1) FAIL cannot run: no cell models"; false; }
 endef
 
@@ -72,11 +74,11 @@ signoff-scan: $(KIT_FILES)
 	     $(call write_netlist,sfr_pipe,SCAN_SHIFT) && \
 	     $(call write_netlist,sfr_top,SCAN_SHIFT); } || exit 1; \
 	   status=0; \
-	   $(PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_pipe --design designs/sfr_pipe.json \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_pipe --design designs/sfr_pipe.json \
 	       --chains $(BUILD_DIR)/sfr_pipe/scan_chains.txt --netlist $(call stage_netlist,sfr_pipe) \
 	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) --hold scan_en=1 \
 	       --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/scan/sfr_pipe --timeout $(SIGNOFF_TIMEOUT) || status=1; \
-	   $(PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_top --design designs/sfr_top.json \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_top --design designs/sfr_top.json \
 	       --chains $(BUILD_DIR)/sfr_top/scan_chains.txt \
 	       --netlist $(call stage_netlist,sfr_top) --netlist $(call stage_netlist,sfr_pipe) \
 	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
@@ -95,15 +97,15 @@ signoff-xcheck: $(KIT_FILES)
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/xcheck.log
 	@{ { $(call require_simulator,XCHECK) && $(call write_models,XCHECK); } || exit 1; \
 	   status=0; \
-	   $(PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name rtl --design designs/sfr_top.json \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name rtl --design designs/sfr_top.json \
 	       $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
 	       --sim "$(SIGNOFF_SIM)" --work $(SIGNOFF_WORK)/xcheck/rtl --timeout $(SIGNOFF_TIMEOUT) || status=1; \
-	   $(PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name synth --design designs/sfr_top.json \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name synth --design designs/sfr_top.json \
 	       --netlist $(BUILD_DIR)/sfr_top/1_synth.v --netlist $(BUILD_DIR)/sfr_pipe/1_synth.v \
 	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
 	       --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/xcheck/synth --timeout $(SIGNOFF_TIMEOUT) || status=1; \
 	   { $(call write_netlist,sfr_pipe,XCHECK) && $(call write_netlist,sfr_top,XCHECK) && \
-	     $(PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name $(SIGNOFF_STAGE) --design designs/sfr_top.json \
+	     $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name $(SIGNOFF_STAGE) --design designs/sfr_top.json \
 	         --netlist $(call stage_netlist,sfr_top) --netlist $(call stage_netlist,sfr_pipe) \
 	         --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
 	         --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/xcheck/$(SIGNOFF_STAGE) \
@@ -123,10 +125,10 @@ signoff-timing: $(KIT_FILES)
 	@{ $(call write_netlist,sfr_pipe,FLAT_TIMING) && $(call write_netlist,sfr_top,FLAT_TIMING) && \
 	   { $(foreach run,$(FLAT_RUNS),$(call flat_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))); ) \
 	     true; } && \
-	   $(PYTHON) $(SIGNOFF_SCRIPTS)/flat_timing.py \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/flat_timing.py \
 	       $(foreach run,$(FLAT_RUNS),--run $(run):$(SIGNOFF_WORK)/flat/$(subst :,_,$(run))); \
 	 } 2>&1 | tee $(SIGNOFF_LOGS)/timing.log || status=1; \
-	$(PYTHON) $(SIGNOFF_SCRIPTS)/clock_tree.py \
+	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/clock_tree.py \
 	    --run slow:$(SIGNOFF_WORK)/flat/func_slow --run fast:$(SIGNOFF_WORK)/flat/func_fast \
 	    2>&1 | tee $(SIGNOFF_LOGS)/clock.log || status=1; \
 	exit $${status:-0}
@@ -144,7 +146,7 @@ signoff-floorplan: $(KIT_FILES)
 	           timeout $(SIGNOFF_TIMEOUT) $(PNR_SCRIPT) $(SIGNOFF_SCRIPTS)/layout_figures.tcl \
 	           > $(SIGNOFF_WORK)/layout/$$level.log 2>&1 || tail -n 3 $(SIGNOFF_WORK)/layout/$$level.log; \
 	   done; \
-	   $(PYTHON) $(SIGNOFF_SCRIPTS)/floorplan.py --partition $(SIGNOFF_WORK)/layout/sfr_pipe.tsv \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/floorplan.py --partition $(SIGNOFF_WORK)/layout/sfr_pipe.tsv \
 	       --top $(SIGNOFF_WORK)/layout/sfr_top.tsv --report $(SIGNOFF_OUT)/sfr_pipe/report.json; \
 	 } 2>&1 | tee $(SIGNOFF_LOGS)/floorplan.log
 
@@ -155,7 +157,7 @@ signoff-floorplan: $(KIT_FILES)
 .PHONY: signoff-ir signoff-cells
 signoff-ir:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/ir.log
-	@$(PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py --partition $(SIGNOFF_OUT)/sfr_pipe/report.json \
+	@$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py --partition $(SIGNOFF_OUT)/sfr_pipe/report.json \
 	    --top $(SIGNOFF_OUT)/sfr_top/report.json 2>&1 | tee $(SIGNOFF_LOGS)/ir.log
 
 # Every checkpoint of each level, the final netlist among them
@@ -175,7 +177,7 @@ SIGNOFF_CHECKS := scan xcheck timing clock floorplan ir cells
 SIGNOFF_TARGETS := signoff-scan signoff-xcheck signoff-timing signoff-floorplan signoff-ir signoff-cells
 
 define signoff_summary
-$(PYTHON) $(SIGNOFF_SCRIPTS)/summary.py $(foreach level,$(LEVELS),--report $(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
+$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/summary.py $(foreach level,$(LEVELS),--report $(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
     --log flow=$(SIGNOFF_LOGS)/flow.log $(foreach check,$(SIGNOFF_CHECKS),--log $(check)=$(SIGNOFF_LOGS)/$(check).log)
 endef
 
@@ -255,20 +257,20 @@ test-signoff-scripts: $(KIT_FILES)
 	    timeout 600 $(PNR) $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $(SIGNOFF_TEST)/flat/case.log 2>&1 \
 	    || { tail -n 5 $(SIGNOFF_TEST)/flat/case.log; exit 1; }
 	@status=0; \
-	$(call expect_failure,scan,$(PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level scan_broken \
+	$(call expect_failure,scan,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level scan_broken \
 	    --design $(SIGNOFF_CASES)/scan_broken.json --chains $(SIGNOFF_CASES)/scan_broken_chains.txt \
 	    --netlist $(SIGNOFF_CASES)/scan_broken.v --library $(SIGNOFF_MODELS) --hold scan_en=1 \
 	    --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_TEST)/scan --timeout 600); \
-	$(call expect_failure,xcheck,$(PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name unreset --design designs/sfr_top.json \
+	$(call expect_failure,xcheck,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name unreset --design designs/sfr_top.json \
 	    --replace rtl/pipe/sfr_pipe.sv=$(SIGNOFF_CASES)/sfr_pipe_unreset.sv \
 	    $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) --sim "$(SIGNOFF_SIM)" --work $(SIGNOFF_TEST)/xcheck \
 	    --timeout 600); \
-	$(call expect_failure,timing,$(PYTHON) $(SIGNOFF_SCRIPTS)/flat_timing.py --run func:slow:$(SIGNOFF_TEST)/flat/case); \
-	$(call expect_failure,clock,$(PYTHON) $(SIGNOFF_SCRIPTS)/clock_tree.py --blocks 2 \
+	$(call expect_failure,timing,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/flat_timing.py --run func:slow:$(SIGNOFF_TEST)/flat/case); \
+	$(call expect_failure,clock,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/clock_tree.py --blocks 2 \
 	    --run slow:$(SIGNOFF_TEST)/flat/case); \
-	$(call expect_failure,floorplan,$(PYTHON) $(SIGNOFF_SCRIPTS)/floorplan.py \
+	$(call expect_failure,floorplan,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/floorplan.py \
 	    --partition $(SIGNOFF_CASES)/floorplan_partition.tsv --top $(SIGNOFF_CASES)/floorplan_top.tsv \
 	    --report $(SIGNOFF_CASES)/floorplan_report.json); \
-	$(call expect_failure,ir,$(PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py \
+	$(call expect_failure,ir,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py \
 	    --partition $(SIGNOFF_CASES)/ir_partition_report.json --top $(SIGNOFF_CASES)/ir_top_report.json); \
 	exit $$status
