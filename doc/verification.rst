@@ -1,0 +1,179 @@
+.. ===========================================================================
+.. verification.rst   Checks of Visby-SFR and how they are run
+.. ===========================================================================
+
+==================================
+Visby-SFR verification
+==================================
+
+1. Approach
+===========
+
+Visby-SFR is verified against its specification at each level. The reference
+model and the self-checking testbench judge function on the RTL, and the same
+testbench runs on the synthesized and final netlists. The installed
+``signoff`` command judges each level, ``sfr_pipe`` first and then
+``sfr_top``, on its final layout. Where the command does not measure a
+target, or measures a level alone where the target spans both, a script of
+the project measures it. Every script prints its figures on ``FIGURE`` lines
+and ends with a verdict line, and it fails on a miss and on any input that it
+cannot read. Each script is seen to fail on a bad input kept in
+``tests/cases/signoff``.
+
+A miss of one of the project's scripts is listed in ``signoff/pending`` under
+a key without a colon, with its figure and cause, until a run meets it.
+
+2. Runs
+=======
+
+The checks run at three points, listed below.
+
+=====================================  =========================================  ==========================
+Run                                    Contents                                   When
+=====================================  =========================================  ==========================
+``make ci``                            approved cell list and its bad inputs,     every landing
+                                       equivalence job on a bad netlist, model
+                                       and unit tests, ``signoff --only
+                                       lock,design,bench,mutants`` on each
+                                       level, flow of ``sfr_pipe`` through
+                                       placement with its floorplan check,
+                                       cell checks, equivalence of the placed
+                                       partition, ``signoff --early`` on each
+                                       level
+``make signoff``                       both levels rebuilt to GDS, a whole        outside CI, before a
+                                       ``signoff run`` of each level, every       release
+                                       script of section 4, and a summary
+``make test-signoff-scripts``          every script of section 4 on its bad       after a change to the
+                                       input                                      scripts
+=====================================  =========================================  ==========================
+
+``make signoff`` calls the flow's ``final`` target of each level, then
+``signoff run signoff/LEVEL.toml -j 4 --out build/signoff/LEVEL`` for the
+partition and the top, then ``make signoff-scripts``. It goes on past a
+failure, so that one run lists every miss, and ends with the line
+``SIGNOFF_SUMMARY PASS`` only when both sign-off runs say ``SIGNOFF PASS``
+and every script passes. The logs and the summary are kept in
+``build/vscripts_dev/logs``. The design is signed off when one such run
+passes.
+
+3. Sign-off command
+===================
+
+The checks of the ``signoff`` command are listed below by group. Their limits
+are the specification's and stand in ``signoff/sfr_pipe.limits.toml`` and
+``signoff/sfr_top.limits.toml``.
+
+===========  =================================================  ==================================================
+Group        Checks and what they measure                       Limits
+===========  =================================================  ==================================================
+project      ``lock`` (limits equal to the locked copies),      planned sizes 26,000 and 14,000 cells, with
+             ``levels`` (the partition passed its own run on    ceilings of 52,000 and 28,000; throughput 1.7 G/s
+             this GDS), ``goals``, ``faults``, ``rebuilt``,     in all and 0.425 G/s per pipe
+             ``record``
+function     ``design``, ``bench`` (every testbench run on      every run passes, coverage 90% of lines and
+             the RTL), ``gatesim`` (the same runs on the        branches, 26 of 30 and 14 of 20 mutants caught
+             synthesized and final netlists), ``coverage``,
+             ``mutants``
+logic        ``size``, ``structure``, ``crossings``,            no latch, loop or unlisted crossing; every
+             ``equiv``, ``rtl``                                 register proved or matched
+timing       ``corners``, ``parasitics``, ``slack``,            1.176 ns on ``clk``, 10 ns on ``reg_clk`` and in
+             ``clocks``, ``electrical``, ``sdc``,               ``shift``; 35 ps setup and 8 ps hold
+             ``constrained``, ``exceptions``                    uncertainty; 5% OCV, 10% on the SRAMs; the port
+                                                                budgets of specification section 10
+layout       ``placement``, ``macros``, ``grid``, ``routing``,  signals to M6 in the partition and M7 at the top,
+             ``antenna``, ``power``, ``ir``                     M8 and M9 for power; IR drop 1% in the partition
+                                                                and 2% at the top
+decks        ``drc``, ``lvs``                                   no marker of the kit's decks
+===========  =================================================  ==================================================
+
+The command times each level alone, the top with the partition's Liberty
+view, and counts clock skew and latency over a level's own registers only.
+It does not trace scan chains. Those gaps are covered by the scripts below.
+
+4. Project scripts
+==================
+
+The project's own checks are listed below. Each runs with its make target,
+and ``make signoff-scripts`` runs them all. ``SIGNOFF_STAGE`` names the
+database of each level that they read, ``6_final`` unless set.
+
+======================  ==============================================  =======================  ==================================
+Target and script       Measure                                         Limit                    Bad input
+======================  ==============================================  =======================  ==================================
+``signoff-scan``,       A pattern longer than each chain is shifted     every chain's length     ``scan_broken.v``: chain 1 skips a
+``scan_shift.py``       through every chain of the final netlist, with  and inversion as the     flip-flop and shows 3 stages where
+                        ``scan_en`` and ``test_mode`` at 1: 8 chains in flow's chain table;      its table claims 4
+                        the partition, and 8 core chains through the    no unknown output
+                        four partitions and the top plus chain 8 on
+                        ``reg_clk`` at the top.
+``signoff-xcheck``,     Four-state run of the top for 3,000 core        no unknown sample;       ``sfr_pipe_unreset.sv``: a
+``xcheck.py``           cycles from an unknown start, on the RTL, the   traffic, register        partition whose answer pipeline
+                        synthesized netlists and the final netlists.    accesses and an export   has no reset leaves
+                        ``descN_ready``, ``exp_valid``, ``csr_ack``     must have happened       ``cfg_rvalid`` unknown
+                        and each partition's ``desc_ready``,
+                        ``cand_valid`` and ``cfg_rvalid`` are sampled
+                        every cycle after reset has acted.
+``signoff-timing``,     Both levels' final netlists linked flat, each   setup and hold slack     ``flat_case.v``: a slow path and a
+``flat_sta.tcl``,       partition copy's SPEF read at its path, the     not negative             register clocked through thirty
+``flat_timing.py``      top's SPEF, the top's SDC of each mode, at the                           buffers, at a 150 ps period
+                        slow and fast corners: WNS, TNS and the worst
+                        path of each kind.
+``signoff-timing``,     Clock arrival from the ``clk`` pin at every     insertion 600 ps,        ``flat_case.v`` (as above)
+``clock_tree.py``       flip-flop and SRAM of the four partitions and   skew 100 ps
+                        the top, in ``func`` at both corners.
+``signoff-floorplan``,  Partition utilization, the plain channels       54% within 2 points;     ``floorplan_*.tsv``: 39.8% and a
+``layout_figures.tcl``, between partitions.                             channels 12 um           15 um channel
+``floorplan.py``
+``signoff-ir``,         The partition's and the top's IR drop from      3% per rail in all       ``ir_*_report.json``: 1.4% and
+``ir_split.py``         their sign-off reports, added by rail.                                   1.8% on VDD
+``signoff-cells``       ``make check-cells`` at each level: approved    no cell off the list,    ``make test-cells``
+                        cells and SLVT share at every checkpoint and    SLVT 25%
+                        in the final netlist.
+======================  ==============================================  =======================  ==================================
+
+The utilization is the area of standard cells, taps and buffers (fill and
+decap excluded) over the core area less the SRAMs. The report shows the
+command's ``utilisation_pct`` of the same partition beside it, which counts
+the SRAMs as well.
+
+5. Method
+=========
+
+The gate-level runs use the kit's cell models, read at run time from the
+platform and copied under each flavour's suffix, because the kit models the
+RVT cells only. Flip-flop and latch outputs get 10 ps of delay in that copy,
+so that a register never takes its neighbour's new value through a clock
+tree of zero-delay buffers. Specify blocks are off. The SRAMs are the
+project's models in ``rtl/macros``.
+
+The flat timing takes each level's netlist as written from its final
+database, without fill, decap and tap cells, and the SPEF that the flow
+extracted from the same database. The kit has one set of extraction rules,
+so both corners read the same parasitics. The SRAMs have a typical view only,
+timed with a 10% derate, so every flat figure through an SRAM is an
+estimate.
+
+Clock arrivals are measured without the OCV derates, which the slack figures
+carry, so that the skew shows the tree itself. Insertion is the latest
+arrival at a clock pin and skew the spread of arrivals over all clock pins,
+flip-flops and SRAMs together.
+
+The IR drops of the two levels are added rail by rail where the reports give
+a drop for each rail. Where they do not, the worst rail of each level is
+added, which can only overstate the sum.
+
+6. Limits of the checks
+=======================
+
+The following are not checked by any run.
+
+* Scan capture and fault coverage. The scan check proves only that every
+  chain shifts.
+* Delays in gate-level simulation. The netlist runs use no SDF, and timing
+  rests on the timing checks alone.
+* Crosstalk and electromigration. Neither the command nor the scripts judge
+  coupling or current density.
+* The four-state run covers one epoch with its export after each reset. It
+  does not apply a reset in mid-traffic, which the testbench does.
+* The flat timing and clock figures rest on the flow's extraction, not on
+  the command's, and on typical-only SRAM views.
