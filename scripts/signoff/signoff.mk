@@ -34,32 +34,32 @@ stage_netlist = $(SIGNOFF_WORK)/netlist/$(1)_$(SIGNOFF_STAGE).v
 # $(call write_netlist,LEVEL,CHECK) writes the stage's netlist of a level,
 # without fill, decap and tap cells, or prints the check's failure.
 define write_netlist
-mkdir -p $(SIGNOFF_WORK)/netlist && \
+{ mkdir -p $(SIGNOFF_WORK)/netlist && rm -f $(SIGNOFF_WORK)/netlist/$(1).log && \
 NETLIST_DB=$(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb NETLIST_OUT=$(call stage_netlist,$(1)) \
     NETLIST_EXEMPT=$(KIT_DIR)/exempt.txt timeout $(SIGNOFF_TIMEOUT) $(PNR_SCRIPT) $(SIGNOFF_SCRIPTS)/netlist.tcl \
     > $(SIGNOFF_WORK)/netlist/$(1).log 2>&1 \
     || { tail -n 3 $(SIGNOFF_WORK)/netlist/$(1).log; \
-         echo "$(2) FAIL cannot run: no netlist of $(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb"; false; }
+         echo "$(2) FAIL cannot run: no netlist of $(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb"; false; }; }
 endef
 
 define write_models
-$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(SIGNOFF_MODELS) \
-    || { echo "$(1) FAIL cannot run: no cell models"; false; }
+{ $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(SIGNOFF_MODELS) \
+    || { echo "$(1) FAIL cannot run: no cell models"; false; }; }
 endef
 
 define require_simulator
-test -n "$(strip $(SIM_RUN))" || { echo "$(1) FAIL cannot run: tools/tools.mk sets no SIM_RUN"; false; }
+{ test -n "$(strip $(SIM_RUN))" || { echo "$(1) FAIL cannot run: tools/tools.mk sets no SIM_RUN"; false; }; }
 endef
 
 # $(call flat_run,MODE,CORNER) times both levels flat in one session.
 define flat_run
-FLAT_TOP=sfr_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(SIGNOFF_WORK)/flat/$(1)_$(2) \
+{ FLAT_TOP=sfr_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(SIGNOFF_WORK)/flat/$(1)_$(2) \
     FLAT_SDC=constraints/sfr_top_$(1).sdc FLAT_THREADS=$(SIGNOFF_THREADS) FLAT_LIB_LIST=$(KIT_DIR)/$(2)_lib.txt \
     FLAT_MACRO_LIBS="$(MACRO_LIBS)" FLAT_NETLISTS="$(call stage_netlist,sfr_top) $(call stage_netlist,sfr_pipe)" \
     FLAT_TOP_SPEF="$(FLAT_SPEF_sfr_top)" FLAT_BLOCK_SPEF="$(FLAT_SPEF_sfr_pipe)" \
     FLAT_BLOCK_INSTANCES="$(PARTITION_COPIES)" FLAT_CLOCK=$(if $(filter func,$(1)),clk) \
     timeout $(SIGNOFF_TIMEOUT) $(PNR) $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $(SIGNOFF_WORK)/flat/$(1)_$(2).log 2>&1 \
-    || tail -n 5 $(SIGNOFF_WORK)/flat/$(1)_$(2).log
+    || tail -n 5 $(SIGNOFF_WORK)/flat/$(1)_$(2).log; }
 endef
 
 # -----------------------------------------------------------------------------
