@@ -30,6 +30,9 @@ SYNTH_RUN       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR            ?= $(PNR_TOOL) -exit
 PNR_SCRIPT      = $(PNR_TOOL) -exit -no_init -threads 1
 
+# Commands of the router beyond OpenROAD's, which flow scripts call by name
+PNR_HOOKS      := tools/pnr_hooks.tcl
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
