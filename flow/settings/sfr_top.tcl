@@ -1,6 +1,10 @@
 # =============================================================================
-# sfr_top.tcl   Top outline and placement settings
+# sfr_top.tcl   Top settings by stage of the flow
 # =============================================================================
+
+# -----------------------------------------------------------------------------
+# Outline and macros
+# -----------------------------------------------------------------------------
 
 set macro_masters            {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
 set partition_master         sfr_pipe
@@ -31,6 +35,10 @@ set pin_band_um              3.24
 set tap_distance_um          25
 set row_min_width_um         14.0
 
+# -----------------------------------------------------------------------------
+# Pins and north strip
+# -----------------------------------------------------------------------------
+
 set pin_layer_vertical       M5
 set pin_layer_horizontal     M4
 set side_pin_pitch_um        0.384
@@ -38,6 +46,10 @@ set south_pin_pitch_um       0.384
 set export_pin_pitch_um      0.288
 set north_buffer             BUFx2_ASAP7_75t_R
 set ready_buffer             BUFx4_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Layers and power grid
+# -----------------------------------------------------------------------------
 
 set min_signal_layer         M2
 set max_signal_layer         M7
@@ -64,9 +76,72 @@ set cut_pitch_m6_m7_um       0.078
 set cut_pitch_m8_m9_um       0.114
 set supply_pin_layer         M9
 
+# -----------------------------------------------------------------------------
+# Scan and placement
+# -----------------------------------------------------------------------------
+
 set scan_band_um             1.08
 set scan_enable_fanout       64
 set scan_chain_ports         {clk {0 1 2 3 4 5 6 7} reg_clk {8}}
 set scan_chain_heads         [list 0 u_pipe3/scan_out\[0\] 1 u_pipe3/scan_out\[1\] 2 u_pipe3/scan_out\[2\] 3 u_pipe3/scan_out\[3\] 4 u_pipe3/scan_out\[4\] 5 u_pipe3/scan_out\[5\] 6 u_pipe3/scan_out\[6\] 7 u_pipe3/scan_out\[7\]]
 set scan_pairs               {sync_q1 sync_q2}
 set place_density            0.45
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+set clock_ports              {clk reg_clk}
+set port_buffer              BUFx4_ASAP7_75t_R
+set port_buffer_inset_um     1.5
+
+# -----------------------------------------------------------------------------
+# Threshold route
+# -----------------------------------------------------------------------------
+
+set threshold_source         {u_heap.root_rank*}
+set threshold_sinks          {u_strip*.u_regs.thresh_rank*}
+set threshold_buffer         BUFx12f_ASAP7_75t_L
+set threshold_hop_um         160.0
+set threshold_layers         {M6 M7}
+
+# -----------------------------------------------------------------------------
+# Clock trunk
+# -----------------------------------------------------------------------------
+
+set trunk_clock              clk
+set trunk_buffer             BUFx24_ASAP7_75t_L
+set trunk_y_um               12.15
+set trunk_hop_um             160.0
+set trunk_tap_offset_um      4.0
+set trunk_ndr                clock_trunk
+set trunk_layer_range        M6:M7
+set trunk_layers             {M6 M7}
+
+# -----------------------------------------------------------------------------
+# Clock trees and latency targets
+# -----------------------------------------------------------------------------
+
+set tap_pattern              clock_tap_*
+set gate_tap_pattern         clock_gate_tap_*
+set register_clock           reg_clk
+set partition_clock          clk
+set clock_wire_layer         M5
+set clock_root_buffer        BUFx24_ASAP7_75t_SL
+set clock_buffers            {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew_ps        30
+set clock_cluster_size       40
+set clock_cluster_um         30
+set latency_buffer           BUFx4_ASAP7_75t_SL
+set latency_step_ps          22
+set latency_rounds           4
+set latency_buffers_max      8
+set route_adjustment         0.25
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+set setup_margin_ps          10
+set hold_margin_ps           5
+set hold_buffer_percent      40

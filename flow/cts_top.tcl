@@ -1,0 +1,335 @@
+# =============================================================================
+# cts_top.tcl   Top clock trees on the trunk taps, latency targets, repair
+# =============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/clock_report_top.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $out_dir/reports
+
+proc um {value} {
+    global dbu
+    expr {$value / double($dbu)}
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [um $x] [um $y]
+}
+
+proc is_clock_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder would balance the SRAMs apart from the registers. Their
+# clock pins leave the tap nets here and join a leaf of the register tree
+# once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $partition_master} continue
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] eq "NULL"} {
+        error "cts: [$inst getName] has no clock"
+    }
+    dict set sram_clocks [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the taps"
+
+# -----------------------------------------------------------------------------
+# Trees below the taps
+# -----------------------------------------------------------------------------
+
+# The trunk gives each group of top sinks a tap for its registers and one
+# for its clock gates. Trees are built on both, on the register clock, and
+# on every net behind a clock gate, which the tree builder leaves alone
+# unless it is listed. Each tap of registers and each clock gate behind a
+# tap roots a branch, which is balanced against the rest below.
+set tree_nets {}
+set branch_roots {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match $tap_pattern $name] || [string match $gate_tap_pattern $name]} {
+        lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+    }
+    if {[string match $tap_pattern $name]} {
+        lappend branch_roots $name
+    }
+    if {[string match $gate_tap_pattern $name]} {
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+                lappend branch_roots [[$iterm getInst] getName]
+            }
+        }
+    }
+}
+lappend tree_nets [[[$block findBTerm $register_clock] getNet] getName]
+set gated 0
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+        set net [[$inst findITerm GCLK] getNet]
+        lappend tree_nets [$net getName]
+        incr gated
+    }
+}
+puts "cts: trees on [llength $tree_nets] nets: taps, the register clock and $gated gated nets"
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+    -max_skew $clock_max_skew_ps -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_um
+report_cts -out_file $reports/4_cts_tree.rpt
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# -----------------------------------------------------------------------------
+
+# Leaves are nets of the tree that clock flip-flops, found down from a tap
+# through tree buffers alone.
+proc tree_leaves {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr flops
+            }
+        }
+        if {$flops > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+dict for {name net_name} $sram_clocks {
+    set leaves [tree_leaves [$block findNet $net_name]]
+    if {[llength $leaves] == 0} {
+        error "cts: no leaf of the tree under $net_name"
+    }
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [iterm_xy $iterm] pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+        lassign [iterm_xy [$leaf getFirstOutput]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s clock on %s, driver %.1f um away" $name [$best getName] $best_distance]
+}
+
+# -----------------------------------------------------------------------------
+# Constraints on the built tree
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Latencies are measured on global routes, since estimates from the
+# placement price the trunk's wide wires on M6 and M7 as narrow ones, which
+# puts the partitions' clock pins about 100 ps late.
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# -----------------------------------------------------------------------------
+# Latency targets
+# -----------------------------------------------------------------------------
+
+# Every branch of the top's trees (the registers of a tap, or those behind
+# one clock gate) and every partition must reach the same mean register
+# latency, so that no short top tree stands beside the partitions. The
+# target is the latest of them at the slow corner. An earlier branch gets
+# delay buffers after its root's driver, an earlier partition in front of its
+# clock pin, in rounds on incremental global routes. The first buffer after
+# a clock gate adds less than the rest, since it takes the tree's load off
+# the gate, so one buffer goes in first, then whole steps below the target,
+# and a last round rounds to the nearest step.
+set scene [lindex [lmap item [sta::scenes] { $item name }] 0]
+
+# Registers of a branch, through tree buffers but not further clock gates
+proc branch_registers {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![$master isBlock] && ![is_clock_gate $inst]} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# The roots are named by their driver, a tap or a clock gate, since the tree
+# builder may give their nets new names.
+proc driven_net {name} {
+    global block
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "cts: $name drives no net"
+}
+
+set branches {}
+foreach driver $branch_roots {
+    set pins [branch_registers [driven_net $driver]]
+    if {[llength $pins] > 0} {
+        dict set branches $driver $pins
+    }
+}
+
+# {name mean} of every branch and partition
+proc latencies {} {
+    global branches scene
+    set found {}
+    dict for {driver pins} $branches {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [mid_arrival $pin $scene]}]
+        }
+        dict set found $driver [expr {$total / [llength $pins]}]
+    }
+    dict for {name span} [partition_latencies $scene] {
+        dict set found $name [lindex $span 2]
+    }
+    return $found
+}
+
+proc delay {name count} {
+    global block latency_buffer partition_clock branches
+    for {set i 0} {$i < $count} {incr i} {
+        if {[dict exists $branches $name]} {
+            set net [driven_net $name]
+            lassign [[$block findInst $name] getLocation] x y
+            insert_buffer -buffer_cell $latency_buffer -net [$net getName] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_delay -net_name clock_delayed
+        } else {
+            insert_buffer -buffer_cell $latency_buffer -load_pins [get_pins $name/$partition_clock] \
+                -buffer_name clock_delay -net_name clock_delayed
+        }
+    }
+}
+
+set before [latencies]
+set target [tcl::mathfunc::max {*}[dict values $before]]
+set top_means [lmap {name mean} $before { expr {[dict exists $branches $name] ? $mean : [continue]} }]
+puts [format "cts: %d branches from %.1f to %.1f ps, target %.1f ps at the %s corner" [dict size $branches] \
+    [tcl::mathfunc::min {*}$top_means] [tcl::mathfunc::max {*}$top_means] $target $scene]
+
+set now $before
+set added {}
+for {set round 1} {$round <= $latency_rounds} {incr round} {
+    set orders {}
+    dict for {name mean} $now {
+        set gap [expr {($target - $mean) / $latency_step_ps}]
+        if {$round == 1} {
+            set count [expr {$gap > 0.5 ? 1 : 0}]
+        } elseif {$round < $latency_rounds} {
+            set count [expr {min($latency_buffers_max, int(floor($gap)))}]
+        } else {
+            set count [expr {min($latency_buffers_max, int(round($gap)))}]
+        }
+        if {$count > 0} {
+            dict set orders $name $count
+        }
+    }
+    if {[dict size $orders] == 0} continue
+    global_route -start_incremental
+    dict for {name count} $orders {
+        delay $name $count
+        dict incr added $name $count
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set now [latencies]
+    puts [format "cts: round %d, %d delay buffers on %d branches and partitions" $round \
+        [tcl::mathop::+ {*}[dict values $orders]] [dict size $orders]]
+}
+
+dict for {name span} [partition_latencies $scene] {
+    puts [format "cts: %s registers at %.1f ps, %.1f ps with %d delay buffers, clock pin at %.1f ps" $name \
+        [dict get $before $name] [lindex $span 2] [expr {[dict exists $added $name] ? [dict get $added $name] : 0}] \
+        [lindex $span 3]]
+}
+set spread [lmap {name mean} $now { expr {$mean - $target} }]
+puts [format "cts: every branch and partition within %.1f to %.1f ps of the target, %d delay buffers of %s" \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [tcl::mathop::+ 0 {*}[dict values $added]] \
+    $latency_buffer]
+check_placement
+save_stage 4_4_tree
+
+# -----------------------------------------------------------------------------
+# Repair at the slow and fast corners
+# -----------------------------------------------------------------------------
+
+proc report_corners {stage} {
+    foreach scene [sta::scenes] {
+        puts [format "%s: %s worst setup slack %.1f ps, worst hold slack %.1f ps, setup TNS %.1f ps" $stage [$scene name] \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+    }
+}
+
+report_corners "cts: before repair"
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+report_corners "cts: after repair"
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+report_top_clock cts $reports/4_cts_clock.rpt
+file delete $reports/4_cts_skew.rpt
+foreach item [sta::scenes] {
+    report_clock_skew -scenes [$item name] -digits 1 >> $reports/4_cts_skew.rpt
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/4_cts_hold.rpt
+
+save_stage 4_cts

@@ -1,0 +1,67 @@
+# =============================================================================
+# ports_top.tcl   A buffer at every signal port of the top
+# =============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set master [$db findMaster $port_buffer]
+
+# Every port that switches gets a buffer of its own beside its pin, so that
+# the drive and load that the constraints give meet a cell. The descriptor
+# ports have theirs in the north strip and each chain's scan output got one
+# when it was stitched. The clocks go to the trunk and the register tree.
+set core [$block getCoreArea]
+proc inside {x y} {
+    global core port_buffer_inset_um dbu
+    set inset [expr {round($port_buffer_inset_um * $dbu)}]
+    list [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}] \
+         [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+}
+
+proc buffered {net direction} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return 0
+    }
+    set inst [[lindex $iterms 0] getInst]
+    expr {[string match BUF* [[$inst getMaster] getName]] && [[lindex $iterms 0] getIoType] eq $direction}
+}
+
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    set direction [$bterm getIoType]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+    if {[llength [$net getITerms]] == 0 || [buffered $net $direction]} continue
+
+    set legal [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block $master ${legal}_port_buffer]
+    set inner [odb::dbNet_create $block ${legal}_port]
+    if {$direction eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lassign [inside [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+}
+puts "ports: $added port buffers of $port_buffer"
+
+detailed_placement
+check_placement
+save_stage 4_1_ports
