@@ -91,9 +91,13 @@ module sfr_sketch_row
 
   assign lane_updated = lane_total[LANE_W] ? '1 : lane_total[LANE_W-1:0];
 
+  // The lane is merged by constant part-selects. A variable part-select on
+  // the left becomes a shift by a negative amount in the netlist that the
+  // mutation check simulates, and Verilator takes that as no shift at all.
   always_comb begin
-    word_updated = word;
-    word_updated[lane*LANE_W +: LANE_W] = lane_updated;
+    for (int l = 0; l < WORD_W / LANE_W; l++) begin
+      word_updated[l*LANE_W +: LANE_W] = (lane == 2'(l)) ? lane_updated : word[l*LANE_W +: LANE_W];
+    end
   end
 
   always_ff @(posedge clk) begin
