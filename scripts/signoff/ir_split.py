@@ -62,8 +62,8 @@ def body():
             if drops[level] > share:
                 print(f"note: {level} drops {drops[level]:.3f}% on {rail}, over its share of {share:.0f}%")
 
-    figure("ir_drop_partition_pct", levels["partition"][0])
-    figure("ir_drop_top_pct", levels["top"][0])
+    figure("ir_drop_partition_pct", f"{levels['partition'][0]:.3f}")
+    figure("ir_drop_top_pct", f"{levels['top'][0]:.3f}")
     figure("ir_drop_sum_pct", f"{worst_sum:.3f}")
     return verdict(CHECK, not misses, ("; ".join(misses) + f", over {RAIL_BUDGET_PCT:.0f}%") if misses else
                    f"every rail drops {worst_sum:.3f}% or less over both levels, within {RAIL_BUDGET_PCT:.0f}%")
