@@ -55,7 +55,7 @@ def body():
     used_area = partition["cell_area_um2"] + partition["tap_area_um2"]
     utilization = 100.0 * used_area / free_area
     print(f"partition: {used_area:.1f} um2 of cells and taps over {free_area:.1f} um2 of core outside the "
-          f"macros, {utilization:.2f}%; sign-off's utilisation_pct {signoff_pct}")
+          f"macros, {utilization:.2f}%; sign-off's utilisation_pct {float(signoff_pct):.2f}")
     misses = []
     if abs(utilization - TARGET_UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
         misses.append(f"utilization {utilization:.2f}% is off the {TARGET_UTILIZATION_PCT:.0f}% target")
@@ -75,7 +75,7 @@ def body():
         print(f"{name}: {master} {orient} at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
 
     figure("partition_utilization_pct", f"{utilization:.2f}")
-    figure("partition_utilisation_pct_signoff", signoff_pct)
+    figure("partition_utilisation_pct_signoff", f"{float(signoff_pct):.2f}")
     figure("channel_width_max_um", f"{max(widths):.3f}")
     return verdict(CHECK, not misses, "; ".join(misses) if misses else
                    f"utilization {utilization:.2f}% within {UTILIZATION_TOLERANCE_PCT:.0f} points of "
