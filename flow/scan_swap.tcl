@@ -73,6 +73,29 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flip-flops swapped, $inverted of them with an output inverter"
 
 # -----------------------------------------------------------------------------
+# Clock gate test enables
+# -----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of every clock gate it infers low, which
+# would stop the shift clock behind the gate. The top's gates open on
+# test_mode, the partition's on scan_en, as the specification's section 7 says.
+set test_enable_port [expr {[$block findBTerm test_mode] ne "NULL" ? "test_mode" : "scan_en"}]
+set test_enable [$block findNet $test_enable_port]
+if {$test_enable eq "NULL"} {
+    set test_enable [odb::dbNet_create $block $test_enable_port]
+    [$block findBTerm $test_enable_port] connect $test_enable
+}
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable_pin [$inst findITerm SE]
+    $enable_pin disconnect
+    $enable_pin connect $test_enable
+    incr opened
+}
+puts "scan: $opened clock gates open on $test_enable_port"
+
+# -----------------------------------------------------------------------------
 # Scan output ties
 # -----------------------------------------------------------------------------
 
