@@ -101,12 +101,12 @@ reason   = "register port acknowledge, into reg_clk through a two-flop synchroni
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge.u_capture.q"]
+from   = ["u_bridge.capture_write", "u_bridge.capture_addr", "u_bridge.capture_wdata"]
 reason = "request held from before the request rises until the acknowledge, loaded into clk only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge.u_hold.q"]
+from   = ["u_bridge.hold_q"]
 reason = "read data held from before the acknowledge rises, loaded into reg_clk only on the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
