@@ -429,7 +429,9 @@ the count reaches or passes ``EPOCH_LENGTH``. The top then stops offering
 slots (one cycle later), lets the flow engine finish its queue and any
 insert, and exports one 192-bit record for every held slot, in slot order, on
 ``exp_valid``, ``exp_data`` and ``exp_ready``. Each held slot takes at least
-three cycles and each free slot one. The records are listed below.
+three cycles and each free slot before the last held one takes one. The
+export ends with the last held slot, and an epoch with no held slot ends at
+once. The records are listed below.
 
 =========  ===========================================
 Bits       Field
@@ -649,9 +651,12 @@ Port                                             Dir    Width           Edge
 The scan chains are planned as eight core chains, each through the four
 partitions in order and then the top's own core flip-flops, and chain 8 for
 the register-clock flip-flops. The scan ports are declared in the RTL of both
-levels and the chains are stitched in the layout. ``test_mode`` drives the
-test enable of the top's clock gates, and ``scan_en`` that of the
-partitions'.
+levels and the chains are stitched in the layout. The RTL writes enabled
+registers as plain enable registers, and synthesis infers the clock gates on
+the kit's integrated clock gate cell, at most 32 register bits behind each.
+The layout's scan step connects the test enable of every gate to
+``test_mode`` at the top and to ``scan_en`` in the partitions, so that the
+shift clock reaches every register.
 
 8. Floorplan
 ============
