@@ -51,6 +51,13 @@ define require_simulator
 { test -n "$(strip $(SIM_RUN))" || { echo "$(1) FAIL cannot run: tools/tools.mk sets no SIM_RUN"; false; }; }
 endef
 
+# A parasitics file older than its database belongs to an earlier layout, or
+# the flow is writing the level again, and its net names may not match.
+define fresh_parasitics
+{ test -z "$(FLAT_SPEF_$(1))" || test ! $(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb -nt $(FLAT_SPEF_$(1)) \
+    || { echo "FLAT_TIMING FAIL cannot run: $(FLAT_SPEF_$(1)) is older than its database"; false; }; }
+endef
+
 # $(call flat_run,MODE,CORNER) times both levels flat in one session.
 define flat_run
 { FLAT_TOP=sfr_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(SIGNOFF_WORK)/flat/$(1)_$(2) \
@@ -123,6 +130,7 @@ signoff-timing: $(KIT_FILES)
 	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_WORK)/flat
 	@rm -f $(SIGNOFF_LOGS)/timing.log $(SIGNOFF_LOGS)/clock.log $(SIGNOFF_WORK)/flat/*
 	@{ $(call write_netlist,sfr_pipe,FLAT_TIMING) && $(call write_netlist,sfr_top,FLAT_TIMING) && \
+	   $(call fresh_parasitics,sfr_pipe) && $(call fresh_parasitics,sfr_top) && \
 	   { $(foreach run,$(FLAT_RUNS),$(call flat_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))); ) \
 	     true; } && \
 	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/flat_timing.py \
