@@ -144,14 +144,19 @@ platform and copied under each flavour's suffix, because the kit models the
 RVT cells only. Flip-flop and latch outputs get 10 ps of delay in that copy,
 so that a register never takes its neighbour's new value through a clock
 tree of zero-delay buffers. Specify blocks are off. The SRAMs are the
-project's models in ``rtl/macros``.
+project's models in ``rtl/macros``. The simulator's command lines are the
+make variables ``SIM_RUN`` and ``SIM_GATE_FLAGS`` of ``tools/tools.mk``, and
+a run without them fails.
 
 The flat timing takes each level's netlist as written from its final
 database, without fill, decap and tap cells, and the SPEF that the flow
-extracted from the same database. The kit has one set of extraction rules,
-so both corners read the same parasitics. The SRAMs have a typical view only,
-timed with a 10% derate, so every flat figure through an SRAM is an
-estimate.
+extracted from the same database. A SPEF older than its database is refused,
+since its net names may belong to an earlier layout. The kit has one set of
+extraction rules, so both corners read the same parasitics. The SRAMs have a
+typical view only, timed with a 10% derate, so every flat figure through an
+SRAM is an estimate. The router renames a net of the top whose name would
+read as another's (119 nets of the routed top, mostly port bits), while the
+SPEF keeps the old name, so those nets may be timed without parasitics.
 
 Clock arrivals are measured without the OCV derates, which the slack figures
 carry, so that the skew shows the tree itself. Insertion is the latest
