@@ -154,9 +154,11 @@ extracted from the same database. A SPEF older than its database is refused,
 since its net names may belong to an earlier layout. The kit has one set of
 extraction rules, so both corners read the same parasitics. The SRAMs have a
 typical view only, timed with a 10% derate, so every flat figure through an
-SRAM is an estimate. The router renames a net of the top whose name would
-read as another's (119 nets of the routed top, mostly port bits), while the
-SPEF keeps the old name, so those nets may be timed without parasitics.
+SRAM is an estimate. The netlist writer renames the inner nets of the top
+that carry an output port's name (119 in the routed top, on ``exp_data``,
+``scan_out``, the ready outputs and ``csr_ack``), while the SPEF keeps the
+old names. Those nets are timed without their parasitics, which touches only
+the output paths that the top's own sign-off run times.
 
 Clock arrivals are measured without the OCV derates, which the slack figures
 carry, so that the skew shows the tree itself. Insertion is the latest
