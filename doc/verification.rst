@@ -157,8 +157,8 @@ typical view only, timed with a 10% derate, so every flat figure through an
 SRAM is an estimate. The netlist writer renames the inner nets of the top
 that carry an output port's name (119 in the routed top, on ``exp_data``,
 ``scan_out``, the ready outputs and ``csr_ack``), while the SPEF keeps the
-old names. Those nets are timed without their parasitics, which touches only
-the output paths that the top's own sign-off run times.
+old names. Their parasitics are then read onto the port's own net, which
+touches only the output paths that the top's own sign-off run times.
 
 Clock arrivals are measured without the OCV derates, which the slack figures
 carry, so that the skew shows the tree itself. Insertion is the latest
