@@ -88,16 +88,15 @@ REPAIR_CORNERS := slow fast
 FINAL_GDS_LEFS  = $(KIT_TECH_LEF) $(shell cat $(KIT_DIR)/cells_lef.txt) $(MACRO_LEFS)
 FINAL_GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/*.gds)
 
-$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb flow/cts.tcl flow/clock_report.tcl
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/modes.tcl $(wildcard constraints/$(LEVEL)_*.sdc)
 	$(call run_stage,cts.tcl,$<,4_cts,LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb flow/route.tcl
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb flow/route.tcl flow/modes.tcl
 	$(call run_stage,route.tcl,$<,5_route,LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_route.odb flow/final.tcl flow/clock_report.tcl
+$(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(OUT_DIR)/5_route.odb flow/final.tcl flow/clock_report.tcl \
+                                                 flow/modes.tcl
 	$(call run_stage,final.tcl,$<,6_final,LIB_CORNERS="$(REPAIR_CORNERS)")
-
-$(OUT_DIR)/6_final.def $(OUT_DIR)/6_final.v $(OUT_DIR)/6_final.spef: $(OUT_DIR)/6_final.odb
 
 # Cells stay instances of the kit's layouts; the SRAMs have none and stay
 # empty.
