@@ -30,6 +30,16 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the clock net"
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, which later repairs keep.
+# Placement leaves a port without one where synthesis drove it straight
+# into logic.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
+# -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
 
@@ -114,8 +124,8 @@ save_stage 4_1_tree
 # Port delays now count from the mean arrival at the registers, which the
 # constraints take from the tree once this flag is set.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/modes.tcl
+read_modes
 estimate_parasitics -placement
 
 proc report_corners {stage} {

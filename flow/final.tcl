@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $out_dir/reports
 set rules $platform/rcx_patterns.rules
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/modes.tcl
+read_modes
 
 # -----------------------------------------------------------------------------
 # Fill

@@ -8,7 +8,8 @@ source $::env(FLOW_DIR)/open.tcl
 set block [ord::get_db_block]
 set reports $out_dir/reports
 set rules $platform/rcx_patterns.rules
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/modes.tcl
+read_modes
 
 # Estimates on global routes foretell the extraction by the same rules.
 set_extraction_rules_file $rules
@@ -63,7 +64,7 @@ if {$antenna_nets > 0} {
 # Detailed route
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_end_iter 64 -verbose 1
 
 # -----------------------------------------------------------------------------
