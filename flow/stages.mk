@@ -118,6 +118,19 @@ doc/images/$(LEVEL)_routed.png: $(OUT_DIR)/reports/6_final.png
 	@mkdir -p $(@D)
 	convert $< -resize 900x -colors 64 -strip PNG8:$@
 
+# An ECO round on the routed partition with a sign-off run's parasitics
+# (ECO_SIGNOFF, its output folder). It writes the final stage again.
+ECO_SIGNOFF ?= $(BUILD_DIR)/signoff/sfr_pipe
+
+.PHONY: eco
+eco: $(OUT_DIR)/6_final.odb
+	@test -f $(ECO_SIGNOFF)/parasitics/SS.spef -a -f $(ECO_SIGNOFF)/parasitics/FF.spef \
+	    || { echo "no sign-off parasitics under $(ECO_SIGNOFF)"; exit 1; }
+	cp $< $(OUT_DIR)/6_final_before_eco.odb
+	$(call run_stage,eco_pipe.tcl,$(OUT_DIR)/6_final_before_eco.odb,6_eco,LIB_CORNERS="$(REPAIR_CORNERS)" \
+	    ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef)
+	$(MAKE) --no-print-directory final views LEVEL=$(LEVEL)
+
 .PHONY: cts route final final-picture
 cts: $(OUT_DIR)/4_cts.odb
 route: $(OUT_DIR)/5_route.odb
