@@ -174,6 +174,10 @@ signoff-cells:
 	@{ status=0; \
 	   for level in $(LEVELS); do \
 	       $(MAKE) --no-print-directory check-cells LEVEL=$$level || status=1; \
+	       awk -v level=$$level '$$1 == "$(SIGNOFF_STAGE).odb" { \
+	           print "FIGURE off_list_cells_" level, $$3; print "FIGURE slvt_share_pct_" level, $$4; found = 1 } \
+	           END { if (!found) { print "CHECK_CELLS FAIL " level ": no $(SIGNOFF_STAGE).odb among the checkpoints"; exit 1 } }' \
+	           $(BUILD_DIR)/cells/$$level/summary.txt || status=1; \
 	   done; \
 	   exit $$status; } 2>&1 | tee $(SIGNOFF_LOGS)/cells.log
 
