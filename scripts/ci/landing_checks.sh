@@ -41,12 +41,15 @@ step "approved cell list" make kit
 step "cell checks seen to fail on bad inputs" make test-cells
 step "equivalence check seen to fail on a bad netlist" make test-eq
 step "reference model unit tests" model/run_tests.sh
-step "RTL unit benches" tests/unit/run
+step "RTL unit benches" tests/unit/run_tests.sh
 
+# The function checks of both levels take longest, so they run beside the
+# flow and are judged at the end.
+function_checks=lock,design,bench,mutants
 for level in sfr_top sfr_pipe; do
-  step "sign-off function of $level" \
-    signoff_ok build/ci/$level.function.log signoff/$level.toml \
-      --only lock,design,bench,mutants --out build/ci/signoff_$level
+  signoff_ok build/ci/$level.function.log signoff/$level.toml -j 4 \
+    --only $function_checks --out build/ci/signoff_$level > /dev/null 2>&1 &
+  eval "function_$level=$!"
 done
 
 step "flow of sfr_pipe through placement" make ci-place LEVEL=sfr_pipe
@@ -56,6 +59,12 @@ step "early sign-off of sfr_pipe" make early LEVEL=sfr_pipe
 step "synthesis of sfr_top" make synth LEVEL=sfr_top
 step "approved cells in sfr_top" make check-cells LEVEL=sfr_top
 step "early sign-off of sfr_top" make early LEVEL=sfr_top
+
+for level in sfr_top sfr_pipe; do
+  eval "job=\$function_$level"
+  step "sign-off $function_checks of $level" wait "$job"
+  tail -n 25 build/ci/$level.function.log
+done
 
 # ---------------------------------------------------------------- summary
 for name in "${failures[@]}"; do
