@@ -95,7 +95,16 @@ proc iterm_xy {iterm} {
     list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
-# Each SRAM joins the leaf whose driver stands nearest its clock pin.
+# Each SRAM joins the tree above the leaf whose driver stands nearest its
+# clock pin, sram_clock_levels buffers up, so that it is clocked early.
+proc tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return $net
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
 dict for {name net_name} $sram_clocks {
     set leaves [tree_leaves [$block findNet $net_name]]
     if {[llength $leaves] == 0} {
@@ -112,8 +121,21 @@ dict for {name net_name} $sram_clocks {
             set best_distance $distance
         }
     }
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set best [tree_parent $best]
+    }
     $iterm connect $best
-    puts [format "cts: %s clock on %s, driver %.1f um away" $name [$best getName] $best_distance]
+
+    # A buffer of its own beside the pin keeps the SRAM's clock load off the
+    # upper tree net, whose registers would otherwise come late.
+    set box [[$block findInst $name] getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? 1 : -1}]
+    regexp {row[^0-9]*([0-9]+)} $name -> row
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [_get_pins $name/clk] \
+        -location [list [expr {$pin_x + $side * $sram_clock_buffer_um}] $pin_y] \
+        -buffer_name sram${row}_clock_buffer -net_name sram${row}_clock
+    puts [format "cts: %s clock buffered from %s, %d levels above a leaf %.1f um away" $name [$best getName] \
+        $sram_clock_levels $best_distance]
 }
 save_stage 4_1_tree
 
