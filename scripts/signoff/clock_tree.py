@@ -46,6 +46,7 @@ def body():
 
     worst_insertion = 0.0
     worst_skew = 0.0
+    worst_flop_skew = 0.0
     misses = []
     for item in args.run:
         corner, prefix = item.split(":", 1)
@@ -70,17 +71,21 @@ def body():
         late_pin = max(sinks, key=lambda sink: sink[3])[0]
         early_pin = min(sinks, key=lambda sink: sink[3])[0]
         skew = latest - earliest
+        flops = [late for pin, master, _, late in sinks if group_of(pin, master) != "sram"]
+        flop_skew = max(flops) - min(flops)
         print(f"{corner}: insertion {latest:.1f} ps at {late_pin}, earliest {earliest:.1f} ps at {early_pin}, "
-              f"skew {skew:.1f} ps over {len(sinks)} sinks")
+              f"skew {skew:.1f} ps over {len(sinks)} sinks, {flop_skew:.1f} ps over the flip-flops alone")
         if latest > MAX_INSERTION_PS:
             misses.append(f"insertion {latest:.1f} ps at {corner}")
         if skew > MAX_SKEW_PS:
             misses.append(f"skew {skew:.1f} ps at {corner}")
         worst_insertion = max(worst_insertion, latest)
         worst_skew = max(worst_skew, skew)
+        worst_flop_skew = max(worst_flop_skew, flop_skew)
 
     figure("clock_insertion_ps", f"{worst_insertion:.1f}")
     figure("clock_skew_ps", f"{worst_skew:.1f}")
+    figure("clock_skew_flops_ps", f"{worst_flop_skew:.1f}")
     return verdict(CHECK, not misses, ("; ".join(misses) + f" (caps {MAX_INSERTION_PS:.0f} and "
                    f"{MAX_SKEW_PS:.0f} ps)") if misses else
                    f"insertion within {MAX_INSERTION_PS:.0f} ps and skew within {MAX_SKEW_PS:.0f} ps")
