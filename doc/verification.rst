@@ -163,7 +163,8 @@ touches only the output paths that the top's own sign-off run times.
 Clock arrivals are measured without the OCV derates, which the slack figures
 carry, so that the skew shows the tree itself. Insertion is the latest
 arrival at a clock pin and skew the spread of arrivals over all clock pins,
-flip-flops and SRAMs together.
+flip-flops and SRAMs together. The spread over the flip-flops alone is
+printed beside it.
 
 The IR drops of the two levels are added rail by rail where the reports give
 a drop for each rail. Where they do not, the worst rail of each level is
