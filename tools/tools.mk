@@ -34,6 +34,15 @@ PNR_SCRIPT      = $(PNR_TOOL) -exit -no_init -threads 1
 PNR_HOOKS      := tools/pnr_hooks.tcl
 
 # ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# Compiles and runs the files of a -f list in four states
+SIM_RUN        := $(SIM_TOOL) sim
+# Kit netlists run with the cells' functions and no specify blocks
+SIM_GATE_FLAGS := -nospecify
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
