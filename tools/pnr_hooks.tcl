@@ -6,3 +6,20 @@
 proc route_on_layers {nets layers} {
     set_net_routing -layers [join $layers -] $nets
 }
+
+# Repairs setup and hold on extracted wires, routes what changed and keeps
+# the router's report of violations up to date.
+proc repair_routed {rules setup_margin hold_margin drc_report} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -setup_margin $setup_margin -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
+}
+
+# Checks the routed design against the rules again and writes the report.
+proc check_routes {drc_report} {
+    detailed_route -check_only -output_drc $drc_report
+}
+
+# Counts opens, shorts and loops in the routed wiring.
+proc wiring_faults {} {
+    check_wiring
+}
