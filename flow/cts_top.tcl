@@ -89,7 +89,7 @@ puts "cts: trees on [llength $tree_nets] nets: taps, the register clock and $gat
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
-    -max_skew $clock_max_skew_ps -sink_clustering_size $clock_cluster_size \
+    -max_skew $clock_max_skew_ps -max_sink_slew $clock_sink_slew_ps -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_um
 report_cts -out_file $reports/4_cts_tree.rpt
 
@@ -123,6 +123,9 @@ proc tree_leaves {net} {
     return $leaves
 }
 
+# Each SRAM gets a buffer of its own beside the leaf buffer that stands
+# nearest its clock pin, fed from the same net, so that it sees the clock
+# when those registers do and adds no load to their leaf.
 dict for {name net_name} $sram_clocks {
     set leaves [tree_leaves [$block findNet $net_name]]
     if {[llength $leaves] == 0} {
@@ -139,9 +142,18 @@ dict for {name net_name} $sram_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "cts: %s clock on %s, driver %.1f um away" $name [$best getName] $best_distance]
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_leaf]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clock from a copy of %s, %.1f um from it" $name [$leaf_buffer getName] $best_distance]
 }
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -234,7 +246,7 @@ proc latencies {} {
 }
 
 proc delay {name count} {
-    global block latency_buffer partition_clock branches
+    global block latency_buffer partition_clock partition_buffer_drop_um branches
     for {set i 0} {$i < $count} {incr i} {
         if {[dict exists $branches $name]} {
             set net [driven_net $name]
@@ -242,8 +254,9 @@ proc delay {name count} {
             insert_buffer -buffer_cell $latency_buffer -net [$net getName] \
                 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_delay -net_name clock_delayed
         } else {
+            lassign [iterm_xy [[$block findInst $name] findITerm $partition_clock]] x y
             insert_buffer -buffer_cell $latency_buffer -load_pins [get_pins $name/$partition_clock] \
-                -buffer_name clock_delay -net_name clock_delayed
+                -location [list $x [expr {$y - $partition_buffer_drop_um}]] -buffer_name clock_delay -net_name clock_delayed
         }
     }
 }

@@ -38,7 +38,7 @@ define run_stage
 	@mkdir -p $(OUT_DIR)/logs $(OUT_DIR)/reports
 	$(STAGE_ENV) STAGE_IN=$(2) $(4) $(PNR) flow/$(1) > $(OUT_DIR)/logs/$(3).log 2>&1 \
 	    || { tail -n 20 $(OUT_DIR)/logs/$(3).log; exit 1; }
-	@grep -h "^outline\|^derivation\|^scan\|^place\|^check\|^cts\|^route\|^final" $(OUT_DIR)/logs/$(3).log || true
+	@grep -h "^outline\|^derivation\|^scan\|^place\|^check\|^ports\|^threshold\|^trunk\|^cts\|^route\|^final" $(OUT_DIR)/logs/$(3).log || true
 endef
 
 # -----------------------------------------------------------------------------
@@ -130,6 +130,65 @@ eco: $(OUT_DIR)/6_final.odb
 	$(call run_stage,eco_pipe.tcl,$(OUT_DIR)/6_final_before_eco.odb,6_eco,LIB_CORNERS="$(REPAIR_CORNERS)" \
 	    ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef)
 	$(MAKE) --no-print-directory final views LEVEL=$(LEVEL)
+
+.PHONY: cts route final final-picture
+cts: $(OUT_DIR)/4_cts.odb
+route: $(OUT_DIR)/5_route.odb
+final: $(OUT_DIR)/6_final.gds
+final-picture: $(OUT_DIR)/reports/6_final.png doc/images/$(LEVEL)_routed.png
+endif
+
+# -----------------------------------------------------------------------------
+# Threshold route, clock trunk, trees, routing and final top
+# -----------------------------------------------------------------------------
+
+ifeq ($(LEVEL),sfr_top)
+REPAIR_CORNERS  := slow fast
+TOP_VIEWS        = $(foreach corner,$(REPAIR_CORNERS),$(PARTITION_VIEWS)/sfr_pipe_$(corner).lib)
+TOP_HOOKS        = PNR_HOOKS=$(PNR_HOOKS)
+
+$(OUT_DIR)/4_1_ports.odb: $(OUT_DIR)/3_place.odb flow/ports_top.tcl
+	$(call run_stage,ports_top.tcl,$<,4_1_ports)
+
+$(OUT_DIR)/4_2_threshold.odb: $(OUT_DIR)/4_1_ports.odb flow/threshold_top.tcl $(PNR_HOOKS)
+	$(call run_stage,threshold_top.tcl,$<,4_2_threshold,$(TOP_HOOKS))
+
+$(OUT_DIR)/4_3_trunk.odb: $(OUT_DIR)/4_2_threshold.odb flow/clock_trunk_top.tcl $(PNR_HOOKS)
+	$(call run_stage,clock_trunk_top.tcl,$<,4_3_trunk,$(TOP_HOOKS))
+
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb flow/cts_top.tcl flow/clock_report_top.tcl $(TOP_VIEWS)
+	$(call run_stage,cts_top.tcl,$<,4_cts,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
+
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb flow/route_top.tcl $(PNR_HOOKS)
+	$(call run_stage,route_top.tcl,$<,5_route,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
+
+$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_route.odb flow/final_top.tcl flow/clock_report_top.tcl
+	$(call run_stage,final_top.tcl,$<,6_final,LIB_CORNERS="$(REPAIR_CORNERS)")
+
+$(OUT_DIR)/6_final.def $(OUT_DIR)/6_final.v $(OUT_DIR)/6_final.spef: $(OUT_DIR)/6_final.odb
+
+# The partitions are instances of their own GDS; the SRAMs have none and
+# stay empty.
+TOP_GDS_LEFS  = $(KIT_TECH_LEF) $(shell cat $(KIT_DIR)/cells_lef.txt) $(MACRO_LEFS) $(PARTITION_VIEWS)/sfr_pipe.lef
+TOP_GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/*.gds)
+
+$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def flow/gds_merge_top.py $(PARTITION_VIEWS)/sfr_pipe.gds
+	$(PYTHON) flow/gds_merge_top.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(TOP_GDS_LEFS),--lef $(lef)) $(foreach gds,$(TOP_GDS_CELLS),--gds $(gds)) \
+	    --block $(PARTITION_VIEWS)/sfr_pipe.gds --allow-empty 'fakeram.*' --out $@.tmp \
+	    > $(OUT_DIR)/logs/6_final_gds.log 2>&1 || { tail -n 5 $(OUT_DIR)/logs/6_final_gds.log; exit 1; }
+	@mv $@.tmp $@
+	@tail -n 1 $(OUT_DIR)/logs/6_final_gds.log
+
+$(OUT_DIR)/reports/6_final.png: $(OUT_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE_LEFS="$(MACRO_LEFS) $(PARTITION_VIEWS)/sfr_pipe.lef" PICTURE_DEF=$< PICTURE_NETS=1 PICTURE_SUPPLY=0 \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ $(LAYOUT_VIEW) flow/picture.tcl > $(OUT_DIR)/logs/6_final_picture.log 2>&1
+
+# The documents keep a small copy of the picture.
+doc/images/$(LEVEL)_routed.png: $(OUT_DIR)/reports/6_final.png
+	@mkdir -p $(@D)
+	convert $< -resize 1200x -colors 64 -strip PNG8:$@
 
 .PHONY: cts route final final-picture
 cts: $(OUT_DIR)/4_cts.odb

@@ -130,18 +130,28 @@ set clock_wire_layer         M5
 set clock_root_buffer        BUFx24_ASAP7_75t_SL
 set clock_buffers            {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew_ps        30
+set clock_sink_slew_ps       80
 set clock_cluster_size       40
 set clock_cluster_um         30
 set latency_buffer           BUFx4_ASAP7_75t_SL
 set latency_step_ps          22
 set latency_rounds           4
 set latency_buffers_max      8
-set route_adjustment         0.25
+set partition_buffer_drop_um 2.0
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
+set slew_margin_pct          10
 set setup_margin_ps          10
 set hold_margin_ps           5
 set hold_buffer_percent      40
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+
+set route_adjustment         0.25
+set min_route_layer          M1
+set fill_masters             {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
