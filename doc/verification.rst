@@ -53,7 +53,7 @@ partition and the top, then ``make signoff-scripts``. It goes on past a
 failure, so that one run lists every miss, and ends with the line
 ``SIGNOFF_SUMMARY PASS`` only when both sign-off runs say ``SIGNOFF PASS``
 and every script passes. The logs and the summary are kept in
-``build/vscripts_dev/logs``. The design is signed off when one such run
+``build/checks/logs``. The design is signed off when one such run
 passes.
 
 3. Sign-off command

@@ -3,7 +3,7 @@
 # =============================================================================
 
 SIGNOFF         ?= signoff
-SIGNOFF_WORK    ?= $(BUILD_DIR)/vscripts_dev
+SIGNOFF_WORK    ?= $(BUILD_DIR)/checks
 SIGNOFF_STAGE   ?= 6_final
 SIGNOFF_OUT     ?= $(BUILD_DIR)/signoff
 SIGNOFF_JOBS    ?= 4
