@@ -5,8 +5,10 @@
 # A register's latency is taken midway between its early and late arrival,
 # as the port budgets take it. A partition's registers lie between its clock
 # pin's latency plus the earliest and plus the latest clock tree path that
-# its Liberty view gives for the slew at that pin, and their mean is taken
-# midway between the two.
+# its Liberty view gives for the slew at that pin. The earliest path is that
+# of the partition's SRAMs, which are clocked well before its flip-flops, so
+# the flip-flops' mean lies a measured offset after the midway point (flat
+# timing of both levels, clock_flat_top.tcl).
 
 proc liberty_table {file pin kind} {
     set handle [open $file]
@@ -70,7 +72,8 @@ proc partition_latencies {scene} {
         set slew [get_property $pin slew_max_rise]
         set first [expr {$at + [interpolate $earliest $slew]}]
         set last [expr {$at + [interpolate $latest $slew]}]
-        dict set found [get_full_name $cell] [list $first $last [expr {($first + $last) / 2.0}] $at]
+        dict set found [get_full_name $cell] [list $first $last \
+            [expr {($first + $last) / 2.0 + $::partition_offset_ps}] $at]
     }
     return $found
 }

@@ -190,11 +190,20 @@ doc/images/$(LEVEL)_routed.png: $(OUT_DIR)/reports/6_final.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x -colors 64 -strip PNG8:$@
 
-.PHONY: cts route final final-picture
+# Latency and skew over both levels, from both netlists and their
+# parasitics, one corner a session
+$(OUT_DIR)/reports/6_final_clock_flat_%.rpt: $(OUT_DIR)/6_final.odb flow/clock_flat_top.tcl \
+        $(PARTITION_VIEWS)/sfr_pipe.v $(PARTITION_VIEWS)/sfr_pipe_%.spef
+	$(STAGE_ENV) LIB_CORNER=$* $(PNR) -no_init flow/clock_flat_top.tcl > $(OUT_DIR)/logs/clock_flat_$*.log 2>&1 \
+	    || { tail -n 20 $(OUT_DIR)/logs/clock_flat_$*.log; exit 1; }
+	@grep -h "^clock" $(OUT_DIR)/logs/clock_flat_$*.log
+
+.PHONY: cts route final final-picture clock-flat
 cts: $(OUT_DIR)/4_cts.odb
 route: $(OUT_DIR)/5_route.odb
 final: $(OUT_DIR)/6_final.gds
 final-picture: $(OUT_DIR)/reports/6_final.png doc/images/$(LEVEL)_routed.png
+clock-flat: $(foreach corner,$(REPAIR_CORNERS),$(OUT_DIR)/reports/6_final_clock_flat_$(corner).rpt)
 endif
 
 # -----------------------------------------------------------------------------

@@ -138,6 +138,7 @@ set latency_step_ps          22
 set latency_rounds           4
 set latency_buffers_max      8
 set partition_buffer_drop_um 2.0
+set partition_offset_ps      14.0
 
 # -----------------------------------------------------------------------------
 # Repair
