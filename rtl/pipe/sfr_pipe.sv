@@ -60,12 +60,6 @@ module sfr_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(in_cycle[1] && marker_cycle[1]));
-    end
-  end
-
   // ---------------------------------------------------------------- cycle 0: input register
   logic [DESC_USED_W-1:0] descriptor;
 

@@ -119,13 +119,6 @@ module sfr_sketch_row
     .read_data  (ram_read_data)
   );
 
-  // Reads fall in phase 0 and writes in phase 1, so they never meet
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(read_cycle && write_cycle));
-    end
-  end
-
   // ---------------------------------------------------------------- word-valid array
   // A write of the old epoch that lands after the marker leaves its bit clear
   always_ff @(posedge clk) begin

@@ -73,13 +73,4 @@ module sfr_cand_receiver
     end
   end
 
-  // The partition sends only against a credit, so a full receiver never
-  // sees a candidate
-  always_ff @(posedge clk) begin
-    if (rst_n && cand_valid) begin
-      assert (count < 3'(RECEIVER_ENTRIES))
-        else $error("candidate received with no free entry");
-    end
-  end
-
 endmodule

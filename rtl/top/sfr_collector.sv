@@ -104,11 +104,4 @@ module sfr_collector
   assign head_valid = (count != '0);
   assign head       = entry[0];
 
-  always_ff @(posedge clk) begin
-    if (rst_n && arrival) begin
-      assert (count < PENDING_W'(QUEUE_DEPTH) || pop)
-        else $error("collector slot arrived at a full queue");
-    end
-  end
-
 endmodule

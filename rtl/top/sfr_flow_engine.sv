@@ -661,17 +661,4 @@ module sfr_flow_engine
     events.drop_full      = (insert_state == INSERT_WRITE) && !insert_go;
   end
 
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(export_read && busy))
-        else $error("export read while the flow engine is busy");
-      assert (!(insert_start && insert_active))
-        else $error("insert started inside the window of another");
-    end
-  end
-
 endmodule

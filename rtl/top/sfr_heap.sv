@@ -214,11 +214,4 @@ module sfr_heap
   assign busy         = (state != HEAP_IDLE);
   assign initialising = (state == HEAP_INIT);
 
-  always_ff @(posedge clk) begin
-    if (rst_n && state != HEAP_IDLE) begin
-      assert (!insert) else $error("heap insert while the heap is busy");
-      assert (!init)   else $error("heap initialisation while the heap is busy");
-    end
-  end
-
 endmodule

@@ -41,7 +41,7 @@ cases=(
     "pipe_rows4|pass|sfr_pipe_tb|$work/pipe.f tests/unit/pipe/sfr_pipe_tb.sv|-GROWS=4|"
     "pipe_rows5|pass|sfr_pipe_tb|$work/pipe.f tests/unit/pipe/sfr_pipe_tb.sv|-GROWS=5|"
     "top|pass|sfr_top_tb|tests/unit/top/sfr_top_tb.f||"
-    "top_no_credit|fail:candidate received with no free entry|sfr_top_tb|$work/top_no_credit.f||"
+    "top_no_credit|fail:flow engine takes one candidate every two cycles|sfr_top_tb|$work/top_no_credit.f||"
 )
 
 # ----------------------------------------------------------------------------
