@@ -126,3 +126,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into eight chains in the layout"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[132]", "desc_data[133]", "desc_data[134]", "desc_data[135]",
+          "desc_data[136]", "desc_data[137]", "desc_data[138]", "desc_data[139]",
+          "desc_data[140]", "desc_data[141]", "desc_data[142]", "desc_data[143]",
+          "desc_data[144]", "desc_data[145]", "desc_data[146]", "desc_data[147]",
+          "desc_data[148]", "desc_data[149]", "desc_data[150]", "desc_data[151]",
+          "desc_data[152]", "desc_data[153]", "desc_data[154]", "desc_data[155]",
+          "desc_data[156]", "desc_data[157]", "desc_data[158]", "desc_data[159]"]
+reason = "descriptor bits 159:132 are reserved and ignored by the specification (section 2.1)"
