@@ -711,7 +711,29 @@ and reset pins. A column of 60 um at the east edge holds the flow engine,
 the heap, the export and the four top SRAMs, with the export pins on the
 east edge.
 
-8.3 Layers and power grid
+8.3 Outlines at RTL freeze
+--------------------------
+
+The RTL is frozen at commit 4d9baa6. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outlines below are
+fixed with it.
+
+==============  ========================  ==============  ===================================
+Level           Die (um)                  Die area (um2)  Basis
+==============  ========================  ==============  ===================================
+``sfr_pipe``    142.074 x 113.4           16,111          54% utilization at placement
+                                                          (53.9% measured), section 8.1
+``sfr_top``     661.554 x 154.71          102,349         four partitions with 10 um
+                                                          channels, north and south strips,
+                                                          east column, section 8.2
+==============  ========================  ==============  ===================================
+
+The clock tree and hold repair add about 11% to the partition's cell area
+after placement, so the routed partition stands near 60% by the same
+definition. The outline keeps the placement figure, as the definition above
+states, and the routed figure is reported beside it.
+
+8.4 Layers and power grid
 -------------------------
 
 Signals route on M1 to M6 in the partitions and M1 to M7 at the top. The
