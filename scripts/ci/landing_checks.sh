@@ -45,7 +45,7 @@ step "RTL unit benches" tests/unit/run_tests.sh
 
 # The function checks of both levels take longest, so they run beside the
 # flow and are judged at the end.
-function_checks=lock,design,bench,mutants
+function_checks=lock,design,bench,coverage,mutants
 for level in sfr_top sfr_pipe; do
   signoff_ok build/ci/$level.function.log signoff/$level.toml -j 4 \
     --only $function_checks --out build/ci/signoff_$level > /dev/null 2>&1 &
