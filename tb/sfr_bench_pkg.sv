@@ -7,15 +7,27 @@ package sfr_bench_pkg;
   import sfr_model_pkg::*;
   import sfr_tb_pkg::*;
 
-  localparam int          CSR_TIMEOUT   = 4000;     // register clock cycles
-  localparam int          SPARSE_GAP    = 56;       // core cycles after an insert, heap full
-  localparam int          FILL_GAP      = 48;       // the same while the heap fills
-  localparam int          QUIET_GAP     = 16;       // after any other candidate
-  localparam int          SETTLE        = 240;      // core cycles for a candidate to be done
-  localparam int          LATENCY_MIN   = 16;       // acceptance to record update, sparse
-  localparam int          LATENCY_MAX   = 120;
-  localparam int          LOOSE_LATENCY = 600;      // the same under full load
-  localparam logic [31:0] LONG_EPOCH    = 32'h0100_0000;
+  localparam int          CSR_TIMEOUT     = 4000;     // register clock cycles
+  localparam int          SPARSE_GAP      = 56;       // core cycles after an insert, heap full
+  localparam int          FILL_GAP        = 48;       // the same while the heap fills
+  localparam int          QUIET_GAP       = 16;       // after any other candidate
+  localparam int          SETTLE          = 240;      // core cycles for a candidate to be done
+  localparam int          LATENCY_MIN     = 16;       // acceptance to record update, sparse
+  localparam int          LATENCY_MAX     = 120;
+  localparam int          LOOSE_LATENCY   = 600;      // the same under full load
+  localparam logic [31:0] LONG_EPOCH      = 32'h0100_0000;
+  localparam int          HEAVY_COUNT     = 8200;     // full-length descriptors of a heavy flow
+  localparam int          QUEUE_MATCHES   = 12;       // flows of one set and tag in the queue run
+  localparam int          CROWD_FLOWS     = 2000;     // background flows per pipe
+  localparam int          CROWD_PROBES    = 24;       // probes per pipe
+  localparam int          CROWD_ALONE     = 4;        // probes each row must decide alone
+  localparam int          FULL_EPOCH      = 10000;    // epoch length in which the heap fills
+  localparam int          FULL_EPOCHS     = 4;
+  localparam int          RANK_TRIALS     = 8;        // candidates ranked at the root exactly
+  localparam int          RANK_SKIPS      = 3000;     // generator steps searched for one
+  localparam int          START_RESET     = 64;       // core cycles of reset at the start
+  localparam int          TIMER_START_MIN = 0;        // timer zero after a reset release or
+  localparam int          TIMER_START_MAX = 8;        // the last record, in core cycles
 
   class sfr_bench;
 
@@ -477,6 +489,20 @@ package sfr_bench_pkg;
       epoch_start_high = csr_ack_cycle - longint'(value) + 2;
     endtask
 
+    // The timer starts from zero when the core leaves reset and when the
+    // epoch changes, so its zero must fall in a short window after the event.
+    task check_timer_start(longint event_cycle, string what);
+      calibrate();
+      if (verbose)
+        note($sformatf("EPOCH_TIME zero %0d to %0d cycles after %s", epoch_start_low - event_cycle,
+                       epoch_start_high - event_cycle, what));
+      if (epoch_start_high < event_cycle + TIMER_START_MIN ||
+          epoch_start_low > event_cycle + TIMER_START_MAX)
+        mismatch($sformatf("EPOCH_TIME started between cycles %0d and %0d, %0d to %0d cycles after %s at %0d",
+                           epoch_start_low, epoch_start_high, TIMER_START_MIN, TIMER_START_MAX, what,
+                           event_cycle));
+    endtask
+
     // ==========================================================================
     // Counter checks
     // ==========================================================================
@@ -564,6 +590,8 @@ package sfr_bench_pkg;
     // Resets and start-up
     // ==========================================================================
 
+    longint core_release_cycle;
+
     task core_reset_pulse(int length);
       @(negedge vif.clk);
       vif.rst_n = 0;
@@ -578,6 +606,7 @@ package sfr_bench_pkg;
       export_seen   = 0;
       last_record_slot = -1;
       vif.rst_n = 1;
+      core_release_cycle = vif.cycle;
     endtask
 
     task wait_heap_ready();
@@ -610,13 +639,16 @@ package sfr_bench_pkg;
     task start_up(bit admit = 1);
       logic [31:0] id;
       reset_models();
+      // The reset is held long enough that a timer which counted through it
+      // stands well outside the window of one EPOCH_TIME read
       vif.rst_n     = 0;
       vif.reg_rst_n = 0;
-      wait_cycles(12);
+      wait_cycles(START_RESET);
       @(negedge vif.reg_clk);
       vif.reg_rst_n = 1;
       @(negedge vif.clk);
       vif.rst_n = 1;
+      core_release_cycle = vif.cycle;
       wait_cycles(8);
       reg_read(A_ID, id);
       if (id !== ID_VALUE)
@@ -624,7 +656,7 @@ package sfr_bench_pkg;
       detect_rows();
       wait_heap_ready();
       reg_write(A_EPOCH_LENGTH, LONG_EPOCH);
-      calibrate();
+      check_timer_start(core_release_cycle, "the core reset");
       if (admit)
         write_all_pipes(P_CONTROL, 32'd1);
     endtask
@@ -749,12 +781,15 @@ package sfr_bench_pkg;
         mismatch($sformatf("export gave %0d records, expected %0d", export_index,
                            expected_records.size()));
       models_epoch_start();
-      calibrate();
+      if (export_index > 0)
+        check_timer_start(last_record_cycle, "the last record");
+      else
+        calibrate();
     endtask
 
     // Loaded runs: take the export, pausing traffic before its last record so
     // that every descriptor falls clearly on one side of the epoch change.
-    task loose_epoch_end(int length_check = 0, int population_size = 0);
+    task loose_epoch_end(int length_check = 0, int population_size = 0, int held_expected = 0);
       logic [31:0] status;
       logic [31:0] count;
       int          held;
@@ -790,6 +825,9 @@ package sfr_bench_pkg;
         mismatch($sformatf("EPOCH_COUNT %0d during the export of epoch %0d", count, top_epoch));
       if (held == 0 || held > 256)
         mismatch($sformatf("STATUS holds %0d flows during an export", held));
+      if (held_expected > 0 && held != held_expected)
+        mismatch($sformatf("model: %0d flows held at the end of an epoch, expected %0d", held,
+                           held_expected));
       if (held > most_held)
         most_held = held;
 
@@ -1049,7 +1087,7 @@ package sfr_bench_pkg;
 
       // exact again: inserts right after the reset
       exact = 1;
-      calibrate();
+      check_timer_start(core_release_cycle, "the second core reset");
       reg_write(A_EPOCH_LENGTH, LONG_EPOCH);
       write_all_pipes(P_CONTROL, 32'd1);
       for (int index = 0; index < 60; index++) begin
@@ -1230,9 +1268,76 @@ package sfr_bench_pkg;
         sparse_round(probes, probe_pipe, 0, 1);
       end
 
+      // A crowded sketch with the reset seeds, then with seeds whose initial
+      // states are the complements of the reset ones, so that every bit of
+      // each row's initial state is used at both values
+      crowded_sketch(CROWD_FLOWS, CROWD_PROBES);
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        for (int row = 0; row < rows; row++)
+          reg_write(pipe_address(pipe, P_HASH_SEED + 8'(row)),
+                    ~(LOOKUP3_INIT + 32'(row) * HASH_SEED_STEP) - LOOKUP3_INIT);
       ready_percent = 75;
       exact_epoch_end();
       check_exact_registers("after the word bursts");
+
+      crowded_sketch(CROWD_FLOWS, CROWD_PROBES);
+      exact_epoch_end();
+      check_exact_registers("after the complement seeds");
+    endtask
+
+    // the row whose updated lane alone is the least, or -1
+    function int single_minimum_row(int pipe, desc_t descriptor);
+      key_t        key;
+      logic [31:0] hash;
+      logic [32:0] sum;
+      logic [31:0] value [MAX_ROWS];
+      int          least;
+      int          ties;
+
+      key   = pipe_model[pipe].key_of(descriptor);
+      least = 0;
+      for (int row = 0; row < rows; row++) begin
+        hash       = pipe_model[pipe].row_hash(key, row);
+        sum        = 33'(pipe_model[pipe].lane_value(row, hash)) + 33'(descriptor[127:112]);
+        value[row] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+        if (value[row] < value[least])
+          least = row;
+      end
+      ties = 0;
+      for (int row = 0; row < rows; row++)
+        if (value[row] == value[least])
+          ties++;
+      return (ties == 1) ? least : -1;
+    endfunction
+
+    // Most lanes of every row hold counts of background flows, so the
+    // estimate of a new flow often comes from one row alone, and a wrong hash
+    // in any row changes some estimates.
+    task crowded_sketch(int background, int probes_per_pipe);
+      desc_t descriptor;
+      int    alone [MAX_ROWS];
+      int    row;
+
+      write_all_pipes(P_CONTROL, 32'd0);
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        for (int index = 0; index < background; index++)
+          send_queue[pipe].push_back(flow_descriptor(fresh_flow(pipe), 16'(packet_length(random)), random));
+      wait_idle(40);
+
+      foreach (alone[index])
+        alone[index] = 0;
+      write_all_pipes(P_CONTROL, 32'd1);
+      for (int index = 0; index < probes_per_pipe; index++)
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          descriptor = flow_descriptor(fresh_flow(pipe), 16'(random.range(40, 1500)), random);
+          row = single_minimum_row(pipe, descriptor);
+          if (row >= 0)
+            alone[row]++;
+          send_sparse(pipe, descriptor);
+        end
+      for (int row = 0; row < rows; row++)
+        if (alone[row] < CROWD_ALONE)
+          mismatch($sformatf("model: row %0d gave the estimate alone for %0d probes only", row, alone[row]));
     endtask
 
     // --------------------------------------------------------------------------
@@ -1279,6 +1384,66 @@ package sfr_bench_pkg;
         mismatch("EPOCH_TIME does not count");
     endtask
 
+    // Every shadow register of every pipe gets a value of its own before any
+    // is read back, so a write that reaches another register shows.
+    logic [31:0] profile_written [PIPES][PROFILES];
+
+    task write_every_shadow();
+      logic [31:0] value;
+      logic [7:0]  mask;
+
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        reg_write(pipe_address(pipe, P_GEN_SEED_LO), random.next32());
+        reg_write(pipe_address(pipe, P_GEN_SEED_HI), random.next32());
+        for (int row = 0; row < rows; row++)
+          reg_write(pipe_address(pipe, P_HASH_SEED + 8'(row)), random.next32());
+
+        // a flag test on two bits, and field masks that each drop a field
+        for (int profile = 0; profile < PROFILES; profile++) begin
+          mask  = (8'd1 << random.below(8)) | (8'd1 << random.below(8));
+          value = random.next32();
+          value[7:0]   = mask;
+          value[15:8]  = value[15:8] & mask;
+          value[20:16] = value[20:16] & ~(5'd1 << random.below(5));
+          value[25:21] = value[25:21] & ~(5'd1 << random.below(5));
+          profile_written[pipe][profile] = value & PROFILE_MASK;
+          reg_write(pipe_address(pipe, P_KEY_PROFILE + 8'(profile)), value);
+        end
+      end
+
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        reg_check(pipe_address(pipe, P_STATUS), $sformatf("pipe %0d STATUS with seeds written", pipe));
+        reg_check(pipe_address(pipe, P_GEN_SEED_LO), $sformatf("pipe %0d GEN_SEED_LO", pipe));
+        reg_check(pipe_address(pipe, P_GEN_SEED_HI), $sformatf("pipe %0d GEN_SEED_HI", pipe));
+        for (int row = 0; row < MAX_ROWS; row++)
+          reg_check(pipe_address(pipe, P_HASH_SEED + 8'(row)), $sformatf("pipe %0d HASH_SEED[%0d]", pipe, row));
+        for (int profile = 0; profile < PROFILES; profile++)
+          reg_check(pipe_address(pipe, P_KEY_PROFILE + 8'(profile)),
+                    $sformatf("pipe %0d KEY_PROFILE[%0d]", pipe, profile));
+      end
+    endtask
+
+    // One new flow for each profile on each pipe. With written profiles the
+    // flags pass the flag test on alternate flows, else they are random.
+    task every_profile_round(bit written);
+      flow_t flow;
+      int    pass;
+      for (int profile = 0; profile < PROFILES; profile++)
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          flow = fresh_flow(pipe);
+          flow.profile = 4'(profile);
+          if (written) begin
+            pass = (pipe + profile) % 2;
+            flow.flags = (flow.flags & ~profile_written[pipe][profile][7:0]) |
+                         profile_written[pipe][profile][15:8];
+            if (!pass)
+              flow.flags = flow.flags ^ (profile_written[pipe][profile][7:0] &
+                                         -profile_written[pipe][profile][7:0]);
+          end
+          send_sparse(pipe, flow_descriptor(flow, 16'(random.range(40, 1500)), random));
+        end
+    endtask
+
     task test_same_tuple();
       flow_t flows [$];
       int    flow_pipe [$];
@@ -1306,9 +1471,19 @@ package sfr_bench_pkg;
           if (flow_pipe[index] == 0 && flows[index].profile == 0)
             send_sparse(pipe, flow_descriptor(flows[index], 16'd1000, random));
       sparse_round(flows, flow_pipe, 40, 1500);
+
+      // every profile at its reset value, then every shadow rewritten
+      every_profile_round(0);
+      write_every_shadow();
       ready_percent = 50;
       exact_epoch_end();
       check_exact_registers("after the same tuples");
+
+      // the written profiles, seeds and generator seeds act together
+      every_profile_round(1);
+      ready_percent = 80;
+      exact_epoch_end();
+      check_exact_registers("after the written profiles");
     endtask
 
     // --------------------------------------------------------------------------
@@ -1398,9 +1573,137 @@ package sfr_bench_pkg;
       if (trials < 16)
         mismatch($sformatf("only %0d threshold trials could be set up", trials));
 
+      exact_rank_trials();
       ready_percent = 90;
       exact_epoch_end();
       check_exact_registers("after the threshold trials");
+    endtask
+
+    // Length that gives exactly this rank with this u, or 0. For each product
+    // lead the rank's exponent fixes the estimate's leading one, and its
+    // mantissa a narrow range of reciprocals.
+    logic [18:0] reciprocal_table [256];
+
+    function int length_for_exact_rank(logic [23:0] u, rank_t rank);
+      int          lead_u;
+      int          product_lead;
+      logic [18:0] u_normal;
+      logic [37:0] low;
+      logic [37:0] high;
+      logic [37:0] reciprocal_low;
+      logic [37:0] reciprocal_high;
+      int          estimate;
+
+      if (u == 0)
+        return 0;
+      lead_u   = leading_one({8'd0, u});
+      u_normal = (lead_u >= 18) ? 19'(u >> (lead_u - 18)) : 19'(u << (18 - lead_u));
+      for (int lead = 0; lead < 16; lead++) begin
+        product_lead = int'(rank[23:18]) - lead_u + lead + 3;
+        if (product_lead != 35 && product_lead != 36)
+          continue;
+        low             = {20'd1, rank[17:0]} << (product_lead - 18);
+        high            = low + (38'd1 << (product_lead - 18)) - 38'd1;
+        reciprocal_low  = (low + 38'(u_normal) - 38'd1) / 38'(u_normal);
+        reciprocal_high = high / 38'(u_normal);
+        for (int index = 0; index < 256; index++) begin
+          if (38'(reciprocal_table[index]) < reciprocal_low || 38'(reciprocal_table[index]) > reciprocal_high)
+            continue;
+          if (lead >= 8)
+            estimate = (1 << lead) | (index << (lead - 8));
+          else if ((index & ((1 << (8 - lead)) - 1)) == 0)
+            estimate = (1 << lead) | (index >> (8 - lead));
+          else
+            continue;
+          if (rank_of(32'(estimate), u) == rank)
+            return estimate;
+        end
+      end
+      return 0;
+    endfunction
+
+    // One candidate of the chosen rank after skip descriptors of the idle
+    // flow. The case comes back as an argument, because one simulator lost
+    // counts that a waiting task called here kept in class members.
+    task rank_trial(flow_t idle, int pipe, int skip, int length, rank_t target, output bit equal);
+      flow_t   flow;
+      sample_t sample;
+
+      // a flow with a free lane in some row, so its estimate is its length
+      do
+        flow = fresh_flow(pipe);
+      while (pipe_model[pipe].peek(flow_descriptor(flow, 16'd1, random)).estimate != 1);
+      burst(pipe, idle, skip, 0);
+      wait_idle(QUIET_GAP);
+      sample = pipe_model[pipe].peek(flow_descriptor(flow, 16'(length), random));
+      if (sample.rank != target)
+        mismatch($sformatf("bench: rank %h made for the target %h", sample.rank, target));
+      equal = (target == top_model.root_rank());
+      if (verbose)
+        note($sformatf("pipe %0d rank %h at the root %h after %0d steps", pipe, target,
+                       top_model.root_rank(), skip));
+      send_sparse(pipe, flow_descriptor(flow, 16'(length), random));
+      wait_idle(QUIET_GAP);
+      reg_check(pipe_address(pipe, P_CAND_SENT), $sformatf("CAND_SENT for rank %h", target));
+      reg_check(A_INSERTS, $sformatf("INSERTS for rank %h", target));
+      reg_check(A_DROP_RANK, $sformatf("DROP_RANK for rank %h", target));
+    endtask
+
+    // Ranks one unit below the root and equal to it, on pipes 1 to 3. The
+    // length is chosen for a coming value of u, and that u is reached by
+    // descriptors of length zero of a flow whose estimate stays zero.
+    task exact_rank_trials();
+      flow_t       idle [PIPES];
+      logic [63:0] state;
+      rank_t       target;
+      int          length;
+      int          best_pipe;
+      int          best_skip;
+      int          best_length;
+      rank_t       best_target;
+      bit          equal;
+      int          equal_count;
+      int          below_count;
+
+      equal_count = 0;
+      below_count = 0;
+      for (int index = 0; index < 256; index++)
+        reciprocal_table[index] = 19'((64'd1 << 26) / (64'd256 + 64'(index)));
+      for (int pipe = 1; pipe < PIPES; pipe++)
+        do
+          idle[pipe] = fresh_flow(pipe);
+        while (pipe_model[pipe].peek(flow_descriptor(idle[pipe], 16'd0, random)).estimate != 0);
+
+      // one unit below the root in even trials, equal to it in odd ones
+      for (int trial = 0; trial < RANK_TRIALS; trial++) begin
+        target    = top_model.root_rank() - rank_t'(1 - trial % 2);
+        best_skip = RANK_SKIPS;
+        for (int pipe = 1; pipe < PIPES; pipe++) begin
+          state = pipe_model[pipe].generator;
+          for (int skip = 0; skip < best_skip; skip++) begin
+            state  = xorshift(state);
+            length = length_for_exact_rank(state[63:40], target);
+            if (length > 0) begin
+              best_pipe   = pipe;
+              best_skip   = skip;
+              best_length = length;
+              best_target = target;
+            end
+          end
+        end
+        if (best_skip == RANK_SKIPS)
+          mismatch($sformatf("bench: no length gives the root's rank in %0d descriptors", RANK_SKIPS));
+        else begin
+          rank_trial(idle[best_pipe], best_pipe, best_skip, best_length, best_target, equal);
+          if (equal)
+            equal_count++;
+          else
+            below_count++;
+        end
+      end
+      note($sformatf("ranks at the root: %0d one below, %0d equal", below_count, equal_count));
+      if (below_count == 0 || equal_count == 0)
+        mismatch("bench: the rank trials missed a case");
     endtask
 
     // --------------------------------------------------------------------------
@@ -1522,6 +1825,53 @@ package sfr_bench_pkg;
       ready_percent = 70;
       exact_epoch_end();
       check_exact_registers("after the full set");
+
+      queue_fill();
+      ready_percent = 85;
+      exact_epoch_end();
+      check_exact_registers("after the full queue");
+    endtask
+
+    // One candidate whose set and tag match many held flows is confirmed
+    // against each in turn, a frame apart, while the other pipes send held
+    // updates of other flows. Slots are offered until the engine's queue is
+    // full, and each update is of another flow, so a lost or repeated queue
+    // entry shows in the records.
+    task queue_fill();
+      flow_t       same [$];
+      flow_t       others [PIPES][$];
+      int          other_pipe [$];
+      flow_t       listed [$];
+      logic [31:0] hash;
+
+      // each insert decides a frame later per match tried, so the next one
+      // waits as much longer to find no insert in progress at its index read
+      hash = random.next32();
+      for (int index = 0; index < QUEUE_MATCHES; index++) begin
+        same.push_back(flow_with_hash(random, hash, pipe_model[0].hash_seed[0]));
+        if (peek_hash(0, same[index], 0) != hash)
+          mismatch($sformatf("bench: a flow made for row-0 hash %h hashes to %h", hash,
+                             peek_hash(0, same[index], 0)));
+        send_sparse(0, flow_descriptor(same[index], 16'(random.range(40, 1500)), random),
+                    FILL_GAP + 4 * QUEUE_MATCHES);
+      end
+      for (int index = 0; index < 3 * CREDITS; index++) begin
+        others[1 + index % 3].push_back(fresh_flow(1 + index % 3));
+        listed.push_back(others[1 + index % 3][$]);
+        other_pipe.push_back(1 + index % 3);
+      end
+      sparse_round(listed, other_pipe, 40, 1500);
+      reg_check(A_OVERFLOW_USED, "OVERFLOW_USED with one set and tag in many entries");
+      wait_idle();
+
+      for (int trial = 0; trial < 2; trial++) begin
+        burst(0, same[QUEUE_MATCHES - 1 - trial], 1, random.range(40, 1500));
+        wait_cycles(2 * trial);
+        for (int pipe = 1; pipe < PIPES; pipe++)
+          foreach (others[pipe][index])
+            burst(pipe, others[pipe][index], 1, random.range(40, 1500));
+        wait_idle();
+      end
     endtask
 
     // --------------------------------------------------------------------------
@@ -1600,6 +1950,13 @@ package sfr_bench_pkg;
       reg_check(A_EPOCH_LENGTH, "EPOCH_LENGTH below the minimum");
       for (int epoch = 0; epoch < 6; epoch++)
         loose_epoch_end(epoch > 0 ? 1024 : 0, 600);
+
+      // epochs long enough for the heap to fill, so that full exports follow
+      // one another under load
+      reg_write(A_EPOCH_LENGTH, FULL_EPOCH);
+      ready_percent = 90;
+      for (int epoch = 0; epoch < FULL_EPOCHS; epoch++)
+        loose_epoch_end(epoch > 0 ? FULL_EPOCH : 0, 600, epoch > 0 ? SLOTS : 0);
       set_stream(0);
       wait_idle();
       reg_write(A_EPOCH_LENGTH, LONG_EPOCH);
@@ -1607,7 +1964,7 @@ package sfr_bench_pkg;
     endtask
 
     // --------------------------------------------------------------------------
-    // big_estimates: estimates past 2^24 and 2^31 with inserts going on
+    // big_estimates: estimates past 2^24 and 2^29 with inserts going on
     // --------------------------------------------------------------------------
 
     task test_big_estimates();
@@ -1621,10 +1978,10 @@ package sfr_bench_pkg;
       exact = 1;
       start_up(0);
 
-      // 300 full-length descriptors take each heavy flow past 2^24 bytes
+      // 8,200 full-length descriptors take each heavy flow past 2^29 bytes
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         heavy[pipe] = fresh_flow(pipe);
-        burst(pipe, heavy[pipe], 300, 65535);
+        burst(pipe, heavy[pipe], HEAVY_COUNT, 65535);
         probes.push_back(heavy[pipe]);
         probe_pipe.push_back(pipe);
       end

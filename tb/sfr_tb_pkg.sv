@@ -86,6 +86,57 @@ package sfr_tb_pkg;
     return make_descriptor(flow.tuple, flow.flags, length, flow.profile, 28'(random.next32()));
   endfunction
 
+  // ------------------------------------------------------------------------
+  // Flows with a chosen hash
+  // ------------------------------------------------------------------------
+
+  // lookup3's mix and final are invertible, so for any hash, seed and key
+  // word 3 every choice of the final a and b gives one key of words 0 to 2
+  function automatic logic [95:0] words_for_hash(logic [31:0] hash, logic [31:0] seed,
+                                                 logic [31:0] word3, logic [31:0] final_a,
+                                                 logic [31:0] final_b);
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] start;
+
+    a = final_a;
+    b = final_b;
+    c = hash;
+
+    // final, undone
+    c = c + rotate(b, 24);  c = c ^ b;
+    b = b + rotate(a, 14);  b = b ^ a;
+    a = a + rotate(c, 4);   a = a ^ c;
+    c = c + rotate(b, 16);  c = c ^ b;
+    b = b + rotate(a, 25);  b = b ^ a;
+    a = a + rotate(c, 11);  a = a ^ c;
+    c = c + rotate(b, 14);  c = c ^ b;
+    a = a - word3;
+
+    // mix, undone
+    b = b - a;  c = c ^ rotate(b, 4);   c = c + b;
+    a = a - c;  b = b ^ rotate(a, 19);  b = b + a;
+    c = c - b;  a = a ^ rotate(c, 16);  a = a + c;
+    b = b - a;  c = c ^ rotate(b, 8);   c = c + b;
+    a = a - c;  b = b ^ rotate(a, 6);   b = b + a;
+    c = c - b;  a = a ^ rotate(c, 4);   a = a + c;
+
+    start = LOOKUP3_INIT + seed;
+    return {c - start, b - start, a - start};
+  endfunction
+
+  // A flow of profile 0 at its reset value whose hash under the seed is the one given
+  function automatic flow_t flow_with_hash(sfr_random random, logic [31:0] hash, logic [31:0] seed);
+    flow_t flow;
+    flow.profile       = 4'd0;
+    flow.flags         = 8'(random.next32());
+    flow.tuple[103:96] = random.chance(70) ? 8'd6 : 8'd17;
+    flow.tuple[95:0]   = words_for_hash(hash, seed, {20'd0, flow.profile, flow.tuple[103:96]},
+                                        random.next32(), random.next32());
+    return flow;
+  endfunction
+
   function automatic int packet_length(sfr_random random);
     int pick;
     pick = random.below(100);
