@@ -148,3 +148,12 @@ VSS = [
     ["M9", 308.88, 150.0], ["M9", 352.08, 150.0], ["M9", 395.28, 150.0], ["M9", 460.08, 150.0], ["M9", 503.28, 150.0],
     ["M9", 546.48, 150.0], ["M9", 589.68, 150.0], ["M9", 654.48, 150.0],
 ]
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "sfr_flow_engine"
+text   = ["if (c_next_q[0]) begin"]
+reason = "way 0 is always the first match tried, so the next match after an unconfirmed one is never way 0"
