@@ -16,7 +16,7 @@ package sfr_bench_pkg;
   localparam int          LATENCY_MAX     = 120;
   localparam int          LOOSE_LATENCY   = 600;      // the same under full load
   localparam logic [31:0] LONG_EPOCH      = 32'h0100_0000;
-  localparam int          HEAVY_COUNT     = 8200;     // full-length descriptors of a heavy flow
+  localparam int          HEAVY_COUNT     = 65600;    // full-length descriptors of a heavy flow
   localparam int          QUEUE_MATCHES   = 12;       // flows of one set and tag in the queue run
   localparam int          CROWD_FLOWS     = 2000;     // background flows per pipe
   localparam int          CROWD_PROBES    = 24;       // probes per pipe
@@ -1388,13 +1388,19 @@ package sfr_bench_pkg;
     // is read back, so a write that reaches another register shows.
     logic [31:0] profile_written [PIPES][PROFILES];
 
+    // Pipe 0's generator seed gives u of zero at the first step, so its first
+    // descriptor of the next epoch has rank zero.
     task write_every_shadow();
       logic [31:0] value;
       logic [7:0]  mask;
+      logic [63:0] seed;
 
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        reg_write(pipe_address(pipe, P_GEN_SEED_LO), random.next32());
-        reg_write(pipe_address(pipe, P_GEN_SEED_HI), random.next32());
+        seed = {random.next32(), random.next32()};
+        if (pipe == 0)
+          seed = xorshift_before({24'd0, 8'd1, seed[31:0]});
+        reg_write(pipe_address(pipe, P_GEN_SEED_LO), seed[31:0]);
+        reg_write(pipe_address(pipe, P_GEN_SEED_HI), seed[63:32]);
         for (int row = 0; row < rows; row++)
           reg_write(pipe_address(pipe, P_HASH_SEED + 8'(row)), random.next32());
 
@@ -1938,6 +1944,10 @@ package sfr_bench_pkg;
       exact_epoch_end();
       check_exact_registers("after epoch 3");
 
+      // epoch 4: no flow is held, so the export ends at once
+      exact_epoch_end();
+      check_exact_registers("after an epoch with no flow");
+
       // epochs of the minimum length under load, with new flows in each
       exact = 0;
       export_limit = 0;
@@ -1964,7 +1974,7 @@ package sfr_bench_pkg;
     endtask
 
     // --------------------------------------------------------------------------
-    // big_estimates: estimates past 2^24 and 2^29 with inserts going on
+    // big_estimates: estimates past 2^24 and saturated, with inserts going on
     // --------------------------------------------------------------------------
 
     task test_big_estimates();
@@ -1978,7 +1988,8 @@ package sfr_bench_pkg;
       exact = 1;
       start_up(0);
 
-      // 8,200 full-length descriptors take each heavy flow past 2^29 bytes
+      // 65,600 full-length descriptors take each heavy flow to the
+      // saturated count of 2^32 - 1 bytes
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         heavy[pipe] = fresh_flow(pipe);
         burst(pipe, heavy[pipe], HEAVY_COUNT, 65535);
@@ -1986,6 +1997,9 @@ package sfr_bench_pkg;
         probe_pipe.push_back(pipe);
       end
       wait_idle(40);
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        if (pipe_model[pipe].peek(flow_descriptor(heavy[pipe], 16'd1, random)).estimate != 32'hFFFF_FFFF)
+          mismatch($sformatf("model: the heavy flow of pipe %0d did not saturate", pipe));
 
       // a full heap of light flows, then the heavy ones come in
       write_all_pipes(P_CONTROL, 32'd1);

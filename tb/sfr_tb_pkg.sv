@@ -126,6 +126,22 @@ package sfr_tb_pkg;
     return {c - start, b - start, a - start};
   endfunction
 
+  // The state before one step of the partition's xorshift generator
+  function automatic logic [63:0] xorshift_before(logic [63:0] state);
+    logic [63:0] value;
+
+    value = state;
+    for (int shift = 17; shift < 64; shift += 17)
+      value = state ^ (value << 17);
+    state = value;
+    for (int shift = 7; shift < 64; shift += 7)
+      value = state ^ (value >> 7);
+    state = value;
+    for (int shift = 13; shift < 64; shift += 13)
+      value = state ^ (value << 13);
+    return value;
+  endfunction
+
   // A flow of profile 0 at its reset value whose hash under the seed is the one given
   function automatic flow_t flow_with_hash(sfr_random random, logic [31:0] hash, logic [31:0] seed);
     flow_t flow;
