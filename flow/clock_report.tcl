@@ -3,32 +3,42 @@
 # =============================================================================
 
 # A sink's latency is taken midway between its early and late arrival, as
-# the port budgets take it. Clock gates are not sinks, and the SRAMs are
-# shown against the flip-flops' mean.
+# the port budgets take it. Clock gates are not sinks.
+proc sink_latency {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock: no arrival at [get_full_name $pin]"
+    }
+    list [expr {($early + $late) / 2.0}] $late
+}
+
+# Returns {flip-flop latencies} {latest late arrival} {SRAM name latency ...}
+proc sink_latencies {corner} {
+    set flops {}
+    set late_max 0.0
+    set macros {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        lassign [sink_latency $pin $corner] latency late
+        if {[get_property $cell ref_name] in $::macro_masters} {
+            lappend macros [get_full_name $cell] $latency
+        } else {
+            lappend flops $latency
+            set late_max [expr {max($late_max, $late)}]
+        }
+    }
+    list $flops $late_max $macros
+}
+
+# The SRAMs are shown against the flip-flops' mean.
 proc report_clock_spread {stage file} {
     set handle [open $file w]
     puts $handle [format "%-8s %-10s %6s %9s %9s %9s %9s %12s" \
         corner sinks count min_ps mean_ps max_ps skew_ps late_max_ps]
     foreach scene [sta::scenes] {
         set corner [$scene name]
-        set flops {}
-        set late_max 0.0
-        set macros {}
-        foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-            set cell [$pin instance]
-            if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
-            with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-                error "clock: no arrival at [get_full_name $pin]"
-            }
-            set latency [expr {($early + $late) / 2.0}]
-            if {[get_property $cell ref_name] in $::macro_masters} {
-                lappend macros [get_full_name $cell] $latency
-            } else {
-                lappend flops $latency
-                set late_max [expr {max($late_max, $late)}]
-            }
-        }
+        lassign [sink_latencies $corner] flops late_max macros
         set low [tcl::mathfunc::min {*}$flops]
         set high [tcl::mathfunc::max {*}$flops]
         set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]

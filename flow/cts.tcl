@@ -95,8 +95,9 @@ proc iterm_xy {iterm} {
     list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
-# Each SRAM joins the tree above the leaf whose driver stands nearest its
-# clock pin, sram_clock_levels buffers up, so that it is clocked early.
+# Each SRAM takes its clock through a buffer of its own beside the pin,
+# which keeps its load off the tree, from the branch of the leaf whose driver
+# stands nearest the pin.
 proc tree_parent {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -105,6 +106,7 @@ proc tree_parent {net} {
     return [[[$driver getInst] findITerm A] getNet]
 }
 
+set sram_branches {}
 dict for {name net_name} $sram_clocks {
     set leaves [tree_leaves [$block findNet $net_name]]
     if {[llength $leaves] == 0} {
@@ -121,22 +123,58 @@ dict for {name net_name} $sram_clocks {
             set best_distance $distance
         }
     }
+    set branch [list $best]
     for {set level 0} {$level < $sram_clock_levels} {incr level} {
-        set best [tree_parent $best]
+        lappend branch [tree_parent [lindex $branch end]]
     }
-    $iterm connect $best
+    dict set sram_branches $name $branch
 
-    # A buffer of its own beside the pin keeps the SRAM's clock load off the
-    # upper tree net, whose registers would otherwise come late.
     set box [[$block findInst $name] getBBox]
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? 1 : -1}]
     regexp {row[^0-9]*([0-9]+)} $name -> row
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [_get_pins $name/clk] \
+    $iterm connect [lindex $branch end]
+    insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [_get_pins $name/clk] \
         -location [list [expr {$pin_x + $side * $sram_clock_buffer_um}] $pin_y] \
         -buffer_name sram${row}_clock_buffer -net_name sram${row}_clock
-    puts [format "cts: %s clock buffered from %s, %d levels above a leaf %.1f um away" $name [$best getName] \
-        $sram_clock_levels $best_distance]
 }
+
+# Early SRAM clocks meet the SRAMs' 50 ps hold time without hold buffers,
+# but the skew cap of the whole clock counts the SRAMs too. Each SRAM tries
+# every level up to sram_clock_levels above its leaf with every buffer, and
+# keeps the earliest clock that comes, at the slow corner, no more than
+# sram_clock_lead_ps before the earliest flip-flop.
+source $::env(FLOW_DIR)/clock_report.tcl
+estimate_parasitics -placement
+set earliest [tcl::mathfunc::min {*}[lindex [sink_latencies slow] 0]]
+set target [expr {$earliest - $sram_clock_lead_ps}]
+dict for {name branch} $sram_branches {
+    set sram_pin [_get_pins $name/clk]
+    set buffer [[[[[$block findInst $name] findITerm clk] getNet] getFirstOutput] getInst]
+    set buffer_input [$buffer findITerm A]
+    set choice {}
+    for {set level 0} {$level < [llength $branch]} {incr level} {
+        $buffer_input disconnect
+        $buffer_input connect [lindex $branch $level]
+        foreach master $sram_clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set latency [lindex [sink_latency $sram_pin slow] 0]
+            if {$latency >= $target && ($choice eq "" || $latency < [lindex $choice 0])} {
+                set choice [list $latency $level $master]
+            }
+        }
+    }
+    if {$choice eq ""} {
+        error "cts: no clock for $name comes after [format %.1f $target] ps"
+    }
+    lassign $choice latency level master
+    $buffer_input disconnect
+    $buffer_input connect [lindex $branch $level]
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    puts [format "cts: %s clocked from %s by %s, %d levels above its leaf, at %.1f ps against the earliest flip-flop at %.1f ps" \
+        $name [[lindex $branch $level] getName] $master $level $latency $earliest]
+}
+estimate_parasitics -placement
 save_stage 4_1_tree
 
 # -----------------------------------------------------------------------------
@@ -174,7 +212,6 @@ report_corners "cts: after repair"
 # Insertion and skew
 # -----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/clock_report.tcl
 report_clock_spread cts $reports/4_cts_clock.rpt
 foreach scene [sta::scenes] {
     report_clock_skew -scenes [$scene name] -digits 1 >> $reports/4_cts_skew.rpt

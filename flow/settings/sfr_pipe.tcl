@@ -80,12 +80,12 @@ set clock_latency_budget_ps  250
 set clock_cluster_size       24
 set clock_cluster_um         20
 
-# The SRAMs take their clock through a buffer of their own from the tree
-# above the leaves. Their 50 ps hold time is then met by the earlier clock
-# rather than by about a thousand hold buffers, and their address and data
-# paths have over 400 ps of setup slack to give.
+# The SRAMs take their clock through a buffer of their own from at most
+# three tree levels above the leaves, up to 10 ps ahead of the earliest
+# flip-flop (the clock tree stage says why).
 set sram_clock_levels        3
-set sram_clock_buffer        BUFx8_ASAP7_75t_L
+set sram_clock_lead_ps       10
+set sram_clock_buffers       {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set sram_clock_buffer_um     3.0
 
 set setup_margin_ps          10
