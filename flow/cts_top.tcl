@@ -264,6 +264,9 @@ proc delay {name count} {
 set before [latencies]
 set target [tcl::mathfunc::max {*}[dict values $before]]
 set top_means [lmap {name mean} $before { expr {[dict exists $branches $name] ? $mean : [continue]} }]
+foreach {name mean} [lrange [lsort -stride 2 -index 1 -real -decreasing $before] 0 9] {
+    puts [format "cts: late branch %s at %.1f ps" $name $mean]
+}
 puts [format "cts: %d branches from %.1f to %.1f ps, target %.1f ps at the %s corner" [dict size $branches] \
     [tcl::mathfunc::min {*}$top_means] [tcl::mathfunc::max {*}$top_means] $target $scene]
 
