@@ -99,6 +99,16 @@ module sfr_top_tb;
   // A transfer seen here completes at the next rising edge.
   logic [3:0] accept_due = '0;
 
+  // Export records are judged once the first core reset has reached the
+  // top's registers (cycle 3 of the reset table), because before that the
+  // outputs come from the start state.
+  int core_reset_edges = 0;
+
+  always @(posedge tb.clk) begin
+    if ((tb.rst_n === 1'b0 || core_reset_edges > 0) && core_reset_edges < 8)
+      core_reset_edges <= core_reset_edges + 1;
+  end
+
   always @(negedge tb.clk) begin
     if (bench != null) begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -111,9 +121,11 @@ module sfr_top_tb;
       end
 
       tb.exp_ready = bench.ready_next();
-      bench.observe_export(tb.exp_valid === 1);
-      if (tb.exp_valid === 1 && tb.exp_ready)
-        bench.take_record(tb.exp_data);
+      if (core_reset_edges >= 4) begin
+        bench.observe_export(tb.exp_valid === 1);
+        if (tb.exp_valid === 1 && tb.exp_ready)
+          bench.take_record(tb.exp_data);
+      end
     end
   end
 
