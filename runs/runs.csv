@@ -10,6 +10,9 @@ top-002,sfr_top,3_place,5.8,0.0,-16.2,23.7,170,,5406.8,16.2,c42457a,sfr_top_sram
 top-003,sfr_top,3_place,56.4,0.0,25.7,11.2,90,,5413.2,16.2,10fbb69,sfr_top_sram_column.rst
 top-004,sfr_top,3_place,58.0,0.0,-62.2,6.1,54,,5433.7,16.3,8d547ff,sfr_top_sram_column.rst
 top-005,sfr_top,3_place,157.1,0.0,105.0,2.1,1,,5426.4,16.3,c0b89b2,sfr_top_routability.rst
+top-006,sfr_top,6_final,146.7,0.0,148.8,3.7,,0,,,7da4d22,sfr_top_route_signoff.rst
+top-007,sfr_top,6_final,142.4,0.0,,4.5,31,0,6768.1,20.3,7b92855,sfr_top_route_signoff.rst
+top-008,sfr_top,6_final,121.0,0.0,156.1,6.3,65,0,6879.7,20.6,f3c94f9,sfr_top_route_signoff.rst
 pipe-007,sfr_pipe,6_final,27.0,0.0,17.9,-15.3,23,1,6015.1,60.5,63b5273,sfr_pipe_first_route.rst
 pipe-008,sfr_pipe,6_final,53.7,0.0,39.3,9.3,22,0,6049.1,60.8,94edf6d,sfr_pipe_first_route.rst
 pipe-009,sfr_pipe,6_final,14.8,0.0,16.5,9.8,,0,5981.1,60.1,94edf6d,sfr_pipe_sram_clock.rst
