@@ -7,36 +7,44 @@ top, `sfr_top`. The top keeps the 256 flows of lowest rank in the current
 epoch in a heap, an index and a record table, and exports them at the end of
 the epoch on a 192-bit valid/ready bus. The design targets ASAP7 at 850 MHz
 with the yield-approved cell list: four partitions and the top, about 150,000
-cells and 20 SRAM macros. It is not signed off yet.
+cells and 20 SRAM macros.
 
-![Placed partition](doc/images/sfr_pipe_placed.png)
+![Routed partition](doc/images/sfr_pipe_routed.png)
 
-The picture shows a placed `sfr_pipe` (run pipe-006): the four sketch SRAMs
-face two logic channels, with the descriptor pins on the north edge. It is
-written by `flow/picture.tcl`.
+The picture shows the routed `sfr_pipe` of run pipe-011: the four sketch
+SRAMs face two logic channels, with the descriptor pins on the north edge and
+the candidate and control pins on the south edge. It is drawn by
+`flow/picture.tcl`. The routed top is in `doc/images/sfr_top_routed.png`.
+
+The RTL is frozen at commit 4d9baa6 (design specification, section 8.3).
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the latest
-measured figure, with the commit and run that produced it. Figures from
-placement are estimates with ideal clocks and no extracted parasitics.
+measured figure, with the commit and run that produced it. Runs are listed
+in `runs/runs.csv`. Figures that involve the SRAMs rest on their typical-only
+timing and power views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, setup WNS >= 0 | sfr_pipe +9.3 ps at placement; sfr_top +58.0 ps at placement | b57a0eb pipe-006; 8d547ff top-004 |
-| Hold at SS and FF | WNS >= 0 | not yet measured (no clock tree) | - |
-| Register clock | 100 MHz, asynchronous | constrained; not yet timed on a layout | - |
-| Clock insertion from the pin | <= 600 ps | not yet measured | - |
-| Clock skew over all partitions and the top | <= 100 ps | not yet measured | - |
-| SLVT share of instances | <= 25% | sfr_pipe 12.7% at placement; sfr_top 0.2% at synthesis | b57a0eb pipe-006; a16a0da `make synth` |
-| Cells off the approved list | none at any checkpoint | none in sfr_pipe through placement, none in sfr_top synthesis | b57a0eb `make check-cells` |
-| Partition utilization | 54% | 53.9% (70.5% with the SRAMs) | b57a0eb pipe-006 |
-| Channels between partitions | <= 12 um | 10 um | 8d547ff top-004 |
-| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 84c0697 bench `+test=workload` |
-| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 84c0697 bench `+test=workload` |
-| Static IR drop per rail | <= 3% (1% partition, 2% top) | 0.94% partition grid estimate at an assumed activity | 13de95c pipe-006 |
-| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,351 and 24,178 at synthesis | a16a0da `make synth-all` |
-| Sign-off | SIGNOFF PASS at every level | not yet run on a routed layout | - |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +35.8 ps (sign-off); sfr_top +121.0 ps (flow, extracted); flat over both levels +35.2 ps | 586efae pipe-011; f3c94f9 top-008; 7b92855 `make signoff-timing` |
+| Hold at SS and FF | WNS >= 0 | sfr_pipe +9.0 ps (sign-off); sfr_top +6.3 ps (flow); flat +3.9 ps | as above |
+| Register clock | 100 MHz, asynchronous | constrained and bounded; timed in sfr_top's runs | f3c94f9 top-008 |
+| Clock insertion from the pin, flat | <= 600 ps | 555.6 ps | 7b92855 `make signoff-timing` |
+| Clock skew over all partitions and the top, flat | <= 100 ps | 115.0 ps with SRAMs, 65.7 ps over flip-flops (miss, listed) | 7b92855 `make signoff-timing`, on pipe-010 |
+| Partition clock (sign-off) | - | latency 220.6 ps, skew 27.6 ps | 586efae pipe-011 |
+| SLVT share of instances | <= 25% | sfr_pipe 9.5%; sfr_top 6.7% | 586efae pipe-011; 7b92855 `make signoff-cells` |
+| Cells off the approved list | none at any checkpoint | none at every checkpoint of both levels | 586efae `make check-cells` |
+| Partition utilization | 54% | 53.9% at placement, 59.7% routed (miss, listed); sign-off `utilisation_pct` 74.3% | 586efae pipe-011 |
+| Channels between partitions | <= 12 um | 9.99 to 10.04 um | 7b92855 `make signoff-floorplan` |
+| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 150d003 bench `+test=workload` |
+| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 150d003 bench `+test=workload` |
+| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.66% (VDD) | 586efae pipe-011; f3c94f9 top-008 |
+| Router violations, DRC, LVS | none | sfr_pipe 0, pass, pass; sfr_top 0 (DRC and LVS in the whole run) | 586efae pipe-011; f3c94f9 top-008 |
+| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,807 at synthesis | 4d9baa6 `make synth-all` |
+| Sign-off | SIGNOFF PASS at every level | sfr_pipe FAIL on gatesim and structure, both since addressed and not yet rerun; sfr_top not yet run whole | 586efae pipe-011 |
+
+The design is not signed off. Open items stand in `signoff/pending`.
 
 ## Use
 
@@ -46,10 +54,13 @@ The test command, which the landing checks run, is
     make ci
 
 It builds the approved cell list, runs the reference model's and the RTL's
-unit tests, the testbench, mutants and coverage checks of the sign-off
-command at both levels, the flow of `sfr_pipe` through placement with its
+unit tests, the sign-off command's design, testbench, coverage and mutant
+checks at both levels, the flow of `sfr_pipe` through placement with its
 floorplan and cell checks, the equivalence of the placed netlist with the
 RTL, synthesis of `sfr_top`, and the early sign-off of both levels.
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off and
+the project's own checks (`doc/verification.rst`); it runs outside the
+landing checks.
 
 ## Tools
 
