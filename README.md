@@ -27,16 +27,16 @@ timing and power views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +35.8 ps (sign-off); sfr_top +121.0 ps (flow, extracted); flat over both levels +35.2 ps | 586efae pipe-011; f3c94f9 top-008; 7b92855 `make signoff-timing` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +35.8 ps (sign-off); sfr_top +121.0 ps (flow, extracted); flat over both levels +35.2 ps | 586efae pipe-011; f3c94f9 top-008; 8ac0dd7 `make signoff-timing` |
 | Hold at SS and FF | WNS >= 0 | sfr_pipe +9.0 ps (sign-off); sfr_top +6.3 ps (flow); flat +3.9 ps | as above |
 | Register clock | 100 MHz, asynchronous | constrained and bounded; timed in sfr_top's runs | f3c94f9 top-008 |
-| Clock insertion from the pin, flat | <= 600 ps | 555.6 ps | 7b92855 `make signoff-timing` |
-| Clock skew over all partitions and the top, flat | <= 100 ps | 115.0 ps with SRAMs, 65.7 ps over flip-flops (miss, listed) | 7b92855 `make signoff-timing`, on pipe-010 |
+| Clock insertion from the pin, flat | <= 600 ps | 555.6 ps | 8ac0dd7 `make signoff-timing` |
+| Clock skew over all partitions and the top, flat | <= 100 ps | 115.0 ps with SRAMs, 65.7 ps over flip-flops (miss, listed) | 8ac0dd7 `make signoff-timing`, on pipe-010 |
 | Partition clock (sign-off) | - | latency 220.6 ps, skew 27.6 ps | 586efae pipe-011 |
-| SLVT share of instances | <= 25% | sfr_pipe 9.5%; sfr_top 6.7% | 586efae pipe-011; 7b92855 `make signoff-cells` |
+| SLVT share of instances | <= 25% | sfr_pipe 9.5%; sfr_top 6.7% | 586efae pipe-011; 8ac0dd7 `make signoff-cells` |
 | Cells off the approved list | none at any checkpoint | none at every checkpoint of both levels | 586efae `make check-cells` |
 | Partition utilization | 54% | 53.9% at placement, 59.7% routed (miss, listed); sign-off `utilisation_pct` 74.3% | 586efae pipe-011 |
-| Channels between partitions | <= 12 um | 9.99 to 10.04 um | 7b92855 `make signoff-floorplan` |
+| Channels between partitions | <= 12 um | 9.99 to 10.04 um | 8ac0dd7 `make signoff-floorplan` |
 | Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 150d003 bench `+test=workload` |
 | Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 150d003 bench `+test=workload` |
 | Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.66% (VDD) | 586efae pipe-011; f3c94f9 top-008 |
