@@ -6,7 +6,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${MODEL_TEST_DIR:-$root/build/bench_dev/model_test}
+work=${MODEL_TEST_DIR:-$root/build/model_test}
 model=${MODEL_PKG:-$root/model/sfr_model_pkg.sv}
 mkdir -p "$work"
 
