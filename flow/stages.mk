@@ -33,6 +33,17 @@ PARTITION_CHAINS = $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe_s
 STAGE_ENV = PARTITION_VIEWS=$(PARTITION_VIEWS) LEVEL=$(LEVEL) FLOW_DIR=flow OUT_DIR=$(OUT_DIR) KIT_DIR=$(KIT_DIR) \
             PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS)
 
+# $(call sum,FILES) stands for FILES in a rule's inputs by sum files that are
+# rewritten only when a file's content changes, so a stage is redone when its
+# scripts, settings or constraints change and not when their dates do.
+SUM_DIR := $(OUT_DIR)/sums
+sum      = $(patsubst %,$(SUM_DIR)/%.sum,$(1))
+
+$(SUM_DIR)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 # run_stage SCRIPT, INPUT, NAME[, MORE SETTINGS]
 define run_stage
 	@mkdir -p $(OUT_DIR)/logs $(OUT_DIR)/reports
@@ -45,13 +56,13 @@ endef
 # Floorplan
 # -----------------------------------------------------------------------------
 
-$(OUT_DIR)/2_1_floorplan.odb: $(NETLIST) flow/floorplan_$(PART).tcl flow/open.tcl flow/settings/$(LEVEL).tcl $(PICTURE_BLOCKS)
+$(OUT_DIR)/2_1_floorplan.odb: $(NETLIST) $(call sum,flow/floorplan_$(PART).tcl) $(call sum,flow/open.tcl) $(call sum,flow/settings/$(LEVEL).tcl) $(PICTURE_BLOCKS)
 	$(call run_stage,floorplan_$(PART).tcl,$<,2_1_floorplan)
 
-$(OUT_DIR)/2_2_grid.odb: $(OUT_DIR)/2_1_floorplan.odb flow/grid_$(PART).tcl
+$(OUT_DIR)/2_2_grid.odb: $(OUT_DIR)/2_1_floorplan.odb $(call sum,flow/grid_$(PART).tcl)
 	$(call run_stage,grid_$(PART).tcl,$<,2_2_grid)
 
-$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_2_grid.odb flow/scan_swap.tcl
+$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_2_grid.odb $(call sum,flow/scan_swap.tcl)
 	$(call run_stage,scan_swap.tcl,$<,2_3_scan_swap)
 
 ifeq ($(LEVEL),sfr_top)
@@ -63,16 +74,16 @@ endif
 # Placement
 # -----------------------------------------------------------------------------
 
-$(OUT_DIR)/3_1_stitch.odb: $(OUT_DIR)/2_floorplan.odb flow/scan_stitch.tcl $(PARTITION_CHAINS)
+$(OUT_DIR)/3_1_stitch.odb: $(OUT_DIR)/2_floorplan.odb $(call sum,flow/scan_stitch.tcl) $(PARTITION_CHAINS)
 	$(call run_stage,scan_stitch.tcl,$<,3_1_stitch)
 
-$(OUT_DIR)/3_2_global.odb: $(OUT_DIR)/3_1_stitch.odb flow/place_global.tcl $(SDC_FILE) $(wildcard constraints/$(LEVEL)_common*.sdc)
+$(OUT_DIR)/3_2_global.odb: $(OUT_DIR)/3_1_stitch.odb $(call sum,flow/place_global.tcl) $(call sum,$(SDC_FILE)) $(call sum,$(wildcard constraints/$(LEVEL)_common*.sdc))
 	$(call run_stage,place_global.tcl,$<,3_2_global)
 
-$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_global.odb flow/place_detail.tcl
+$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_global.odb $(call sum,flow/place_detail.tcl)
 	$(call run_stage,place_detail.tcl,$<,3_3_detail)
 
-$(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb flow/picture.tcl
+$(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb $(call sum,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    PICTURE_LEFS="$(foreach m,$(shell sed -n 's/^set macro_masters *{\(.*\)}/\1/p' flow/settings/$(LEVEL).tcl),$(PLATFORM_DIR)/lef/$(m).lef) $(PICTURE_BLOCKS)" \
 	    PICTURE_DEF=$(OUT_DIR)/3_place.def PICTURE_NETS=0 PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
@@ -88,19 +99,19 @@ REPAIR_CORNERS := slow fast
 FINAL_GDS_LEFS  = $(KIT_TECH_LEF) $(shell cat $(KIT_DIR)/cells_lef.txt) $(MACRO_LEFS)
 FINAL_GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/*.gds)
 
-$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/modes.tcl $(wildcard constraints/$(LEVEL)_*.sdc)
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb $(call sum,flow/cts.tcl) $(call sum,flow/clock_report.tcl) $(call sum,flow/modes.tcl) $(call sum,$(wildcard constraints/$(LEVEL)_*.sdc))
 	$(call run_stage,cts.tcl,$<,4_cts,LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb flow/route.tcl flow/modes.tcl
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route.tcl) $(call sum,flow/modes.tcl)
 	$(call run_stage,route.tcl,$<,5_route,LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(OUT_DIR)/5_route.odb flow/final.tcl flow/clock_report.tcl \
-                                                 flow/modes.tcl
+$(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(OUT_DIR)/5_route.odb $(call sum,flow/final.tcl) $(call sum,flow/clock_report.tcl) \
+                                                 $(call sum,flow/modes.tcl)
 	$(call run_stage,final.tcl,$<,6_final,LIB_CORNERS="$(REPAIR_CORNERS)")
 
 # Cells stay instances of the kit's layouts; the SRAMs have none and stay
 # empty.
-$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def flow/gds_merge.py
+$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def $(call sum,flow/gds_merge.py)
 	$(PYTHON) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach lef,$(FINAL_GDS_LEFS),--lef $(lef)) $(foreach gds,$(FINAL_GDS_CELLS),--gds $(gds)) \
 	    --allow-empty 'fakeram.*' --out $@.tmp > $(OUT_DIR)/logs/6_final_gds.log 2>&1 \
@@ -108,7 +119,7 @@ $(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def flow/gds_merge.py
 	@mv $@.tmp $@
 	@tail -n 1 $(OUT_DIR)/logs/6_final_gds.log
 
-$(OUT_DIR)/reports/6_final.png: $(OUT_DIR)/6_final.def flow/picture.tcl
+$(OUT_DIR)/reports/6_final.png: $(OUT_DIR)/6_final.def $(call sum,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(MACRO_LEFS)" \
 	    PICTURE_DEF=$< PICTURE_NETS=1 PICTURE_SUPPLY=0 PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
 	    $(LAYOUT_VIEW) flow/picture.tcl > $(OUT_DIR)/logs/6_final_picture.log 2>&1
@@ -147,22 +158,22 @@ REPAIR_CORNERS  := slow fast
 TOP_VIEWS        = $(foreach corner,$(REPAIR_CORNERS),$(PARTITION_VIEWS)/sfr_pipe_$(corner).lib)
 TOP_HOOKS        = PNR_HOOKS=$(PNR_HOOKS)
 
-$(OUT_DIR)/4_1_ports.odb: $(OUT_DIR)/3_place.odb flow/ports_top.tcl
+$(OUT_DIR)/4_1_ports.odb: $(OUT_DIR)/3_place.odb $(call sum,flow/ports_top.tcl)
 	$(call run_stage,ports_top.tcl,$<,4_1_ports)
 
-$(OUT_DIR)/4_2_threshold.odb: $(OUT_DIR)/4_1_ports.odb flow/threshold_top.tcl $(PNR_HOOKS)
+$(OUT_DIR)/4_2_threshold.odb: $(OUT_DIR)/4_1_ports.odb $(call sum,flow/threshold_top.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,threshold_top.tcl,$<,4_2_threshold,$(TOP_HOOKS))
 
-$(OUT_DIR)/4_3_trunk.odb: $(OUT_DIR)/4_2_threshold.odb flow/clock_trunk_top.tcl $(PNR_HOOKS)
+$(OUT_DIR)/4_3_trunk.odb: $(OUT_DIR)/4_2_threshold.odb $(call sum,flow/clock_trunk_top.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,clock_trunk_top.tcl,$<,4_3_trunk,$(TOP_HOOKS))
 
-$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb flow/cts_top.tcl flow/clock_report_top.tcl $(TOP_VIEWS)
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb $(call sum,flow/cts_top.tcl) $(call sum,flow/clock_report_top.tcl) $(TOP_VIEWS)
 	$(call run_stage,cts_top.tcl,$<,4_cts,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb flow/route_top.tcl $(PNR_HOOKS)
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route_top.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,route_top.tcl,$<,5_route,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_route.odb flow/final_top.tcl flow/clock_report_top.tcl
+$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_route.odb $(call sum,flow/final_top.tcl) $(call sum,flow/clock_report_top.tcl)
 	$(call run_stage,final_top.tcl,$<,6_final,LIB_CORNERS="$(REPAIR_CORNERS)")
 
 $(OUT_DIR)/6_final.def $(OUT_DIR)/6_final.v $(OUT_DIR)/6_final.spef: $(OUT_DIR)/6_final.odb
@@ -172,7 +183,7 @@ $(OUT_DIR)/6_final.def $(OUT_DIR)/6_final.v $(OUT_DIR)/6_final.spef: $(OUT_DIR)/
 TOP_GDS_LEFS  = $(KIT_TECH_LEF) $(shell cat $(KIT_DIR)/cells_lef.txt) $(MACRO_LEFS) $(PARTITION_VIEWS)/sfr_pipe.lef
 TOP_GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/*.gds)
 
-$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def flow/gds_merge_top.py $(PARTITION_VIEWS)/sfr_pipe.gds
+$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def $(call sum,flow/gds_merge_top.py) $(PARTITION_VIEWS)/sfr_pipe.gds
 	$(PYTHON) flow/gds_merge_top.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach lef,$(TOP_GDS_LEFS),--lef $(lef)) $(foreach gds,$(TOP_GDS_CELLS),--gds $(gds)) \
 	    --block $(PARTITION_VIEWS)/sfr_pipe.gds --allow-empty 'fakeram.*' --out $@.tmp \
@@ -180,7 +191,7 @@ $(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.def flow/gds_merge_top.py $(PARTITION
 	@mv $@.tmp $@
 	@tail -n 1 $(OUT_DIR)/logs/6_final_gds.log
 
-$(OUT_DIR)/reports/6_final.png: $(OUT_DIR)/6_final.def flow/picture.tcl
+$(OUT_DIR)/reports/6_final.png: $(OUT_DIR)/6_final.def $(call sum,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    PICTURE_LEFS="$(MACRO_LEFS) $(PARTITION_VIEWS)/sfr_pipe.lef" PICTURE_DEF=$< PICTURE_NETS=1 PICTURE_SUPPLY=0 \
 	    PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ $(LAYOUT_VIEW) flow/picture.tcl > $(OUT_DIR)/logs/6_final_picture.log 2>&1
@@ -192,7 +203,7 @@ doc/images/$(LEVEL)_routed.png: $(OUT_DIR)/reports/6_final.png
 
 # Latency and skew over both levels, from both netlists and their
 # parasitics, one corner a session
-$(OUT_DIR)/reports/6_final_clock_flat_%.rpt: $(OUT_DIR)/6_final.odb flow/clock_flat_top.tcl \
+$(OUT_DIR)/reports/6_final_clock_flat_%.rpt: $(OUT_DIR)/6_final.odb $(call sum,flow/clock_flat_top.tcl) \
         $(PARTITION_VIEWS)/sfr_pipe.v $(PARTITION_VIEWS)/sfr_pipe_%.spef
 	$(STAGE_ENV) LIB_CORNER=$* $(PNR) -no_init flow/clock_flat_top.tcl > $(OUT_DIR)/logs/clock_flat_$*.log 2>&1 \
 	    || { tail -n 20 $(OUT_DIR)/logs/clock_flat_$*.log; exit 1; }
@@ -213,12 +224,12 @@ endif
 VIEW_CORNERS := slow typical fast
 VIEW_SOURCE  ?= $(if $(filter sfr_pipe,$(LEVEL)),$(OUT_DIR)/6_final.odb,$(OUT_DIR)/3_place.odb)
 
-$(OUT_DIR)/views/$(LEVEL).sdc: $(SDC_FILE) $(wildcard constraints/$(LEVEL)_common*.sdc) flow/strip_sdc.tcl
+$(OUT_DIR)/views/$(LEVEL).sdc: $(call sum,$(SDC_FILE)) $(call sum,$(wildcard constraints/$(LEVEL)_common*.sdc)) $(call sum,flow/strip_sdc.tcl)
 	@mkdir -p $(@D)
 	tclsh flow/strip_sdc.tcl $(SDC_FILE) $@
 
 # One session for each corner, so that no view takes another corner's delays.
-$(OUT_DIR)/views/$(LEVEL)_%.lib: $(VIEW_SOURCE) $(OUT_DIR)/views/$(LEVEL).sdc flow/views_$(PART).tcl
+$(OUT_DIR)/views/$(LEVEL)_%.lib: $(VIEW_SOURCE) $(OUT_DIR)/views/$(LEVEL).sdc $(call sum,flow/views_$(PART).tcl)
 	$(call run_stage,views_$(PART).tcl,$<,views_$*,LIB_CORNER=$* SDC_FILE=$(OUT_DIR)/views/$(LEVEL).sdc)
 
 $(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_slow.lib
@@ -255,7 +266,7 @@ CHECK_AGAIN = $(if $(CHECK_EDIT),check-again)
 
 # Every mode's constraints are read on the placed design, each in a session
 # of its own.
-$(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb flow/ci_checks.tcl $(wildcard constraints/$(LEVEL)_*.sdc) $(CHECK_AGAIN)
+$(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb $(call sum,flow/ci_checks.tcl) $(call sum,$(wildcard constraints/$(LEVEL)_*.sdc)) $(CHECK_AGAIN)
 	@rm -f $@
 	@for mode in $(MODES); do \
 	    sdc=$(SDC_FILE); sdc=$${sdc%_func.sdc}_$$mode.sdc; status=0; \
@@ -275,7 +286,7 @@ define check_floorplan
 	[ $$status -eq 0 ] || { tail -n 5 $(OUT_DIR)/logs/floorplan_check.log; exit 1; }
 endef
 
-$(OUT_DIR)/reports/floorplan_check.ok: $(OUT_DIR)/3_place.odb scripts/floorplan/check_floorplan.tcl $(CHECK_AGAIN)
+$(OUT_DIR)/reports/floorplan_check.ok: $(OUT_DIR)/3_place.odb $(call sum,scripts/floorplan/check_floorplan.tcl) $(CHECK_AGAIN)
 	@rm -f $@
 	$(check_floorplan)
 	@touch $@
