@@ -20,11 +20,13 @@ package sfr_bench_pkg;
   localparam int          QUEUE_MATCHES   = 12;       // flows of one set and tag in the queue run
   localparam int          CROWD_FLOWS     = 2000;     // background flows per pipe
   localparam int          CROWD_PROBES    = 24;       // probes per pipe
-  localparam int          CROWD_ALONE     = 4;        // probes each row must decide alone
+  localparam int          CROWD_ALONE     = 8;        // probes each row must decide alone
   localparam int          FULL_EPOCH      = 10000;    // epoch length in which the heap fills
   localparam int          FULL_EPOCHS     = 4;
   localparam int          RANK_TRIALS     = 8;        // candidates ranked at the root exactly
   localparam int          RANK_SKIPS      = 3000;     // generator steps searched for one
+  localparam int          SMALL_U_TRIALS  = 2;        // the same for u below 2^16
+  localparam int          IN_FLIGHT       = 8;        // descriptors in a partition's pipeline
   localparam int          START_RESET     = 64;       // core cycles of reset at the start
   localparam int          TIMER_START_MIN = 0;        // timer zero after a reset release or
   localparam int          TIMER_START_MAX = 8;        // the last record, in core cycles
@@ -210,6 +212,10 @@ package sfr_bench_pkg;
         first_accept[pipe] = vif.cycle;
       last_accept[pipe] = vif.cycle;
       accepted[pipe]++;
+
+      recent[pipe].push_back(descriptor);
+      if (recent[pipe].size() > IN_FLIGHT)
+        void'(recent[pipe].pop_front());
 
       sample = pipe_model[pipe].accept(descriptor);
       key    = {2'(pipe), sample.key};
@@ -592,6 +598,10 @@ package sfr_bench_pkg;
 
     longint core_release_cycle;
 
+    // the last descriptors of each pipe, and those in flight at the last core reset
+    desc_t  recent [PIPES][$];
+    desc_t  in_flight_at_reset [PIPES][$];
+
     task core_reset_pulse(int length);
       @(negedge vif.clk);
       vif.rst_n = 0;
@@ -607,6 +617,10 @@ package sfr_bench_pkg;
       last_record_slot = -1;
       vif.rst_n = 1;
       core_release_cycle = vif.cycle;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        in_flight_at_reset[pipe] = recent[pipe];
+        recent[pipe].delete();
+      end
     endtask
 
     task wait_heap_ready();
@@ -1090,6 +1104,14 @@ package sfr_bench_pkg;
       check_timer_start(core_release_cycle, "the second core reset");
       reg_write(A_EPOCH_LENGTH, LONG_EPOCH);
       write_all_pipes(P_CONTROL, 32'd1);
+
+      // The flows in flight at the reset come first. Their work was discarded,
+      // so their sketch words hold nothing from before the reset.
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        foreach (in_flight_at_reset[pipe][index]) begin
+          flows.push_back(flow_of(in_flight_at_reset[pipe][index]));
+          flow_pipe.push_back(pipe);
+        end
       for (int index = 0; index < 60; index++) begin
         flows.push_back(population[index % PIPES][random.below(400)]);
         flow_pipe.push_back(index % PIPES);
@@ -1710,7 +1732,47 @@ package sfr_bench_pkg;
       note($sformatf("ranks at the root: %0d one below, %0d equal", below_count, equal_count));
       if (below_count == 0 || equal_count == 0)
         mismatch("bench: the rank trials missed a case");
+
+      // u below 2^16, whose U is filled with zeros below its leading one, at
+      // the largest rank under the root that a length gives
+      for (int trial = 0; trial < SMALL_U_TRIALS; trial++) begin
+        best_skip = RANK_SKIPS;
+        for (int pipe = 1; pipe < PIPES; pipe++) begin
+          state = pipe_model[pipe].generator;
+          for (int skip = 0; skip < best_skip; skip++) begin
+            state  = xorshift(state);
+            length = (state[63:56] == 0) ? length_below_root(state[63:40]) : 0;
+            if (length > 0) begin
+              best_pipe   = pipe;
+              best_skip   = skip;
+              best_length = length;
+              best_target = rank_of(32'(length), state[63:40]);
+            end
+          end
+        end
+        if (best_skip == RANK_SKIPS)
+          mismatch($sformatf("bench: no u below 2^16 in %0d descriptors", RANK_SKIPS));
+        else
+          rank_trial(idle[best_pipe], best_pipe, best_skip, best_length, best_target, equal);
+      end
     endtask
+
+    // the shortest length whose rank with this u is below the root, or 0
+    function int length_below_root(logic [23:0] u);
+      int lower = 1;
+      int upper = 65535;
+      int middle;
+      if (u == 0 || rank_of(32'(upper), u) >= top_model.root_rank())
+        return 0;
+      while (lower < upper) begin
+        middle = (lower + upper) / 2;
+        if (rank_of(32'(middle), u) >= top_model.root_rank())
+          lower = middle + 1;
+        else
+          upper = middle;
+      end
+      return lower;
+    endfunction
 
     // --------------------------------------------------------------------------
     // many_flows: over 2,000 new flows in one epoch

@@ -82,6 +82,14 @@ package sfr_tb_pkg;
     return flow;
   endfunction
 
+  function automatic flow_t flow_of(desc_t descriptor);
+    flow_t flow;
+    flow.profile = descriptor[131:128];
+    flow.flags   = descriptor[111:104];
+    flow.tuple   = descriptor[103:0];
+    return flow;
+  endfunction
+
   function automatic desc_t flow_descriptor(flow_t flow, logic [15:0] length, sfr_random random);
     return make_descriptor(flow.tuple, flow.flags, length, flow.profile, 28'(random.next32()));
   endfunction
