@@ -14,6 +14,7 @@ package sfr_bench_pkg;
   localparam int          SETTLE          = 240;      // core cycles for a candidate to be done
   localparam int          LATENCY_MIN     = 16;       // acceptance to record update, sparse
   localparam int          LATENCY_MAX     = 120;
+  localparam int          LATENCY_SPREAD  = 16;       // its spread over one sparse export
   localparam int          LOOSE_LATENCY   = 600;      // the same under full load
   localparam logic [31:0] LONG_EPOCH      = 32'h0100_0000;
   localparam int          HEAVY_COUNT     = 65600;    // full-length descriptors of a heavy flow
@@ -336,10 +337,15 @@ package sfr_bench_pkg;
         loose_record(record);
     endfunction
 
+    longint latency_low;
+    longint latency_high;
+    bit     latency_spread_check = 1;
+
     function void exact_record(record_t record);
       record_t expected;
       longint  low;
       longint  high;
+      longint  lag;
 
       if (export_index >= expected_records.size()) begin
         mismatch($sformatf("record %0d beyond the %0d expected: %s", export_index,
@@ -352,6 +358,15 @@ package sfr_bench_pkg;
           record.slot != expected.slot)
         mismatch($sformatf("record %0d seen %s, expected %s", export_index, record_text(record),
                            record_text(expected)));
+      // every update of a sparse run takes about as long, whatever the offset
+      // of the timer's zero
+      if (epoch_start_low >= 0) begin
+        lag = longint'(record.time_seen) - (expected_cycles[export_index] - epoch_start_low);
+        if (lag < latency_low)
+          latency_low = lag;
+        if (lag > latency_high)
+          latency_high = lag;
+      end
       if (epoch_start_low >= 0) begin
         low  = expected_cycles[export_index] + LATENCY_MIN - epoch_start_high;
         high = expected_cycles[export_index] + LATENCY_MAX - epoch_start_low;
@@ -745,6 +760,8 @@ package sfr_bench_pkg;
       engine_stopped = 1;
       top_model.export_records(expected_records, expected_cycles);
       export_index  = 0;
+      latency_low   = LATENCY_MAX;
+      latency_high  = 0;
       export_count  = 0;
       export_limit  = (hold_cycles > 0) ? 0 : (1 << 30);
       if (boundary_pipe >= 0 && expected_records.size() > 0)
@@ -794,6 +811,10 @@ package sfr_bench_pkg;
       if (export_index != expected_records.size())
         mismatch($sformatf("export gave %0d records, expected %0d", export_index,
                            expected_records.size()));
+      if (latency_spread_check && latency_high - latency_low > LATENCY_SPREAD)
+        mismatch($sformatf("last-seen times lag their descriptors by %0d to %0d cycles", latency_low,
+                           latency_high));
+      latency_spread_check = 1;
       models_epoch_start();
       if (export_index > 0)
         check_timer_start(last_record_cycle, "the last record");
@@ -1451,25 +1472,24 @@ package sfr_bench_pkg;
       end
     endtask
 
-    // One new flow for each profile on each pipe. With written profiles the
-    // flags pass the flag test on alternate flows, else they are random.
+    // New flows of every profile on every pipe. With written profiles one
+    // flow passes the flag test and one fails it, else the flags are random.
     task every_profile_round(bit written);
-      flow_t flow;
-      int    pass;
+      flow_t      flow;
+      logic [7:0] mask;
       for (int profile = 0; profile < PROFILES; profile++)
-        for (int pipe = 0; pipe < PIPES; pipe++) begin
-          flow = fresh_flow(pipe);
-          flow.profile = 4'(profile);
-          if (written) begin
-            pass = (pipe + profile) % 2;
-            flow.flags = (flow.flags & ~profile_written[pipe][profile][7:0]) |
-                         profile_written[pipe][profile][15:8];
-            if (!pass)
-              flow.flags = flow.flags ^ (profile_written[pipe][profile][7:0] &
-                                         -profile_written[pipe][profile][7:0]);
+        for (int pipe = 0; pipe < PIPES; pipe++)
+          for (int pass = 1; pass >= (written ? 0 : 1); pass--) begin
+            flow = fresh_flow(pipe);
+            flow.profile = 4'(profile);
+            if (written) begin
+              mask = profile_written[pipe][profile][7:0];
+              flow.flags = (flow.flags & ~mask) | profile_written[pipe][profile][15:8];
+              if (!pass)
+                flow.flags = flow.flags ^ (mask & -mask);
+            end
+            send_sparse(pipe, flow_descriptor(flow, 16'(random.range(40, 1500)), random));
           end
-          send_sparse(pipe, flow_descriptor(flow, 16'(random.range(40, 1500)), random));
-        end
     endtask
 
     task test_same_tuple();
@@ -1500,9 +1520,11 @@ package sfr_bench_pkg;
             send_sparse(pipe, flow_descriptor(flows[index], 16'd1000, random));
       sparse_round(flows, flow_pipe, 40, 1500);
 
-      // every profile at its reset value, then every shadow rewritten
+      // every profile at its reset value, before and after every shadow is
+      // rewritten, since the shadows act only at the epoch change
       every_profile_round(0);
       write_every_shadow();
+      every_profile_round(0);
       ready_percent = 50;
       exact_epoch_end();
       check_exact_registers("after the same tuples");
@@ -1895,6 +1917,7 @@ package sfr_bench_pkg;
       check_exact_registers("after the full set");
 
       queue_fill();
+      latency_spread_check = 0;
       ready_percent = 85;
       exact_epoch_end();
       check_exact_registers("after the full queue");
