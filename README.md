@@ -39,10 +39,10 @@ timing and power views and are estimates.
 | Channels between partitions | <= 12 um | 9.99 to 10.04 um | 8ac0dd7 `make signoff-floorplan` |
 | Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 150d003 bench `+test=workload` |
 | Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 150d003 bench `+test=workload` |
-| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.66% (VDD) | 586efae pipe-011; f3c94f9 top-008 |
+| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.66% VDD, 2.16% VSS (miss, listed) | 586efae pipe-011; top-008 whole sign-off run |
 | Router violations, DRC, LVS | none | sfr_pipe 0, pass, pass; sfr_top 0 (DRC and LVS in the whole run) | 586efae pipe-011; f3c94f9 top-008 |
 | Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,807 at synthesis | 4d9baa6 `make synth-all` |
-| Sign-off | SIGNOFF PASS at every level | sfr_pipe FAIL on gatesim and structure, both since addressed and not yet rerun; sfr_top not yet run whole | 586efae pipe-011 |
+| Sign-off | SIGNOFF PASS at every level | sfr_pipe FAIL in pipe-011 on gatesim and structure, both mended since and not rerun whole; sfr_top whole run on top-008: slack, clocks, electrical, LVS, routing and crossings pass, structure, equiv and rtl fail on a port-buffer fault of the flow (listed) | 586efae pipe-011; f3c94f9 top-008 |
 
 The design is not signed off. Open items stand in `signoff/pending`.
 
