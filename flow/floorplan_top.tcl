@@ -311,11 +311,16 @@ for {set number 0} {$number < $partition_count} {incr number} {
             [$buffer findITerm Y] connect $inner_net
             set y $buffer_y0
         } else {
+            # The port keeps the net that bears its name. A net left with a
+            # port's name but not its port keeps that name in the DEF, and a
+            # netlist written from the DEF then joins it to the port.
             set buffer [odb::dbInst_create $block [$db findMaster $ready_buffer] ${name}_buffer]
-            $port disconnect
-            $port connect $inner_net
-            [$buffer findITerm A] connect $outer_net
-            [$buffer findITerm Y] connect $inner_net
+            foreach driven [$outer_net getITerms] {
+                $driven disconnect
+                $driven connect $inner_net
+            }
+            [$buffer findITerm A] connect $inner_net
+            [$buffer findITerm Y] connect $outer_net
             set y [expr {$buffer_y0 + $row_um}]
         }
         set width [um [[$buffer getMaster] getWidth]]

@@ -69,11 +69,11 @@ set strap_m7_pitch_um        5.4
 set strap_m7_offset_um       2.7
 set strap_m8_width_um        1.6
 set strap_m8_spacing_um      1.0
-set strap_m8_pitch_um        10.8
+set strap_m8_pitch_um        5.4
 set strap_m8_offset_um       5.4
 set strap_m9_width_um        1.6
 set strap_m9_spacing_um      1.0
-set strap_m9_pitch_um        10.8
+set strap_m9_pitch_um        5.4
 set strap_m9_offset_um       5.4
 set sram_m5_pitch_um         1.62
 set sram_m5_offset_um        1.2
@@ -159,5 +159,5 @@ set hold_buffer_percent      40
 # -----------------------------------------------------------------------------
 
 set route_adjustment         0.25
-set min_route_layer          M1
+set min_route_layer          M2
 set fill_masters             {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
