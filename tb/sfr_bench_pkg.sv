@@ -1943,7 +1943,7 @@ package sfr_bench_pkg;
         if (peek_hash(0, same[index], 0) != hash)
           mismatch($sformatf("bench: a flow made for row-0 hash %h hashes to %h", hash,
                              peek_hash(0, same[index], 0)));
-        send_sparse(0, flow_descriptor(same[index], 16'(index < WAYS ? 65535 : random.range(40, 1500)), random),
+        send_sparse(0, flow_descriptor(same[index], 16'(index == 1 ? 65535 : random.range(40, 1500)), random),
                     FILL_GAP + 4 * QUEUE_MATCHES);
       end
       for (int index = 0; index < 3 * CREDITS; index++) begin
@@ -1968,38 +1968,48 @@ package sfr_bench_pkg;
     endtask
 
     // The heap is filled with heavy flows until the root is a flow of the
-    // twins' set in an overflow entry, while the set's ways hold the heavy
-    // first twins. A new flow of that set then evicts the root and must take
-    // an overflow entry, since neither way is free.
+    // twins' set, while both ways of the set are taken. A new flow of the set
+    // then evicts the root and takes its location, once with the root in a
+    // way (the heavy second twin keeps the other way) and once with the root
+    // in an overflow entry.
     task own_set_eviction(ref flow_t same [$], input logic [31:0] hash);
       logic [7:0] set;
       int         slot;
       int         pipe;
       int         sent;
+      bit         done [2];
+      bit         in_overflow;
       flow_t      newcomer;
 
-      set  = sfr_top_model::set_of(0, hash);
-      slot = top_model.heap_slot[1];
-      sent = 0;
-      while (sent < SLOTS + QUEUE_MATCHES &&
-             !(top_model.held_count() == SLOTS && top_model.record_overflow[slot] &&
-               top_model.record_set[slot] == set)) begin
-        pipe = 1 + sent % 3;
-        send_sparse(pipe, flow_descriptor(fresh_flow(pipe), 16'd65535, random));
-        slot = top_model.heap_slot[1];
-        sent++;
+      set     = sfr_top_model::set_of(0, hash);
+      sent    = 0;
+      done[0] = 0;
+      done[1] = 0;
+      while (sent < SLOTS + 2 * QUEUE_MATCHES && !(done[0] && done[1])) begin
+        slot        = top_model.heap_slot[1];
+        in_overflow = top_model.record_overflow[slot];
+        if (top_model.held_count() == SLOTS && top_model.record_set[slot] == set &&
+            top_model.way_valid[set][0] && top_model.way_valid[set][1] && !done[in_overflow]) begin
+          newcomer = flow_with_hash(random, hash, pipe_model[0].hash_seed[0]);
+          send_sparse(0, flow_descriptor(newcomer, 16'd65535, random), FILL_GAP + 4 * QUEUE_MATCHES);
+          if (in_overflow)
+            reg_check(A_OVERFLOW_USED, "OVERFLOW_USED after a flow took the overflow entry of its own set");
+          else
+            reg_check(A_OVERFLOW_USED, "OVERFLOW_USED after a flow took the way of its own set");
+          done[in_overflow] = 1;
+        end else begin
+          pipe = 1 + sent % 3;
+          send_sparse(pipe, flow_descriptor(fresh_flow(pipe), 16'd65535, random));
+          sent++;
+        end
       end
-      if (!top_model.record_overflow[slot] || top_model.record_set[slot] != set ||
-          !top_model.way_valid[set][0] || !top_model.way_valid[set][1]) begin
-        mismatch("bench: no flow of the twins' set in an overflow entry reached the root");
-        return;
-      end
+      if (!done[0] || !done[1])
+        mismatch("bench: the twins' set never held the root in both a way and an overflow entry");
 
-      newcomer = flow_with_hash(random, hash, pipe_model[0].hash_seed[0]);
-      send_sparse(0, flow_descriptor(newcomer, 16'd65535, random), FILL_GAP + 4 * QUEUE_MATCHES);
-      reg_check(A_OVERFLOW_USED, "OVERFLOW_USED after a flow took an overflow entry of its own set");
+      // the twins in the ways again
       for (int index = 0; index < WAYS; index++)
-        send_sparse(0, flow_descriptor(same[index], 16'(random.range(40, 1500)), random));
+        send_sparse(0, flow_descriptor(same[index], 16'(random.range(40, 1500)), random),
+                    FILL_GAP + 4 * QUEUE_MATCHES);
     endtask
 
     // --------------------------------------------------------------------------
