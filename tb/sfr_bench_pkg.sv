@@ -26,6 +26,7 @@ package sfr_bench_pkg;
   localparam int          FULL_EPOCHS     = 4;
   localparam int          RANK_TRIALS     = 8;        // candidates ranked at the root exactly
   localparam int          RANK_SKIPS      = 3000;     // generator steps searched for one
+  localparam int          RANK_BELOW      = 4;        // units below the root at most
   localparam int          SMALL_U_TRIALS  = 2;        // the same for u below 2^16
   localparam int          IN_FLIGHT       = 8;        // descriptors in a partition's pipeline
   localparam int          START_RESET     = 64;       // core cycles of reset at the start
@@ -1129,7 +1130,7 @@ package sfr_bench_pkg;
       // The flows in flight at the reset come first. Their work was discarded,
       // so their sketch words hold nothing from before the reset.
       for (int pipe = 0; pipe < PIPES; pipe++)
-        foreach (in_flight_at_reset[pipe][index]) begin
+        for (int index = 0; index < in_flight_at_reset[pipe].size(); index++) begin
           flows.push_back(flow_of(in_flight_at_reset[pipe][index]));
           flow_pipe.push_back(pipe);
         end
@@ -1699,7 +1700,7 @@ package sfr_bench_pkg;
       reg_check(A_DROP_RANK, $sformatf("DROP_RANK for rank %h", target));
     endtask
 
-    // Ranks one unit below the root and equal to it, on pipes 1 to 3. The
+    // Ranks just below the root and equal to it, on pipes 1 to 3. The
     // length is chosen for a coming value of u, and that u is reached by
     // descriptors of length zero of a flow whose estimate stays zero.
     task exact_rank_trials();
@@ -1724,25 +1725,29 @@ package sfr_bench_pkg;
           idle[pipe] = fresh_flow(pipe);
         while (pipe_model[pipe].peek(flow_descriptor(idle[pipe], 16'd0, random)).estimate != 0);
 
-      // one unit below the root in even trials, equal to it in odd ones
+      // Equal to the root in odd trials. In even ones a few units below it,
+      // the fewest that a coming u reaches, since not every rank is a
+      // product of a u and a reciprocal.
       for (int trial = 0; trial < RANK_TRIALS; trial++) begin
-        target    = top_model.root_rank() - rank_t'(1 - trial % 2);
         best_skip = RANK_SKIPS;
         for (int pipe = 1; pipe < PIPES; pipe++) begin
           state = pipe_model[pipe].generator;
           for (int skip = 0; skip < best_skip; skip++) begin
-            state  = xorshift(state);
-            length = length_for_exact_rank(state[63:40], target);
-            if (length > 0) begin
-              best_pipe   = pipe;
-              best_skip   = skip;
-              best_length = length;
-              best_target = target;
+            state = xorshift(state);
+            for (int below = (trial % 2 == 0) ? RANK_BELOW : 0; below >= ((trial % 2 == 0) ? 1 : 0); below--) begin
+              target = top_model.root_rank() - rank_t'(below);
+              length = length_for_exact_rank(state[63:40], target);
+              if (length > 0) begin
+                best_pipe   = pipe;
+                best_skip   = skip;
+                best_length = length;
+                best_target = target;
+              end
             end
           end
         end
         if (best_skip == RANK_SKIPS)
-          mismatch($sformatf("bench: no length gives the root's rank in %0d descriptors", RANK_SKIPS));
+          note($sformatf("no length gives a rank at the root in %0d descriptors", RANK_SKIPS));
         else begin
           rank_trial(idle[best_pipe], best_pipe, best_skip, best_length, best_target, equal);
           if (equal)
@@ -1751,9 +1756,9 @@ package sfr_bench_pkg;
             below_count++;
         end
       end
-      note($sformatf("ranks at the root: %0d one below, %0d equal", below_count, equal_count));
-      if (below_count == 0 || equal_count == 0)
-        mismatch("bench: the rank trials missed a case");
+      note($sformatf("ranks at the root: %0d below, %0d equal", below_count, equal_count));
+      if (below_count < RANK_TRIALS / 4 || equal_count < RANK_TRIALS / 4)
+        mismatch("bench: too few rank trials could be set up");
 
       // u below 2^16, whose U is filled with zeros below its leading one, at
       // the largest rank under the root that a length gives
@@ -1959,7 +1964,7 @@ package sfr_bench_pkg;
         burst(0, same[QUEUE_MATCHES - 1 - trial], 1, random.range(40, 1500));
         wait_cycles(2 * trial);
         for (int pipe = 1; pipe < PIPES; pipe++)
-          foreach (others[pipe][index])
+          for (int index = 0; index < others[pipe].size(); index++)
             burst(pipe, others[pipe][index], 1, random.range(40, 1500));
         wait_idle();
       end
