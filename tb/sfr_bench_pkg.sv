@@ -1865,14 +1865,16 @@ package sfr_bench_pkg;
     // --------------------------------------------------------------------------
 
     task test_set_full();
-      flow_t      set_flows [$];
-      flow_t      others [$];
-      int         other_pipe [$];
-      flow_t      twin_first;
-      flow_t      twin_second;
-      logic [7:0] set;
+      flow_t       set_flows [$];
+      flow_t       others [$];
+      int          other_pipe [$];
+      flow_t       twin_first;
+      flow_t       twin_second;
+      logic [7:0]  set;
       logic [31:0] hash;
       logic [31:0] twin_hash;
+      flow_t       same [$];
+      logic [31:0] same_hash;
 
       watchdog_cycles = 200000;
       exact = 1;
@@ -1921,55 +1923,69 @@ package sfr_bench_pkg;
       exact_epoch_end();
       check_exact_registers("after the full set");
 
-      queue_fill();
+      // twins of one set and tag, whose confirms take a frame each
+      same_hash = random.next32();
+      for (int index = 0; index < QUEUE_MATCHES; index++) begin
+        same.push_back(flow_with_hash(random, same_hash, pipe_model[0].hash_seed[0]));
+        if (peek_hash(0, same[index], 0) != same_hash)
+          mismatch($sformatf("bench: a flow made for row-0 hash %h hashes to %h", same_hash,
+                             peek_hash(0, same[index], 0)));
+      end
+
+      queue_fill(same, same_hash);
       latency_spread_check = 0;
       ready_percent = 85;
       exact_epoch_end();
       check_exact_registers("after the full queue");
+
+      insert_twins(same, same_hash);
+      own_set_eviction(same, same_hash);
+      latency_spread_check = 0;
+      exact_epoch_end();
+      check_exact_registers("after the evictions in one set");
+    endtask
+
+    // Twin flows of one pipe-0 row-0 hash, so of one set and tag, inserted
+    // one by one: two take the ways and the rest overflow entries. The
+    // second is heavy and keeps its way. Each insert decides a frame later
+    // per match tried, so the next one waits as much longer to find no
+    // insert in progress at its index read.
+    task insert_twins(ref flow_t same [$], input logic [31:0] hash);
+      for (int index = 0; index < QUEUE_MATCHES; index++) begin
+        send_sparse(0, flow_descriptor(same[index], 16'(index == 1 ? 65535 : random.range(40, 1500)), random),
+                    FILL_GAP + 4 * QUEUE_MATCHES);
+      end
+      reg_check(A_OVERFLOW_USED, "OVERFLOW_USED with one set and tag in many entries");
     endtask
 
     // One candidate whose set and tag match many held flows is confirmed
     // against each in turn, a frame apart, while the other pipes send held
     // updates of other flows. Slots are offered until the engine's queue is
-    // full, and each update is of another flow, so a lost or repeated queue
-    // entry shows in the records.
-    task queue_fill();
-      flow_t       same [$];
-      flow_t       others [PIPES][$];
-      int          other_pipe [$];
-      flow_t       listed [$];
-      logic [31:0] hash;
+    // full. Each update is of a flow that no later update touches, so a lost
+    // or repeated queue entry shows in the records.
+    task queue_fill(ref flow_t same [$], input logic [31:0] hash);
+      flow_t others [2][PIPES][$];
+      int    other_pipe [$];
+      flow_t listed [$];
 
-      // each insert decides a frame later per match tried, so the next one
-      // waits as much longer to find no insert in progress at its index read
-      hash = random.next32();
-      for (int index = 0; index < QUEUE_MATCHES; index++) begin
-        same.push_back(flow_with_hash(random, hash, pipe_model[0].hash_seed[0]));
-        if (peek_hash(0, same[index], 0) != hash)
-          mismatch($sformatf("bench: a flow made for row-0 hash %h hashes to %h", hash,
-                             peek_hash(0, same[index], 0)));
-        send_sparse(0, flow_descriptor(same[index], 16'(index == 1 ? 65535 : random.range(40, 1500)), random),
-                    FILL_GAP + 4 * QUEUE_MATCHES);
-      end
-      for (int index = 0; index < 3 * CREDITS; index++) begin
-        others[1 + index % 3].push_back(fresh_flow(1 + index % 3));
-        listed.push_back(others[1 + index % 3][$]);
-        other_pipe.push_back(1 + index % 3);
-      end
+      insert_twins(same, hash);
+      for (int trial = 0; trial < 2; trial++)
+        for (int index = 0; index < 3 * CREDITS; index++) begin
+          others[trial][1 + index % 3].push_back(fresh_flow(1 + index % 3));
+          listed.push_back(others[trial][1 + index % 3][$]);
+          other_pipe.push_back(1 + index % 3);
+        end
       sparse_round(listed, other_pipe, 40, 1500);
-      reg_check(A_OVERFLOW_USED, "OVERFLOW_USED with one set and tag in many entries");
       wait_idle();
 
       for (int trial = 0; trial < 2; trial++) begin
         burst(0, same[QUEUE_MATCHES - 1 - trial], 1, random.range(40, 1500));
         wait_cycles(2 * trial);
         for (int pipe = 1; pipe < PIPES; pipe++)
-          for (int index = 0; index < others[pipe].size(); index++)
-            burst(pipe, others[pipe][index], 1, random.range(40, 1500));
+          for (int index = 0; index < others[trial][pipe].size(); index++)
+            burst(pipe, others[trial][pipe][index], 1, random.range(40, 1500));
         wait_idle();
       end
-
-      own_set_eviction(same, hash);
     endtask
 
     // The heap is filled with heavy flows until the root is a flow of the
