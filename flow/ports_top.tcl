@@ -30,6 +30,24 @@ proc buffered {net direction} {
     expr {[string match BUF* [[$inst getMaster] getName]] && [[lindex $iterms 0] getIoType] eq $direction}
 }
 
+# A netlist written from the DEF joins every net of a port's name to that
+# port. Where an earlier step moved a port to a new net (the chain ends of
+# the scan stitch do), the old net is renamed and the port's net takes the
+# port's name.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set named [$block findNet $name]
+    if {$net eq "NULL" || $named eq $net} continue
+    if {$named ne "NULL"} {
+        $named rename ${name}_inner
+    }
+    $net rename $name
+    incr renamed
+}
+puts "ports: $renamed port nets given their port's name"
+
 set added 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
