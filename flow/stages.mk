@@ -27,6 +27,7 @@ PICTURE_WIDTH := 1600
 endif
 
 PARTITION_VIEWS ?= $(BUILD_DIR)/sfr_pipe/views
+VIEW_CORNERS    := slow typical fast
 PICTURE_BLOCKS   = $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe.lef)
 PARTITION_CHAINS = $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe_scan_chains.txt)
 
@@ -65,9 +66,14 @@ $(OUT_DIR)/2_2_grid.odb: $(OUT_DIR)/2_1_floorplan.odb $(call sum,flow/grid_$(PAR
 $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_2_grid.odb $(call sum,flow/scan_swap.tcl)
 	$(call run_stage,scan_swap.tcl,$<,2_3_scan_swap)
 
+# The top asks the partition's own make for its views at every run, so a
+# view made since, or made again, is seen; a stage that reads one is redone
+# only when the view's file is written again.
 ifeq ($(LEVEL),sfr_top)
-$(PARTITION_VIEWS)/sfr_pipe.lef $(PARTITION_VIEWS)/sfr_pipe_scan_chains.txt:
-	$(MAKE) --no-print-directory views LEVEL=sfr_pipe
+PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/sfr_pipe,.lef .gds .v .sdc _scan_chains.txt \
+                            $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+$(PARTITION_VIEW_FILES) &: FORCE
+	@$(MAKE) --no-print-directory views LEVEL=sfr_pipe
 endif
 
 # -----------------------------------------------------------------------------
@@ -173,10 +179,11 @@ $(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb $(call sum,flow/cts_top.tcl) $(ca
 $(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route_top.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,route_top.tcl,$<,5_route,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_route.odb $(call sum,flow/final_top.tcl) $(call sum,flow/clock_report_top.tcl)
+# One recipe writes all four, so the GDS and the views see a new DEF as soon
+# as the stage has run.
+$(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(OUT_DIR)/5_route.odb $(call sum,flow/final_top.tcl) \
+                                                 $(call sum,flow/clock_report_top.tcl)
 	$(call run_stage,final_top.tcl,$<,6_final,LIB_CORNERS="$(REPAIR_CORNERS)")
-
-$(OUT_DIR)/6_final.def $(OUT_DIR)/6_final.v $(OUT_DIR)/6_final.spef: $(OUT_DIR)/6_final.odb
 
 # The partitions are instances of their own GDS; the SRAMs have none and
 # stay empty.
@@ -221,7 +228,6 @@ endif
 # Views for the level above
 # -----------------------------------------------------------------------------
 
-VIEW_CORNERS := slow typical fast
 VIEW_SOURCE  ?= $(if $(filter sfr_pipe,$(LEVEL)),$(OUT_DIR)/6_final.odb,$(OUT_DIR)/3_place.odb)
 
 $(OUT_DIR)/views/$(LEVEL).sdc: $(call sum,$(SDC_FILE)) $(call sum,$(wildcard constraints/$(LEVEL)_common*.sdc)) $(call sum,flow/strip_sdc.tcl)
