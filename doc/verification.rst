@@ -121,9 +121,9 @@ Target and script       Measure                                         Limit   
 ``signoff-timing``,     Clock arrival from the ``clk`` pin at every     insertion 600 ps,        ``flat_case.v`` (as above)
 ``clock_tree.py``       flip-flop and SRAM of the four partitions and   skew 100 ps
                         the top, in ``func`` at both corners.
-``signoff-floorplan``,  Partition utilization, the plain channels       54% within 2 points;     ``floorplan_*.tsv``: 39.8% and a
-``layout_figures.tcl``, between partitions.                             channels 12 um           15 um channel
-``floorplan.py``
+``signoff-floorplan``,  Partition utilization of the placed partition  54% within 2 points;     ``floorplan_*.tsv``: 39.8% and a
+``layout_figures.tcl``, (the routed figure is printed beside it), the   channels 12 um           15 um channel
+``floorplan.py``        plain channels between the routed partitions.
 ``signoff-ir``,         The partition's and the top's IR drop from      3% per rail in all       ``ir_*_report.json``: 1.4% and
 ``ir_split.py``         their sign-off reports, added by rail.                                   1.8% on VDD
 ``signoff-cells``       ``make check-cells`` at each level: approved    no cell off the list,    ``make test-cells``
@@ -132,9 +132,11 @@ Target and script       Measure                                         Limit   
 ======================  ==============================================  =======================  ==================================
 
 The utilization is the area of standard cells, taps and buffers (fill and
-decap excluded) over the core area less the SRAMs. The report shows the
-command's ``utilisation_pct`` of the same partition beside it, which counts
-the SRAMs as well.
+decap excluded) over the core area less the SRAMs, measured after placement
+with the scan flip-flops in, as the specification defines it. The routed
+partition's figure, which adds the clock tree and the hold buffers, is
+printed beside it and not judged. The report shows the command's
+``utilisation_pct`` of the routed partition as well, which counts the SRAMs.
 
 5. Method
 =========

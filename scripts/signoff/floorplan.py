@@ -32,9 +32,18 @@ def read_figures(path):
     return values, blocks
 
 
+def utilization_of(figures):
+    free_area = figures["core_area_um2"] - figures["macro_area_um2"]
+    if free_area <= 0:
+        raise CheckError("the macros fill the partition's core")
+    used_area = figures["cell_area_um2"] + figures["tap_area_um2"]
+    return used_area, free_area, 100.0 * used_area / free_area
+
+
 def body():
     parser = argparse.ArgumentParser(description="Judges partition utilization and channel widths")
-    parser.add_argument("--partition", required=True, help="layout figures of the partition")
+    parser.add_argument("--partition", required=True, help="layout figures of the placed partition")
+    parser.add_argument("--routed", help="layout figures of the routed partition, printed only")
     parser.add_argument("--top", required=True, help="layout figures of the top")
     parser.add_argument("--report", required=True, help="sign-off report of the partition")
     parser.add_argument("--blocks", type=int, default=4)
@@ -48,14 +57,15 @@ def body():
         raise CheckError(f"no utilisation_pct in {args.report}")
 
     # Taps and buffers count as cells, fill and decap do not, and the macros
-    # are taken off the core.
-    free_area = partition["core_area_um2"] - partition["macro_area_um2"]
-    if free_area <= 0:
-        raise CheckError("the macros fill the partition's core")
-    used_area = partition["cell_area_um2"] + partition["tap_area_um2"]
-    utilization = 100.0 * used_area / free_area
-    print(f"partition: {used_area:.1f} um2 of cells and taps over {free_area:.1f} um2 of core outside the "
-          f"macros, {utilization:.2f}%; sign-off's utilisation_pct {float(signoff_pct):.2f}")
+    # are taken off the core. The specification measures after placement.
+    used_area, free_area, utilization = utilization_of(partition)
+    print(f"partition placed: {used_area:.1f} um2 of cells and taps over {free_area:.1f} um2 of core outside "
+          f"the macros, {utilization:.2f}%; sign-off's utilisation_pct {float(signoff_pct):.2f} (routed)")
+    routed_pct = None
+    if args.routed:
+        routed_used, routed_free, routed_pct = utilization_of(read_figures(args.routed)[0])
+        print(f"partition routed: {routed_used:.1f} um2 of cells and taps over {routed_free:.1f} um2, "
+              f"{routed_pct:.2f}% (not judged)")
     misses = []
     if abs(utilization - TARGET_UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
         misses.append(f"utilization {utilization:.2f}% is off the {TARGET_UTILIZATION_PCT:.0f}% target")
@@ -75,6 +85,8 @@ def body():
         print(f"{name}: {master} {orient} at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
 
     figure("partition_utilization_pct", f"{utilization:.2f}")
+    if routed_pct is not None:
+        figure("partition_utilization_routed_pct", f"{routed_pct:.2f}")
     figure("partition_utilisation_pct_signoff", f"{float(signoff_pct):.2f}")
     figure("channel_width_max_um", f"{max(widths):.3f}")
     return verdict(CHECK, not misses, "; ".join(misses) if misses else

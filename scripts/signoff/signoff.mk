@@ -145,17 +145,24 @@ signoff-timing: $(KIT_FILES)
 # Utilization and channels
 # -----------------------------------------------------------------------------
 
+# The specification measures utilization after placement, with the scan
+# flip-flops in; the routed figure is printed beside it.
+UTILIZATION_STAGE ?= 3_place
+
 .PHONY: signoff-floorplan
 signoff-floorplan: $(KIT_FILES)
 	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_WORK)/layout && rm -f $(SIGNOFF_LOGS)/floorplan.log
-	@{ for level in sfr_pipe sfr_top; do \
-	       rm -f $(SIGNOFF_WORK)/layout/$$level.tsv; \
-	       LAYOUT_DB=$(BUILD_DIR)/$$level/$(SIGNOFF_STAGE).odb LAYOUT_OUT=$(SIGNOFF_WORK)/layout/$$level.tsv \
+	@{ for view in sfr_pipe:$(UTILIZATION_STAGE) sfr_pipe:$(SIGNOFF_STAGE) sfr_top:$(SIGNOFF_STAGE); do \
+	       level=$${view%%:*}; stage=$${view#*:}; \
+	       rm -f $(SIGNOFF_WORK)/layout/$${level}_$$stage.tsv; \
+	       LAYOUT_DB=$(BUILD_DIR)/$$level/$$stage.odb LAYOUT_OUT=$(SIGNOFF_WORK)/layout/$${level}_$$stage.tsv \
 	           timeout $(SIGNOFF_TIMEOUT) $(PNR_SCRIPT) $(SIGNOFF_SCRIPTS)/layout_figures.tcl \
-	           > $(SIGNOFF_WORK)/layout/$$level.log 2>&1 || tail -n 3 $(SIGNOFF_WORK)/layout/$$level.log; \
+	           > $(SIGNOFF_WORK)/layout/$${level}_$$stage.log 2>&1 || tail -n 3 $(SIGNOFF_WORK)/layout/$${level}_$$stage.log; \
 	   done; \
-	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/floorplan.py --partition $(SIGNOFF_WORK)/layout/sfr_pipe.tsv \
-	       --top $(SIGNOFF_WORK)/layout/sfr_top.tsv --report $(SIGNOFF_OUT)/sfr_pipe/report.json; \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/floorplan.py \
+	       --partition $(SIGNOFF_WORK)/layout/sfr_pipe_$(UTILIZATION_STAGE).tsv \
+	       --routed $(SIGNOFF_WORK)/layout/sfr_pipe_$(SIGNOFF_STAGE).tsv \
+	       --top $(SIGNOFF_WORK)/layout/sfr_top_$(SIGNOFF_STAGE).tsv --report $(SIGNOFF_OUT)/sfr_pipe/report.json; \
 	 } 2>&1 | tee $(SIGNOFF_LOGS)/floorplan.log
 
 # -----------------------------------------------------------------------------
