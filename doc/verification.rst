@@ -156,11 +156,9 @@ extracted from the same database. A SPEF older than its database is refused,
 since its net names may belong to an earlier layout. The kit has one set of
 extraction rules, so both corners read the same parasitics. The SRAMs have a
 typical view only, timed with a 10% derate, so every flat figure through an
-SRAM is an estimate. The netlist writer renames the inner nets of the top
-that carry an output port's name (119 in the routed top, on ``exp_data``,
-``scan_out``, the ready outputs and ``csr_ack``), while the SPEF keeps the
-old names. Their parasitics are then read onto the port's own net, which
-touches only the output paths that the top's own sign-off run times.
+SRAM is an estimate. Each port of the top keeps the net of its own name in
+the layout, so the netlist and the SPEF name the same nets, and the runs of
+commit 3c3f704 read every SPEF without a warning.
 
 Clock arrivals are measured without the OCV derates, which the slack figures
 carry, so that the skew shows the tree itself. Insertion is the latest
