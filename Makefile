@@ -36,9 +36,13 @@ BLOCKS_sfr_pipe :=
 BLOCKS_sfr_top  := sfr_pipe
 BLOCKS          := $(BLOCKS_$(LEVEL))
 
-# Slow timing views of those blocks, once their layout has written them
+# Slow timing views of those blocks. The top is synthesized against the
+# partition's view, which the partition's make writes first, so that a build
+# from a clean checkout gives the same netlist as one made step by step. The
+# landing checks synthesize the top with BLOCK_LIBS empty, a netlist that no
+# layout uses; the stamp holds the setting, so the layout's synthesis redoes.
 BLOCK_LIBS_sfr_pipe :=
-BLOCK_LIBS_sfr_top   = $(wildcard $(BUILD_DIR)/sfr_pipe/views/sfr_pipe_slow.lib)
+BLOCK_LIBS_sfr_top  := $(BUILD_DIR)/sfr_pipe/views/sfr_pipe_slow.lib
 BLOCK_LIBS          ?= $(BLOCK_LIBS_$(LEVEL))
 
 include tools/tools.mk
@@ -175,7 +179,7 @@ synth: $(OUT_DIR)/1_synth.v $(OUT_DIR)/1_synth.sdc
 synth-all:
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory synth LEVEL=$(level) &&) true
 
-$(OUT_DIR)/1_synth.inputs: $(KIT_FILES) FORCE
+$(OUT_DIR)/1_synth.inputs: $(KIT_FILES) $(BLOCK_LIBS) FORCE
 	$(require_design)
 	$(call update_stamp,$(SYNTH_SOURCES),$(SYNTH_SETTINGS))
 

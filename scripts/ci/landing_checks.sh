@@ -56,9 +56,11 @@ step "flow of sfr_pipe through placement" make ci-place LEVEL=sfr_pipe
 step "approved cells at every checkpoint of sfr_pipe" make check-cells LEVEL=sfr_pipe
 step "placed sfr_pipe equal to its RTL" make eq LEVEL=sfr_pipe EQ_NETLIST=build/sfr_pipe/3_place.odb
 step "early sign-off of sfr_pipe" make early LEVEL=sfr_pipe
-step "synthesis of sfr_top" make synth LEVEL=sfr_top
-step "approved cells in sfr_top" make check-cells LEVEL=sfr_top
-step "early sign-off of sfr_top" make early LEVEL=sfr_top
+# The partition is not laid out here, so the top is synthesized without its
+# timing view (BLOCK_LIBS empty).
+step "synthesis of sfr_top" make synth LEVEL=sfr_top BLOCK_LIBS=
+step "approved cells in sfr_top" make check-cells LEVEL=sfr_top BLOCK_LIBS=
+step "early sign-off of sfr_top" make early LEVEL=sfr_top BLOCK_LIBS=
 
 for level in sfr_top sfr_pipe; do
   eval "job=\$function_$level"
