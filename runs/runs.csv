@@ -18,3 +18,5 @@ pipe-008,sfr_pipe,6_final,53.7,0.0,39.3,9.3,22,0,6049.1,60.8,94edf6d,sfr_pipe_fi
 pipe-009,sfr_pipe,6_final,14.8,0.0,16.5,9.8,,0,5981.1,60.1,94edf6d,sfr_pipe_sram_clock.rst
 pipe-010,sfr_pipe,6_final,42.1,0.0,31.8,8.2,12,0,5924.1,59.6,f66c128,sfr_pipe_sram_clock.rst
 pipe-011,sfr_pipe,6_final,35.8,0.0,25.3,9.0,15,0,5939.1,59.7,586efae,sfr_pipe_sram_clock.rst
+pipe-012,sfr_pipe,6_final,35.8,0.0,25.3,9.0,15,0,5939.4,59.7,ec2f878,sfr_signoff_clean.rst
+top-011,sfr_top,6_final,98.6,0.0,134.1,9.9,91,0,7061.4,21.2,ec2f878,sfr_signoff_clean.rst
