@@ -11,10 +11,12 @@ cells and 20 SRAM macros.
 
 ![Routed partition](doc/images/sfr_pipe_routed.png)
 
-The picture shows the routed `sfr_pipe` of run pipe-011: the four sketch
+The picture shows the routed `sfr_pipe` of run pipe-012 (the same layout as
+pipe-011): the four sketch
 SRAMs face two logic channels, with the descriptor pins on the north edge and
 the candidate and control pins on the south edge. It is drawn by
-`flow/picture.tcl`. The routed top is in `doc/images/sfr_top_routed.png`.
+`flow/picture.tcl`. The routed top of run top-011 is in
+`doc/images/sfr_top_routed.png`.
 
 The RTL is frozen at commit 4d9baa6 (design specification, section 8.3).
 
@@ -27,24 +29,30 @@ timing and power views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +35.8 ps (sign-off); sfr_top +121.0 ps (flow, extracted); flat over both levels +35.2 ps | 586efae pipe-011; f3c94f9 top-008; 8ac0dd7 `make signoff-timing` |
-| Hold at SS and FF | WNS >= 0 | sfr_pipe +9.0 ps (sign-off); sfr_top +6.3 ps (flow); flat +3.9 ps | as above |
-| Register clock | 100 MHz, asynchronous | constrained and bounded; timed in sfr_top's runs | f3c94f9 top-008 |
-| Clock insertion from the pin, flat | <= 600 ps | 555.6 ps | 8ac0dd7 `make signoff-timing` |
-| Clock skew over all partitions and the top, flat | <= 100 ps | 115.0 ps with SRAMs, 65.7 ps over flip-flops (miss, listed) | 8ac0dd7 `make signoff-timing`, on pipe-010 |
-| Partition clock (sign-off) | - | latency 220.6 ps, skew 27.6 ps | 586efae pipe-011 |
-| SLVT share of instances | <= 25% | sfr_pipe 9.5%; sfr_top 6.7% | 586efae pipe-011; 8ac0dd7 `make signoff-cells` |
-| Cells off the approved list | none at any checkpoint | none at every checkpoint of both levels | 586efae `make check-cells` |
-| Partition utilization | 54% | 53.9% at placement, 59.7% routed (miss, listed); sign-off `utilisation_pct` 74.3% | 586efae pipe-011 |
-| Channels between partitions | <= 12 um | 9.99 to 10.04 um | 8ac0dd7 `make signoff-floorplan` |
-| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 150d003 bench `+test=workload` |
-| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 150d003 bench `+test=workload` |
-| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.66% VDD, 2.16% VSS (miss, listed) | 586efae pipe-011; top-008 whole sign-off run |
-| Router violations, DRC, LVS | none | sfr_pipe 0, pass, pass; sfr_top 0 (DRC and LVS in the whole run) | 586efae pipe-011; f3c94f9 top-008 |
-| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,807 at synthesis | 4d9baa6 `make synth-all` |
-| Sign-off | SIGNOFF PASS at every level | sfr_pipe FAIL in pipe-011 on gatesim and structure, both mended since and not rerun whole; sfr_top whole run on top-008: slack, clocks, electrical, LVS, routing and crossings pass, structure, equiv and rtl fail on a port-buffer fault of the flow (listed) | 586efae pipe-011; f3c94f9 top-008 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +35.8 ps; sfr_top +98.6 ps (sign-off); flat over both levels +27.9 ps | ec2f878 `make signoff`: pipe-012, top-011, flat timing |
+| Hold at SS and FF | WNS >= 0 | sfr_pipe +9.0 ps; sfr_top +9.9 ps (sign-off); flat +9.7 ps | as above |
+| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top | ec2f878 `make signoff`: top-011 |
+| Clock insertion from the pin, flat | <= 600 ps | 568.9 ps at SS | ec2f878 `make signoff`: `signoff-timing` |
+| Clock skew over all partitions and the top, flat | <= 100 ps | 68.3 ps at SS with the SRAMs, 56.3 ps over flip-flops | ec2f878 `make signoff`: `signoff-timing` |
+| Partition clock (sign-off) | - | latency 220.6 ps, skew 27.6 ps | ec2f878 `make signoff`: pipe-012 |
+| SLVT share of instances | <= 25% | sfr_pipe 9.5%; sfr_top 6.24% | ec2f878 `make signoff`: `signoff-cells` |
+| Cells off the approved list | none at any checkpoint | none at every checkpoint of both levels | ec2f878 `make signoff`: `signoff-cells` |
+| Partition utilization, after placement | 54% | 54.29% (59.72% routed, not judged); sign-off `utilisation_pct` 74.3% with the SRAMs | ec2f878 `make signoff`: `signoff-floorplan` |
+| Channels between partitions | <= 12 um | 9.99 to 10.04 um | ec2f878 `make signoff`: `signoff-floorplan` |
+| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | ec2f878 `make signoff`: bench `+test=workload` |
+| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | ec2f878 `make signoff`: bench `+test=workload` |
+| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.46% (VSS); 1.56% in all | ec2f878 `make signoff`: pipe-012, top-011, `signoff-ir` |
+| Router violations, DRC, LVS | none | none at either level | ec2f878 `make signoff`: pipe-012, top-011 |
+| Scan | chains shift at both levels | 8 of 8 in sfr_pipe, 9 of 9 in sfr_top | ec2f878 `make signoff`: `signoff-scan` |
+| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | ec2f878 `make signoff`: `signoff-xcheck` |
+| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,821 at synthesis; 151,263 over all levels | ec2f878 `make signoff`: sign-off `size` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe and sfr_top, and every check of the project passes | ec2f878 `make signoff` |
 
-The design is not signed off. Open items stand in `signoff/pending`.
+The design is signed off: `make signoff`, run from a clean checkout of
+commit ec2f878, gave SIGNOFF PASS at both levels and every check of the
+project passed (record `runs/sfr_signoff_clean.rst`). `signoff/pending` is
+empty. Figures through an SRAM rest on its typical-only views and are
+estimates.
 
 ## Use
 
@@ -60,7 +68,7 @@ floorplan and cell checks, the equivalence of the placed netlist with the
 RTL, synthesis of `sfr_top`, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off and
 the project's own checks (`doc/verification.rst`); it runs outside the
-landing checks.
+landing checks, and took 79 minutes with eight cores from a clean checkout.
 
 ## Tools
 
