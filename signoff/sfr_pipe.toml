@@ -141,3 +141,15 @@ names  = ["desc_data[132]", "desc_data[133]", "desc_data[134]", "desc_data[135]"
           "desc_data[152]", "desc_data[153]", "desc_data[154]", "desc_data[155]",
           "desc_data[156]", "desc_data[157]", "desc_data[158]", "desc_data[159]"]
 reason = "descriptor bits 159:132 are reserved and ignored by the specification (section 2.1)"
+
+# -----------------------------------------------------------------------------
+# Coverage and mutants
+# -----------------------------------------------------------------------------
+
+# The top reads only bits 15:0 of the row-0 hash, so the partition's own
+# bench checks every candidate field at the partition port.
+[[extra_bench]]
+top       = "sfr_pipe_tb"
+files     = ["model/sfr_model_pkg.sv", "tb/sfr_tb_pkg.sv", "tb/sfr_pipe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=partition +seed=1", "+test=partition +seed=2"]
