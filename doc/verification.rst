@@ -86,6 +86,14 @@ layout       ``placement``, ``macros``, ``grid``, ``routing``,  signals to M6 in
 decks        ``drc``, ``lvs``                                   no marker of the kit's decks
 ===========  =================================================  ==================================================
 
+The top's testbench (``tb/sfr_top_tb.sv``, twelve runs) judges both levels, the
+partition as instance ``u_pipe0`` of the top. The partition also has a
+testbench of its own (``tb/sfr_pipe_tb.sv``, two runs), listed as an extra
+testbench of the partition's configuration for coverage and mutants. It
+compares every field of every candidate with the reference model at the
+partition's port, hash bits 31:16 among them, which the top never reads.
+The command does not count an extra testbench under its release bars.
+
 The command times each level alone, the top with the partition's Liberty
 view, and counts clock skew and latency over a level's own registers only.
 It does not trace scan chains. Those gaps are covered by the scripts below.
@@ -185,3 +193,38 @@ The following are not checked by any run.
   does not apply a reset in mid-traffic, which the testbench does.
 * The flat timing and clock figures rest on the flow's extraction, not on
   the command's, and on typical-only SRAM views.
+
+The mutants below survived the testbenches of commit ff91fea in the
+command's default draw or in ``--seed 2``. Each stays listed with its
+reason, and the design and the draw are left as they are.
+
+==========  ===============================================  ===============================================
+Level       Mutant                                           Reason
+==========  ===============================================  ===============================================
+sfr_top     ``EXPORTED`` counter, high bit 11 stuck at 0     needs 2^27 exported records, beyond any run
+sfr_top     ``HELD_UPDATES`` counter, high bit 14 stuck at   needs 2^30 held updates, beyond any run
+            0
+sfr_top     ``parity_q`` of key select inverted              equivalent: the register holds by its inverted
+                                                             output and is read only after two inversions,
+                                                             since no descriptor is taken on two edges in a
+                                                             row
+sfr_pipe    ``key_cycle`` inverted for ``length_q``          equivalent: the length loads one cycle later
+                                                             from an input register that has not changed
+sfr_pipe    row-0 ``hash_q[20]`` inverted                    equivalent: the bit differs only in the cycle in
+                                                             which the row reads bits 9:0, and is right again
+                                                             when the next stage samples it
+sfr_pipe    row-1 ``c7[5]`` inverted (second draw)           equivalent: the same swap of row 1's words at
+                                                             every access leaves counts and collisions alike
+sfr_pipe    ``dropped_count_q[19]`` (second draw)            needs 2^19 dropped descriptors
+sfr_top     second draw: a receiver's rank bit 3 stuck at    not yet analysed
+            1, ``!heap_busy`` in ``drained``, the way-1
+            tag compare, ``uniform_zero_q13`` enable of
+            pipe 1, ``held_above`` in the export, the
+            bridge's ``hold_q`` condition
+==========  ===============================================  ===============================================
+
+The equivalences of ``parity_q``, ``key_cycle`` and ``hash_q[20]`` were
+shown by k-induction proofs on small harnesses that are not kept in the
+repository. The proof of the hash bit took the hash's output as a free
+input, since the whole hash did not finish in ten minutes. The ``c7[5]``
+case rests on reasoning alone.
