@@ -341,6 +341,7 @@ package sfr_bench_pkg;
     longint latency_low;
     longint latency_high;
     bit     latency_spread_check = 1;
+    longint record_time [flow_key_t];
 
     function void exact_record(record_t record);
       record_t expected;
@@ -375,6 +376,7 @@ package sfr_bench_pkg;
           mismatch($sformatf("record %0d time %0d outside %0d to %0d", export_index,
                              record.time_seen, low, high));
       end
+      record_time[record.key] = record.time_seen;
       export_index++;
       if (export_index == expected_records.size())
         pipe_switch_cycle = vif.cycle + 5;
@@ -908,6 +910,14 @@ package sfr_bench_pkg;
 
     function logic [7:0] peek_set(int pipe, flow_t flow);
       return sfr_top_model::set_of(pipe, peek_hash(pipe, flow, 0));
+    endfunction
+
+    function logic [7:0] peek_tag(int pipe, flow_t flow);
+      return sfr_top_model::tag_of(pipe, peek_hash(pipe, flow, 0));
+    endfunction
+
+    function flow_key_t peek_key(int pipe, flow_t flow);
+      return {2'(pipe), pipe_model[pipe].key_of(flow_descriptor(flow, 16'd1, random))};
     endfunction
 
     function flow_t flow_in_set(int pipe, logic [7:0] set, logic [7:0] tag);
@@ -1943,6 +1953,67 @@ package sfr_bench_pkg;
       latency_spread_check = 0;
       exact_epoch_end();
       check_exact_registers("after the evictions in one set");
+
+      overflow_confirm();
+    endtask
+
+    // A flow in an overflow entry of a set whose ways hold other tags has
+    // one possible match, so its update is confirmed in one frame, as is an
+    // update of a flow alone in its set. Both are taken in the same phase of
+    // the slot rotation, so their last-seen times lag by the same cycles.
+    task overflow_confirm();
+      flow_t      in_way [WAYS];
+      flow_t      overflowed;
+      flow_t      alone;
+      flow_t      updated [2];
+      logic [7:0] set;
+      longint     accept_cycle [2];
+      longint     lag [2];
+
+      set       = 8'(random.next32());
+      in_way[0] = flow_in_set(2, set, 8'hB0);
+      do
+        in_way[1] = flow_in_set(2, set, 8'hB1);
+      while (peek_tag(2, in_way[1]) == peek_tag(2, in_way[0]));
+      do
+        overflowed = flow_in_set(2, set, 8'hB2);
+      while (peek_tag(2, overflowed) == peek_tag(2, in_way[0]) ||
+             peek_tag(2, overflowed) == peek_tag(2, in_way[1]));
+      send_sparse(2, flow_descriptor(in_way[0], 16'd2000, random));
+      send_sparse(2, flow_descriptor(in_way[1], 16'd2000, random));
+      send_sparse(2, flow_descriptor(overflowed, 16'd2000, random));
+      do
+        alone = fresh_flow(2);
+      while (peek_set(2, alone) == set);
+      send_sparse(2, flow_descriptor(alone, 16'd2000, random));
+      wait_idle();
+      reg_check(A_OVERFLOW_USED, "OVERFLOW_USED with a third tag in a full set");
+
+      updated[0] = alone;
+      updated[1] = overflowed;
+      for (int index = 0; index < 2; index++) begin
+        wait_idle();
+        while (vif.cycle % 8 != 0)
+          @(posedge vif.clk);
+        send(2, flow_descriptor(updated[index], 16'd100, random));
+        accept_cycle[index] = last_accept[2];
+      end
+      if (accept_cycle[0] % 8 != accept_cycle[1] % 8)
+        mismatch("bench: the two updates were taken in different phases");
+
+      record_time.delete();
+      exact_epoch_end();
+      check_exact_registers("after the overflow updates");
+      for (int index = 0; index < 2; index++) begin
+        if (!record_time.exists(peek_key(2, updated[index]))) begin
+          mismatch($sformatf("no record of update %0d in the full set", index));
+          return;
+        end
+        lag[index] = record_time[peek_key(2, updated[index])] - accept_cycle[index];
+      end
+      if (lag[1] != lag[0])
+        mismatch($sformatf("update in an overflow entry lags %0d cycles behind one alone in its set",
+                           lag[1] - lag[0]));
     endtask
 
     // Twin flows of one pipe-0 row-0 hash, so of one set and tag, inserted
