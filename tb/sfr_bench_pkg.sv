@@ -2172,6 +2172,9 @@ package sfr_bench_pkg;
       exact_epoch_end();
       check_exact_registers("after an epoch with no flow");
 
+      late_insert_epochs();
+      check_exact_registers("after the late inserts");
+
       // epochs of the minimum length under load, with new flows in each
       exact = 0;
       export_limit = 0;
@@ -2195,6 +2198,79 @@ package sfr_bench_pkg;
       wait_idle();
       reg_write(A_EPOCH_LENGTH, LONG_EPOCH);
       check_counter_sums();
+    endtask
+
+    // The first insert of an epoch sifts its node down to a leaf. An epoch
+    // that its timer ends just after that insert is decided must wait for
+    // the sift before it changes, or the heap misses its initialisation and
+    // the next epoch's first flow does not take slot 0. The lag from
+    // acceptance to the insert is measured in each epoch for the next one.
+    task late_insert_epochs();
+      int     margins [] = '{400, 8, 2};
+      longint lag = 60;
+      longint zero;
+      longint length;
+      longint accept_cycle;
+      flow_t  flow;
+
+      ready_percent = 100;
+      send_sparse(0, flow_descriptor(fresh_flow(0), 16'd300, random));
+      exact_epoch_end();
+
+      foreach (margins[trial]) begin
+        zero   = last_record_cycle;
+        length = vif.cycle - zero + 600;
+        reg_write(A_EPOCH_LENGTH, 32'(length));
+        while (vif.cycle < zero + length - margins[trial] - lag)
+          @(posedge vif.clk);
+        flow = fresh_flow(0);
+        send(0, flow_descriptor(flow, 16'd300, random));
+        accept_cycle = last_accept[0];
+        record_time.delete();
+        timer_epoch_end();
+        reg_write(A_EPOCH_LENGTH, LONG_EPOCH);
+        if (!record_time.exists(peek_key(0, flow))) begin
+          mismatch($sformatf("no record of the flow inserted %0d cycles before the epoch end",
+                             margins[trial]));
+          return;
+        end
+        lag = record_time[peek_key(0, flow)] - (accept_cycle - zero);
+        if (verbose)
+          note($sformatf("insert at epoch time %0d of %0d", record_time[peek_key(0, flow)], length));
+      end
+
+      send_sparse(0, flow_descriptor(fresh_flow(0), 16'd300, random));
+      exact_epoch_end();
+    endtask
+
+    // an epoch that its timer ends, with traffic idle
+    task timer_epoch_end();
+      bit parity;
+      int waited;
+
+      engine_stopped = 1;
+      top_model.export_records(expected_records, expected_cycles);
+      export_index = 0;
+      latency_low  = LATENCY_MAX;
+      latency_high = 0;
+      export_count = 0;
+      export_limit = 1 << 30;
+      parity       = !top_model.parity;
+
+      waited = 0;
+      while (export_index < expected_records.size() && waited < 20000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (export_index < expected_records.size())
+        mismatch($sformatf("export stopped after %0d of %0d records", export_index,
+                           expected_records.size()));
+      wait_epoch_switch(parity);
+      models_epoch_start();
+      if (export_index > 0)
+        check_timer_start(last_record_cycle, "the last record");
+      else
+        calibrate();
     endtask
 
     // --------------------------------------------------------------------------
