@@ -28,6 +28,7 @@ package sfr_bench_pkg;
   localparam int          RANK_SKIPS      = 3000;     // generator steps searched for one
   localparam int          RANK_BELOW      = 4;        // units below the root at most
   localparam int          SMALL_U_TRIALS  = 2;        // the same for u below 2^16
+  localparam int          ZERO_U_STEP     = 160;      // generator steps from a reload to a zero u
   localparam int          IN_FLIGHT       = 8;        // descriptors in a partition's pipeline
   localparam int          START_RESET     = 64;       // core cycles of reset at the start
   localparam int          TIMER_START_MIN = 0;        // timer zero after a reset release or
@@ -1565,10 +1566,27 @@ package sfr_bench_pkg;
       logic [31:0] inserts;
       outcome_e    outcome;
       int          trials = 0;
+      logic [63:0] zero_state [PIPES];
+      logic [63:0] seed_value;
 
       watchdog_cycles = 200000;
       exact = 1;
       start_up();
+
+      // generator seeds that reach a zero u after the fill
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        do begin
+          zero_state[pipe] = {24'd0, random.next32(), 8'(random.next32())};
+          seed_value       = xorshift(zero_state[pipe]);
+        end while (!seed_value[63]);
+        seed_value = zero_state[pipe];
+        for (int step = 0; step < ZERO_U_STEP; step++)
+          seed_value = xorshift_before(seed_value);
+        reg_write(pipe_address(pipe, P_GEN_SEED_LO), seed_value[31:0]);
+        reg_write(pipe_address(pipe, P_GEN_SEED_HI), seed_value[63:32]);
+      end
+      exact_epoch_end();
+
       for (int index = 0; index < 262; index++) begin
         fill.push_back(fresh_flow(index % PIPES));
         fill_pipe.push_back(index % PIPES);
@@ -1576,6 +1594,7 @@ package sfr_bench_pkg;
       sparse_round(fill, fill_pipe, 64, 1500);
       if (top_model.root_rank() == RANK_EMPTY)
         mismatch("model: heap not full after the fill");
+      zero_u_steps(zero_state);
 
       for (int trial = 0; trial < 26; trial++) begin
         delay = 2 * trial;
@@ -1638,6 +1657,43 @@ package sfr_bench_pkg;
       ready_percent = 90;
       exact_epoch_end();
       check_exact_registers("after the threshold trials");
+    endtask
+
+    // On each pipe the descriptor that steps the generator to a zero u has
+    // an estimate of zero, and the next one, of a new flow with an estimate
+    // of one, ranks above the root. Neither may be a candidate, so a rank
+    // that takes the zero flag of the step before shows in CAND_SENT.
+    task zero_u_steps(logic [63:0] zero_state [PIPES]);
+      flow_t   idle;
+      flow_t   flow;
+      sample_t sample;
+      int      steps;
+
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        do
+          idle = fresh_flow(pipe);
+        while (pipe_model[pipe].peek(flow_descriptor(idle, 16'd0, random)).estimate != 0);
+        steps = 0;
+        while (pipe_model[pipe].generator != zero_state[pipe] && steps < ZERO_U_STEP) begin
+          send(pipe, flow_descriptor(idle, 16'd0, random));
+          steps++;
+        end
+        if (pipe_model[pipe].generator != zero_state[pipe]) begin
+          mismatch($sformatf("bench: pipe %0d never reached its zero u", pipe));
+          continue;
+        end
+
+        do
+          flow = fresh_flow(pipe);
+        while (pipe_model[pipe].peek(flow_descriptor(flow, 16'd1, random)).estimate != 1);
+        sample = pipe_model[pipe].peek(flow_descriptor(flow, 16'd1, random));
+        if (sample.rank < top_model.root_rank())
+          mismatch($sformatf("bench: rank %h after the zero u is below the root %h", sample.rank,
+                             top_model.root_rank()));
+        send(pipe, flow_descriptor(flow, 16'd1, random));
+        wait_idle(QUIET_GAP);
+        reg_check(pipe_address(pipe, P_CAND_SENT), $sformatf("CAND_SENT of pipe %0d after its zero u", pipe));
+      end
     endtask
 
     // Length that gives exactly this rank with this u, or 0. For each product
