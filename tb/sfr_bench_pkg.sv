@@ -1848,6 +1848,62 @@ package sfr_bench_pkg;
         else
           rank_trial(idle[best_pipe], best_pipe, best_skip, best_length, best_target, equal);
       end
+
+      receiver_entry_trials(idle[1]);
+    endtask
+
+    // Trials in a row on pipe 1 fill the entries of its receiver in turn.
+    // While an entry is uncovered the rank is at most eight below the root
+    // with bit 3 clear, so that a stored rank which gains that bit turns the
+    // insert into a drop; otherwise any rank a few units below will do.
+    task receiver_entry_trials(flow_t idle);
+      logic [63:0] state;
+      rank_t       target;
+      int          length;
+      int          entry;
+      int          found_skip;
+      int          found_length;
+      rank_t       found_target;
+      bit          covered [CREDITS];
+      bit          equal;
+      int          covered_count;
+
+      foreach (covered[index])
+        covered[index] = 0;
+      covered_count = 0;
+      for (int trial = 0; trial < 4 * CREDITS && covered_count < CREDITS; trial++) begin
+        entry = int'(pipe_model[1].cand_sent % CREDITS);
+        found_skip = -1;
+        for (int pass = covered[entry] ? 1 : 0; pass < 2 && found_skip < 0; pass++) begin
+          state = pipe_model[1].generator;
+          for (int skip = 0; skip < RANK_SKIPS && found_skip < 0; skip++) begin
+            state = xorshift(state);
+            for (int below = 1; below <= ((pass == 0) ? 8 : RANK_BELOW) && found_skip < 0; below++) begin
+              target = top_model.root_rank() - rank_t'(below);
+              if (pass == 0 && target[3])
+                continue;
+              length = length_for_exact_rank(state[63:40], target);
+              if (length > 0) begin
+                found_skip   = skip;
+                found_length = length;
+                found_target = target;
+                if (pass == 0) begin
+                  covered[entry] = 1;
+                  covered_count++;
+                end
+              end
+            end
+          end
+        end
+        if (found_skip < 0) begin
+          mismatch($sformatf("bench: no rank below the root on pipe 1 in %0d descriptors", RANK_SKIPS));
+          return;
+        end
+        rank_trial(idle, 1, found_skip, found_length, found_target, equal);
+      end
+      if (covered_count < CREDITS)
+        mismatch($sformatf("bench: only %0d of the receiver's entries took a rank with bit 3 clear",
+                           covered_count));
     endtask
 
     // the shortest length whose rank with this u is below the root, or 0
