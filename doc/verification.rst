@@ -194,7 +194,7 @@ The following are not checked by any run.
 * The flat timing and clock figures rest on the flow's extraction, not on
   the command's, and on typical-only SRAM views.
 
-The mutants below survived the testbenches of commit ff91fea in the
+The mutants below survive the testbenches of commit 9fc7573 in the
 command's default draw or in ``--seed 2``. Each stays listed with its
 reason, and the design and the draw are left as they are.
 
@@ -208,6 +208,12 @@ sfr_top     ``parity_q`` of key select inverted              equivalent: the reg
                                                              output and is read only after two inversions,
                                                              since no descriptor is taken on two edges in a
                                                              row
+sfr_top     ``held_above`` in the export (second draw)       equivalent: the changed value is used only from
+                                                             slot 66 up, where it is already 0
+sfr_top     bridge ``hold_q`` loaded every cycle (second     equivalent: the response data changes without a
+            draw)                                            request only at the core's reset, and the
+                                                             request is served again before an acknowledge
+                                                             samples it
 sfr_pipe    ``key_cycle`` inverted for ``length_q``          equivalent: the length loads one cycle later
                                                              from an input register that has not changed
 sfr_pipe    row-0 ``hash_q[20]`` inverted                    equivalent: the bit differs only in the cycle in
@@ -216,15 +222,17 @@ sfr_pipe    row-0 ``hash_q[20]`` inverted                    equivalent: the bit
 sfr_pipe    row-1 ``c7[5]`` inverted (second draw)           equivalent: the same swap of row 1's words at
                                                              every access leaves counts and collisions alike
 sfr_pipe    ``dropped_count_q[19]`` (second draw)            needs 2^19 dropped descriptors
-sfr_top     second draw: a receiver's rank bit 3 stuck at    not yet analysed
-            1, ``!heap_busy`` in ``drained``, the way-1
-            tag compare, ``uniform_zero_q13`` enable of
-            pipe 1, ``held_above`` in the export, the
-            bridge's ``hold_q`` condition
 ==========  ===============================================  ===============================================
+
+Four other survivors of the top's second draw are caught since commit
+9fc7573: the way-1 tag compare (``set_full``), a drain that ignores the
+heap (``epochs``), the zero-u flag's stage enable and a receiver's rank bit
+(both ``threshold``). Each has a deliberate test bug in
+``tests/cases/bench`` that fails its run. The receiver test drives pipe 1
+and rank bit 3 only.
 
 The equivalences of ``parity_q``, ``key_cycle`` and ``hash_q[20]`` were
 shown by k-induction proofs on small harnesses that are not kept in the
 repository. The proof of the hash bit took the hash's output as a free
-input, since the whole hash did not finish in ten minutes. The ``c7[5]``
-case rests on reasoning alone.
+input, since the whole hash did not finish in ten minutes. The ``c7[5]``,
+``held_above`` and ``hold_q`` cases rest on reasoning alone.
