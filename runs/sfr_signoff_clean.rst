@@ -88,3 +88,28 @@ specification measures it; the routed figure is printed and not judged.
 No ECO round was needed, so the flow's ECO stage did not run. Mutants ran on
 the command's default draw only. The SRAMs have typical views only, so every
 figure through an SRAM is an estimate.
+
+5. Second run
+=============
+
+``make signoff SIGNOFF_JOBS=8`` ran again on a fresh clone of commit
+9836078, which adds the partition's own testbench to the partition's
+configuration and changes nothing of the design or the flow. It took 88
+minutes, gave the same synthesized netlists and final DEFs byte for byte,
+and ended as the first::
+
+    SIGNOFF PASS sfr_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF_SUMMARY PASS 15 of 15 items pass
+
+Every figure of section 3 was the same. The partition's mutant figures stayed
+at 29 of 30 and 19 of 20, and the top's at 28 of 30 and 19 of 20.
+
+Commits 2b380fd to 9fc7573 then changed the top's testbench alone, to catch
+four survivors of the second mutant draw. On those, ``signoff run --only
+gatesim`` passed 24 of 24 runs at each level on the same layouts, and the
+landing checks ran bench, coverage and mutants at both levels. The whole
+sign-off was not run again on them.
+
+A further draw of the top's DRC windows (``--only drc --seed 2``, another 215
+of the die's 1,072 windows) passed on the same layout.

@@ -29,28 +29,30 @@ timing and power views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +35.8 ps; sfr_top +98.6 ps (sign-off); flat over both levels +27.9 ps | ec2f878 `make signoff`: pipe-012, top-011, flat timing |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +35.8 ps; sfr_top +98.6 ps (sign-off); flat over both levels +27.9 ps | ec2f878 and 9836078 `make signoff`: pipe-012, top-011, flat timing |
 | Hold at SS and FF | WNS >= 0 | sfr_pipe +9.0 ps; sfr_top +9.9 ps (sign-off); flat +9.7 ps | as above |
-| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top | ec2f878 `make signoff`: top-011 |
-| Clock insertion from the pin, flat | <= 600 ps | 568.9 ps at SS | ec2f878 `make signoff`: `signoff-timing` |
-| Clock skew over all partitions and the top, flat | <= 100 ps | 68.3 ps at SS with the SRAMs, 56.3 ps over flip-flops | ec2f878 `make signoff`: `signoff-timing` |
-| Partition clock (sign-off) | - | latency 220.6 ps, skew 27.6 ps | ec2f878 `make signoff`: pipe-012 |
-| SLVT share of instances | <= 25% | sfr_pipe 9.5%; sfr_top 6.24% | ec2f878 `make signoff`: `signoff-cells` |
-| Cells off the approved list | none at any checkpoint | none at every checkpoint of both levels | ec2f878 `make signoff`: `signoff-cells` |
-| Partition utilization, after placement | 54% | 54.29% (59.72% routed, not judged); sign-off `utilisation_pct` 74.3% with the SRAMs | ec2f878 `make signoff`: `signoff-floorplan` |
-| Channels between partitions | <= 12 um | 9.99 to 10.04 um | ec2f878 `make signoff`: `signoff-floorplan` |
-| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | ec2f878 `make signoff`: bench `+test=workload` |
-| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | ec2f878 `make signoff`: bench `+test=workload` |
-| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.46% (VSS); 1.56% in all | ec2f878 `make signoff`: pipe-012, top-011, `signoff-ir` |
-| Router violations, DRC, LVS | none | none at either level | ec2f878 `make signoff`: pipe-012, top-011 |
-| Scan | chains shift at both levels | 8 of 8 in sfr_pipe, 9 of 9 in sfr_top | ec2f878 `make signoff`: `signoff-scan` |
-| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | ec2f878 `make signoff`: `signoff-xcheck` |
-| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,821 at synthesis; 151,263 over all levels | ec2f878 `make signoff`: sign-off `size` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe and sfr_top, and every check of the project passes | ec2f878 `make signoff` |
+| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top | ec2f878 and 9836078 `make signoff`: top-011 |
+| Clock insertion from the pin, flat | <= 600 ps | 568.9 ps at SS | ec2f878 and 9836078 `make signoff`: `signoff-timing` |
+| Clock skew over all partitions and the top, flat | <= 100 ps | 68.3 ps at SS with the SRAMs, 56.3 ps over flip-flops | ec2f878 and 9836078 `make signoff`: `signoff-timing` |
+| Partition clock (sign-off) | - | latency 220.6 ps, skew 27.6 ps | ec2f878 and 9836078 `make signoff`: pipe-012 |
+| SLVT share of instances | <= 25% | sfr_pipe 9.5%; sfr_top 6.24% | ec2f878 and 9836078 `make signoff`: `signoff-cells` |
+| Cells off the approved list | none at any checkpoint | none at every checkpoint of both levels | ec2f878 and 9836078 `make signoff`: `signoff-cells` |
+| Partition utilization, after placement | 54% | 54.29% (59.72% routed, not judged); sign-off `utilisation_pct` 74.3% with the SRAMs | ec2f878 and 9836078 `make signoff`: `signoff-floorplan` |
+| Channels between partitions | <= 12 um | 9.99 to 10.04 um | ec2f878 and 9836078 `make signoff`: `signoff-floorplan` |
+| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | ec2f878 and 9836078 `make signoff`: bench `+test=workload` |
+| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | ec2f878 and 9836078 `make signoff`: bench `+test=workload` |
+| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.46% (VSS); 1.56% in all | ec2f878 and 9836078 `make signoff`: pipe-012, top-011, `signoff-ir` |
+| Router violations, DRC, LVS | none | none at either level | ec2f878 and 9836078 `make signoff`: pipe-012, top-011 |
+| Scan | chains shift at both levels | 8 of 8 in sfr_pipe, 9 of 9 in sfr_top | ec2f878 and 9836078 `make signoff`: `signoff-scan` |
+| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | ec2f878 and 9836078 `make signoff`: `signoff-xcheck` |
+| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,821 at synthesis; 151,263 over all levels | ec2f878 and 9836078 `make signoff`: sign-off `size` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe and sfr_top, and every check of the project passes | ec2f878 and 9836078 `make signoff` |
 
 The design is signed off: `make signoff`, run from a clean checkout of
-commit ec2f878, gave SIGNOFF PASS at both levels and every check of the
-project passed (record `runs/sfr_signoff_clean.rst`). `signoff/pending` is
+commit ec2f878 and again of commit 9836078, gave SIGNOFF PASS at both levels
+and every check of the project passed (record `runs/sfr_signoff_clean.rst`).
+Later commits changed the testbench alone; their gate-level runs pass, and
+the whole sign-off was not repeated on them. `signoff/pending` is
 empty. Figures through an SRAM rest on its typical-only views and are
 estimates.
 
@@ -68,7 +70,8 @@ floorplan and cell checks, the equivalence of the placed netlist with the
 RTL, synthesis of `sfr_top`, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off and
 the project's own checks (`doc/verification.rst`); it runs outside the
-landing checks, and took 79 minutes with eight cores from a clean checkout.
+landing checks, and took 79 to 88 minutes with eight cores from a clean
+checkout.
 
 ## Tools
 
