@@ -224,6 +224,10 @@ sfr_pipe    row-1 ``c7[5]`` inverted (second draw)           equivalent: the sam
 sfr_pipe    ``dropped_count_q[19]`` (second draw)            needs 2^19 dropped descriptors
 ==========  ===============================================  ===============================================
 
+The command also sets aside one mutant at each level in the default draw,
+an SRAM's enable stuck at 1 (``write_cycle`` of a sketch row in the
+partition, the record counters' enable at the top), and does not judge it.
+
 Four other survivors of the top's second draw are caught since commit
 9fc7573: the way-1 tag compare (``set_full``), a drain that ignores the
 heap (``epochs``), the zero-u flag's stage enable and a receiver's rank bit
