@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_pipe_descriptor_rate_gps"
 min = 0.425
+
+# Outline fixed at RTL freeze: 142.074 x 113.4 um, from 54% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 16112

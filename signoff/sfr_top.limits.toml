@@ -91,3 +91,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_descriptor_rate_gps"
 min = 1.7
+
+# Outline fixed at RTL freeze: 661.554 x 154.71 um, four partitions with their channels, strips and east column
+[[goal]]
+figure = "die_area_um2"
+max = 102350
