@@ -178,6 +178,13 @@ estimate_parasitics -placement
 save_stage 4_1_tree
 
 # -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan_order.tcl
+save_stage 4_2_scan
+
+# -----------------------------------------------------------------------------
 # Constraints on the built tree
 # -----------------------------------------------------------------------------
 
@@ -196,6 +203,9 @@ proc report_corners {stage} {
     }
 }
 report_corners "cts: before repair"
+source $::env(FLOW_DIR)/hold_classes.tcl
+file delete $reports/4_cts_hold.classes
+report_hold_classes tree $hold_margin_ps $reports/4_cts_hold.classes
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -207,6 +217,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_corners "cts: after repair"
+report_hold_buffers cts hold* $reports/4_cts_hold.classes
 
 # -----------------------------------------------------------------------------
 # Insertion and skew

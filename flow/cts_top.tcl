@@ -314,6 +314,16 @@ check_placement
 save_stage 4_4_tree
 
 # -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+
+global_route -start_incremental
+source $::env(FLOW_DIR)/scan_order.tcl
+global_route -end_incremental
+estimate_parasitics -global_routing
+save_stage 4_5_scan
+
+# -----------------------------------------------------------------------------
 # Repair at the slow and fast corners
 # -----------------------------------------------------------------------------
 
@@ -326,14 +336,18 @@ proc report_corners {stage} {
 }
 
 report_corners "cts: before repair"
+source $::env(FLOW_DIR)/hold_classes.tcl
+file delete $reports/4_cts_hold.classes
+report_hold_classes tree $hold_margin_ps $reports/4_cts_hold.classes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 global_route -end_incremental
 check_placement
 estimate_parasitics -global_routing
 report_corners "cts: after repair"
+report_hold_buffers cts hold* $reports/4_cts_hold.classes
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -39,6 +39,9 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_a
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "route: global"
+source $::env(FLOW_DIR)/hold_classes.tcl
+file delete $reports/5_route_hold.classes
+report_hold_classes global $hold_margin_ps $reports/5_route_hold.classes
 
 # Repair on the global routes, then route what moved again
 global_route -start_incremental
@@ -94,6 +97,7 @@ set wiring_faults [check_wiring]
 puts "route: $violations router violations, $antenna_nets antenna nets, $wiring_faults wiring faults"
 check_placement
 
+report_hold_buffers route hold* $reports/5_route_hold.classes
 save_stage 5_route
 if {$violations > 0 || $antenna_nets > 0} {
     error "route: violations left"

@@ -35,12 +35,15 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_a
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "route: global"
+source $::env(FLOW_DIR)/hold_classes.tcl
+file delete $reports/5_route_hold.classes
+report_hold_classes global $hold_margin_ps $reports/5_route_hold.classes
 
 # Repair on the global routes, then route again what moved
 global_route -start_incremental
 repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -100,6 +103,7 @@ if {[llength [info procs wiring_faults]] > 0} {
 }
 check_placement
 
+report_hold_buffers route hold* $reports/5_route_hold.classes
 save_stage 5_route
 if {$violations > 0 || $antenna_nets > 0} {
     error "route: violations left"

@@ -86,7 +86,7 @@ $(OUT_DIR)/3_1_stitch.odb: $(OUT_DIR)/2_floorplan.odb $(call sum,flow/scan_stitc
 $(OUT_DIR)/3_2_global.odb: $(OUT_DIR)/3_1_stitch.odb $(call sum,flow/place_global.tcl) $(call sum,$(SDC_FILE)) $(call sum,$(wildcard constraints/$(LEVEL)_common*.sdc))
 	$(call run_stage,place_global.tcl,$<,3_2_global)
 
-$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_global.odb $(call sum,flow/place_detail.tcl)
+$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_2_global.odb $(call sum,flow/place_detail.tcl) $(call sum,flow/spares.tcl)
 	$(call run_stage,place_detail.tcl,$<,3_3_detail)
 
 $(OUT_DIR)/reports/3_place.png: $(OUT_DIR)/3_place.odb $(call sum,flow/picture.tcl)
@@ -105,10 +105,11 @@ REPAIR_CORNERS := slow fast
 FINAL_GDS_LEFS  = $(KIT_TECH_LEF) $(shell cat $(KIT_DIR)/cells_lef.txt) $(MACRO_LEFS)
 FINAL_GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/*.gds)
 
-$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb $(call sum,flow/cts.tcl) $(call sum,flow/clock_report.tcl) $(call sum,flow/modes.tcl) $(call sum,$(wildcard constraints/$(LEVEL)_*.sdc))
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb $(call sum,flow/cts.tcl) $(call sum,flow/clock_report.tcl) $(call sum,flow/modes.tcl) \
+                      $(call sum,flow/scan_order.tcl) $(call sum,flow/hold_classes.tcl) $(call sum,$(wildcard constraints/$(LEVEL)_*.sdc))
 	$(call run_stage,cts.tcl,$<,4_cts,LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route.tcl) $(call sum,flow/modes.tcl)
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route.tcl) $(call sum,flow/modes.tcl) $(call sum,flow/hold_classes.tcl)
 	$(call run_stage,route.tcl,$<,5_route,LIB_CORNERS="$(REPAIR_CORNERS)")
 
 $(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(OUT_DIR)/5_route.odb $(call sum,flow/final.tcl) $(call sum,flow/clock_report.tcl) \
@@ -173,10 +174,11 @@ $(OUT_DIR)/4_2_threshold.odb: $(OUT_DIR)/4_1_ports.odb $(call sum,flow/threshold
 $(OUT_DIR)/4_3_trunk.odb: $(OUT_DIR)/4_2_threshold.odb $(call sum,flow/clock_trunk_top.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,clock_trunk_top.tcl,$<,4_3_trunk,$(TOP_HOOKS))
 
-$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb $(call sum,flow/cts_top.tcl) $(call sum,flow/clock_report_top.tcl) $(TOP_VIEWS)
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb $(call sum,flow/cts_top.tcl) $(call sum,flow/clock_report_top.tcl) $(TOP_VIEWS) \
+                      $(call sum,flow/scan_order.tcl) $(call sum,flow/hold_classes.tcl)
 	$(call run_stage,cts_top.tcl,$<,4_cts,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route_top.tcl) $(call sum,$(PNR_HOOKS))
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route_top.tcl) $(call sum,$(PNR_HOOKS)) $(call sum,flow/hold_classes.tcl)
 	$(call run_stage,route_top.tcl,$<,5_route,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
 
 # One recipe writes all four, so the GDS and the views see a new DEF as soon

@@ -1,0 +1,118 @@
+# =============================================================================
+# hold_classes.tcl   Hold misses and hold buffers by path class
+# =============================================================================
+
+# Classes of a hold path, from its endpoint and startpoint
+proc pin_master {pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} {
+        return ""
+    }
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    return [expr {$inst eq "NULL" ? "" : [$inst getMaster]}]
+}
+
+proc hold_class {start end} {
+    set start_master [pin_master $start]
+    set end_master [pin_master $end]
+    if {$start_master eq "" || $end_master eq ""} {
+        return port
+    }
+    if {[$end_master isBlock]} {
+        return [expr {[string match fakeram* [$end_master getName]] ? "to_sram" : "to_partition"}]
+    }
+    if {[$start_master isBlock]} {
+        return [expr {[string match fakeram* [$start_master getName]] ? "from_sram" : "from_partition"}]
+    }
+    if {[string match */SI [get_full_name $end]]} {
+        return scan_hop
+    }
+    return register
+}
+
+# Writes count, worst and sum of hold slack under LIMIT ps for each class,
+# over every scene of the session, and returns the table as a dict.
+proc report_hold_classes {stage limit_ps file} {
+    set ends {}
+    foreach scene [sta::scenes] {
+        lappend ends {*}[find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $limit_ps -scenes [$scene name]]
+    }
+    # Each endpoint counts once, with its worst slack over the scenes.
+    set worst_ends {}
+    foreach path_end $ends {
+        set slack [expr {[get_property $path_end slack] * 1.0}]
+        set end [get_full_name [get_property $path_end endpoint]]
+        if {[dict exists $worst_ends $end] && [lindex [dict get $worst_ends $end] 0] <= $slack} continue
+        dict set worst_ends $end [list $slack [get_property $path_end startpoint] [get_property $path_end endpoint]]
+    }
+    set table {}
+    dict for {end item} $worst_ends {
+        lassign $item slack start_pin end_pin
+        set class [hold_class $start_pin $end_pin]
+        if {![dict exists $table $class]} {
+            dict set table $class [list 0 0.0 0.0 0 0.0]
+        }
+        lassign [dict get $table $class] count worst total missed missed_sum
+        incr count
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack - $limit_ps}]
+        if {$slack < 0} {
+            incr missed
+            set missed_sum [expr {$missed_sum + $slack}]
+        }
+        dict set table $class [list $count $worst $total $missed $missed_sum]
+        lappend paths($class) [list $slack [get_full_name $start_pin] $end]
+    }
+    set handle [open $file a]
+    puts $handle [format "%-10s %-15s %8s %10s %12s %8s %12s" stage class "<margin" "worst ps" "sum ps" "<0" "sum<0 ps"]
+    foreach class {scan_hop register to_sram from_sram to_partition from_partition port} {
+        if {![dict exists $table $class]} {
+            dict set table $class [list 0 0.0 0.0 0 0.0]
+        }
+        lassign [dict get $table $class] count worst total missed missed_sum
+        set line [format "%-10s %-15s %8d %10.1f %12.1f %8d %12.1f" $stage $class $count $worst $total $missed $missed_sum]
+        puts $handle $line
+        puts "holdclass: $line"
+    }
+    foreach class [lsort [array names paths]] {
+        foreach item [lrange [lsort -real -index 0 $paths($class)] 0 2] {
+            puts $handle [format "%-10s %-15s %8.1f  %s -> %s" $stage $class {*}$item]
+        }
+    }
+    close $handle
+    return $table
+}
+
+# Hold buffers by the class of the worst hold path through each of them
+proc report_hold_buffers {stage pattern file} {
+    set table {}
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name]} continue
+        set worst ""
+        foreach scene $scenes {
+            foreach path_end [find_timing_paths -path_delay min -through [get_pins $name/A] -scenes $scene \
+                    -group_path_count 1 -endpoint_path_count 1] {
+                set slack [get_property $path_end slack]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_property $path_end startpoint] [get_property $path_end endpoint]]
+                }
+            }
+        }
+        if {$worst eq ""} {
+            dict incr table unconstrained
+        } else {
+            dict incr table [hold_class [lindex $worst 1] [lindex $worst 2]]
+        }
+    }
+    set handle [open $file a]
+    foreach class [lsort [dict keys $table]] {
+        puts $handle [format "%-10s buffers %-15s %6d" $stage $class [dict get $table $class]]
+        puts [format "holdbuffers: %s %s %d" $stage $class [dict get $table $class]]
+    }
+    close $handle
+    return $table
+}
