@@ -102,3 +102,13 @@ set route_adjustment         0.25
 # -----------------------------------------------------------------------------
 
 set fill_masters             {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+set spare_clusters           48
+set spare_cluster            {INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 DFFHQNx1_ASAP7_75t_R 1}
+set spare_tie                TIELOx1_ASAP7_75t_R
+set spare_clock              clk
+set spare_keepout_um         3.0
