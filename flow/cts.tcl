@@ -206,6 +206,7 @@ report_corners "cts: before repair"
 source $::env(FLOW_DIR)/hold_classes.tcl
 file delete $reports/4_cts_hold.classes
 report_hold_classes tree $hold_margin_ps $reports/4_cts_hold.classes
+save_hold_endpoints $reports/4_cts_hold.endpoints
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -339,6 +339,7 @@ report_corners "cts: before repair"
 source $::env(FLOW_DIR)/hold_classes.tcl
 file delete $reports/4_cts_hold.classes
 report_hold_classes tree $hold_margin_ps $reports/4_cts_hold.classes
+save_hold_endpoints $reports/4_cts_hold.endpoints
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps

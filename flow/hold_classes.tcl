@@ -33,6 +33,8 @@ proc hold_class {start end} {
 
 # Writes count, worst and sum of hold slack under LIMIT ps for each class,
 # over every scene of the session, and returns the table as a dict.
+set ::hold_endpoints {}
+
 proc report_hold_classes {stage limit_ps file} {
     set ends {}
     foreach scene [sta::scenes] {
@@ -64,6 +66,7 @@ proc report_hold_classes {stage limit_ps file} {
         }
         dict set table $class [list $count $worst $total $missed $missed_sum]
         lappend paths($class) [list $slack [get_full_name $start_pin] $end]
+        dict set ::hold_endpoints $end $class
     }
     set handle [open $file a]
     puts $handle [format "%-10s %-15s %8s %10s %12s %8s %12s" stage class "<margin" "worst ps" "sum ps" "<0" "sum<0 ps"]
@@ -85,28 +88,28 @@ proc report_hold_classes {stage limit_ps file} {
     return $table
 }
 
-# Hold buffers by the class of the worst hold path through each of them
+# Hold buffers by class. A buffer counts in the class of the endpoints that
+# it serves and that missed the margin when report_hold_classes last ran,
+# the first of the list where it serves several, and as "other" where it
+# serves none of them.
 proc report_hold_buffers {stage pattern file} {
+    set priority {to_sram to_partition port from_sram from_partition scan_hop register}
     set table {}
-    set scenes [lmap scene [sta::scenes] { $scene name }]
+    set scene [lindex [lmap item [sta::scenes] { $item name }] 0]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![string match $pattern $name]} continue
-        set worst ""
-        foreach scene $scenes {
-            foreach path_end [find_timing_paths -path_delay min -through [get_pins $name/A] -scenes $scene \
-                    -group_path_count 1 -endpoint_path_count 1] {
-                set slack [get_property $path_end slack]
-                if {$worst eq "" || $slack < [lindex $worst 0]} {
-                    set worst [list $slack [get_property $path_end startpoint] [get_property $path_end endpoint]]
-                }
+        set best other
+        foreach path_end [find_timing_paths -path_delay min -through [get_pins $name/A] -scenes $scene \
+                -group_path_count 200 -endpoint_path_count 1] {
+            set end [get_full_name [get_property $path_end endpoint]]
+            if {![dict exists $::hold_endpoints $end]} continue
+            set class [dict get $::hold_endpoints $end]
+            if {$best eq "other" || [lsearch $priority $class] < [lsearch $priority $best]} {
+                set best $class
             }
         }
-        if {$worst eq ""} {
-            dict incr table unconstrained
-        } else {
-            dict incr table [hold_class [lindex $worst 1] [lindex $worst 2]]
-        }
+        dict incr table $best
     }
     set handle [open $file a]
     foreach class [lsort [dict keys $table]] {
@@ -115,4 +118,23 @@ proc report_hold_buffers {stage pattern file} {
     }
     close $handle
     return $table
+}
+
+# The endpoints that missed, kept for a later stage's buffer count
+proc save_hold_endpoints {file} {
+    set handle [open $file w]
+    dict for {end class} $::hold_endpoints {
+        puts $handle "$class $end"
+    }
+    close $handle
+}
+
+proc load_hold_endpoints {file} {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] == 2} {
+            dict set ::hold_endpoints [lindex $line 1] [lindex $line 0]
+        }
+    }
+    close $handle
 }

@@ -97,6 +97,7 @@ set wiring_faults [check_wiring]
 puts "route: $violations router violations, $antenna_nets antenna nets, $wiring_faults wiring faults"
 check_placement
 
+load_hold_endpoints $reports/4_cts_hold.endpoints
 report_hold_buffers route hold* $reports/5_route_hold.classes
 save_stage 5_route
 if {$violations > 0 || $antenna_nets > 0} {

@@ -103,6 +103,7 @@ if {[llength [info procs wiring_faults]] > 0} {
 }
 check_placement
 
+load_hold_endpoints $reports/4_cts_hold.endpoints
 report_hold_buffers route hold* $reports/5_route_hold.classes
 save_stage 5_route
 if {$violations > 0 || $antenna_nets > 0} {
