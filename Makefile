@@ -366,6 +366,7 @@ test-eq: $(KIT_FILES)
 
 -include flow/stages.mk
 -include scripts/signoff/signoff.mk
+-include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Landing checks
