@@ -6,40 +6,102 @@
 Visby-SFR integration notes
 ==================================
 
-1. Connection
-=============
+1. Delivery
+===========
 
 Visby-SFR is delivered as the hardened top ``sfr_top`` with four placed
 copies of the hardened partition ``sfr_pipe`` inside it. The chip connects
 the four descriptor buses, the export bus, the register port, two clocks,
-two resets and the scan ports. Pin sides follow the switch floorplan, which
-is given below.
+two resets and the scan ports, and places and times the top as one block.
+
+``make handoff`` writes one folder for each level under ``build/handoff``
+from that level's final database. Each folder contains the files below.
 
 ==============================  ==================================================
-Pins                            Side
+File                            Contents
 ==============================  ==================================================
-``descN_*`` (N = 0 to 3)        north, in pipe order from west to east, each group
-                                above its partition
-``exp_*``                       east
-``csr_*``                       west, at the south end
-``clk``, ``reg_clk``,           southwest corner, where the chip's clock spine
-``rst_n``, ``reg_rst_n``        ends
-``scan_*``, ``test_mode``       south, west half
+``LEVEL.odb``, ``LEVEL.def``    final database and its DEF
+``LEVEL.gds``                   merged GDS (the top's holds the partition's)
+``LEVEL.v``                     final netlist without fill, tap and decap cells
+``LEVEL_physical.v``            final netlist with every cell and supply pin
+``LEVEL.spef``                  parasitics, one file for every corner
+``LEVEL_func.sdc``,             constraints of each mode, written back from the
+``LEVEL_shift.sdc``             routed database with every port delay resolved
+``LEVEL.lef``                   abstract, with every used layer closed
+``LEVEL_slow.lib``,             timing views at SS, TT and FF
+``LEVEL_typical.lib``,
+``LEVEL_fast.lib``
+``scan_chains.txt``, ``.tsv``   chain lengths and inversion, and every chain's
+                                flip-flops in order
+``cells/``                      the approved cell list, the fill, tap and decap
+                                cells, and the record of each removed cell with
+                                its rule
 ==============================  ==================================================
 
-Signals route on M1 to M7 inside the block. M8 and M9 carry the supply
-straps, and the chip's bumps feed them from above.
+``build/handoff/manifest.txt`` lists every file with its size and SHA-256.
+The manifest of the last package run is kept in ``doc/handoff_manifest.txt``
+(``make handoff-manifest``), and the cell-list result in
+``doc/cell_list_result.rst`` (``make cell-list-result``).
 
-2. Clocks and resets
+.. include:: integration/source.rst
+
+The tables are written again by ``make integration-figures`` from the final
+layouts in ``build`` and a whole sign-off run (``SIGNOFF_RUN_DIR`` and
+``CHECKS_RUN_DIR``, by default ``build/signoff`` and ``build/checks``). The
+script refuses a sign-off report that was not taken on the DEF in ``build``.
+
+2. Pins
+=======
+
+The block is 661.554 um wide and 154.71 um high. Pin sides follow the switch
+floorplan: the descriptor buses on the north edge in pipe order from west to
+east, each above its partition, the export bus on the east edge, and the
+clocks, resets, register port and scan ports at the southwest corner, where
+the chip's clock spine ends. The pin groups of the final DEF are listed
+below, with positions along their edge from the die's lower left corner.
+
+.. csv-table::
+   :file: integration/pin_groups.csv
+   :header-rows: 1
+
+The position, layer and size of every pin is in
+``doc/integration/sfr_top_pins.csv``. Signals route on M1 to M7 inside the
+block. M8 and M9 carry the supply straps only, and ``VDD`` and ``VSS`` are
+pins on every M9 strap, which the chip's bumps feed from above.
+
+3. Clocks and resets
 ====================
 
 ``clk`` runs at up to 850 MHz and ``reg_clk`` at up to 100 MHz, with no
 phase relation between them. Each reset is active low and may be asserted
 and released at any time, because the block synchronizes both edges. A reset
 must stay low for at least four cycles of its own clock while that clock
-runs. The two resets are independent (design specification, section 5).
+runs. The two resets are independent (design specification, section 5). No
+port accepts a transfer while the logic behind it is in reset: ``descN_ready``
+and ``exp_valid`` stay low during a core reset, and register requests are
+acknowledged only once both domains are out of reset.
 
-3. Start-up
+3.1 Clock insertion
+-------------------
+
+The clock trees of both levels were measured flat from the ``clk`` pin to
+every flip-flop and SRAM of the four partitions and the top, without the OCV
+derates. The arrivals are given below, with the mean arrival at the top's own
+registers that the sign-off command reports for each clock.
+
+.. csv-table::
+   :file: integration/clock.csv
+   :header-rows: 1
+
+The chip's clock spine should treat each clock pin as one sink with the mean
+insertion above at its corner, and budget the spread as the block's own
+skew. The port budgets of section 5 count from the mean arrival at the top's
+registers, so a port is timed against the clock at the pin delayed by that
+mean. The Liberty views hold the arcs from the clock pins with the insertion
+in them, so a chip timed with the views needs no latency of its own for the
+block.
+
+4. Start-up
 ===========
 
 After both resets, the host programs the partitions and then enables them.
@@ -56,38 +118,116 @@ Each epoch then ends with an export of up to 256 records. The receiver of the
 export bus may apply back-pressure for any time. The next epoch starts only
 after the last record has been taken.
 
-4. Timing at the ports
+5. Timing at the ports
 ======================
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, which is how the block's constraints state them.
 
-==============================  ==================================================
-Ports                           Budget
-==============================  ==================================================
-``descN_valid``, ``descN_data`` arrive at most 530 ps after the clock
-``descN_ready``                 leaves the block at most 530 ps before the next edge
-``exp_*``                       470 ps each way
-``csr_*``                       5.0 ns each way, on ``reg_clk``
-``scan_in``, ``scan_out``       4.0 ns each way, in scan shift at 100 MHz
-==============================  ==================================================
+=================================  ====================================================
+Ports                              Budget
+=================================  ====================================================
+``descN_valid``, ``descN_data``    arrive at most 530 ps after the clock
+``descN_ready``                    leaves the block at most 530 ps before the next edge
+``exp_*``                          470 ps each way
+``csr_*``                          5.0 ns each way, on ``reg_clk``
+``scan_in``, ``scan_out``          4.0 ns each way, in scan shift at 100 MHz
+=================================  ====================================================
 
 The block is closed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
-4 fF load on each output.
+4 fF load on each output. The timing views are written without that driving
+cell, one corner in a session of its own, so that the chip's own drivers
+and loads set the port delays. The constraints between ``clk`` and
+``reg_clk`` are bounds between registers inside the block, so the views,
+which leave out exceptions with ``-to`` or ``-through``, lose none of them at
+a port.
 
-5. Power
+6. Power
 ========
 
-The block's static IR drop is budgeted at 2% of the supply in the top and 1%
-in each partition, so 3% in all, fed from bumps of each rail 50 um apart on
-the M9 straps.
+The power of each level at the workload of the testbench, one descriptor per
+two cycles on every pipe, is given below. It is the sign-off command's figure
+at the typical corner with the activity of that run, so glitch power is left
+out. At the top, each partition counts with the power of its own run, and the
+SRAMs and partitions stand under macros.
 
-6. Scan
+.. csv-table::
+   :file: integration/power.csv
+   :header-rows: 1
+
+The block's static IR drop is budgeted at 3% of the supply for each rail,
+1% in each partition and 2% in the top, because the drops of the two levels
+add. The measured drops are given below.
+
+.. csv-table::
+   :file: integration/ir.csv
+   :header-rows: 1
+
+The top's drop was analysed with feed points on the M9 straps under the bump
+pattern below, bumps of each rail 50 um apart and the VSS rows offset by half
+a pitch. A chip whose bumps lie further apart, or off these straps, must run
+the analysis again on its own pattern.
+
+.. csv-table::
+   :file: integration/bumps.csv
+   :header-rows: 1
+
+7. Scan
 =======
 
 ``scan_en``, ``test_mode`` and the ``scan_in`` inputs are held at 0 in
-functional operation. In scan
-shift both are held at 1 and both clocks run at 100 MHz. Chains 0 to 7 are on
-``clk`` and pass through the four partitions and the top's own flip-flops.
-Chain 8 holds the register-clock flip-flops only. Chains never cross a clock
-domain.
+functional operation. In scan shift both ``scan_en`` and ``test_mode`` are
+held at 1 and both clocks run at 100 MHz. Chains 0 to 7 are on ``clk`` and
+pass through the four partitions and the top's own flip-flops. Chain 8 holds
+the register-clock flip-flops only. Chains never cross a clock domain, and a
+chain of the approved scan flip-flop, which has an inverted output only,
+inverts wherever it passes an odd number of flip-flops. The chains are
+listed below.
+
+.. csv-table::
+   :file: integration/scan.csv
+   :header-rows: 1
+
+The order of each chain's flip-flops is in ``scan_chains.tsv`` of the
+package.
+
+8. Spare cells
+==============
+
+.. Spare cells: to be completed when the layouts with spare cells are
+   signed off.
+
+Spare cells are being added to both levels. This section will give their
+number, kinds, places and tie-offs once a layout with them is signed off.
+The layouts of this package hold none.
+
+9. Estimates
+============
+
+The SRAM macros have a typical timing view only. It is used at every corner
+with a 10% derate, so the following figures rest on it and are estimates:
+
+* every setup and hold slack through an SRAM, at either level and in the
+  flat timing;
+* the arrivals at SRAM clock pins in section 3.1, and so the latest clk
+  arrival and the spread at SS;
+* the arcs of the timing views that pass through an SRAM;
+* the power of the SRAMs, which is the specification's 3.0 mW per 256x128
+  macro, 2.0 mW per 256x64 and 1.5 mW per 128x64 or 256x32, and so every
+  power figure and IR drop above.
+
+10. Not checked
+===============
+
+No run of the project checks the following.
+
+* Crosstalk. Neither the sign-off command nor the project's scripts judge
+  coupling, and no timing includes it.
+* Electromigration. The kit gives no current limits, and current density is
+  not judged.
+* SDF-annotated simulation. Every gate-level run uses the cells' functions
+  without delays, and timing rests on the timing checks alone.
+* Scan capture and fault coverage. The scan check proves only that every
+  chain shifts with its length and inversion.
+* Antenna rules at the block's edge. The abstracts carry no antenna values,
+  so the chip's router cannot account for the block's side of a net.
