@@ -40,8 +40,9 @@ File                            Contents
 
 ``build/handoff/manifest.txt`` lists every file with its size and SHA-256.
 The manifest of the last package run is kept in ``doc/handoff_manifest.txt``
-(``make handoff-manifest``), and the cell-list result in
-``doc/cell_list_result.rst`` (``make cell-list-result``).
+(``make handoff-manifest``). The count of cells off the approved list at
+every checkpoint is given in the Visby-SFR cell-list result, which ``make
+cell-list-result`` writes.
 
 .. include:: integration/source.rst
 

@@ -99,9 +99,10 @@ not the build's file.
 ============
 
 ``make cell-list-result`` ran ``check-cells`` at both levels and
-``test-cells`` on the same layouts and wrote ``doc/cell_list_result.rst``:
-no instance off the list at any of the 50 files, SLVT at most 13.66% in the
-partition (``4_1_tree``) and 7.61% at the top (``4_4_tree``). The generator
+``test-cells`` on the same layouts and wrote the Visby-SFR cell-list result.
+No instance is off the list in any of the 50 files, and the SLVT share is at
+most 13.66% in the partition (``4_1_tree``) and 7.61% at the top
+(``4_4_tree``). The generator
 was given a copy of the check output in which the top's final netlist was
 replaced by the planted netlist of ``tests/cases/cells``. It listed 6
 instances off the list and ended ``CELL_LIST_RESULT FAIL`` with exit 1.
