@@ -103,41 +103,45 @@ It does not trace scan chains. Those gaps are covered by the scripts below.
 
 The project's own checks are listed below. Each runs with its make target,
 and ``make signoff-scripts`` runs them all. ``SIGNOFF_STAGE`` names the
-database of each level that they read, ``6_final`` unless set.
+database of each level that they read, ``6_final`` unless set. Each check
+fails on a case of ``tests/cases`` in ``make test-signoff-scripts`` or
+``make test-cells``, and on a fault entry of the sign-off configuration
+(section 4.1).
 
-======================  ==============================================  =======================  ==================================
-Target and script       Measure                                         Limit                    Bad input
-======================  ==============================================  =======================  ==================================
-``signoff-scan``,       A pattern longer than each chain is shifted     every chain's length     ``scan_broken.v``: chain 1 skips a
-``scan_shift.py``       through every chain of the final netlist, with  and inversion as the     flip-flop and shows 3 stages where
-                        ``scan_en`` and ``test_mode`` at 1: 8 chains in flow's chain table;      its table claims 4
-                        the partition, and 8 core chains through the    no unknown output
-                        four partitions and the top plus chain 8 on
-                        ``reg_clk`` at the top.
-``signoff-xcheck``,     Four-state run of the top for 3,000 core        no unknown sample;       ``sfr_pipe_unreset.sv``: a
-``xcheck.py``           cycles from an unknown start, on the RTL, the   traffic, register        partition whose answer pipeline
-                        synthesized netlists and the final netlists.    accesses and an export   has no reset leaves
-                        ``descN_ready``, ``exp_valid``, ``csr_ack``     must have happened       ``cfg_rvalid`` unknown
-                        and each partition's ``desc_ready``,
-                        ``cand_valid`` and ``cfg_rvalid`` are sampled
-                        every cycle after reset has acted.
-``signoff-timing``,     Both levels' final netlists linked flat, each   setup and hold slack     ``flat_case.v``: a slow path and a
-``flat_sta.tcl``,       partition copy's SPEF read at its path, the     not negative             register clocked through thirty
-``flat_timing.py``      top's SPEF, the top's SDC of each mode, at the                           buffers, at a 150 ps period
-                        slow and fast corners: WNS, TNS and the worst
-                        path of each kind.
-``signoff-timing``,     Clock arrival from the ``clk`` pin at every     insertion 600 ps,        ``flat_case.v`` (as above)
-``clock_tree.py``       flip-flop and SRAM of the four partitions and   skew 100 ps
-                        the top, in ``func`` at both corners.
-``signoff-floorplan``,  Partition utilization of the placed partition  54% within 2 points;     ``floorplan_*.tsv``: 39.8% and a
-``layout_figures.tcl``, (the routed figure is printed beside it), the   channels 12 um           15 um channel
-``floorplan.py``        plain channels between the routed partitions.
-``signoff-ir``,         The partition's and the top's IR drop from      3% per rail in all       ``ir_*_report.json``: 1.4% and
-``ir_split.py``         their sign-off reports, added by rail.                                   1.8% on VDD
-``signoff-cells``       ``make check-cells`` at each level: approved    no cell off the list,    ``make test-cells``
-                        cells and SLVT share at every checkpoint and    SLVT 25%
-                        in the final netlist.
-======================  ==============================================  =======================  ==================================
+=======================  ===============================================  =======================  ====================================
+Target and script        Measure                                          Limit                    Bad input
+=======================  ===============================================  =======================  ====================================
+``signoff-scan``,        A pattern longer than each chain is shifted      every chain's length     ``scan_broken.v``: chain 1 skips a
+``scan_shift.py``        through every chain of the final netlist, with   and inversion as the     flip-flop and shows 3 stages where
+                         ``scan_en`` and ``test_mode`` at 1: 8 chains in  flow's chain table;      its table claims 4. Fault entry
+                         the partition, and 8 core chains through the     no unknown output        ``scan_chain_skips_flop``
+                         four partitions and the top plus chain 8 on
+                         ``reg_clk`` at the top.
+``signoff-xcheck``,      Four-state run of the top for 3,000 core         no unknown sample;       ``sfr_pipe_unreset.sv``: a
+``xcheck.py``            cycles from an unknown start, on the RTL, the    traffic, register        partition whose answer pipeline
+                         synthesized netlists and the final netlists.     accesses and an export   has no reset leaves
+                         ``descN_ready``, ``exp_valid``, ``csr_ack``      must have happened       ``cfg_rvalid`` unknown. Fault entry
+                         and each partition's ``desc_ready``,                                      ``unreset_answer_pipeline``
+                         ``cand_valid`` and ``cfg_rvalid`` are sampled
+                         every cycle after reset has acted.
+``signoff-timing``,      Both levels' final netlists linked flat, each    setup and hold slack     ``flat_case.v``: a slow path and a
+``flat_sta.tcl``,        partition copy's SPEF read at its path, the      not negative             register clocked through thirty
+``flat_timing.py``       top's SPEF, the top's SDC of each mode, at the                            buffers, at a 150 ps period. Fault
+                         slow and fast corners: WNS, TNS and the worst                             entry ``slow_partition_path``
+                         path of each kind.
+``signoff-timing``,      Clock arrival from the ``clk`` pin at every      insertion 600 ps,        ``flat_case.v`` (as above). Fault
+``clock_tree.py``        flip-flop and SRAM of the four partitions and    skew 100 ps              entry ``slow_partition_clock``
+                         the top, in ``func`` at both corners.
+``signoff-floorplan``,   Partition utilization of the placed partition    54% within 2 points;     ``floorplan_*.tsv``: 39.8% and a
+``layout_figures.tcl``,  (the routed figure is printed beside it), the    channels 12 um           15 um channel. Fault entry
+``floorplan.py``         plain channels between the routed partitions.                             ``wide_partition_channel``
+``signoff-ir``,          The partition's and the top's IR drop from       3% per rail in all       ``ir_*_report.json``: 1.4% and
+``ir_split.py``          their sign-off reports, added by rail.                                    1.8% on VDD. Fault entry
+                                                                                                   ``partition_ir_drop``
+``signoff-cells``        ``make check-cells`` at each level: approved     no cell off the list,    ``make test-cells``. Fault entries
+                         cells and SLVT share at every checkpoint and     SLVT 25%                 ``slvt_flop_in_final_netlist`` and
+                         in the final netlist.                                                     ``slvt_logic_at_clock_tree``
+=======================  ===============================================  =======================  ====================================
 
 The utilization is the area of standard cells, taps and buffers (fill and
 decap excluded) over the core area less the SRAMs, measured after placement
@@ -145,6 +149,63 @@ with the scan flip-flops in, as the specification defines it. The routed
 partition's figure, which adds the clock tree and the hold buffers, is
 printed beside it and not judged. The report shows the command's
 ``utilisation_pct`` of the routed partition as well, which counts the SRAMs.
+
+4.1 Fault entries
+-----------------
+
+The fault entries stand at the end of the sign-off configurations. The
+command's ``faults`` check plants each one in a copy of the project and its
+build, and the entry is caught when its command passes on the clean copy and
+fails on the planted one with the line that the entry names. The cell checks
+judge the partition, so their entries are in ``signoff/sfr_pipe.toml``. The
+other checks read both levels, and their entries are in
+``signoff/sfr_top.toml``. The planting scripts are kept in
+``tests/cases/faults``. The entries are listed below.
+
+==============================  ==========================  ==================================================
+Entry                           Command                     Planted fault
+==============================  ==========================  ==================================================
+``slvt_flop_in_final_netlist``  ``make check-cells``        one ``SDFHx1`` scan flip-flop of the partition's
+                                ``LEVEL=sfr_pipe``          final netlist in its SLVT flavour, which the
+                                                            approved list excludes
+``slvt_logic_at_clock_tree``    ``make check-cells``        every logic cell of the partition's ``4_cts.def``
+                                ``LEVEL=sfr_pipe``          in its approved SLVT flavour, so that the SLVT
+                                                            share fails alone
+``scan_chain_skips_flop``       ``make signoff-scan``       chain 1 of the partition's final database
+                                                            bypasses its flip-flop at position 401
+``unreset_answer_pipeline``     ``make signoff-xcheck``     ``sfr_pipe_unreset.sv`` in place of the
+                                                            partition's RTL
+``slow_partition_path``         ``make signoff-timing``,    the data net at the end of the partition's worst
+                                functional runs             setup path in the flow's report, with 50 times
+                                                            its resistance and capacitance in the
+                                                            partition's SPEF
+``slow_partition_clock``        ``make signoff-timing``,    the clock net into ``u_pipe3`` with 50 times its
+                                functional runs             resistance and capacitance in the top's SPEF
+``wide_partition_channel``      ``make signoff-floorplan``  ``u_pipe2`` moved 5 um east in the top's final
+                                                            database, which widens the channel to its west
+                                                            to 15 um
+``partition_ir_drop``           ``ir_split.py``             the partition's sign-off report raised to 1.4%
+                                                            on VDD
+==============================  ==========================  ==================================================
+
+The floorplan and IR entries read the partition's sign-off report, so they
+are judged at the top after a whole run of the partition, in the order that
+``make signoff`` keeps. Without that report their clean runs fail. The top's
+own report is written only when its run ends, so the IR entry adds the top's
+drops of ``ir_top_report.json`` (1.8% on VDD) to the partition's, in place of
+the top's own. The timing entries make only the two functional flat runs,
+which the clock tree check reads, on one thread. That took 81 s, against
+129 s for all four runs (``make signoff-timing SIGNOFF_THREADS=1`` with and
+without ``FLAT_RUNS='func:slow func:fast'``). The copies of a build over 3 GB
+hold only the large files that an entry names under ``needs``.
+
+The faults check passed with every entry caught, in 82 s at the partition
+and 184 s at the top with ``-j 3`` (``signoff run signoff/LEVEL.toml --only
+faults`` on the configurations of commit 3f7f4b3 and the final layouts
+then in the build folder). The floorplan and IR entries read the partition's
+whole sign-off report of an earlier layout in that run, because none had
+been made of the new one. A whole ``make signoff`` with these entries has
+not been run.
 
 5. Method
 =========
