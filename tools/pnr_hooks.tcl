@@ -23,3 +23,10 @@ proc check_routes {drc_report} {
 proc wiring_faults {} {
     check_wiring
 }
+
+# Repairs hold to the margin alone. Without -hold_missed_only the router also
+# pads ends that already meet the margin, which took about 1,800 buffers at
+# the top.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
