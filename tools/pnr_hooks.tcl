@@ -30,3 +30,8 @@ proc wiring_faults {} {
 proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Repairs setup by changing few cells at a time, as an ECO round wants.
+proc repair_setup_few {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
