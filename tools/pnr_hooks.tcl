@@ -35,3 +35,11 @@ proc repair_hold {margin} {
 proc repair_setup_few {margin} {
     repair_timing -setup -setup_margin $margin -few_cells
 }
+
+# Repairs setup a few cells at a time by sizes and buffers alone: no cell
+# moves, pin swaps, copies or rebuilt logic, so that an ECO round's undo file
+# can take every change back.
+proc repair_setup_sizes {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells -skip_cell_moves -skip_pin_swap \
+        -skip_gate_cloning -skip_remap -skip_buffer_removal
+}
