@@ -367,6 +367,7 @@ test-eq: $(KIT_FILES)
 -include flow/stages.mk
 -include scripts/signoff/signoff.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 # Landing checks
