@@ -8,10 +8,12 @@ proc route_on_layers {nets layers} {
 }
 
 # Repairs setup and hold on extracted wires, routes what changed and keeps
-# the router's report of violations up to date.
+# the router's report of violations up to date. Hold is repaired to the
+# margin alone, as repair_hold does.
 proc repair_routed {rules setup_margin hold_margin drc_report} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -setup_margin $setup_margin -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
+        -setup_margin $setup_margin -hold_margin $hold_margin -hold_args [list -hold_missed_only] \
+        -route_args [list -output_drc $drc_report]
 }
 
 # Checks the routed design against the rules again and writes the report.
