@@ -3,6 +3,9 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/open.tcl
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -213,7 +216,8 @@ save_hold_endpoints $reports/4_cts_hold.endpoints
 # -----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+report_hold_classes setup $hold_margin_ps $reports/4_cts_hold.classes
+repair_hold $hold_margin_ps
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -3,6 +3,9 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/open.tcl
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
 source $::env(FLOW_DIR)/clock_report_top.tcl
 
 set block [ord::get_db_block]
@@ -310,6 +313,63 @@ set spread [lmap {name mean} $now { expr {$mean - $target} }]
 puts [format "cts: every branch and partition within %.1f to %.1f ps of the target, %d delay buffers of %s" \
     [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [tcl::mathop::+ 0 {*}[dict values $added]] \
     $latency_buffer]
+
+# -----------------------------------------------------------------------------
+# SRAM clocks ahead of the registers
+# -----------------------------------------------------------------------------
+
+# A register's write into an SRAM must hold 50 ps past the SRAM's clock, so
+# each SRAM's clock buffer moves up its branch, through tree and delay
+# buffers, to the latest net from which the SRAM still sees the clock no
+# earlier than sram_clock_lead_ps before the earliest register of the top.
+# The skew cap counts the SRAMs as well, and the partitions' SRAMs lead
+# their registers by the same amount.
+set earliest [tcl::mathfunc::min {*}[lmap pin [top_registers] { mid_arrival $pin $scene }]]
+set sram_target [expr {$earliest - $sram_clock_lead_ps}]
+
+proc feeding_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match $::tap_pattern [$inst getName]] || [string match $::gate_tap_pattern [$inst getName]]} {
+        return NULL
+    }
+    return [[$inst findITerm A] getNet]
+}
+
+global_route -start_incremental
+dict for {name net_name} $sram_clocks {
+    set buffer [$block findInst ${name}_clock_leaf]
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    set now [mid_arrival [get_pins $name/clk] $scene]
+    set offset [expr {$now - [mid_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $scene]}]
+    set choice $net
+    set levels 0
+    for {set level 1} {$level <= $sram_clock_levels} {incr level} {
+        set net [feeding_net $net]
+        if {$net eq "NULL"} break
+        set driver [$net getFirstOutput]
+        set at [mid_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $scene]
+        if {$at + $offset < $sram_target} break
+        set choice $net
+        set levels $level
+    }
+    $input disconnect
+    $input connect $choice
+    puts [format "cts: %s clocked %d levels up its branch, from %.1f ps" $name $levels $now]
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+dict for {name net_name} $sram_clocks {
+    puts [format "cts: %s clock at %.1f ps against the earliest top register at %.1f ps" $name \
+        [mid_arrival [get_pins $name/clk] $scene] $earliest]
+}
+
 check_placement
 save_stage 4_4_tree
 
@@ -342,7 +402,8 @@ report_hold_classes tree $hold_margin_ps $reports/4_cts_hold.classes
 save_hold_endpoints $reports/4_cts_hold.endpoints
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+report_hold_classes setup $hold_margin_ps $reports/4_cts_hold.classes
+repair_hold $hold_margin_ps
 detailed_placement
 global_route -end_incremental
 check_placement

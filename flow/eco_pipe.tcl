@@ -4,6 +4,9 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open.tcl
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
 
 set block [ord::get_db_block]
 set reports $out_dir/reports
@@ -48,8 +51,8 @@ global_route -start_incremental
 # Only ends that miss are repaired, a few cells at a time, so that the
 # patch stays small.
 repair_design
-repair_timing -setup -setup_margin [expr {$setup_margin_ps / 2.0}] -few_cells
-repair_timing -hold -hold_margin [expr {$hold_margin_ps / 2.0}] -hold_missed_only
+repair_setup_few [expr {$setup_margin_ps / 2.0}]
+repair_hold [expr {$hold_margin_ps / 2.0}]
 
 # Only new and resized cells may move, so that the rest of the routing stays.
 set kept {}
@@ -97,7 +100,7 @@ check_placement
 
 set drc_report $reports/6_eco_drc.rpt
 file delete $drc_report
-detailed_route -check_only -output_drc $drc_report
+check_routes $drc_report
 set handle [open $drc_report]
 set violations [llength [regexp -all -inline -line {violation type} [read $handle]]]
 close $handle

@@ -4,6 +4,9 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open.tcl
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
 
 set block [ord::get_db_block]
 set reports $out_dir/reports
@@ -47,7 +50,7 @@ report_hold_classes global $hold_margin_ps $reports/5_route_hold.classes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -67,7 +70,8 @@ if {$antenna_nets > 0} {
 # Detailed route
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+set drc_report $reports/5_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_end_iter 64 -verbose 1
 
 # -----------------------------------------------------------------------------
@@ -76,8 +80,7 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_s
 
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners "route: extracted"
-repair_routed_timing -extract_args [list -ext_model_file $rules] \
-    -setup_margin [expr {$setup_margin_ps / 2.0}] -hold_margin [expr {$hold_margin_ps / 2.0}]
+repair_routed $rules [expr {$setup_margin_ps / 2.0}] [expr {$hold_margin_ps / 2.0}] $drc_report
 report_corners "route: extracted, repaired"
 
 # -----------------------------------------------------------------------------
@@ -85,15 +88,14 @@ report_corners "route: extracted, repaired"
 # -----------------------------------------------------------------------------
 
 # The router's report names one violation a line under "violation type".
-set drc_report $reports/5_route_drc.rpt
 file delete $drc_report
-detailed_route -check_only -output_drc $drc_report
+check_routes $drc_report
 if {![file exists $drc_report]} {
     error "route: the router wrote no violation report"
 }
 set violations [llength [regexp -all -inline -line {violation type} [read_file $drc_report]]]
 set antenna_nets [check_antennas]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 puts "route: $violations router violations, $antenna_nets antenna nets, $wiring_faults wiring faults"
 check_placement
 

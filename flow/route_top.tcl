@@ -43,7 +43,7 @@ report_hold_classes global $hold_margin_ps $reports/5_route_hold.classes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

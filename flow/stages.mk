@@ -32,7 +32,7 @@ PICTURE_BLOCKS   = $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe.l
 PARTITION_CHAINS = $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe_scan_chains.txt)
 
 STAGE_ENV = PARTITION_VIEWS=$(PARTITION_VIEWS) LEVEL=$(LEVEL) FLOW_DIR=flow OUT_DIR=$(OUT_DIR) KIT_DIR=$(KIT_DIR) \
-            PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS)
+            PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 # $(call sum,FILES) stands for FILES in a rule's inputs by sum files that are
 # rewritten only when a file's content changes, so a stage is redone when its
@@ -106,10 +106,10 @@ FINAL_GDS_LEFS  = $(KIT_TECH_LEF) $(shell cat $(KIT_DIR)/cells_lef.txt) $(MACRO_
 FINAL_GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/*.gds)
 
 $(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb $(call sum,flow/cts.tcl) $(call sum,flow/clock_report.tcl) $(call sum,flow/modes.tcl) \
-                      $(call sum,flow/scan_order.tcl) $(call sum,flow/hold_classes.tcl) $(call sum,$(wildcard constraints/$(LEVEL)_*.sdc))
+                      $(call sum,flow/scan_order.tcl) $(call sum,flow/hold_classes.tcl) $(call sum,$(PNR_HOOKS)) $(call sum,$(wildcard constraints/$(LEVEL)_*.sdc))
 	$(call run_stage,cts.tcl,$<,4_cts,LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route.tcl) $(call sum,flow/modes.tcl) $(call sum,flow/hold_classes.tcl)
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route.tcl) $(call sum,flow/modes.tcl) $(call sum,flow/hold_classes.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,route.tcl,$<,5_route,LIB_CORNERS="$(REPAIR_CORNERS)")
 
 $(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(OUT_DIR)/5_route.odb $(call sum,flow/final.tcl) $(call sum,flow/clock_report.tcl) \
@@ -175,7 +175,7 @@ $(OUT_DIR)/4_3_trunk.odb: $(OUT_DIR)/4_2_threshold.odb $(call sum,flow/clock_tru
 	$(call run_stage,clock_trunk_top.tcl,$<,4_3_trunk,$(TOP_HOOKS))
 
 $(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb $(call sum,flow/cts_top.tcl) $(call sum,flow/clock_report_top.tcl) $(TOP_VIEWS) \
-                      $(call sum,flow/scan_order.tcl) $(call sum,flow/hold_classes.tcl)
+                      $(call sum,flow/scan_order.tcl) $(call sum,flow/hold_classes.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,cts_top.tcl,$<,4_cts,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
 
 $(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route_top.tcl) $(call sum,$(PNR_HOOKS)) $(call sum,flow/hold_classes.tcl)

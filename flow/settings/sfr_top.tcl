@@ -144,6 +144,8 @@ set latency_rounds           4
 set latency_buffers_max      8
 set partition_buffer_drop_um 2.0
 set partition_offset_ps      14.0
+set sram_clock_levels        12
+set sram_clock_lead_ps       10
 
 # -----------------------------------------------------------------------------
 # Repair
