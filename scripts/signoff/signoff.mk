@@ -7,6 +7,7 @@ SIGNOFF_WORK    ?= $(BUILD_DIR)/checks
 SIGNOFF_STAGE   ?= 6_final
 SIGNOFF_OUT     ?= $(BUILD_DIR)/signoff
 SIGNOFF_JOBS    ?= 4
+SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS ?= 2
 SIGNOFF_TIMEOUT ?= 3600
 SIGNOFF_SCRIPTS := scripts/signoff
@@ -227,7 +228,7 @@ signoff:
 	done
 	@for level in $(LEVELS); do \
 	    echo "=== sign-off of $$level"; \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	        > $(SIGNOFF_LOGS)/signoff_$$level.log 2>&1 || true; \
 	    tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log; \
 	done
