@@ -61,7 +61,7 @@ proc mid_arrival {pin scene} {
 # scene
 proc partition_latencies {scene} {
     global partition_master partition_clock
-    set lib_corner [expr {[llength [sta::scenes]] == 1 ? $::corner : $scene}]
+    set lib_corner [expr {[llength [sta::scenes]] == 1 ? $::corner : [lindex [split $scene _] 0]}]
     set file $::env(PARTITION_VIEWS)/${partition_master}_$lib_corner.lib
     set earliest [liberty_table $file $partition_clock min_clock_tree_path]
     set latest [liberty_table $file $partition_clock max_clock_tree_path]

@@ -163,8 +163,8 @@ detailed_placement
 # -----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/modes.tcl
+read_modes
 
 # Latencies are measured on global routes, since estimates from the
 # placement price the trunk's wide wires on M6 and M7 as narrow ones, which

@@ -17,6 +17,9 @@ proc read_modes {} {
         foreach master $macro_masters {
             lappend libs $platform/lib/NLDM/$master.lib
         }
+        if {[info exists ::partition_master]} {
+            lappend libs $::env(PARTITION_VIEWS)/${::partition_master}_$lib_corner.lib
+        }
         define_scene ${lib_corner}_shift -mode shift -liberty $libs
     }
     set_mode func

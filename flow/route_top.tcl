@@ -8,7 +8,8 @@ source $::env(FLOW_DIR)/open.tcl
 set block [ord::get_db_block]
 set reports $out_dir/reports
 set rules $platform/rcx_patterns.rules
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/modes.tcl
+read_modes
 
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)

@@ -44,16 +44,28 @@ for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
 }
 set pitch [expr {round(sqrt(double($free) / $spare_clusters) * $step)}]
 
-# Cluster sites on a grid of that pitch, centred in the core
-set sites {}
-set x0 [expr {[$core xMin] + (([$core dx] % $pitch) + $pitch) / 2}]
-set y0 [expr {[$core yMin] + (([$core dy] % $pitch) + $pitch) / 2}]
-for {set y $y0} {$y < [$core yMax]} {incr y $pitch} {
-    for {set x $x0} {$x < [$core xMax]} {incr x $pitch} {
-        if {![in_macro $x $y]} {
-            lappend sites [list $x $y]
+# Cluster sites on a grid of that pitch, centred in the core. Where the
+# macros take too many sites, as between the top's partitions, the pitch
+# shrinks until the grid holds the clusters asked for.
+proc grid_sites {pitch} {
+    global core
+    set sites {}
+    set x0 [expr {[$core xMin] + (([$core dx] % $pitch) + $pitch) / 2}]
+    set y0 [expr {[$core yMin] + (([$core dy] % $pitch) + $pitch) / 2}]
+    for {set y $y0} {$y < [$core yMax]} {incr y $pitch} {
+        for {set x $x0} {$x < [$core xMax]} {incr x $pitch} {
+            if {![in_macro $x $y]} {
+                lappend sites [list $x $y]
+            }
         }
     }
+    return $sites
+}
+
+set sites [grid_sites $pitch]
+while {[llength $sites] < $spare_clusters} {
+    set pitch [expr {round($pitch * 0.95)}]
+    set sites [grid_sites $pitch]
 }
 
 # Clusters

@@ -174,11 +174,11 @@ $(OUT_DIR)/4_2_threshold.odb: $(OUT_DIR)/4_1_ports.odb $(call sum,flow/threshold
 $(OUT_DIR)/4_3_trunk.odb: $(OUT_DIR)/4_2_threshold.odb $(call sum,flow/clock_trunk_top.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,clock_trunk_top.tcl,$<,4_3_trunk,$(TOP_HOOKS))
 
-$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb $(call sum,flow/cts_top.tcl) $(call sum,flow/clock_report_top.tcl) $(TOP_VIEWS) \
+$(OUT_DIR)/4_cts.odb: $(OUT_DIR)/4_3_trunk.odb $(call sum,flow/cts_top.tcl) $(call sum,flow/clock_report_top.tcl) $(call sum,flow/modes.tcl) $(TOP_VIEWS) \
                       $(call sum,flow/scan_order.tcl) $(call sum,flow/hold_classes.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,cts_top.tcl,$<,4_cts,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
 
-$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route_top.tcl) $(call sum,$(PNR_HOOKS)) $(call sum,flow/hold_classes.tcl)
+$(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route_top.tcl) $(call sum,$(PNR_HOOKS)) $(call sum,flow/hold_classes.tcl) $(call sum,flow/modes.tcl)
 	$(call run_stage,route_top.tcl,$<,5_route,$(TOP_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)")
 
 # One recipe writes all four, so the GDS and the views see a new DEF as soon

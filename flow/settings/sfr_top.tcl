@@ -153,7 +153,7 @@ set sram_clock_lead_ps       10
 
 set slew_margin_pct          10
 set setup_margin_ps          10
-set hold_margin_ps           5
+set hold_margin_ps           15
 
 # -----------------------------------------------------------------------------
 # Routing and fill
@@ -167,7 +167,7 @@ set fill_masters             {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7
 # Spare cells
 # -----------------------------------------------------------------------------
 
-set spare_clusters           36
+set spare_clusters           48
 set spare_cluster            {INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 DFFHQNx1_ASAP7_75t_R 1}
 set spare_tie                TIELOx1_ASAP7_75t_R
 set spare_clock              clk
