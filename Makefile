@@ -368,6 +368,7 @@ test-eq: $(KIT_FILES)
 -include scripts/signoff/signoff.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include scripts/mutants/mutants.mk
 
 # ------------------------------------------------------------------------------
 # Landing checks
@@ -390,6 +391,7 @@ help:
 	@echo "make check-cells LEVEL=L      approved list and SLVT share at every checkpoint of L"
 	@echo "make test-cells               the cell checks on their bad inputs"
 	@echo "make test-eq                  the equivalence job on a good and a bad netlist"
+	@echo "make prove-mutants            proofs of the surviving mutants listed as equivalent"
 	@echo "make eq LEVEL=L [EQ_NETLIST=F] equivalence of a netlist of L with the RTL"
 	@echo "make ci                       the checks run on every landing"
 	@echo "make final LEVEL=L            layout of L to its final database and GDS"
