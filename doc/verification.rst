@@ -20,13 +20,17 @@ and ends with a verdict line, and it fails on a miss and on any input that it
 cannot read. Each script is seen to fail on a bad input kept in
 ``tests/cases/signoff``.
 
+A mutant of the command's draws that survives the testbenches gets a better
+test. Where it changes no output, it is proved equivalent by ``make
+prove-mutants`` or listed with its reason in section 6.
+
 A miss of one of the project's scripts is listed in ``signoff/pending`` under
 a key without a colon, with its figure and cause, until a run meets it.
 
 2. Runs
 =======
 
-The checks run at three points, listed below.
+The checks run at four points, listed below.
 
 =====================================  =========================================  ==========================
 Run                                    Contents                                   When
@@ -34,17 +38,20 @@ Run                                    Contents                                 
 ``make ci``                            approved cell list and its bad inputs,     every landing
                                        equivalence job on a bad netlist, model
                                        and unit tests, ``signoff --only
-                                       lock,design,bench,mutants`` on each
-                                       level, flow of ``sfr_pipe`` through
-                                       placement with its floorplan check,
-                                       cell checks, equivalence of the placed
-                                       partition, ``signoff --early`` on each
-                                       level
+                                       lock,design,bench,coverage,mutants``
+                                       on each level, flow of ``sfr_pipe``
+                                       through placement with its floorplan
+                                       check, cell checks, equivalence of the
+                                       placed partition, ``signoff --early``
+                                       on each level
 ``make signoff``                       both levels rebuilt to GDS, a whole        outside CI, before a
                                        ``signoff run`` of each level, every       release
                                        script of section 4, and a summary
 ``make test-signoff-scripts``          every script of section 4 on its bad       after a change to the
                                        input                                      scripts
+``make prove-mutants``                 proofs of the mutants that section 6       outside CI, after a
+                                       lists as equivalent, and the refusal of    change to the partition's
+                                       a change that is not                       testbench or draw
 =====================================  =========================================  ==========================
 
 ``make signoff`` calls the flow's ``final`` target of each level, then
@@ -55,6 +62,29 @@ failure, so that one run lists every miss, and ends with the line
 and every script passes. The logs and the summary are kept in
 ``build/checks/logs``. The design is signed off when one such run
 passes.
+
+A release run (``signoff run --release``) runs every check and refuses
+``--only``. For the function checks its bars are those of any other run,
+except that an extra testbench does not count. Between releases these bars
+are therefore judged by ``--only lock,design,bench,coverage,mutants`` on a
+copy of each configuration without its ``[[extra_bench]]`` entries, and
+with ``signoff/pending`` empty. The runs of commit dff0722 in the default
+draw gave the figures below, with ``sfr_top_tb`` as the only testbench
+counted at both levels.
+
+==========  ========  ========  ===============  ===============  =========================================
+Level       Lines     Branches  Mutants, all     Mutants,         Survivors
+                                                 control
+==========  ========  ========  ===============  ===============  =========================================
+sfr_pipe    100%      100%      29 of 30         19 of 20         ``hash_q[20]``, ``key_cycle``
+sfr_top     100%      100%      28 of 30         19 of 20         ``EXPORTED`` and ``HELD_UPDATES`` high
+                                                                  bits, ``parity_q``
+==========  ========  ========  ===============  ===============  =========================================
+
+Both levels meet the bars. The lines and branches are 321 and 172 in the
+partition and 909 and 456 at the top, where two branch points of the flow
+engine are excluded in the configuration, because way 0 is always the first
+match tried.
 
 3. Sign-off command
 ===================
@@ -239,6 +269,28 @@ The IR drops of the two levels are added rail by rail where the reports give
 a drop for each rail. Where they do not, the worst rail of each level is
 added, which can only overstate the sum.
 
+Each mutant proof of ``make prove-mutants`` applies the mutant's patch from
+``tests/cases/mutants`` to a copy of the one module that it changes, renames
+the copy and sets it beside the unchanged module in a harness of the same
+folder. The harness holds the real input register (``sfr_desc_in``), both
+modules, and the reset register and stage enables written as in
+``sfr_pipe``. It asserts that the two modules agree in the cycles in which
+``sfr_pipe`` reads them, as listed below.
+
+================  =================================================================
+Module            Outputs compared
+================  =================================================================
+sfr_key_select    epoch parity in every cycle, key in cycle 2, parity, length and
+                  key in cycle 3
+sfr_hash          bits 9:0 in every cycle, all 32 bits in cycle 9
+================  =================================================================
+
+The descriptor port, the profiles and the hash's key and base are free
+inputs, and the reset is held for the first three cycles. Every register
+starts at zero, as in the command's own proofs, and logic that is the same
+in both modules is merged before a k-induction proof of depth 16 with Yices.
+The three proofs and the refused change take about 6 s together.
+
 6. Limits of the checks
 =======================
 
@@ -255,9 +307,10 @@ The following are not checked by any run.
 * The flat timing and clock figures rest on the flow's extraction, not on
   the command's, and on typical-only SRAM views.
 
-The mutants below survive the testbenches of commit 9fc7573 in the
-command's default draw or in ``--seed 2``. Each stays listed with its
-reason, and the design and the draw are left as they are.
+The mutants below survive the testbenches in the command's default draw
+(runs of commit dff0722) or in ``--seed 2`` (runs of commit 9fc7573). Each
+stays listed with its reason, and the design and the draw are left as they
+are.
 
 ==========  ===============================================  ===============================================
 Level       Mutant                                           Reason
@@ -265,21 +318,24 @@ Level       Mutant                                           Reason
 sfr_top     ``EXPORTED`` counter, high bit 11 stuck at 0     needs 2^27 exported records, beyond any run
 sfr_top     ``HELD_UPDATES`` counter, high bit 14 stuck at   needs 2^30 held updates, beyond any run
             0
-sfr_top     ``parity_q`` of key select inverted              equivalent: the register holds by its inverted
-                                                             output and is read only after two inversions,
-                                                             since no descriptor is taken on two edges in a
-                                                             row
+sfr_top     ``parity_q`` of key select inverted              proved equivalent: the register holds by its
+                                                             inverted output and is read only after two
+                                                             inversions, since no descriptor is taken on two
+                                                             edges in a row
 sfr_top     ``held_above`` in the export (second draw)       equivalent: the changed value is used only from
                                                              slot 66 up, where it is already 0
 sfr_top     bridge ``hold_q`` loaded every cycle (second     equivalent: the response data changes without a
             draw)                                            request only at the core's reset, and the
                                                              request is served again before an acknowledge
                                                              samples it
-sfr_pipe    ``key_cycle`` inverted for ``length_q``          equivalent: the length loads one cycle later
-                                                             from an input register that has not changed
-sfr_pipe    row-0 ``hash_q[20]`` inverted                    equivalent: the bit differs only in the cycle in
-                                                             which the row reads bits 9:0, and is right again
-                                                             when the next stage samples it
+sfr_pipe    ``key_cycle`` inverted for ``length_q``          proved equivalent: the length loads one cycle
+                                                             later from an input register that has not
+                                                             changed
+sfr_pipe    row-0 ``hash_q[20]`` inverted                    proved equivalent: the register holds by its
+                                                             inverted output, so the bit is wrong in the
+                                                             cycle after each load, when the row reads bits
+                                                             9:0 alone, and right in the next, when the
+                                                             row-0 hash line samples it
 sfr_pipe    row-1 ``c7[5]`` inverted (second draw)           equivalent: the same swap of row 1's words at
                                                              every access leaves counts and collisions alike
 sfr_pipe    ``dropped_count_q[19]`` (second draw)            needs 2^19 dropped descriptors
@@ -296,8 +352,36 @@ heap (``epochs``), the zero-u flag's stage enable and a receiver's rank bit
 ``tests/cases/bench`` that fails its run. The receiver test drives pipe 1
 and rank bit 3 only.
 
-The equivalences of ``parity_q``, ``key_cycle`` and ``hash_q[20]`` were
-shown by k-induction proofs on small harnesses that are not kept in the
-repository. The proof of the hash bit took the hash's output as a free
-input, since the whole hash did not finish in ten minutes. The ``c7[5]``,
-``held_above`` and ``hold_q`` cases rest on reasoning alone.
+The equivalences of ``parity_q``, ``key_cycle`` and ``hash_q[20]`` are proved
+by ``make prove-mutants`` (section 5), which passed on commit 6b399b9. The
+same target fails on ``hash_q20_load_inverted.patch``, a change that inverts
+the hash bit where it is loaded and so reaches the candidate port. It is
+refused by a counterexample from reset at step 13. The proofs hold under the
+following limits.
+
+* Only the outputs of the changed module are compared, and only in the
+  cycles in which ``sfr_pipe`` reads them. The proof rests on the harness's
+  copy of the stage enables matching ``sfr_pipe``.
+* The ``hash_q`` patch inverts bit 20 in all four rows, where the draw
+  changed row 0 alone. Rows 1 to 3 read bits 9:0 of their hash only.
+* Both modules start from zeros, as in the command's own proofs. A start
+  from other values is not covered.
+
+A proof that takes an internal signal as a free input, as the earlier and
+unkept proof of the hash bit did with the hash's output, shows that the
+logic after the cut gives the same outputs for every sequence of values at
+the cut, and so for the values that the real logic gives. It shows nothing
+about the logic before the cut. It also holds only under what the harness
+assumes or drives at its other inputs, such as stage enables two cycles
+apart. The present proofs cut nothing inside a module: the hash logic that
+both copies share is merged, and its key and base are free inputs of the
+harness.
+
+The project's equivalence job was tried first, on a synthesized copy of the
+partition with the ``key_cycle`` change against the RTL. It gave no answer
+(exit 2) after 500 s, again after 300 s with the reset named, and after
+240 s with unreset registers chosen after the reset, so it proves none of
+the three.
+
+The ``c7[5]``, ``held_above`` and ``hold_q`` cases rest on reasoning
+alone.
