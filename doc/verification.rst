@@ -89,8 +89,8 @@ match tried.
 The partition's own testbench (``tb/sfr_pipe_tb.sv``) was also tried as
 the partition's named testbench, with its two runs, in the runs of commit
 d0ee9ac. It met the bars with 27 of 30 and 16 of 20 mutants and 99.4% of
-lines and 98.8% of branches, and missed four profile-register mutants and a
-counter saturation bit that the top's testbench catches. The top's
+lines and 98.8% of branches, and missed four profile-register mutants and
+bit 29 of a row's lane sum, which the top's testbench catches. The top's
 testbench therefore stays the named testbench of the partition, and the
 partition's own stays an extra testbench for its checks of hash bits 31:16.
 
