@@ -195,12 +195,41 @@ package.
 8. Spare cells
 ==============
 
-.. Spare cells: to be completed when the layouts with spare cells are
-   signed off.
+Both levels carry clusters of spare cells from the approved list for
+functional ECOs. They are placed after global placement on a square grid
+over the free core, 3 um clear of every macro and partition, and legalized
+with the logic. Each cluster holds the cells below. All gate and flip-flop
+data inputs of a cluster are tied low by its own TIELO cell, and the
+flip-flop is clocked by ``clk`` through the clock tree, so that an ECO finds
+a clocked register nearby. The gates and ties are fixed against repair. The
+flip-flops are not, because the tree builder stops on a fixed sink.
 
-Spare cells are being added to both levels. This section will give their
-number, kinds, places and tie-offs once a layout with them is signed off.
-The layouts of this package hold none.
+==============================  =========  ==========================
+Cell                            In a       Instance names
+                                cluster
+==============================  =========  ==========================
+``INVx2_ASAP7_75t_R``           2          ``spare_K_inv_0``, ``_1``
+``NAND2x1_ASAP7_75t_R``         2          ``spare_K_nand2_0``, ``_1``
+``NOR2x1_ASAP7_75t_R``          2          ``spare_K_nor2_0``, ``_1``
+``DFFHQNx1_ASAP7_75t_R``        1          ``spare_K_dffhqn_0``
+``TIELOx1_ASAP7_75t_R``         1          ``spare_K_tie`` (net ``spare_K_low``)
+==============================  =========  ==========================
+
+The clusters of each level are given below. They are about 1% of each
+level's cells and count in the partition's utilization after placement.
+
+==============  ========  =========  ===============
+Level           Clusters  Pitch      Spare cells
+                                     (ties aside)
+==============  ========  =========  ===============
+``sfr_pipe``    52        13.4 um    364
+``sfr_top``     52        21.5 um    364
+==============  ========  =========  ===============
+
+The spare flip-flops have no reset and no scan, and their outputs are left
+open. The sign-off command's structure and equivalence checks pass with them
+in place, and the cell checks count them as approved cells. The ECO document
+describes how a change is wired onto them.
 
 9. Estimates
 ============
