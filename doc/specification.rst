@@ -651,7 +651,9 @@ Port                                             Dir    Width           Edge
 The scan chains are planned as eight core chains, each through the four
 partitions in order and then the top's own core flip-flops, and chain 8 for
 the register-clock flip-flops. The scan ports are declared in the RTL of both
-levels and the chains are stitched in the layout. The RTL writes enabled
+levels and the chains are stitched in the layout, by location after the
+first placement and again after the clock tree, leaf by leaf, so that
+neighbours in a chain share their clock path. The RTL writes enabled
 registers as plain enable registers, and synthesis infers the clock gates on
 the kit's integrated clock gate cell, at most 32 register bits behind each.
 The layout's scan step connects the test enable of every gate to
@@ -759,7 +761,9 @@ The partition trees are built with a latency target. Every group of top
 sinks (the strip registers, the bridge's core side and the east column) gets
 a latency target equal to the partition's measured insertion, because a
 short top tree beside the partitions would alone exceed the skew cap. SRAM
-clock pins are on the register tree. Insertion delay and skew are measured
+clock pins are on the register tree, at the latest level from which their
+clock comes no more than 10 ps before the earliest register of their level,
+which takes part of the SRAMs' 50 ps hold time off the data paths. Insertion delay and skew are measured
 flat over both levels, at the slow and fast corners, by the project's own
 script.
 
