@@ -294,3 +294,13 @@ test-signoff-scripts: $(KIT_FILES)
 	$(call expect_failure,ir,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py \
 	    --partition $(SIGNOFF_CASES)/ir_partition_report.json --top $(SIGNOFF_CASES)/ir_top_report.json); \
 	exit $$status
+
+# Worst setup and hold path of each level and mode from the last sign-off
+# run, for the run record (PATHS_LABEL names the commit and run).
+PATHS_LABEL ?= the last sign-off run
+PATHS_OUT   ?= runs/sfr_release_paths.txt
+
+.PHONY: signoff-paths
+signoff-paths:
+	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/path_excerpts.py $(foreach level,$(LEVELS),--run $(level):$(SIGNOFF_OUT)/$(level)) \
+	    --label "$(PATHS_LABEL)" --out $(PATHS_OUT)
