@@ -213,10 +213,10 @@ Entry                           Command                     Planted fault
                                                             bypasses its flip-flop at position 401
 ``unreset_answer_pipeline``     ``make signoff-xcheck``     ``sfr_pipe_unreset.sv`` in place of the
                                                             partition's RTL
-``slow_partition_path``         ``make signoff-timing``,    the data net at the end of the partition's worst
-                                functional runs             setup path in the flow's report, with 50 times
-                                                            its resistance and capacitance in the
-                                                            partition's SPEF
+``slow_partition_path``         ``make signoff-timing``,    every data net of the partition's worst setup
+                                functional runs             path in the flow's report, with 5 times its
+                                                            resistance and capacitance in the partition's
+                                                            SPEF
 ``slow_partition_clock``        ``make signoff-timing``,    the clock net into ``u_pipe3`` with 50 times its
                                 functional runs             resistance and capacitance in the top's SPEF
 ``wide_partition_channel``      ``make signoff-floorplan``  ``u_pipe2`` moved 5 um east in the top's final

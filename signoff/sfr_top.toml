@@ -188,11 +188,11 @@ command = "make signoff-timing FLAT_RUNS='func:slow func:fast' SIGNOFF_THREADS=1
 says    = "CLOCK_TREE FAIL insertion"
 needs   = ["build/sfr_pipe/6_final.odb", "build/sfr_top/6_final.odb", "build/sfr_pipe/6_final.spef", "build/sfr_top/6_final.spef"]
 
-# The data net at the end of the partition's worst setup path, as slow in
+# Every data net of the partition's worst setup path, five times slower in
 # every copy
 [[fault]]
 name    = "slow_partition_path"
-build   = "python3 tests/cases/faults/slow_net.py build/sfr_pipe/6_final.spef --worst-path build/sfr_pipe/reports/6_final_setup_slow.rpt --factor 50"
+build   = "python3 tests/cases/faults/slow_net.py build/sfr_pipe/6_final.spef --worst-path build/sfr_pipe/reports/6_final_setup_slow.rpt --whole-path --factor 5"
 command = "make signoff-timing FLAT_RUNS='func:slow func:fast' SIGNOFF_THREADS=1"
 says    = "FLAT_TIMING FAIL setup in func at slow"
 needs   = ["build/sfr_pipe/6_final.odb", "build/sfr_top/6_final.odb", "build/sfr_pipe/6_final.spef", "build/sfr_top/6_final.spef"]

@@ -13,8 +13,8 @@ def scaled(value, factor):
     return f"{float(value) * factor:.6g}"
 
 
-def worst_endpoint(report):
-    """Instance and pin of the first path's data arrival in a path report."""
+def path_pins(report):
+    """Instance and pin of every point of the first path's data, after the launch clock."""
     pins = []
     for line in pathlib.Path(report).read_text().splitlines():
         if line.strip().endswith("data arrival time"):
@@ -24,7 +24,8 @@ def worst_endpoint(report):
             pins.append(match.groups())
     if not pins:
         sys.exit(f"slow_net: no path in {report}")
-    return pins[-1]
+    launch = next((k for k, (_, pin) in enumerate(pins) if pin == "CLK"), -1)
+    return pins[launch + 1:]
 
 
 def main():
@@ -33,11 +34,17 @@ def main():
     parser.add_argument("--instance")
     parser.add_argument("--pin")
     parser.add_argument("--worst-path", help="path report whose first endpoint gives instance and pin")
+    parser.add_argument("--whole-path", action="store_true",
+                        help="with --worst-path, every data net of that path")
     parser.add_argument("--factor", type=float, required=True, help="applied to every resistance and capacitance")
     args = parser.parse_args()
     if args.worst_path:
-        args.instance, args.pin = worst_endpoint(args.worst_path)
-    elif not (args.instance and args.pin):
+        targets = path_pins(args.worst_path)
+        if not args.whole_path:
+            targets = targets[-1:]
+    elif args.instance and args.pin:
+        targets = [(args.instance, args.pin)]
+    else:
         sys.exit("slow_net: give --instance and --pin, or --worst-path")
 
     path = pathlib.Path(args.spef)
@@ -49,36 +56,38 @@ def main():
             names[match.group(2).replace("\\", "")] = match.group(1)
         elif line.startswith("*D_NET"):
             break
-    if args.instance not in names:
-        sys.exit(f"slow_net: {args.instance} is not in the name map of {path}")
-    sink = f"{names[args.instance]}:{args.pin}"
 
-    # Nets as (first line, last line), and the one whose connections hold the pin
+    # Nets as (first line, last line), and those whose connections hold a pin
+    sinks = set()
+    for instance, pin in targets:
+        if instance not in names:
+            sys.exit(f"slow_net: {instance} is not in the name map of {path}")
+        sinks.add(f"{names[instance]}:{pin}")
+    found = []
     start = None
-    found = None
     for number, line in enumerate(lines):
         if line.startswith("*D_NET"):
             start = number
         elif line.startswith("*END") and start is not None:
-            if any(re.match(rf"^\*I\s+{re.escape(sink)}\s", entry) for entry in lines[start:number]):
-                found = (start, number)
-                break
+            if any(entry.startswith("*I ") and entry.split()[1] in sinks for entry in lines[start:number]):
+                found.append((start, number))
             start = None
     if not found:
-        sys.exit(f"slow_net: no net reaches {args.instance}/{args.pin} in {path}")
+        sys.exit(f"slow_net: no net reaches {targets[-1][0]}/{targets[-1][1]} in {path}")
 
-    section = None
-    for number in range(*found):
-        words = lines[number].split()
-        if words[0] == "*D_NET":
-            lines[number] = f"*D_NET {words[1]} {scaled(words[2], args.factor)}\n"
-        elif words[0] in ("*CONN", "*CAP", "*RES"):
-            section = words[0]
-        elif section in ("*CAP", "*RES") and len(words) in (3, 4):
-            lines[number] = " ".join(words[:-1] + [scaled(words[-1], args.factor)]) + "\n"
+    for first, last in found:
+        section = None
+        for number in range(first, last):
+            words = lines[number].split()
+            if words[0] == "*D_NET":
+                lines[number] = f"*D_NET {words[1]} {scaled(words[2], args.factor)}\n"
+            elif words[0] in ("*CONN", "*CAP", "*RES"):
+                section = words[0]
+            elif section in ("*CAP", "*RES") and len(words) in (3, 4):
+                lines[number] = " ".join(words[:-1] + [scaled(words[-1], args.factor)]) + "\n"
 
     path.write_text("".join(lines))
-    print(f"slow_net: net {lines[found[0]].split()[1]} into {args.instance}/{args.pin} "
+    print(f"slow_net: {len(found)} nets of {targets[-1][0]}/{targets[-1][1]}'s path "
           f"scaled by {args.factor:g} in {path}")
 
 
