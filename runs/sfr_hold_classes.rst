@@ -131,11 +131,20 @@ delay chains were not moved up to the taps.
 4. Figures after the change
 ===========================
 
-Partition, flow figures of the working tree before the clean run: setup
-+28.4 ps and hold +6.4 ps (sign-off command, ``--only`` slack on the new
-partition). Flat timing over both levels: setup +18.5 ps, hold +7.7 ps in
-both modes, insertion 573.4 ps and skew 66.7 ps at SS (56.9 ps over the
-flip-flops), 386.4 ps and 54.4 ps at FF, against 568.9 and 68.3 ps at SS in
-9836078. The whole sign-off run of these layouts, with the routed
-utilization of the partition and the power at the workload, is recorded in
-``runs/sfr_release.rst``.
+The clean-checkout ``make signoff`` of commit 38062b5 (runs pipe-013 and
+top-012) measured the figures below. The release run of the same layouts
+is recorded in ``runs/sfr_release.rst``.
+
+============================================  =====================  =====================
+Figure                                        9836078                38062b5
+============================================  =====================  =====================
+Hold slack, sfr_pipe / sfr_top / flat         +9.0 / +9.9 / +9.7 ps  +6.4 / +6.7 / +7.7 ps
+Partition utilization, placed / routed        54.29% / 59.72%        54.71% / 59.00%
+Power at the workload, sfr_pipe / sfr_top     33.39 / 160.62 mW      33.51 / 161.01 mW
+Flat insertion and skew at SS                 568.9 / 68.3 ps        573.4 / 66.7 ps
+Flat insertion and skew at FF                 384.2 / 55.3 ps        386.4 / 54.4 ps
+============================================  =====================  =====================
+
+The partition's placed figure includes its 364 spare cells. Its routed
+figure fell although the spares were added, because hold repair took 1,586
+fewer buffers. Power hardly moves, since the SRAMs draw most of it.
