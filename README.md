@@ -11,50 +11,53 @@ cells and 20 SRAM macros.
 
 ![Routed partition](doc/images/sfr_pipe_routed.png)
 
-The picture shows the routed `sfr_pipe` of run pipe-012 (the same layout as
-pipe-011): the four sketch
+The picture shows the routed `sfr_pipe` of run pipe-013: the four sketch
 SRAMs face two logic channels, with the descriptor pins on the north edge and
 the candidate and control pins on the south edge. It is drawn by
-`flow/picture.tcl`. The routed top of run top-011 is in
+`flow/picture.tcl`. The routed top of run top-012 is in
 `doc/images/sfr_top_routed.png`.
 
 The RTL is frozen at commit 4d9baa6 (design specification, section 8.3).
 
+## Release 1.0
+
+Release 1.0 is commit ac7a85a. `make signoff SIGNOFF_FLAGS=--release`, run
+from a clean checkout of it, gave SIGNOFF PASS at `sfr_pipe` (30 checks) and at `sfr_top` (31 checks), and every check of the project passed (15 of 15), with nothing pending
+(record `runs/sfr_release.rst`). The release notes are in
+`doc/release_notes.rst`, and `make handoff` builds the package that chip
+integration takes (integration notes, section 1).
+
 ## Targets and measured results
 
-The targets of the specification are listed below against the latest
-measured figure, with the commit and run that produced it. Runs are listed
-in `runs/runs.csv`. Figures that involve the SRAMs rest on their typical-only
-timing and power views and are estimates.
+The targets of the specification are listed below against the measured
+figures of the release layouts, runs pipe-013 and top-012 of commit 38062b5.
+The figures come from its clean-checkout `make signoff` with `--record`
+("record run"), and the release run of ac7a85a times the same databases
+(`runs/sfr_release.rst`). Figures that involve the SRAMs rest on their
+typical-only timing and power views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +35.8 ps; sfr_top +98.6 ps (sign-off); flat over both levels +27.9 ps | ec2f878 and 9836078 `make signoff`: pipe-012, top-011, flat timing |
-| Hold at SS and FF | WNS >= 0 | sfr_pipe +9.0 ps; sfr_top +9.9 ps (sign-off); flat +9.7 ps | as above |
-| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top | ec2f878 and 9836078 `make signoff`: top-011 |
-| Clock insertion from the pin, flat | <= 600 ps | 568.9 ps at SS | ec2f878 and 9836078 `make signoff`: `signoff-timing` |
-| Clock skew over all partitions and the top, flat | <= 100 ps | 68.3 ps at SS with the SRAMs, 56.3 ps over flip-flops | ec2f878 and 9836078 `make signoff`: `signoff-timing` |
-| Partition clock (sign-off) | - | latency 220.6 ps, skew 27.6 ps | ec2f878 and 9836078 `make signoff`: pipe-012 |
-| SLVT share of instances | <= 25% | sfr_pipe 9.5%; sfr_top 6.24% | ec2f878 and 9836078 `make signoff`: `signoff-cells` |
-| Cells off the approved list | none at any checkpoint | none at every checkpoint of both levels | ec2f878 and 9836078 `make signoff`: `signoff-cells` |
-| Partition utilization, after placement | 54% | 54.29% (59.72% routed, not judged); sign-off `utilisation_pct` 74.3% with the SRAMs | ec2f878 and 9836078 `make signoff`: `signoff-floorplan` |
-| Channels between partitions | <= 12 um | 9.99 to 10.04 um | ec2f878 and 9836078 `make signoff`: `signoff-floorplan` |
-| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | ec2f878 and 9836078 `make signoff`: bench `+test=workload` |
-| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | ec2f878 and 9836078 `make signoff`: bench `+test=workload` |
-| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.11%; sfr_top 1.46% (VSS); 1.56% in all | ec2f878 and 9836078 `make signoff`: pipe-012, top-011, `signoff-ir` |
-| Router violations, DRC, LVS | none | none at either level | ec2f878 and 9836078 `make signoff`: pipe-012, top-011 |
-| Scan | chains shift at both levels | 8 of 8 in sfr_pipe, 9 of 9 in sfr_top | ec2f878 and 9836078 `make signoff`: `signoff-scan` |
-| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | ec2f878 and 9836078 `make signoff`: `signoff-xcheck` |
-| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,821 at synthesis; 151,263 over all levels | ec2f878 and 9836078 `make signoff`: sign-off `size` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe and sfr_top, and every check of the project passes | ec2f878 and 9836078 `make signoff` |
-
-The design is signed off: `make signoff`, run from a clean checkout of
-commit ec2f878 and again of commit 9836078, gave SIGNOFF PASS at both levels
-and every check of the project passed (record `runs/sfr_signoff_clean.rst`).
-Later commits changed the testbench alone; their gate-level runs pass, and
-the whole sign-off was not repeated on them. `signoff/pending` is
-empty. Figures through an SRAM rest on its typical-only views and are
-estimates.
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +28.4 ps; sfr_top +43.9 ps (sign-off); flat over both levels +18.5 ps | 38062b5 record run: pipe-013, top-012, `signoff-timing` |
+| Hold at SS and FF | WNS >= 0 | sfr_pipe +6.4 ps; sfr_top +6.7 ps (sign-off); flat +7.7 ps | as above |
+| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top | 38062b5 record run: top-012 |
+| Clock insertion from the pin, flat | <= 600 ps | 573.4 ps at SS, 386.4 ps at FF | 38062b5 record run: `signoff-timing` |
+| Clock skew over all partitions and the top, flat | <= 100 ps | 66.7 ps at SS with the SRAMs (56.9 ps over flip-flops), 54.4 ps at FF | 38062b5 record run: `signoff-timing` |
+| Partition clock (sign-off) | - | latency 227.2 ps, skew 24.8 ps | 38062b5 record run: pipe-013 |
+| SLVT share of instances | <= 25% | sfr_pipe 7.34% final, 13.44% at most at any checkpoint; sfr_top 8.53% | 38062b5 record run: `signoff-cells` |
+| Cells off the approved list | none at any checkpoint | none at any of 54 checkpoint files of both levels | 38062b5 record run: `signoff-cells`; `doc/cell_list_result.rst` |
+| Partition utilization, after placement | 54% | 54.71% with 364 spare cells (59.00% routed, not judged) | 38062b5 record run: `signoff-floorplan` |
+| Channels between partitions | <= 12 um | 9.99 to 10.04 um | 38062b5 record run: `signoff-floorplan` |
+| Outline (die area) | 16,112 um2 partition, 102,350 um2 top | 16,111 and 102,349 um2 | 38062b5 record run: sign-off `goals` |
+| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 38062b5 record run: bench `+test=workload` |
+| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 38062b5 record run: bench `+test=workload` |
+| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.10%; sfr_top 1.47% (VSS); 1.56% in all | 38062b5 record run: pipe-013, top-012, `signoff-ir` |
+| Router violations, DRC, LVS | none | none at either level | 38062b5 record run: pipe-013, top-012 |
+| Scan | chains shift at both levels | 8 of 8 in sfr_pipe, 9 of 9 in sfr_top | 38062b5 record run: `signoff-scan` |
+| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | 38062b5 record run: `signoff-xcheck` |
+| Hold buffers (not a target) | under the router's default cap | sfr_pipe 2,140, sfr_top 1,261 (3,726 and 10,655 before) | 38062b5: `runs/sfr_hold_classes.rst` |
+| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,866 at synthesis; 151,308 over all levels | 38062b5 record run: sign-off `size` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe and sfr_top with `--release`, and every check of the project passes; `signoff/pending` is empty | ac7a85a release run |
 
 ## Use
 
@@ -70,8 +73,11 @@ floorplan and cell checks, the equivalence of the placed netlist with the
 RTL, synthesis of `sfr_top`, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off and
 the project's own checks (`doc/verification.rst`); it runs outside the
-landing checks, and took 79 to 88 minutes with eight cores from a clean
-checkout.
+landing checks, and took 81 minutes with eight cores from a clean checkout.
+`SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command.
+`make handoff` builds the hand-off package of both levels, `make eco` and
+`make eco-spare` run timing and functional ECO rounds (`doc/eco.rst`), and
+`make prove-mutants` reruns the proofs of the mutants listed as equivalent.
 
 ## Tools
 
@@ -90,8 +96,8 @@ version. Pictures use OpenROAD and the GDS merge uses KLayout.
 | `tests/` | unit benches, test inputs written here (`cases/`) and from elsewhere (`fixtures/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | one Tcl script per layout stage, settings by level |
-| `scripts/` | approved cell list, floorplan and sign-off checks of the project |
+| `scripts/` | approved cell list, floorplan and sign-off checks of the project, hand-off generators, mutant proofs |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, verification plan, ECO guide, cell-list result, release notes |
 | `runs/` | run table and records of the runs that decided something |
 | `tools/` | tool command lines, synthesis script, versions |
