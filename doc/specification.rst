@@ -730,8 +730,8 @@ Level           Die (um)                  Die area (um2)  Basis
                                                           east column, section 8.2
 ==============  ========================  ==============  ===================================
 
-The clock tree and hold repair add about 11% to the partition's cell area
-after placement, so the routed partition stands near 60% by the same
+The clock tree and hold repair add about 8% to the partition's cell area
+after placement, so the routed partition stands near 59% by the same
 definition. The outline keeps the placement figure, as the definition above
 states, and the routed figure is reported beside it.
 

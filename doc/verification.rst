@@ -183,7 +183,7 @@ Target and script        Measure                                          Limit 
 
 The utilization is the area of standard cells, taps and buffers (fill and
 decap excluded) over the core area less the SRAMs, measured after placement
-with the scan flip-flops in, as the specification defines it. The routed
+with the scan flip-flops and spare cells in, as the specification defines it. The routed
 partition's figure, which adds the clock tree and the hold buffers, is
 printed beside it and not judged. The report shows the command's
 ``utilisation_pct`` of the routed partition as well, which counts the SRAMs.
