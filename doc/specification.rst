@@ -508,12 +508,12 @@ sfr_top     rank heap           ``fakeram7_128x64``   1 read and 1 write per sif
 The clocks are listed below. Clock names in the constraints equal the port
 names.
 
-===========  ==========  ===========================  ==========  ==========================
-Clock        Port        Functional                   Shift       Domain
-===========  ==========  ===========================  ==========  ==========================
-core         ``clk``     850 MHz (1.176 ns)           100 MHz     all but the register bridge
-register     ``reg_clk`` 100 MHz, asynchronous        100 MHz     register bridge
-===========  ==========  ===========================  ==========  ==========================
+===========  ===========  ===========================  ==========  ===========================
+Clock        Port         Functional                   Shift       Domain
+===========  ===========  ===========================  ==========  ===========================
+core         ``clk``      850 MHz (1.176 ns)           100 MHz     all but the register bridge
+register     ``reg_clk``  100 MHz, asynchronous        100 MHz     register bridge
+===========  ===========  ===========================  ==========  ===========================
 
 The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are held at 1, both clocks run at 100 MHz, and chains never
@@ -559,28 +559,28 @@ Addresses are word addresses on ``csr_addr``. Reads of unlisted addresses
 return zero and writes to them are ignored. Every access is acknowledged. The
 top's registers are listed below.
 
-==========  ================  ====  ============  =========================================
-Address     Name              Type  Reset         Contents
-==========  ================  ====  ============  =========================================
-0x0000      ``ID``            RO    0x5F520100    identification
-0x0002      ``EPOCH_LENGTH``  RW    0x00100000    epoch length in cycles, written values
-                                                  below 1,024 are stored as 1,024
-0x0003      ``EPOCH_TIME``    RO    0             epoch timer
-0x0004      ``STATUS``        RO    0             bit 0 epoch parity, bit 1 heap
-                                                  initialising, bit 2 export active, bit 3
-                                                  insert busy, bits 16:8 held flows
-0x0005      ``EPOCH_COUNT``   RO    0             completed epochs
-0x0010      ``CAND_RECEIVED`` RO    0             candidates taken by the flow engine
-0x0011      ``CAND_STALE``    RO    0             candidates of the previous epoch
-0x0012      ``HELD_UPDATES``  RO    0             held flows updated
-0x0013      ``HELD_DISCARDED``RO    0             held updates on a slot being inserted
-0x0014      ``INSERTS``       RO    0             new flows inserted
-0x0015      ``DROP_RANK``     RO    0             new flows with rank not below the root
-0x0016      ``DROP_BUSY``     RO    0             new flows met by an insert in progress
-0x0017      ``DROP_FULL``     RO    0             new flows with no free way or entry
-0x0018      ``OVERFLOW_USED`` RO    0             valid overflow entries
-0x0019      ``EXPORTED``      RO    0             records exported
-==========  ================  ====  ============  =========================================
+==========  ==================  ====  ============  =========================================
+Address     Name                Type  Reset         Contents
+==========  ==================  ====  ============  =========================================
+0x0000      ``ID``              RO    0x5F520100    identification
+0x0002      ``EPOCH_LENGTH``    RW    0x00100000    epoch length in cycles, written values
+                                                    below 1,024 are stored as 1,024
+0x0003      ``EPOCH_TIME``      RO    0             epoch timer
+0x0004      ``STATUS``          RO    0             bit 0 epoch parity, bit 1 heap
+                                                    initialising, bit 2 export active, bit 3
+                                                    insert busy, bits 16:8 held flows
+0x0005      ``EPOCH_COUNT``     RO    0             completed epochs
+0x0010      ``CAND_RECEIVED``   RO    0             candidates taken by the flow engine
+0x0011      ``CAND_STALE``      RO    0             candidates of the previous epoch
+0x0012      ``HELD_UPDATES``    RO    0             held flows updated
+0x0013      ``HELD_DISCARDED``  RO    0             held updates on a slot being inserted
+0x0014      ``INSERTS``         RO    0             new flows inserted
+0x0015      ``DROP_RANK``       RO    0             new flows with rank not below the root
+0x0016      ``DROP_BUSY``       RO    0             new flows met by an insert in progress
+0x0017      ``DROP_FULL``       RO    0             new flows with no free way or entry
+0x0018      ``OVERFLOW_USED``   RO    0             valid overflow entries
+0x0019      ``EXPORTED``        RO    0             records exported
+==========  ==================  ====  ============  =========================================
 
 Counters are 32 bits wide, wrap, and are cleared only by the core reset.
 Each counts one cycle after its event. ``STATUS`` bit 2 is high from the
