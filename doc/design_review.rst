@@ -61,8 +61,8 @@ R15    minor     A core reset could clear read data while its    Read-data holdi
                  acknowledge crosses to the bridge.
 R16    minor     A one-bit epoch parity aliases when an epoch    Minimum epoch length of 1,024 cycles.           ``+test=epochs``
                  is shorter than the receivers' drain.
-R17    minor     The heap SRAM was not initialised after a core  Heap initialisation after every core reset     four-state simulation,
-                 reset, so slots could repeat.                   and at every epoch start.                       ``+test=reset_core``
+R17    minor     The heap SRAM was not initialised after a       Heap initialisation after every core reset      four-state simulation,
+                 core reset, so slots could repeat.              and at every epoch start.                       ``+test=reset_core``
 R18    minor     Only the partitions had a clock latency         Every group of top sinks gets the partition's   flat insertion and skew
                  target, so short top trees exceeded the skew    measured insertion as its target.               script at SS and FF
                  cap.

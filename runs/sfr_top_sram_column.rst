@@ -20,17 +20,17 @@ ideal clocks, after placement and after a trial global route.
 
 The three arrangements and their figures are listed below.
 
-========  ==================================================  ==========  ==========  ========
-Run       Column                                              WNS place   WNS route   Overflow
-                                                              (ps)        (ps)        (tracks)
-========  ==================================================  ==========  ==========  ========
-top-001   record table, counters, heap from the north end;    -3.9        -2.8        113
+========  ====================================================  ==========  ==========  ========
+Run       Column                                                WNS place   WNS route   Overflow
+                                                                (ps)        (ps)        (tracks)
+========  ====================================================  ==========  ==========  ========
+top-001   record table, counters, heap from the north end;      -3.9        -2.8        113
           index at the northeast corner; export pins south
-top-002   the same stack; index at the south end facing it    +5.8        -16.2       170
+top-002   the same stack; index at the south end facing it      +5.8        -16.2       170
           across a 20 um channel; export pins north
-top-003   record table, counters, heap from the south end;    +56.4       +25.7       90
+top-003   record table, counters, heap from the south end;      +56.4       +25.7       90
           index at the south end facing it; export pins north
-========  ==================================================  ==========  ==========  ========
+========  ====================================================  ==========  ==========  ========
 
 In top-001 every worst path started at the index's read data
 (``u_engine.u_index.u_ram/rd_out[22]`` to ``u_engine.c_slot[7]``), because
