@@ -21,11 +21,14 @@ The RTL is frozen at commit 4d9baa6 (design specification, section 8.3).
 
 ## Release 1.0
 
-Release 1.0 is commit ac7a85a. `make signoff SIGNOFF_FLAGS=--release`, run
-from a clean checkout of it, gave SIGNOFF PASS at `sfr_pipe` (30 checks) and at `sfr_top` (31 checks), and every check of the project passed (15 of 15), with nothing pending
-(record `runs/sfr_release.rst`). The release notes are in
-`doc/release_notes.rst`, and `make handoff` builds the package that chip
-integration takes (integration notes, section 1).
+Release 1.0 is commit ac7a85a. `make signoff SIGNOFF_FLAGS=--release` ran
+in a fresh clone that had built both layouts from commit 38062b5 and was
+then brought to ac7a85a, whose later commits touch no input of the layout.
+It gave SIGNOFF PASS at `sfr_pipe` (30 checks) and at `sfr_top` (31 checks),
+every check of the project passed (15 of 15), and nothing is pending (record
+`runs/sfr_release.rst`). The release notes are in `doc/release_notes.rst`,
+and `make handoff` builds the package that chip integration takes
+(integration notes, section 1).
 
 ## Targets and measured results
 
