@@ -14,8 +14,10 @@ both levels laid out on ASAP7 with the approved cell list (runs pipe-013 and
 top-012, built by commit 38062b5 and unchanged since), the sign-off record of
 those layouts and the hand-off package that ``make handoff`` builds from
 them. ``make signoff SIGNOFF_FLAGS=--release``, run in a fresh clone that
-had built the layouts from 38062b5 and was then brought to ac7a85a, gave ``SIGNOFF PASS sfr_pipe`` (30 checks), ``SIGNOFF PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS`` 15 of 15, with nothing pending. The runs are recorded
-in the run record of the release sign-off (``runs/sfr_release.rst``).
+had built the layouts from 38062b5 and was then brought to ac7a85a, gave
+``SIGNOFF PASS sfr_pipe`` (30 checks), ``SIGNOFF PASS sfr_top`` (31 checks)
+and ``SIGNOFF_SUMMARY PASS`` 15 of 15, with nothing pending. The runs are
+recorded in the run record of the release sign-off (``runs/sfr_release.rst``).
 
 2. Changes since the first signed-off layouts
 =============================================
