@@ -65,7 +65,7 @@ define flat_run
     FLAT_SDC=constraints/sfr_top_$(1).sdc FLAT_THREADS=$(SIGNOFF_THREADS) FLAT_LIB_LIST=$(KIT_DIR)/$(2)_lib.txt \
     FLAT_MACRO_LIBS="$(MACRO_LIBS)" FLAT_NETLISTS="$(call stage_netlist,sfr_top) $(call stage_netlist,sfr_pipe)" \
     FLAT_TOP_SPEF="$(FLAT_SPEF_sfr_top)" FLAT_BLOCK_SPEF="$(FLAT_SPEF_sfr_pipe)" \
-    FLAT_BLOCK_INSTANCES="$(PARTITION_COPIES)" FLAT_CLOCK=$(if $(filter func,$(1)),clk) \
+    FLAT_BLOCK_INSTANCES="$(PARTITION_COPIES)" FLAT_CLOCK=clk \
     timeout $(SIGNOFF_TIMEOUT) $(PNR) $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $(SIGNOFF_WORK)/flat/$(1)_$(2).log 2>&1 \
     || tail -n 5 $(SIGNOFF_WORK)/flat/$(1)_$(2).log; }
 endef
@@ -126,6 +126,13 @@ signoff-xcheck: $(KIT_FILES)
 
 FLAT_RUNS := func:slow func:fast shift:slow shift:fast
 
+# The partition's port budgets allow this offset between a partition's mean
+# clock arrival and its strip's or the top's, and the top's hold margin this
+# offset between the top's mean and the mean over every register, which
+# flat timing counts port budgets from (specification, section 10).
+CLOCK_OFFSET_ALLOWANCE_PS     := 12
+REFERENCE_OFFSET_ALLOWANCE_PS := 8
+
 .PHONY: signoff-timing
 signoff-timing: $(KIT_FILES)
 	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_WORK)/flat
@@ -140,6 +147,10 @@ signoff-timing: $(KIT_FILES)
 	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/clock_tree.py \
 	    --run slow:$(SIGNOFF_WORK)/flat/func_slow --run fast:$(SIGNOFF_WORK)/flat/func_fast \
 	    2>&1 | tee $(SIGNOFF_LOGS)/clock.log || status=1; \
+	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/clock_offsets.py --out $(SIGNOFF_WORK)/flat/clock_offsets.tsv \
+	    --allowance-ps $(CLOCK_OFFSET_ALLOWANCE_PS) --reference-allowance-ps $(REFERENCE_OFFSET_ALLOWANCE_PS) \
+	    $(foreach run,$(FLAT_RUNS),--run $(run):$(SIGNOFF_WORK)/flat/$(subst :,_,$(run))) \
+	    2>&1 | tee $(SIGNOFF_LOGS)/clock_offsets.log || status=1; \
 	exit $${status:-0}
 
 # -----------------------------------------------------------------------------
@@ -193,7 +204,7 @@ signoff-cells:
 # All checks, and the full run
 # -----------------------------------------------------------------------------
 
-SIGNOFF_CHECKS := scan xcheck timing clock floorplan ir cells
+SIGNOFF_CHECKS := scan xcheck timing clock clock_offsets floorplan ir cells
 SIGNOFF_TARGETS := signoff-scan signoff-xcheck signoff-timing signoff-floorplan signoff-ir signoff-cells
 
 define signoff_summary
@@ -264,6 +275,8 @@ EXPECT_timing    := FLAT_TIMING FAIL setup in func at slow fails
 EXPECT_clock     := CLOCK_TREE FAIL insertion
 EXPECT_floorplan := channel u_pipe1 to u_pipe2 is 14.990 um
 EXPECT_ir        := IR_SPLIT FAIL VDD drops 3.200%
+EXPECT_paths     := PATH_EXCERPTS FAIL $(SIGNOFF_CASES)/paths_broken/timing/func/SS/setup.rpt: path at line 12 has 0 slack lines
+EXPECT_offsets   := CLOCK_OFFSETS FAIL u_pipe0 output offset 40.0 ps in func at slow exceeds
 
 .PHONY: test-signoff-scripts
 test-signoff-scripts: $(KIT_FILES)
@@ -293,6 +306,11 @@ test-signoff-scripts: $(KIT_FILES)
 	    --report $(SIGNOFF_CASES)/floorplan_report.json); \
 	$(call expect_failure,ir,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py \
 	    --partition $(SIGNOFF_CASES)/ir_partition_report.json --top $(SIGNOFF_CASES)/ir_top_report.json); \
+	$(call expect_failure,paths,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/path_excerpts.py \
+	    --run paths_broken:$(SIGNOFF_CASES)/paths_broken --label case --out $(SIGNOFF_TEST)/paths.txt); \
+	$(call expect_failure,offsets,$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/clock_offsets.py --blocks 1 \
+	    --allowance-ps $(CLOCK_OFFSET_ALLOWANCE_PS) --reference-allowance-ps $(REFERENCE_OFFSET_ALLOWANCE_PS) \
+	    --run func:slow:$(SIGNOFF_CASES)/offsets_wide); \
 	exit $$status
 
 # Worst setup and hold path of each level and mode from the last sign-off
@@ -303,4 +321,4 @@ PATHS_OUT   ?= runs/sfr_release_paths.txt
 .PHONY: signoff-paths
 signoff-paths:
 	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/path_excerpts.py $(foreach level,$(LEVELS),--run $(level):$(SIGNOFF_OUT)/$(level)) \
-	    --label "$(PATHS_LABEL)" --out $(PATHS_OUT)
+	    --flat $(SIGNOFF_WORK)/flat --label "$(PATHS_LABEL)" --out $(PATHS_OUT)
