@@ -227,6 +227,19 @@ clock-flat: $(foreach corner,$(REPAIR_CORNERS),$(OUT_DIR)/reports/6_final_clock_
 endif
 
 # -----------------------------------------------------------------------------
+# SRAM paths
+# -----------------------------------------------------------------------------
+
+# Worst setup and hold slack into and out of the SRAMs on the final database,
+# which judges the SRAMs' clock lead.
+$(OUT_DIR)/reports/6_final_sram_paths.rpt: $(OUT_DIR)/6_final.odb $(call sum,flow/sram_report.tcl) $(call sum,flow/sram_paths.tcl)
+	$(call run_stage,sram_report.tcl,$<,6_sram_paths,LIB_CORNERS="$(REPAIR_CORNERS)")
+	@cat $@
+
+.PHONY: sram-paths
+sram-paths: $(OUT_DIR)/reports/6_final_sram_paths.rpt
+
+# -----------------------------------------------------------------------------
 # Views for the level above
 # -----------------------------------------------------------------------------
 
