@@ -31,9 +31,17 @@ proc hold_class {start end} {
     return register
 }
 
+# The port of a port-class path, its bit index dropped
+proc port_group {start end} {
+    set name [expr {[pin_master $start] eq "" ? [get_full_name $start] : [get_full_name $end]}]
+    regsub {\[[0-9]+\]$} $name {} name
+    return $name
+}
+
 # Writes count, worst and sum of hold slack under LIMIT ps for each class,
 # over every scene of the session, and returns the table as a dict.
 set ::hold_endpoints {}
+set ::hold_ports {}
 
 proc report_hold_classes {stage limit_ps file} {
     set ends {}
@@ -50,6 +58,7 @@ proc report_hold_classes {stage limit_ps file} {
         dict set worst_ends $end [list $slack [get_property $path_end startpoint] [get_property $path_end endpoint]]
     }
     set table {}
+    set groups {}
     dict for {end item} $worst_ends {
         lassign $item slack start_pin end_pin
         set class [hold_class $start_pin $end_pin]
@@ -67,6 +76,16 @@ proc report_hold_classes {stage limit_ps file} {
         dict set table $class [list $count $worst $total $missed $missed_sum]
         lappend paths($class) [list $slack [get_full_name $start_pin] $end]
         dict set ::hold_endpoints $end $class
+        if {$class eq "port"} {
+            set group [port_group $start_pin $end_pin]
+            dict set ::hold_ports $end $group
+            if {![dict exists $groups $group]} {
+                dict set groups $group [list 0 0.0 0.0]
+            }
+            lassign [dict get $groups $group] count worst missed_sum
+            dict set groups $group [list [incr count] [expr {min($worst, $slack)}] \
+                [expr {$missed_sum + min($slack, 0.0)}]]
+        }
     }
     set handle [open $file a]
     puts $handle [format "%-10s %-15s %8s %10s %12s %8s %12s" stage class "<margin" "worst ps" "sum ps" "<0" "sum<0 ps"]
@@ -78,6 +97,11 @@ proc report_hold_classes {stage limit_ps file} {
         set line [format "%-10s %-15s %8d %10.1f %12.1f %8d %12.1f" $stage $class $count $worst $total $missed $missed_sum]
         puts $handle $line
         puts "holdclass: $line"
+    }
+    # The port class by port, with the sum of its slack under 0 ps
+    foreach group [lsort [dict keys $groups]] {
+        lassign [dict get $groups $group] count worst missed_sum
+        puts $handle [format "%-10s %-15s %8d %10.1f %12s %8s %12.1f" $stage "port $group" $count $worst - - $missed_sum]
     }
     foreach class [lsort [array names paths]] {
         foreach item [lrange [lsort -real -index 0 $paths($class)] 0 2] {
@@ -95,11 +119,13 @@ proc report_hold_classes {stage limit_ps file} {
 proc report_hold_buffers {stage pattern file} {
     set priority {to_sram to_partition port from_sram from_partition scan_hop register}
     set table {}
+    set ports {}
     set scene [lindex [lmap item [sta::scenes] { $item name }] 0]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![string match $pattern $name]} continue
         set best other
+        set group ""
         foreach path_end [find_timing_paths -path_delay min -through [get_pins $name/A] -scenes $scene \
                 -group_path_count 200 -endpoint_path_count 1] {
             set end [get_full_name [get_property $path_end endpoint]]
@@ -108,13 +134,22 @@ proc report_hold_buffers {stage pattern file} {
             if {$best eq "other" || [lsearch $priority $class] < [lsearch $priority $best]} {
                 set best $class
             }
+            if {$class eq "port" && $group eq "" && [dict exists $::hold_ports $end]} {
+                set group [dict get $::hold_ports $end]
+            }
         }
         dict incr table $best
+        if {$best eq "port"} {
+            dict incr ports $group
+        }
     }
     set handle [open $file a]
     foreach class [lsort [dict keys $table]] {
         puts $handle [format "%-10s buffers %-15s %6d" $stage $class [dict get $table $class]]
         puts [format "holdbuffers: %s %s %d" $stage $class [dict get $table $class]]
+    }
+    foreach group [lsort [dict keys $ports]] {
+        puts $handle [format "%-10s buffers %-15s %6d" $stage "port $group" [dict get $ports $group]]
     }
     close $handle
     return $table
@@ -124,7 +159,11 @@ proc report_hold_buffers {stage pattern file} {
 proc save_hold_endpoints {file} {
     set handle [open $file w]
     dict for {end class} $::hold_endpoints {
-        puts $handle "$class $end"
+        if {[dict exists $::hold_ports $end]} {
+            puts $handle "$class $end [dict get $::hold_ports $end]"
+        } else {
+            puts $handle "$class $end"
+        }
     }
     close $handle
 }
@@ -132,8 +171,11 @@ proc save_hold_endpoints {file} {
 proc load_hold_endpoints {file} {
     set handle [open $file]
     foreach line [split [read $handle] "\n"] {
-        if {[llength $line] == 2} {
+        if {[llength $line] == 2 || [llength $line] == 3} {
             dict set ::hold_endpoints [lindex $line 1] [lindex $line 0]
+        }
+        if {[llength $line] == 3} {
+            dict set ::hold_ports [lindex $line 1] [lindex $line 2]
         }
     }
     close $handle
