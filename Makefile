@@ -397,6 +397,8 @@ help:
 	@echo "make final LEVEL=L            layout of L to its final database and GDS"
 	@echo "make views LEVEL=sfr_pipe     partition abstract, timing views and hand-off views"
 	@echo "make signoff [SIGNOFF_FLAGS=] both levels to GDS, the sign-off command and the project's checks"
+	@echo "make sram-paths LEVEL=L       setup and hold slack into and out of the SRAMs of L's final database"
+	@echo "make signoff-paths            worst path of each level, mode and flat run, for the run record"
 	@echo "make handoff                  hand-off package of both levels in $(BUILD_DIR)/handoff"
 	@echo "make cell-list-result         the cell-list result document from the cell checks"
 	@echo "make eco LEVEL=L              a timing ECO round on the routed database of L"

@@ -72,6 +72,41 @@ report_checks -path_delay min -group_path_count 1 -sort_by_slack -format full_cl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.electrical.rpt
 
 # -----------------------------------------------------------------------------
+# Slack at the partitions' ports
+# -----------------------------------------------------------------------------
+
+# The worst setup and hold slack of the paths through each group of the
+# partition copies' ports, which the partition's port budgets stand for.
+if {[info exists ::env(FLAT_PORT_GROUPS)] && $::env(FLAT_PORT_GROUPS) ne ""} {
+    set handle [open $out.ports.tsv w]
+    puts $handle "port\tsetup_ps\thold_ps\tworst_hold_path"
+    foreach group $::env(FLAT_PORT_GROUPS) {
+        set pins {}
+        foreach instance $::env(FLAT_BLOCK_INSTANCES) {
+            lappend pins {*}[get_pins -quiet $instance/$group]
+        }
+        if {[llength $pins] == 0} {
+            error "flat: no partition port matches $group"
+        }
+        set row [list $group]
+        foreach side {max min} {
+            set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
+            if {[llength $paths] == 0} {
+                lappend row -
+                set worst -
+            } else {
+                set path [lindex $paths 0]
+                lappend row [format %.1f [get_property $path slack]]
+                set worst "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+            }
+        }
+        lappend row $worst
+        puts $handle [join $row \t]
+    }
+    close $handle
+}
+
+# -----------------------------------------------------------------------------
 # Clock arrival at every register
 # -----------------------------------------------------------------------------
 

@@ -28,6 +28,10 @@ SIGNOFF_CASES       := tests/cases/signoff
 
 stage_netlist = $(SIGNOFF_WORK)/netlist/$(1)_$(SIGNOFF_STAGE).v
 
+# The partition's port groups whose flat slack the run reports
+FLAT_PORT_GROUPS := desc_valid desc_data* desc_ready rst_n cand_credit thresh_rank* epoch_start cfg_valid cfg_write \
+                    cfg_addr* cfg_wdata* cand_valid cand_data* cfg_rvalid cfg_rdata* scan_in* scan_out*
+
 # -----------------------------------------------------------------------------
 # Shared steps
 # -----------------------------------------------------------------------------
@@ -65,7 +69,7 @@ define flat_run
     FLAT_SDC=constraints/sfr_top_$(1).sdc FLAT_THREADS=$(SIGNOFF_THREADS) FLAT_LIB_LIST=$(KIT_DIR)/$(2)_lib.txt \
     FLAT_MACRO_LIBS="$(MACRO_LIBS)" FLAT_NETLISTS="$(call stage_netlist,sfr_top) $(call stage_netlist,sfr_pipe)" \
     FLAT_TOP_SPEF="$(FLAT_SPEF_sfr_top)" FLAT_BLOCK_SPEF="$(FLAT_SPEF_sfr_pipe)" \
-    FLAT_BLOCK_INSTANCES="$(PARTITION_COPIES)" FLAT_CLOCK=clk \
+    FLAT_BLOCK_INSTANCES="$(PARTITION_COPIES)" FLAT_CLOCK=clk FLAT_PORT_GROUPS="$(FLAT_PORT_GROUPS)" \
     timeout $(SIGNOFF_TIMEOUT) $(PNR) $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $(SIGNOFF_WORK)/flat/$(1)_$(2).log 2>&1 \
     || tail -n 5 $(SIGNOFF_WORK)/flat/$(1)_$(2).log; }
 endef
