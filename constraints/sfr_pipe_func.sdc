@@ -28,6 +28,6 @@ set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$core_reference -max 700 $scan_inputs
-set_input_delay  {*}$core_reference -min -25 $scan_inputs
+set_input_delay  {*}$core_reference -min   0 $scan_inputs
 set_output_delay {*}$core_reference -max 700 $scan_outputs
-set_output_delay {*}$core_reference -min -50 $scan_outputs
+set_output_delay {*}$core_reference -min -25 $scan_outputs

@@ -23,7 +23,8 @@ name = "shift"
 sdc  = ["constraints/sfr_pipe_shift.sdc"]
 
 # -----------------------------------------------------------------------------
-# Port budgets, derived from the top's budgets and strip delays
+# Port budgets, derived from the top's budgets, strip delays and the measured
+# clock offsets (specification, section 10)
 # -----------------------------------------------------------------------------
 
 # Clock, from the top's clock tree
@@ -36,42 +37,42 @@ load_ff   = 4.0
 [[timing.port]]
 name      = "desc_*"
 input_ns  = [-0.035, 0.640]
-output_ns = [-0.035, 0.640]
+output_ns = [-0.010, 0.640]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # Candidate link, to and from the credit receiver in the south strip
 [[timing.port]]
 name      = "cand_*"
-input_ns  = [-0.025, 0.250]
-output_ns = [-0.050, 0.250]
+input_ns  = [0.000, 0.250]
+output_ns = [-0.030, 0.250]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # Configuration port, through registers of the south strip
 [[timing.port]]
 name      = "cfg_*"
-input_ns  = [-0.025, 0.250]
-output_ns = [-0.050, 0.250]
+input_ns  = [0.000, 0.250]
+output_ns = [-0.035, 0.250]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # Threshold, epoch pulse and reset, from the strip registers
 [[timing.port]]
 name      = "thresh_rank*"
-input_ns  = [-0.025, 0.250]
+input_ns  = [0.000, 0.250]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "epoch_start"
-input_ns  = [-0.025, 0.250]
+input_ns  = [0.000, 0.250]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [-0.025, 0.250]
+input_ns  = [0.000, 0.250]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -79,28 +80,28 @@ load_ff   = 4.0
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [-0.025, 0.700]
+input_ns  = [0.000, 0.700]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [-0.050, 0.700]
+output_ns = [-0.025, 0.700]
 load_ff   = 4.0
 
 # Scan chains from and to the tester in scan shift
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [-0.050, 4.350]
+input_ns  = [-0.025, 4.350]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
-output_ns = [-0.050, 4.350]
+output_ns = [-0.025, 4.350]
 load_ff   = 4.0
 
 # Scan enable, held by case analysis in both modes
