@@ -5,10 +5,10 @@
 # A register's latency is taken midway between its early and late arrival,
 # as the port budgets take it. A partition's registers lie between its clock
 # pin's latency plus the earliest and plus the latest clock tree path that
-# its Liberty view gives for the slew at that pin. The earliest path is that
-# of the partition's SRAMs, which are clocked well before its flip-flops, so
-# the flip-flops' mean lies a measured offset after the midway point (flat
-# timing of both levels, clock_flat_top.tcl).
+# its Liberty view gives for the slew at that pin; the earliest is that of
+# its SRAMs, which lead its flip-flops. Their mean is the clock pin's latency
+# plus the flip-flops' mean latency that the partition's view session writes
+# beside each view, plus partition_offset_ps (flat timing of both levels).
 
 proc liberty_table {file pin kind} {
     set handle [open $file]
@@ -65,6 +65,12 @@ proc partition_latencies {scene} {
     set file $::env(PARTITION_VIEWS)/${partition_master}_$lib_corner.lib
     set earliest [liberty_table $file $partition_clock min_clock_tree_path]
     set latest [liberty_table $file $partition_clock max_clock_tree_path]
+    set handle [open $::env(PARTITION_VIEWS)/${partition_master}_${lib_corner}_clock.txt]
+    set text [read $handle]
+    close $handle
+    if {![regexp {mean_ps ([-0-9.]+)} $text -> inner]} {
+        error "clock: no mean latency in the partition's $lib_corner clock file"
+    }
     set found {}
     foreach cell [get_cells -filter "ref_name == $partition_master" *] {
         set pin [get_pins [get_full_name $cell]/$partition_clock]
@@ -73,7 +79,7 @@ proc partition_latencies {scene} {
         set first [expr {$at + [interpolate $earliest $slew]}]
         set last [expr {$at + [interpolate $latest $slew]}]
         dict set found [get_full_name $cell] [list $first $last \
-            [expr {($first + $last) / 2.0 + $::partition_offset_ps}] $at]
+            [expr {$at + $inner + [dict get $::partition_offset_ps $lib_corner]}] $at]
     }
     return $found
 }

@@ -126,16 +126,22 @@ dict for {name net_name} $sram_clocks {
             set best_distance $distance
         }
     }
+    # The branch stops below the clock port's net: a wire from the port to
+    # an SRAM would load the whole tree.
     set branch [list $best]
     for {set level 0} {$level < $sram_clock_levels} {incr level} {
-        lappend branch [tree_parent [lindex $branch end]]
+        set parent [tree_parent [lindex $branch end]]
+        if {$parent eq [lindex $branch end] || [$parent getFirstOutput] eq "NULL"} {
+            break
+        }
+        lappend branch $parent
     }
     dict set sram_branches $name $branch
 
     set box [[$block findInst $name] getBBox]
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? 1 : -1}]
     regexp {row[^0-9]*([0-9]+)} $name -> row
-    $iterm connect [lindex $branch end]
+    $iterm connect [lindex $branch 0]
     insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [_get_pins $name/clk] \
         -location [list [expr {$pin_x + $side * $sram_clock_buffer_um}] $pin_y] \
         -buffer_name sram${row}_clock_buffer -net_name sram${row}_clock
@@ -145,10 +151,14 @@ dict for {name net_name} $sram_clocks {
 # but the skew cap of the whole clock counts the SRAMs too. Each SRAM tries
 # every level up to sram_clock_levels above its leaf with every buffer, and
 # keeps the earliest clock that comes, at the slow corner, no more than
-# sram_clock_lead_ps before the earliest flip-flop.
+# sram_clock_lead_ps before the earliest flip-flop. The SRAM's buffer stands
+# beside the SRAM pin: placed beside the tree's driver instead, it left the
+# long wire to the weaker SRAM buffer, whose latency the placement estimate
+# then put 12 to 52 ps later than the routed layout did.
 source $::env(FLOW_DIR)/clock_report.tcl
 estimate_parasitics -placement
-set earliest [tcl::mathfunc::min {*}[lindex [sink_latencies slow] 0]]
+lassign [sink_latencies slow] flops_before
+set earliest [tcl::mathfunc::min {*}$flops_before]
 set target [expr {$earliest - $sram_clock_lead_ps}]
 dict for {name branch} $sram_branches {
     set sram_pin [_get_pins $name/clk]
@@ -177,6 +187,12 @@ dict for {name branch} $sram_branches {
     puts [format "cts: %s clocked from %s by %s, %d levels above its leaf, at %.1f ps against the earliest flip-flop at %.1f ps" \
         $name [[lindex $branch $level] getName] $master $level $latency $earliest]
 }
+estimate_parasitics -placement
+lassign [sink_latencies slow] flops_after
+puts [format "cts: flip-flops %.1f to %.1f ps before the SRAM clocks, %.1f to %.1f ps after" \
+    [tcl::mathfunc::min {*}$flops_before] [tcl::mathfunc::max {*}$flops_before] \
+    [tcl::mathfunc::min {*}$flops_after] [tcl::mathfunc::max {*}$flops_after]]
+detailed_placement
 estimate_parasitics -placement
 save_stage 4_1_tree
 

@@ -283,6 +283,10 @@ for {set round 1} {$round <= $latency_rounds} {incr round} {
             set count [expr {$gap > 0.5 ? 1 : 0}]
         } elseif {$round < $latency_rounds} {
             set count [expr {min($latency_buffers_max, int(floor($gap)))}]
+        } elseif {![dict exists $branches $name]} {
+            # A partition stops below the target; the fine step below
+            # brings it up.
+            set count [expr {min($latency_buffers_max, int(floor($gap)))}]
         } else {
             set count [expr {min($latency_buffers_max, int(round($gap)))}]
         }
@@ -304,10 +308,73 @@ for {set round 1} {$round <= $latency_rounds} {incr round} {
         [tcl::mathop::+ {*}[dict values $orders]] [dict size $orders]]
 }
 
+# Fine step: a partition holds three quarters of the chip's registers, so
+# half a delay step of offset against the top's registers is most of the
+# flat skew and of the partition's port budgets. The delay buffer in front of
+# each partition's clock pin and the one before it take, of
+# latency_fine_buffers, the pair that brings the partition's mean nearest the
+# mean of the top's registers at the slow and the fast corner alike (the
+# smallest of the larger offsets), since the partitions' trees and the top's
+# delay buffers scale apart between the corners.
+set fine {}
+set top_pins [top_registers]
+foreach corner_scene {slow fast} {
+    set top_mean($corner_scene) [expr {[tcl::mathop::+ {*}[lmap pin $top_pins { mid_arrival $pin $corner_scene }]] \
+        / [llength $top_pins]}]
+}
+global_route -start_incremental
 dict for {name span} [partition_latencies $scene] {
-    puts [format "cts: %s registers at %.1f ps, %.1f ps with %d delay buffers, clock pin at %.1f ps" $name \
+    # The last two delay buffers in front of the clock pin
+    set buffers {}
+    set net [[[$block findInst $name] findITerm $partition_clock] getNet]
+    while {[llength $buffers] < 2} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_delay* [[$driver getInst] getName]]} break
+        lappend buffers [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength $buffers] == 0} continue
+    set choices [list {}]
+    foreach buffer $buffers {
+        set longer {}
+        foreach choice $choices {
+            foreach master $latency_fine_buffers {
+                lappend longer [concat $choice [list $master]]
+            }
+        }
+        set choices $longer
+    }
+    set best {}
+    foreach choice $choices {
+        foreach buffer $buffers master $choice {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+        }
+        estimate_parasitics -global_routing
+        set offset 0.0
+        foreach corner_scene {slow fast} {
+            set mean [lindex [dict get [partition_latencies $corner_scene] $name] 2]
+            set offset [expr {max($offset, abs($mean - $top_mean($corner_scene)))}]
+        }
+        if {$best eq "" || $offset < [lindex $best 0]} {
+            set best [list $offset $choice]
+        }
+    }
+    foreach buffer $buffers master [lindex $best 1] {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    dict set fine $name [join [lindex $best 1] +]
+    puts [format "cts: %s last delay buffers %s, within %.1f ps of the top's mean at SS and FF" $name \
+        [join [lindex $best 1] ", "] [lindex $best 0]]
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set now [latencies]
+
+dict for {name span} [partition_latencies $scene] {
+    puts [format "cts: %s registers at %.1f ps, %.1f ps with %d delay buffers (last two %s), clock pin at %.1f ps" $name \
         [dict get $before $name] [lindex $span 2] [expr {[dict exists $added $name] ? [dict get $added $name] : 0}] \
-        [lindex $span 3]]
+        [expr {[dict exists $fine $name] ? [dict get $fine $name] : "none"}] [lindex $span 3]]
 }
 set spread [lmap {name mean} $now { expr {$mean - $target} }]
 puts [format "cts: every branch and partition within %.1f to %.1f ps of the target, %d delay buffers of %s" \
@@ -321,10 +388,12 @@ puts [format "cts: every branch and partition within %.1f to %.1f ps of the targ
 # A register's write into an SRAM must hold 50 ps past the SRAM's clock, so
 # each SRAM's clock buffer moves up its branch, through tree and delay
 # buffers, to the latest net from which the SRAM still sees the clock no
-# earlier than sram_clock_lead_ps before the earliest register of the top.
-# The skew cap counts the SRAMs as well, and the partitions' SRAMs lead
-# their registers by the same amount.
-set earliest [tcl::mathfunc::min {*}[lmap pin [top_registers] { mid_arrival $pin $scene }]]
+# earlier than sram_clock_lead_ps before the mean of the top's registers,
+# which launch the writes. The earliest top register is a poor mark: one
+# early branch sets it, up to 40 ps before the mean. The skew cap counts the
+# SRAMs as well, and lies about 90 ps after the partitions' SRAMs.
+set top_latencies [lmap pin [top_registers] { mid_arrival $pin $scene }]
+set earliest [expr {[tcl::mathop::+ {*}$top_latencies] / [llength $top_latencies]}]
 set sram_target [expr {$earliest - $sram_clock_lead_ps}]
 
 proc feeding_net {net} {
@@ -366,7 +435,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 dict for {name net_name} $sram_clocks {
-    puts [format "cts: %s clock at %.1f ps against the earliest top register at %.1f ps" $name \
+    puts [format "cts: %s clock at %.1f ps against the top registers' mean at %.1f ps" $name \
         [mid_arrival [get_pins $name/clk] $scene] $earliest]
 }
 

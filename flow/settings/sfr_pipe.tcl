@@ -81,10 +81,10 @@ set clock_cluster_size       24
 set clock_cluster_um         20
 
 # The SRAMs take their clock through a buffer of their own from at most
-# three tree levels above the leaves, up to 10 ps ahead of the earliest
+# four tree levels above the leaves, up to 30 ps ahead of the earliest
 # flip-flop (the clock tree stage says why).
-set sram_clock_levels        3
-set sram_clock_lead_ps       10
+set sram_clock_levels        4
+set sram_clock_lead_ps       30
 set sram_clock_buffers       {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set sram_clock_buffer_um     3.0
 

@@ -138,14 +138,26 @@ set clock_max_skew_ps        30
 set clock_sink_slew_ps       80
 set clock_cluster_size       40
 set clock_cluster_um         30
-set latency_buffer           BUFx4_ASAP7_75t_SL
-set latency_step_ps          22
+# The delay buffers are LVT like the partitions' trees, so that a partition
+# balanced against the top's registers at SS stays so at FF: with SLVT delay
+# buffers the partitions came up to 14 ps before the top's registers at FF.
+set latency_buffer           BUFx4_ASAP7_75t_L
+set latency_step_ps          26
 set latency_rounds           4
 set latency_buffers_max      8
+set latency_fine_buffers     {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set partition_buffer_drop_um 2.0
-set partition_offset_ps      14.0
+# The partition's flip-flops' mean, as flat timing finds it, lies 9 to 11 ps
+# (SS) and about 2 ps (FF) after its clock pin's latency plus the mean that
+# its view session writes, since that session drives the clock port with no
+# slew. Corner by corner:
+set partition_offset_ps      {slow 10.0 fast 2.0}
+# An SRAM's clock comes at most 40 ps before the mean of the top's registers.
+# A second level up its branch took it 47 ps before the mean, but the long
+# wire then loaded the branch, whose registers came up to 17 ps later, and
+# flat skew reached 91.4 ps.
 set sram_clock_levels        12
-set sram_clock_lead_ps       10
+set sram_clock_lead_ps       40
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -153,7 +165,10 @@ set sram_clock_lead_ps       10
 
 set slew_margin_pct          10
 set setup_margin_ps          10
-set hold_margin_ps           15
+# The partition's margin: the top's own port budgets count from a mean that
+# lies within 8 ps of the one flat timing counts them from (clock-offset
+# check), where release 1.0 needed 15 ps for it.
+set hold_margin_ps           10
 
 # -----------------------------------------------------------------------------
 # Routing and fill
