@@ -110,3 +110,30 @@ about 550 ps of hold delay. The budgets count from the mean clock arrival at
 the registers, which includes the insertion delay, so neither shortfall
 arises. The ready registers sit beside the north pins all the same, and the
 top's port timing at the slow and fast corners covers the case.
+
+4. Timing budgets against flat timing
+=====================================
+
+The rows below come from flat timing of the release 1.0 layouts (runs
+pipe-013 and top-012) and from the class tables of their hold repair.
+
+=====  ========  ==============================================  ==============================================  ===========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ===========================
+T1     minor     Every partition port allowed 50 ps of clock     Offset terms from the measured offsets and      clock-offset check of
+                 offset, while the partitions clocked 0.7 to     flat hold slack per port (specification,        ``make signoff``; flat
+                 23.7 ps before the top; the partition then      10.1). Guards the case of a partition that      timing at SS and FF
+                 paid 1,260 hold buffers for it. A budget cut    clocks more than 12 ps from its strip or the
+                 below what flat timing leaves misses hold on    top: the check fails, as it does on
+                 the strip paths at FF.                          ``tests/cases/signoff/offsets_wide``.
+T2     minor     The top estimated each partition's registers    The top counts a partition at its clock pin     clock-offset check;
+                 13 ps later than flat timing found them, so     plus the mean latency that the partition's      flat clock skew
+                 the partitions clocked before the top's         view session writes, and tunes the last delay
+                 registers and flat timing counted the top's     buffer of each partition. The top's hold
+                 port budgets from a mean about 11 ps earlier    margin returns to 10 ps.
+                 than the top's own constraints.
+T3     minor     The SRAMs' 50 ps hold time cost 839 and 635     SRAM clocks up to 30 ps before the earliest     ``make sram-paths``; flat
+                 hold buffers; a lead taken from the clock       flip-flop in the partition, from at most four   clock skew
+                 port's net loaded the whole partition tree      levels and never from the port's net, and up
+                 and moved every flip-flop 65 ps later.          to 40 ps before the top registers' mean.
+=====  ========  ==============================================  ==============================================  ===========================

@@ -760,12 +760,29 @@ in a balanced H-tree to the four partition clock pins and the east column.
 The partition trees are built with a latency target. Every group of top
 sinks (the strip registers, the bridge's core side and the east column) gets
 a latency target equal to the partition's measured insertion, because a
-short top tree beside the partitions would alone exceed the skew cap. SRAM
-clock pins are on the register tree, at the latest level from which their
-clock comes no more than 10 ps before the earliest register of their level,
-which takes part of the SRAMs' 50 ps hold time off the data paths. Insertion delay and skew are measured
-flat over both levels, at the slow and fast corners, by the project's own
-script.
+short top tree beside the partitions would alone exceed the skew cap. The
+top counts a partition's registers at its clock pin's latency plus the mean
+flip-flop latency that the partition's timing-view session writes beside
+each view, plus 10 ps that flat timing finds on top of it at the slow
+corner. Delay buffers of about 22 ps bring each branch and partition to the
+target. The delay buffers are LVT, like the partitions' trees, so that the
+balance made at the slow corner holds at the fast one. The last two buffers
+in front of each partition take the sizes and threshold flavours that bring
+the partition nearest the mean of the top's registers at both corners,
+since the partitions hold three quarters of the registers and their offset
+against the top's registers is what the port budgets of section 10 allow.
+
+SRAM clock pins are on the register tree, at the latest level from which
+their clock comes no more than 30 ps before the partition's earliest
+flip-flop, or at the top no more than 40 ps before the mean of the top's
+registers, which takes part of the SRAMs' 50 ps hold time off the data
+paths. The lead is bounded by the skew cap, which counts the SRAMs, and not
+by setup: the paths into and out of the SRAMs keep over 140 ps of setup
+slack at the slow corner. In the partition an SRAM's clock comes from at
+most four tree levels above its leaf and never from the clock port's net; at
+the top from at most twelve levels up its branch. Insertion delay, skew and each
+partition's offset against its strip and the top are measured flat over
+both levels, at the slow and fast corners, by the project's own scripts.
 
 10. Timing budgets
 ==================
@@ -788,30 +805,90 @@ Ports                        Budget
 
 The partition's budgets follow from the top's budgets and the top's wire
 and buffer delays at the slow corner, as listed below. Each counts from the
-partition's own mean clock arrival and allows 50 ps of offset between that
-mean and the top's, the margin of the clock budget (section 9).
+partition's own mean clock arrival. The maximum delays allow 50 ps of offset
+between that mean and the top's, the margin of the clock budget (section 9).
+Each minimum delay is the top's own minimum delay to or from the port less
+an offset term that section 10.1 derives.
 
 ===========================  ==========  ==========  ===========================================
 Partition ports              Max (ps)    Min (ps)    Made up of
 ===========================  ==========  ==========  ===========================================
 ``desc_valid``, ``data``     640         -35         530 top budget, 9 port driver, 42 north
                                                      strip buffer, 4 wire, 50 offset. The
-                                                     minimum is 15 (fast buffer) less 50.
-``desc_ready``               640         -35         530 top budget, 60 for the strip buffer
-                                                     into the 4 fF port, 50 offset
-``rst_n``, ``cand_credit``,  250         -25         71 strip register clock to output, 75 for
+                                                     minimum is 15 (fast buffer) less a
+                                                     50 offset term.
+``desc_ready``               640         -10         530 top budget, 60 for the strip buffer
+                                                     into the 4 fF port, 50 offset. The
+                                                     minimum is 15 less a 25 offset term.
+``rst_n``, ``cand_credit``,  250         0           71 strip register clock to output, 75 for
 ``thresh_rank``,                                     up to 100 um of strip wire with one
 ``epoch_start``, ``cfg_*``                           repeater, 50 offset. The minimum is 25
-inputs                                               (fast clock to output) less 50.
-``cand_*``, ``cfg_rvalid``,  250         -50         75 wire, 31 receiver setup, 50 offset
-``cfg_rdata``
-``scan_in``, ``scan_out``    700         -25, -50    a hop between partitions needs at least
+inputs                                               (fast clock to output) less a 25 offset
+                                                     term.
+``cand_valid``, ``data``     250         -30         75 wire, 31 receiver setup, 50 offset.
+                                                     The minimum is 0 less a 30 offset term.
+``cfg_rvalid``, ``rdata``    250         -35         as ``cand_*``; 0 less a 35 offset term
+``scan_in``, ``scan_out``    700         0, -25      a hop between partitions needs at least
 in ``func``                                          1176 - 35 + 115 (150 um of strip wire)
-                                                     + 2 x 50 = 1356 over both ends
-``scan_in``, ``scan_out``    4350        -50         4000 tester budget, 9 driver, 230 for up
+                                                     + 2 x 50 = 1356 over both ends; the
+                                                     minimums are 25 less 25, 0 less 25
+``scan_in``, ``scan_out``    4350        -25         4000 tester budget, 9 driver, 230 for up
 in ``shift``                                         to 300 um from the west-half pins, 50
-                                                     offset
+                                                     offset; the minimums 0 less 25
 ===========================  ==========  ==========  ===========================================
+
+10.1 Offset terms of the minimum delays
+---------------------------------------
+
+A minimum delay allows for the partition's registers to clock later than
+the top's (inputs) or earlier (outputs), and for the hold that flat timing
+charges beyond the partition's own timing: flat timing derates the top's
+part of both clock paths, and a port budget's reference pin gets no credit
+for the clock path that it shares with the capturing register. Release 1.0
+took 50 ps for every port, the margin of the clock budget. The offset terms
+now come from flat timing of the release 1.0 layouts (runs pipe-013 and
+top-012), at SS and FF in both modes:
+
+- The partitions' mean clock arrival lay 0.7 to 23.7 ps before that of
+  their strip registers and of the top's registers: no partition clocked
+  later than its strip or the top (the inputs' case), and the top's
+  registers clocked up to 23.7 ps later than a partition (the outputs'
+  case). The top now balances each partition against its registers by the
+  partition's mean (section 9), and the project's clock-offset check fails a
+  layout in which a partition's mean lies more than 12 ps from its strip's
+  or the top's in either direction.
+- The worst hold slack of the paths through each port group, flat, at FF
+  with the 1.0 budgets, is listed below.
+
+An offset term falls from 50 ps by at most the flat hold slack of its ports
+on the release 1.0 layouts, plus what the 12 ps bound returns against the
+offset measured there (11.7 ps for outputs) or less what it may take (12.7
+ps for inputs), less the partition's 10 ps hold margin, in steps of 5 ps. No
+term falls below 25 ps, so that each keeps the 12 ps bound and about 13 ps
+for the derates of the top's clock path.
+
+=============================  =================  ===========  ===========
+Ports                          Flat hold at FF,   Offset term  Offset term
+                               release 1.0 (ps)   1.0 (ps)     1.1 (ps)
+=============================  =================  ===========  ===========
+``desc_valid``, ``data``       26.5               50           50
+``desc_ready``                 126.2              50           25
+strip inputs                   74.0               50           25
+``cand_valid``, ``data``       20.4               50           30
+``cfg_rvalid``, ``rdata``      15.9               50           35
+``scan_in`` in ``shift``       63.0               50           25
+``scan_out``                   40.8               50           25
+=============================  =================  ===========  ===========
+
+The descriptor inputs keep their 50 ps: the top counts its 0 ps minimum
+from a reference register whose clock path flat timing derates early by 5%
+against the capturing register's late path, with no credit for the shared
+trunk, which costs about 35 ps at FF over 350 ps of insertion, and the
+release 1.0 layouts left 26.5 ps. The top's own hold margin is the
+partition's 10 ps: with the partitions balanced, the top's mean clock
+arrival, which its port budgets count from, lies within 8 ps of the mean
+over every register, which flat timing counts them from, and the project's
+clock-offset check fails a layout in which it does not.
 
 The negative minimum delays allow for the offset between a partition's
 registers and the top's strip registers (design review S4). The sketch row
