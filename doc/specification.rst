@@ -777,7 +777,7 @@ their clock comes no more than 30 ps before the partition's earliest
 flip-flop, or at the top no more than 40 ps before the mean of the top's
 registers, which takes part of the SRAMs' 50 ps hold time off the data
 paths. The lead is bounded by the skew cap, which counts the SRAMs, and not
-by setup: the paths into and out of the SRAMs keep over 140 ps of setup
+by setup: the paths into and out of the SRAMs keep over 120 ps of setup
 slack at the slow corner. In the partition an SRAM's clock comes from at
 most four tree levels above its leaf and never from the clock port's net; at
 the top from at most twelve levels up its branch. Insertion delay, skew and each

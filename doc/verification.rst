@@ -170,6 +170,11 @@ Target and script        Measure                                          Limit 
 ``signoff-timing``,      Clock arrival from the ``clk`` pin at every      insertion 600 ps,        ``flat_case.v`` (as above). Fault
 ``clock_tree.py``        flip-flop and SRAM of the four partitions and    skew 100 ps              entry ``slow_partition_clock``
                          the top, in ``func`` at both corners.
+``signoff-timing``,      Mean clock arrival of each partition copy, its   12 ps between a          ``offsets_wide.clock.tsv``: a
+``clock_offsets.py``     strip's registers, the top's registers and all   partition and its strip  partition 40 ps before its strip.
+                         registers, from the arrival tables of both       or the top; 8 ps         No fault entry; the release 1.0
+                         modes at both corners; flat slack through each   between the top's mean   layouts fail it too (23.7 and
+                         partition port group is written beside it.       and the mean over all    13.8 ps)
 ``signoff-floorplan``,   Partition utilization of the placed partition    54% within 2 points;     ``floorplan_*.tsv``: 39.8% and a
 ``layout_figures.tcl``,  (the routed figure is printed beside it), the    channels 12 um           15 um channel. Fault entry
 ``floorplan.py``         plain channels between the routed partitions.                             ``wide_partition_channel``
