@@ -1,13 +1,112 @@
 .. ===========================================================================
-.. release_notes.rst   Release 1.0 of Visby-SFR
+.. release_notes.rst   Releases of Visby-SFR
 .. ===========================================================================
 
 =========================
-Visby-SFR release 1.0
+Visby-SFR release notes
 =========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 is commit a1bde83. It keeps the frozen RTL of commit 4d9baa6,
+the outlines, the limits and the testbench, and lays both levels out again
+(runs pipe-014 and top-013) to remove hold buffers at their causes. Commit
+06e2f50 built the layouts in a fresh clone with an empty build folder and
+home, by ``make signoff SIGNOFF_FLAGS=--record``, which gave ``SIGNOFF PASS``
+at both levels and ``SIGNOFF_SUMMARY PASS`` 16 of 16. Commit a1bde83 adds
+only that run's record (``runs/signoff.csv``) and two document lines; the
+same clone, brought to it, redid no stage of the layout, and its
+``make signoff SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS sfr_pipe`` (30
+checks), ``SIGNOFF PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS``
+16 of 16, with nothing pending. The runs are
+recorded in the run record of the hold-buffer recovery
+(``runs/sfr_hold_recovery.rst``).
+
+1.2 Changes since release 1.0
+-----------------------------
+
+- The partition's minimum port delays take offset terms derived from flat
+  timing of the 1.0 layouts instead of the 50 ps clock margin: 25 ps for the
+  strip inputs, ``desc_ready`` and the scan ports, 30 ps for ``cand_*``, 35
+  ps for ``cfg_rvalid`` and ``cfg_rdata``; the descriptor inputs keep 50 ps
+  (specification, section 10.1).
+- The top balances each partition by the mean latency that the partition's
+  view session writes, with LVT delay buffers and a fine step of the last
+  two buffers at SS and FF. The partitions now sit within 11.7 ps of their
+  strips and the top (23.7 ps in 1.0), and the top's hold margin is the
+  partition's 10 ps (15 ps in 1.0).
+- The partition's SRAMs take their clock up to 30 ps before its earliest
+  flip-flop, never from the clock port's net; the top's up to 40 ps before
+  its registers' mean.
+- A new project check measures each partition's clock offset flat and fails
+  past 12 ps (or 8 ps for the top's reference); flat timing reports the
+  slack at every partition port group; ``make sram-paths`` reports the SRAM
+  paths; the worst-path excerpts take the worst path over all path groups
+  and add flat timing.
+
+1.3 Before and after
+--------------------
+
+=============================================  ======================  ======================
+Figure                                         1.0 (pipe-013,          1.1 (pipe-014,
+                                               top-012)                top-013)
+=============================================  ======================  ======================
+Hold buffers, sfr_pipe                         2,140                   1,233
+Hold buffers, sfr_top                          1,261                   861
+Hold buffers, chip (four partitions, top)      9,821                   5,793
+Cells without fill and taps, sfr_pipe / top    37,184 / 37,597         36,066 / 37,391
+Cells without fill and taps, chip              186,333                 181,655
+Power at the workload, sfr_pipe / sfr_top      33.51 / 161.01 mW       33.53 / 160.91 mW
+Power over the chip (sfr_top's run)            161.01 mW               160.91 mW
+Setup, sfr_pipe / sfr_top / flat               +28.4 / +43.9 / +18.5   +25.2 / +87.6 / +15.1
+                                               ps                      ps
+Hold, sfr_pipe / sfr_top / flat                +6.4 / +6.7 / +7.7 ps   +6.5 / +2.6 / +5.2 ps
+Flat insertion and skew at SS                  573.4 ps, 66.7 ps       571.5 ps, 76.7 ps
+Flat insertion and skew at FF                  386.4 ps, 54.4 ps       374.3 ps, 58.3 ps
+Partition utilization, routed                  59.00%                  58.24%
+=============================================  ======================  ======================
+
+Hold buffers by class, partition / top: port 1,260 / 96 to 872 / 78, SRAM
+writes 839 / 635 to 232 / 539, register 20 / 292 to 93 / 74, scan hops
+8 / 203 to 18 / 87, other 13 / 35 to 18 / 83. Both levels stay above the
+aim of 700 hold buffers; the run record lists the classes, their worst paths
+and what limits them.
+
+1.4 Targets
+-----------
+
+Every target of the specification stays met, with the same outlines
+(16,111 and 102,349 um2). The README's table gives each figure with its
+run. SLVT shares are 9.49% and 4.07% in the final netlists, no cell is off
+the approved list, channels are at most 10.04 um, IR drop sums to 1.58%,
+throughput is 1.7007 G/s (0.42517 per pipe), every chain shifts and no
+control output is unknown after reset.
+
+1.5 Open items
+--------------
+
+Nothing is pending in ``signoff/pending``. Known and stated:
+
+- Hold buffers above the aim of 700 at both levels: the partition's
+  descriptor inputs (567) and candidate outputs (122) are held by the flat
+  hold slack that their budgets must keep, its SRAM class (232) by the skew
+  cap, and the top's SRAM class (539) by the SRAM clock choice, which leaves
+  the top's SRAMs at its registers' mean (run record, section 5).
+- The items of release 1.0 below stand: survivors of the mutant runs, the
+  runs outside CI, and the checks that no run makes.
+- The hand-off package was built again from the 1.1 layouts
+  (``doc/handoff_manifest.txt``); the ECO rounds were not repeated on them.
+
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 is commit ac7a85a. It holds the frozen RTL of commit 4d9baa6,
 both levels laid out on ASAP7 with the approved cell list (runs pipe-013 and
@@ -19,8 +118,8 @@ had built the layouts from 38062b5 and was then brought to ac7a85a, gave
 and ``SIGNOFF_SUMMARY PASS`` 15 of 15, with nothing pending. The runs are
 recorded in the run record of the release sign-off (``runs/sfr_release.rst``).
 
-2. Changes since the first signed-off layouts
-=============================================
+2.2 Changes since the first signed-off layouts
+----------------------------------------------
 
 The layouts signed off at commit 9836078 are replaced by these, with the
 same RTL, outlines, constraints and limits:
@@ -42,8 +141,8 @@ same RTL, outlines, constraints and limits:
   command plants and judges.
 - Three surviving mutants are proved equivalent by ``make prove-mutants``.
 
-3. Targets
-==========
+2.3 Targets
+-----------
 
 Each target of the specification is given below with its figure and the
 run that measured it. "Record run" is the clean-checkout ``make signoff``
@@ -73,8 +172,8 @@ Scan                                   every chain shifts      8 of 8 and 9 of 9
 Unknown control outputs after reset    none                    none in 51,275 samples
 =====================================  ======================  ======================================
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 Nothing is pending in ``signoff/pending``. The following are known and
 stated where they belong:

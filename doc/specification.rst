@@ -780,7 +780,11 @@ paths. The lead is bounded by the skew cap, which counts the SRAMs, and not
 by setup: the paths into and out of the SRAMs keep over 120 ps of setup
 slack at the slow corner. In the partition an SRAM's clock comes from at
 most four tree levels above its leaf and never from the clock port's net; at
-the top from at most twelve levels up its branch. Insertion delay, skew and each
+the top from at most twelve levels up its branch. On the release 1.1 layout
+the top's SRAMs stay one level up their branches and are clocked 3 to 9 ps
+after the top registers' mean: the rule judges a level before the SRAM's
+buffer moves, and the next level, whose long wire would load the branch,
+was judged too early. Insertion delay, skew and each
 partition's offset against its strip and the top are measured flat over
 both levels, at the slow and fast corners, by the project's own scripts.
 

@@ -22,3 +22,5 @@ pipe-012,sfr_pipe,6_final,35.8,0.0,25.3,9.0,15,0,5939.4,59.7,ec2f878,sfr_signoff
 top-011,sfr_top,6_final,98.6,0.0,134.1,9.9,91,0,7061.4,21.2,ec2f878,sfr_signoff_clean.rst
 pipe-013,sfr_pipe,6_final,28.4,0.0,49.6,6.4,2,0,5868.0,59.0,38062b5,sfr_release.rst
 top-012,sfr_top,6_final,43.9,0.0,101.0,6.7,73,0,6263.5,18.8,38062b5,sfr_release.rst
+pipe-014,sfr_pipe,6_final,25.2,0.0,30.5,6.5,3,0,5733.5,58.2,06e2f50,sfr_hold_recovery.rst
+top-013,sfr_top,6_final,87.6,0.0,108.7,2.6,73,0,6253.3,18.8,06e2f50,sfr_hold_recovery.rst

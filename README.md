@@ -11,56 +11,72 @@ cells and 20 SRAM macros.
 
 ![Routed partition](doc/images/sfr_pipe_routed.png)
 
-The picture shows the routed `sfr_pipe` of run pipe-013: the four sketch
+The picture shows the routed `sfr_pipe` of run pipe-014: the four sketch
 SRAMs face two logic channels, with the descriptor pins on the north edge and
 the candidate and control pins on the south edge. It is drawn by
-`flow/picture.tcl`. The routed top of run top-012 is in
+`flow/picture.tcl`. The routed top of run top-013 is in
 `doc/images/sfr_top_routed.png`.
 
 The RTL is frozen at commit 4d9baa6 (design specification, section 8.3).
 
+## Release 1.1
+
+Release 1.1 is commit a1bde83. It removes hold buffers at their causes:
+port budgets derived from measured clock offsets, the partitions balanced
+against the top's registers, and SRAM clocks ahead of the registers. Hold
+buffers fell from 2,140 to 1,233 in each partition and from 1,261 to 861 at
+the top, 9,821 to 5,793 over the chip (record `runs/sfr_hold_recovery.rst`).
+Commit 06e2f50 built both layouts (runs pipe-014 and top-013) in a fresh
+clone with an empty build folder and home, by `make signoff
+SIGNOFF_FLAGS=--record`: SIGNOFF PASS at both levels, 16 of 16 summary items.
+a1bde83 adds that run's record and two document lines; the same clone,
+brought to it, redid no layout stage, and `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at `sfr_pipe` (30 checks) and
+`sfr_top` (31 checks), every check of the project passed (16 of 16), and
+nothing is pending. The release notes are in
+`doc/release_notes.rst`, and `make handoff` builds the package that chip
+integration takes (integration notes, section 1).
+
 ## Release 1.0
 
-Release 1.0 is commit ac7a85a. `make signoff SIGNOFF_FLAGS=--release` ran
-in a fresh clone that had built both layouts from commit 38062b5 and was
-then brought to ac7a85a, whose later commits touch no input of the layout.
-It gave SIGNOFF PASS at `sfr_pipe` (30 checks) and at `sfr_top` (31 checks),
-every check of the project passed (15 of 15), and nothing is pending (record
-`runs/sfr_release.rst`). The release notes are in `doc/release_notes.rst`,
-and `make handoff` builds the package that chip integration takes
-(integration notes, section 1).
+Release 1.0 is commit ac7a85a (layouts pipe-013 and top-012, built by
+38062b5), signed off with `--release` at both levels and 15 of 15 project
+checks (record `runs/sfr_release.rst`). It still builds: a clone of
+68fb64f, whose layout inputs are those of 38062b5, rebuilt both layouts on
+this machine with the same hold-buffer class tables, and they served as the 1.0 side of release 1.1's comparison.
 
 ## Targets and measured results
 
 The targets of the specification are listed below against the measured
-figures of the release layouts, runs pipe-013 and top-012 of commit 38062b5.
-The figures come from its clean-checkout `make signoff` with `--record`
-("record run"), and the release run of ac7a85a times the same databases
-(`runs/sfr_release.rst`). Figures that involve the SRAMs rest on their
-typical-only timing and power views and are estimates.
+figures of the release 1.1 layouts, runs pipe-014 and top-013 of commit
+06e2f50. The figures come from its clean-checkout `make signoff` with
+`--record` ("record run"), and the release run of a1bde83 times the same
+databases (`runs/sfr_hold_recovery.rst`). Figures that involve the SRAMs
+rest on their typical-only timing and power views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +28.4 ps; sfr_top +43.9 ps (sign-off); flat over both levels +18.5 ps | 38062b5 record run: pipe-013, top-012, `signoff-timing` |
-| Hold at SS and FF | WNS >= 0 | sfr_pipe +6.4 ps; sfr_top +6.7 ps (sign-off); flat +7.7 ps | as above |
-| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top | 38062b5 record run: top-012 |
-| Clock insertion from the pin, flat | <= 600 ps | 573.4 ps at SS, 386.4 ps at FF | 38062b5 record run: `signoff-timing` |
-| Clock skew over all partitions and the top, flat | <= 100 ps | 66.7 ps at SS with the SRAMs (56.9 ps over flip-flops), 54.4 ps at FF | 38062b5 record run: `signoff-timing` |
-| Partition clock (sign-off) | - | latency 227.2 ps, skew 24.8 ps | 38062b5 record run: pipe-013 |
-| SLVT share of instances | <= 25% | sfr_pipe 7.34% final, 13.44% at most at any checkpoint; sfr_top 8.53% | 38062b5 record run: `signoff-cells` |
-| Cells off the approved list | none at any checkpoint | none at any of 54 checkpoint files of both levels | 38062b5 record run: `signoff-cells`; `doc/cell_list_result.rst` |
-| Partition utilization, after placement | 54% | 54.71% with 364 spare cells (59.00% routed, not judged) | 38062b5 record run: `signoff-floorplan` |
-| Channels between partitions | <= 12 um | 9.99 to 10.04 um | 38062b5 record run: `signoff-floorplan` |
-| Outline (die area) | 16,112 um2 partition, 102,350 um2 top | 16,111 and 102,349 um2 | 38062b5 record run: sign-off `goals` |
-| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 38062b5 record run: bench `+test=workload` |
-| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 38062b5 record run: bench `+test=workload` |
-| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.10%; sfr_top 1.47% (VSS); 1.56% in all | 38062b5 record run: pipe-013, top-012, `signoff-ir` |
-| Router violations, DRC, LVS | none | none at either level | 38062b5 record run: pipe-013, top-012 |
-| Scan | chains shift at both levels | 8 of 8 in sfr_pipe, 9 of 9 in sfr_top | 38062b5 record run: `signoff-scan` |
-| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | 38062b5 record run: `signoff-xcheck` |
-| Hold buffers (not a target) | under the router's default cap | sfr_pipe 2,140, sfr_top 1,261 (3,726 and 10,655 before) | 38062b5: `runs/sfr_hold_classes.rst` |
-| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,866 at synthesis; 151,308 over all levels | 38062b5 record run: sign-off `size` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe and sfr_top with `--release`, and every check of the project passes; `signoff/pending` is empty | ac7a85a release run |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +25.2 ps; sfr_top +87.6 ps (sign-off); flat over both levels +15.1 ps | 06e2f50 record run: pipe-014, top-013, `signoff-timing` |
+| Hold at SS and FF | WNS >= 0 | sfr_pipe +6.5 ps; sfr_top +2.6 ps (sign-off); flat +5.2 ps | as above |
+| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top | 06e2f50 record run: top-013 |
+| Clock insertion from the pin, flat | <= 600 ps | 571.5 ps at SS, 374.3 ps at FF | 06e2f50 record run: `signoff-timing` |
+| Clock skew over all partitions and the top, flat | <= 100 ps | 76.7 ps at SS with the SRAMs (50.7 ps over flip-flops), 58.3 ps at FF | 06e2f50 record run: `signoff-timing` |
+| Partition clock offset against its strip and the top, flat (port budgets) | <= 12 ps; top's mean within 8 ps | 11.7 ps; 5.8 ps | 06e2f50 record run: `signoff-timing` |
+| Partition clock (sign-off) | - | latency 223.1 ps, skew 40.7 ps (227.2 and 24.8 ps in 1.0) | a1bde83 release run: pipe-014 |
+| SLVT share of instances | <= 25% | sfr_pipe 9.49% final; sfr_top 4.07% | 06e2f50 record run: `signoff-cells` |
+| Cells off the approved list | none at any checkpoint | none at any checkpoint file of both levels | 06e2f50 record run: `signoff-cells` |
+| Partition utilization, after placement | 54% | 54.70% with 364 spare cells (58.24% routed, not judged) | 06e2f50 record run: `signoff-floorplan` |
+| Channels between partitions | <= 12 um | at most 10.038 um | 06e2f50 record run: `signoff-floorplan` |
+| Outline (die area) | 16,112 um2 partition, 102,350 um2 top | 16,111 and 102,349 um2 | 06e2f50 record run: sign-off `goals` |
+| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 06e2f50 record run: bench `+test=workload` |
+| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 06e2f50 record run: bench `+test=workload` |
+| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.108%; sfr_top 1.468%; 1.576% in all | 06e2f50 record run: pipe-014, top-013, `signoff-ir` |
+| Router violations, DRC, LVS | none | none at either level | 06e2f50 record run: pipe-014, top-013 |
+| Scan | chains shift at both levels | 8 of 8 in sfr_pipe, 9 of 9 in sfr_top | 06e2f50 record run: `signoff-scan` |
+| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | 06e2f50 record run: `signoff-xcheck` |
+| Hold buffers (aim of release 1.1, not a target) | <= 700 per level | sfr_pipe 1,233, sfr_top 861, missed (2,140 and 1,261 in 1.0); 5,793 over the chip | 06e2f50: `runs/sfr_hold_recovery.rst` |
+| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,620 and 24,773 at synthesis; 151,253 over all levels | 06e2f50 record run: sign-off `size` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe and sfr_top with `--release`, and every check of the project passes (16 of 16); `signoff/pending` is empty | a1bde83 release run |
 
 ## Use
 
@@ -76,7 +92,8 @@ floorplan and cell checks, the equivalence of the placed netlist with the
 RTL, synthesis of `sfr_top`, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off and
 the project's own checks (`doc/verification.rst`); it runs outside the
-landing checks, and took 81 minutes with eight cores from a clean checkout.
+landing checks, and took about 70 minutes with eight jobs from a clean
+checkout.
 `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command.
 `make handoff` builds the hand-off package of both levels, `make eco` and
 `make eco-spare` run timing and functional ECO rounds (`doc/eco.rst`), and
