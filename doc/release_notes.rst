@@ -18,7 +18,7 @@ the outlines, the limits and the testbench, and lays both levels out again
 06e2f50 built the layouts in a fresh clone with an empty build folder and
 home, by ``make signoff SIGNOFF_FLAGS=--record``, which gave ``SIGNOFF PASS``
 at both levels and ``SIGNOFF_SUMMARY PASS`` 16 of 16. Commit a1bde83 adds
-only that run's record (``runs/signoff.csv``) and two document lines; the
+only that run's record (``runs/signoff.csv``) and two document changes; the
 same clone, brought to it, redid no stage of the layout, and its
 ``make signoff SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS sfr_pipe`` (30
 checks), ``SIGNOFF PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS``

@@ -25,11 +25,13 @@ Release 1.1 is commit a1bde83. It removes hold buffers at their causes:
 port budgets derived from measured clock offsets, the partitions balanced
 against the top's registers, and SRAM clocks ahead of the registers. Hold
 buffers fell from 2,140 to 1,233 in each partition and from 1,261 to 861 at
-the top, 9,821 to 5,793 over the chip (record `runs/sfr_hold_recovery.rst`).
+the top, 9,821 to 5,793 over the chip (record `runs/sfr_hold_recovery.rst`);
+the aim of at most 700 per level was not met, and the record lists the
+classes that stay above it, their worst paths and what limits them.
 Commit 06e2f50 built both layouts (runs pipe-014 and top-013) in a fresh
 clone with an empty build folder and home, by `make signoff
 SIGNOFF_FLAGS=--record`: SIGNOFF PASS at both levels, 16 of 16 summary items.
-a1bde83 adds that run's record and two document lines; the same clone,
+a1bde83 adds that run's record and two document changes; the same clone,
 brought to it, redid no layout stage, and `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at `sfr_pipe` (30 checks) and
 `sfr_top` (31 checks), every check of the project passed (16 of 16), and
@@ -43,7 +45,8 @@ Release 1.0 is commit ac7a85a (layouts pipe-013 and top-012, built by
 38062b5), signed off with `--release` at both levels and 15 of 15 project
 checks (record `runs/sfr_release.rst`). It still builds: a clone of
 68fb64f, whose layout inputs are those of 38062b5, rebuilt both layouts on
-this machine with the same hold-buffer class tables, and they served as the 1.0 side of release 1.1's comparison.
+this machine with the same hold-buffer class tables, and they served as
+the 1.0 side of release 1.1's comparison.
 
 ## Targets and measured results
 
