@@ -47,16 +47,42 @@ endif
 # Functional round on spare cells, base layers unchanged
 # -----------------------------------------------------------------------------
 
+# The round starts from the frozen final database of the level and writes
+# its own final stage, GDS and, for the partition, views under
+# build/eco/NAME/LEVEL, so that the frozen layout stays as it was built. The
+# top's round times and merges the partition's round where the ECO has one.
+ECO_BASE        = $(BUILD_DIR)/eco/$(ECO)
+ECO_BLOCK_VIEWS = $(if $(wildcard eco/$(ECO)/sfr_pipe.edits),$(ECO_BASE)/sfr_pipe/views,$(BUILD_DIR)/sfr_pipe/views)
+
+# An edit list is first simulated on the frozen final netlist against its
+# expectations, eco/NAME/LEVEL.expect, which give a changed net's value over
+# registers and ports and its value before the edits.
+ECO_PROBE = $(PYTHON) scripts/eco/netlist_probe.py --kit $(KIT_DIR) \
+            $(addprefix --lib ,$(MACRO_LIBS) $(if $(filter sfr_top,$(LEVEL)),$(BUILD_DIR)/sfr_pipe/views/sfr_pipe_slow.lib))
+
 .PHONY: eco-spare
-eco-spare: $(OUT_DIR)/6_final.odb
-	@test -n "$(ECO_EDITS)" && test -f "$(ECO_EDITS)" || { echo "ECO_EDITS names no edit list"; exit 1; }
-	$(require_eco_parasitics)
-	cp $< $(OUT_DIR)/6_final_before_spare.odb
-	cp $(OUT_DIR)/6_final.def $(OUT_DIR)/6_final_before_spare.def
-	$(call run_stage,eco_spare.tcl,$(OUT_DIR)/6_final_before_spare.odb,6_eco_spare,PNR_HOOKS=$(PNR_HOOKS) \
-	    LIB_CORNERS="$(REPAIR_CORNERS)" $(ECO_SPEF) ECO_EDITS=$(ECO_EDITS))
+eco-spare:
+	@test -n "$(ECO)" && test -f eco/$(ECO)/$(LEVEL).edits || { echo "eco/$(ECO)/$(LEVEL).edits: no edit list"; exit 1; }
+	$(MAKE) --no-print-directory final $(ECO_VIEWS) LEVEL=$(LEVEL)
+	@test -f eco/$(ECO)/$(LEVEL).expect || { echo "eco/$(ECO)/$(LEVEL).expect: no expectations"; exit 1; }
+	$(ECO_PROBE) --netlist $(BUILD_DIR)/$(LEVEL)/6_final.v check eco/$(ECO)/$(LEVEL).edits \
+	    --expect-file eco/$(ECO)/$(LEVEL).expect
+	$(if $(and $(filter sfr_top,$(LEVEL)),$(wildcard eco/$(ECO)/sfr_pipe.edits)),$(MAKE) --no-print-directory eco-spare LEVEL=sfr_pipe ECO=$(ECO))
+	$(MAKE) --no-print-directory final $(ECO_VIEWS) LEVEL=$(LEVEL) OUT_DIR=$(ECO_BASE)/$(LEVEL) \
+	    ECO_START=$(BUILD_DIR)/$(LEVEL)/6_final.odb ECO_EDITS=eco/$(ECO)/$(LEVEL).edits PARTITION_VIEWS=$(ECO_BLOCK_VIEWS)
+
+# The final stage of a round, in the sub-make that eco-spare starts
+ifdef ECO_START
+ECO_START_VIEWS = $(if $(filter sfr_top,$(LEVEL)),$(foreach corner,$(REPAIR_CORNERS),$(PARTITION_VIEWS)/sfr_pipe_$(corner).lib))
+
+$(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(ECO_START) $(call sum,$(ECO_EDITS)) $(call sum,flow/eco_spare.tcl) \
+                                                 $(call sum,flow/eco_common.tcl) $(call sum,$(PNR_HOOKS)) $(ECO_START_VIEWS)
+	@mkdir -p $(OUT_DIR)
+	cp $(dir $(ECO_START))scan_chains.txt $(dir $(ECO_START))scan_chains.tsv $(OUT_DIR)/
+	$(call run_stage,eco_spare.tcl,$(ECO_START),6_eco_spare,PNR_HOOKS=$(PNR_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)" \
+	    ECO_EDITS=$(ECO_EDITS))
 	@grep -h "^eco" $(OUT_DIR)/logs/6_eco_spare.log
-	$(MAKE) --no-print-directory $(ECO_VIEWS) LEVEL=$(LEVEL)
+endif
 
 # -----------------------------------------------------------------------------
 # Patched copy of the sources and its synthesis
@@ -86,7 +112,32 @@ eco-tree:
 # The top is synthesized against the partition's views, so they are made
 # first. PARTITION_VIEWS then points away from them, because the rule that
 # makes them would pass the copy's OUT_DIR on to the partition's make.
+# The registers whose next state differs from the frozen synthesis are
+# listed, from random states (scripts/eco/netlist_probe.py).
 eco-synth: eco-tree
 	$(if $(filter sfr_top,$(LEVEL)),$(MAKE) --no-print-directory views LEVEL=sfr_pipe)
+	$(MAKE) --no-print-directory synth LEVEL=$(LEVEL)
 	$(MAKE) --no-print-directory synth LEVEL=$(LEVEL) DESIGN_JSON=$(ECO_DIR)/src/designs/$(LEVEL).json \
 	    OUT_DIR=$(ECO_DIR)/$(LEVEL) PARTITION_VIEWS=$(ECO_DIR)/no_views
+	$(PYTHON) scripts/eco/netlist_probe.py --kit $(KIT_DIR) --netlist $(BUILD_DIR)/$(LEVEL)/1_synth.v \
+	    $(addprefix --lib ,$(MACRO_LIBS) $(if $(filter sfr_top,$(LEVEL)),$(BUILD_DIR)/sfr_pipe/views/sfr_pipe_slow.lib)) \
+	    diff $(ECO_DIR)/$(LEVEL)/1_synth.v > $(ECO_DIR)/$(LEVEL)/1_synth_diff.txt \
+	    || { cat $(ECO_DIR)/$(LEVEL)/1_synth_diff.txt; exit 1; }
+	@cat $(ECO_DIR)/$(LEVEL)/1_synth_diff.txt
+
+# -----------------------------------------------------------------------------
+# The edit check on its own cases
+# -----------------------------------------------------------------------------
+
+ECO_CASES := tests/cases/eco
+
+.PHONY: test-eco
+test-eco: $(KIT_FILES)
+	@mkdir -p $(BUILD_DIR)/eco
+	$(PYTHON) scripts/eco/netlist_probe.py --kit $(KIT_DIR) --netlist $(ECO_CASES)/probe_case.v \
+	    check $(ECO_CASES)/probe_case_good.edits --expect-file $(ECO_CASES)/probe_case.expect
+	@if $(PYTHON) scripts/eco/netlist_probe.py --kit $(KIT_DIR) --netlist $(ECO_CASES)/probe_case.v \
+	    check $(ECO_CASES)/probe_case_bad.edits --expect-file $(ECO_CASES)/probe_case.expect \
+	    > $(BUILD_DIR)/eco/test_bad.log 2>&1; then echo "test-eco: a bad edit list passed"; exit 1; fi
+	@grep "^FAIL eco_read" $(BUILD_DIR)/eco/test_bad.log && echo "test-eco: the bad edit list fails as expected"
+

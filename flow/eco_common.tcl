@@ -17,12 +17,17 @@ proc report_corners {stage} {
 # The start is timed on the flow's own extraction, read back from its SPEF
 # as the final stage does, for comparison with the end. Then the sign-off
 # run's extraction of each corner (slow with max RC, fast with min RC) is
-# read, so that the round starts from what sign-off saw.
+# read, where a run is named, so that the round starts from what sign-off
+# saw.
 proc read_start_parasitics {rules spef} {
     extract_parasitics -ext_model_file $rules
     write_spef $spef
     read_spef $spef
     report_corners "eco: start, flow extraction"
+    if {![info exists ::env(ECO_SPEF_SLOW)] || $::env(ECO_SPEF_SLOW) eq ""} {
+        puts "eco: no sign-off parasitics given, the start is timed on the flow's extraction"
+        return
+    }
     foreach scene [sta::scenes] {
         set name [$scene name]
         set signoff_spef [expr {[string match slow* $name] ? $::env(ECO_SPEF_SLOW) : $::env(ECO_SPEF_FAST)}]

@@ -69,7 +69,7 @@ $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_2_grid.odb $(call sum,flow/scan_swap.tc
 # The top asks the partition's own make for its views at every run, so a
 # view made since, or made again, is seen; a stage that reads one is redone
 # only when the view's file is written again.
-ifeq ($(LEVEL),sfr_top)
+ifeq ($(LEVEL)$(ECO_START),sfr_top)
 PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/sfr_pipe,.lef .gds .v .sdc _scan_chains.txt \
                             $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 $(PARTITION_VIEW_FILES) &: FORCE
@@ -112,9 +112,12 @@ $(OUT_DIR)/4_cts.odb: $(OUT_DIR)/3_place.odb $(call sum,flow/cts.tcl) $(call sum
 $(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route.tcl) $(call sum,flow/modes.tcl) $(call sum,flow/hold_classes.tcl) $(call sum,$(PNR_HOOKS))
 	$(call run_stage,route.tcl,$<,5_route,LIB_CORNERS="$(REPAIR_CORNERS)")
 
+# An ECO's final stage comes from the frozen one instead (flow/eco.mk).
+ifndef ECO_START
 $(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(OUT_DIR)/5_route.odb $(call sum,flow/final.tcl) $(call sum,flow/clock_report.tcl) \
                                                  $(call sum,flow/modes.tcl)
 	$(call run_stage,final.tcl,$<,6_final,LIB_CORNERS="$(REPAIR_CORNERS)")
+endif
 
 # Cells stay instances of the kit's layouts; the SRAMs have none and stay
 # empty.
@@ -183,9 +186,11 @@ $(OUT_DIR)/5_route.odb: $(OUT_DIR)/4_cts.odb $(call sum,flow/route_top.tcl) $(ca
 
 # One recipe writes all four, so the GDS and the views see a new DEF as soon
 # as the stage has run.
+ifndef ECO_START
 $(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(OUT_DIR)/5_route.odb $(call sum,flow/final_top.tcl) \
                                                  $(call sum,flow/clock_report_top.tcl)
 	$(call run_stage,final_top.tcl,$<,6_final,LIB_CORNERS="$(REPAIR_CORNERS)")
+endif
 
 # The partitions are instances of their own GDS; the SRAMs have none and
 # stay empty.
