@@ -82,7 +82,20 @@ $(addprefix $(OUT_DIR)/6_final.,odb def v spef) &: $(ECO_START) $(call sum,$(ECO
 	$(call run_stage,eco_spare.tcl,$(ECO_START),6_eco_spare,PNR_HOOKS=$(PNR_HOOKS) LIB_CORNERS="$(REPAIR_CORNERS)" \
 	    ECO_EDITS=$(ECO_EDITS))
 	@grep -h "^eco" $(OUT_DIR)/logs/6_eco_spare.log
+
+$(OUT_DIR)/reports/6_eco_paths.rpt: $(OUT_DIR)/6_final.odb $(call sum,flow/eco_paths.tcl) $(call sum,$(ECO_EDITS))
+	$(call run_stage,eco_paths.tcl,$<,6_eco_paths,LIB_CORNERS="$(REPAIR_CORNERS)" ECO_EDITS=$(ECO_EDITS))
+	@cat $@
+
+.PHONY: eco-paths-report
+eco-paths-report: $(OUT_DIR)/reports/6_eco_paths.rpt
 endif
+
+# Worst setup and hold path through each net of a round, for its record
+.PHONY: eco-paths
+eco-paths:
+	$(MAKE) --no-print-directory eco-paths-report LEVEL=$(LEVEL) OUT_DIR=$(ECO_BASE)/$(LEVEL) \
+	    ECO_START=$(BUILD_DIR)/$(LEVEL)/6_final.odb ECO_EDITS=eco/$(ECO)/$(LEVEL).edits PARTITION_VIEWS=$(ECO_BLOCK_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Patched copy of the sources and its synthesis
