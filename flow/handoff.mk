@@ -112,10 +112,17 @@ handoff-level: $(HANDOFF_FILES)
 # -----------------------------------------------------------------------------
 
 .PHONY: handoff handoff-manifest
+# The package holds the release's metal revision of each level (flow/eco.mk).
+HANDOFF_ECO     = $(RELEASE_ECO)
+handoff_eco     = $(if $(HANDOFF_ECO),OUT_DIR=$(BUILD_DIR)/eco/$(HANDOFF_ECO)/$(1) ECO=$(HANDOFF_ECO) \
+                  ECO_START=$(BUILD_DIR)/$(1)/6_final.odb ECO_EDITS=eco/$(HANDOFF_ECO)/$(1).edits \
+                  PARTITION_VIEWS=$(BUILD_DIR)/eco/$(HANDOFF_ECO)/sfr_pipe/views)
+
 handoff:
-	@$(foreach level,$(LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
+	@$(foreach level,$(LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) $(call handoff_eco,$(level)) &&) true
 	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --package $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
-	    --commit "$(HANDOFF_COMMIT)" --out $(HANDOFF_DIR)/manifest.txt
+	    --commit "$(HANDOFF_COMMIT)" $(if $(HANDOFF_ECO),$(addprefix --patch ,$(sort $(wildcard eco/$(HANDOFF_ECO)/*.patch)))) \
+	    --out $(HANDOFF_DIR)/manifest.txt
 
 handoff-manifest: handoff
 	cp $(HANDOFF_DIR)/manifest.txt doc/handoff_manifest.txt

@@ -14,6 +14,16 @@ SIGNOFF_SCRIPTS := scripts/signoff
 SIGNOFF_PYTHON   = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 SIGNOFF_LOGS     = $(SIGNOFF_WORK)/logs
 
+# A metal revision (flow/eco.mk) that the checks read in place of the frozen
+# layouts, with its patched design descriptions and synthesis. make signoff
+# names the release's revision, RELEASE_ECO.
+RELEASE_ECO         ?= rev01
+SIGNOFF_ECO         ?=
+LAYOUT_DIR_sfr_pipe  = $(if $(SIGNOFF_ECO),$(BUILD_DIR)/eco/$(SIGNOFF_ECO)/sfr_pipe,$(BUILD_DIR)/sfr_pipe)
+LAYOUT_DIR_sfr_top   = $(if $(SIGNOFF_ECO),$(BUILD_DIR)/eco/$(SIGNOFF_ECO)/sfr_top,$(BUILD_DIR)/sfr_top)
+SIGNOFF_DESIGNS      = $(if $(SIGNOFF_ECO),$(BUILD_DIR)/eco/$(SIGNOFF_ECO)/src/designs,designs)
+SIGNOFF_CELLS        = $(BUILD_DIR)/cells$(if $(SIGNOFF_ECO),/eco_$(SIGNOFF_ECO))
+
 # The simulator's command lines come from tools/tools.mk: SIM_RUN compiles
 # and runs the files of a -f list, SIM_GATE_FLAGS suits it to kit netlists.
 SIGNOFF_SIM      = $(SIM_RUN)
@@ -22,8 +32,8 @@ SIGNOFF_GATE_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS)
 SIGNOFF_MODELS       = $(SIGNOFF_WORK)/cells_sim.v
 SIGNOFF_MACRO_MODELS = $(sort $(wildcard rtl/macros/*.sv))
 PARTITION_COPIES    := u_pipe0 u_pipe1 u_pipe2 u_pipe3
-FLAT_SPEF_sfr_pipe  ?= $(wildcard $(BUILD_DIR)/sfr_pipe/$(SIGNOFF_STAGE).spef)
-FLAT_SPEF_sfr_top   ?= $(wildcard $(BUILD_DIR)/sfr_top/$(SIGNOFF_STAGE).spef)
+FLAT_SPEF_sfr_pipe  ?= $(wildcard $(LAYOUT_DIR_sfr_pipe)/$(SIGNOFF_STAGE).spef)
+FLAT_SPEF_sfr_top   ?= $(wildcard $(LAYOUT_DIR_sfr_top)/$(SIGNOFF_STAGE).spef)
 SIGNOFF_CASES       := tests/cases/signoff
 
 stage_netlist = $(SIGNOFF_WORK)/netlist/$(1)_$(SIGNOFF_STAGE).v
@@ -40,11 +50,11 @@ FLAT_PORT_GROUPS := desc_valid desc_data* desc_ready rst_n cand_credit thresh_ra
 # without fill, decap and tap cells, or prints the check's failure.
 define write_netlist
 { mkdir -p $(SIGNOFF_WORK)/netlist && rm -f $(SIGNOFF_WORK)/netlist/$(1).log && \
-NETLIST_DB=$(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb NETLIST_OUT=$(call stage_netlist,$(1)) \
+NETLIST_DB=$(LAYOUT_DIR_$(1))/$(SIGNOFF_STAGE).odb NETLIST_OUT=$(call stage_netlist,$(1)) \
     NETLIST_EXEMPT=$(KIT_DIR)/exempt.txt timeout $(SIGNOFF_TIMEOUT) $(PNR_SCRIPT) $(SIGNOFF_SCRIPTS)/netlist.tcl \
     > $(SIGNOFF_WORK)/netlist/$(1).log 2>&1 \
     || { tail -n 3 $(SIGNOFF_WORK)/netlist/$(1).log; \
-         echo "$(2) FAIL cannot run: no netlist of $(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb"; false; }; }
+         echo "$(2) FAIL cannot run: no netlist of $(LAYOUT_DIR_$(1))/$(SIGNOFF_STAGE).odb"; false; }; }
 endef
 
 define write_models
@@ -59,7 +69,7 @@ endef
 # A parasitics file older than its database belongs to an earlier layout, or
 # the flow is writing the level again, and its net names may not match.
 define fresh_parasitics
-{ test -z "$(FLAT_SPEF_$(1))" || test ! $(BUILD_DIR)/$(1)/$(SIGNOFF_STAGE).odb -nt $(FLAT_SPEF_$(1)) \
+{ test -z "$(FLAT_SPEF_$(1))" || test ! $(LAYOUT_DIR_$(1))/$(SIGNOFF_STAGE).odb -nt $(FLAT_SPEF_$(1)) \
     || { echo "FLAT_TIMING FAIL cannot run: $(FLAT_SPEF_$(1)) is older than its database"; false; }; }
 endef
 
@@ -86,12 +96,12 @@ signoff-scan: $(KIT_FILES)
 	     $(call write_netlist,sfr_pipe,SCAN_SHIFT) && \
 	     $(call write_netlist,sfr_top,SCAN_SHIFT); } || exit 1; \
 	   status=0; \
-	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_pipe --design designs/sfr_pipe.json \
-	       --chains $(BUILD_DIR)/sfr_pipe/scan_chains.txt --netlist $(call stage_netlist,sfr_pipe) \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_pipe --design $(SIGNOFF_DESIGNS)/sfr_pipe.json \
+	       --chains $(LAYOUT_DIR_sfr_pipe)/scan_chains.txt --netlist $(call stage_netlist,sfr_pipe) \
 	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) --hold scan_en=1 \
 	       --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/scan/sfr_pipe --timeout $(SIGNOFF_TIMEOUT) || status=1; \
-	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_top --design designs/sfr_top.json \
-	       --chains $(BUILD_DIR)/sfr_top/scan_chains.txt \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py --level sfr_top --design $(SIGNOFF_DESIGNS)/sfr_top.json \
+	       --chains $(LAYOUT_DIR_sfr_top)/scan_chains.txt \
 	       --netlist $(call stage_netlist,sfr_top) --netlist $(call stage_netlist,sfr_pipe) \
 	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
 	       --hold scan_en=1 --hold test_mode=1 \
@@ -109,15 +119,15 @@ signoff-xcheck: $(KIT_FILES)
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/xcheck.log
 	@{ { $(call require_simulator,XCHECK) && $(call write_models,XCHECK); } || exit 1; \
 	   status=0; \
-	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name rtl --design designs/sfr_top.json \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name rtl --design $(SIGNOFF_DESIGNS)/sfr_top.json \
 	       $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
 	       --sim "$(SIGNOFF_SIM)" --work $(SIGNOFF_WORK)/xcheck/rtl --timeout $(SIGNOFF_TIMEOUT) || status=1; \
-	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name synth --design designs/sfr_top.json \
-	       --netlist $(BUILD_DIR)/sfr_top/1_synth.v --netlist $(BUILD_DIR)/sfr_pipe/1_synth.v \
+	   $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name synth --design $(SIGNOFF_DESIGNS)/sfr_top.json \
+	       --netlist $(LAYOUT_DIR_sfr_top)/1_synth.v --netlist $(LAYOUT_DIR_sfr_pipe)/1_synth.v \
 	       --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
 	       --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/xcheck/synth --timeout $(SIGNOFF_TIMEOUT) || status=1; \
 	   { $(call write_netlist,sfr_pipe,XCHECK) && $(call write_netlist,sfr_top,XCHECK) && \
-	     $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name $(SIGNOFF_STAGE) --design designs/sfr_top.json \
+	     $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/xcheck.py --name $(SIGNOFF_STAGE) --design $(SIGNOFF_DESIGNS)/sfr_top.json \
 	         --netlist $(call stage_netlist,sfr_top) --netlist $(call stage_netlist,sfr_pipe) \
 	         --library $(SIGNOFF_MODELS) $(addprefix --library ,$(SIGNOFF_MACRO_MODELS)) \
 	         --sim "$(SIGNOFF_GATE_SIM)" --work $(SIGNOFF_WORK)/xcheck/$(SIGNOFF_STAGE) \
@@ -168,10 +178,11 @@ UTILIZATION_STAGE ?= 3_place
 .PHONY: signoff-floorplan
 signoff-floorplan: $(KIT_FILES)
 	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_WORK)/layout && rm -f $(SIGNOFF_LOGS)/floorplan.log
-	@{ for view in sfr_pipe:$(UTILIZATION_STAGE) sfr_pipe:$(SIGNOFF_STAGE) sfr_top:$(SIGNOFF_STAGE); do \
-	       level=$${view%%:*}; stage=$${view#*:}; \
+	@{ for view in sfr_pipe:$(UTILIZATION_STAGE):$(BUILD_DIR)/sfr_pipe sfr_pipe:$(SIGNOFF_STAGE):$(LAYOUT_DIR_sfr_pipe) \
+	               sfr_top:$(SIGNOFF_STAGE):$(LAYOUT_DIR_sfr_top); do \
+	       level=$${view%%:*}; stage=$${view#*:}; folder=$${stage#*:}; stage=$${stage%%:*}; \
 	       rm -f $(SIGNOFF_WORK)/layout/$${level}_$$stage.tsv; \
-	       LAYOUT_DB=$(BUILD_DIR)/$$level/$$stage.odb LAYOUT_OUT=$(SIGNOFF_WORK)/layout/$${level}_$$stage.tsv \
+	       LAYOUT_DB=$$folder/$$stage.odb LAYOUT_OUT=$(SIGNOFF_WORK)/layout/$${level}_$$stage.tsv \
 	           timeout $(SIGNOFF_TIMEOUT) $(PNR_SCRIPT) $(SIGNOFF_SCRIPTS)/layout_figures.tcl \
 	           > $(SIGNOFF_WORK)/layout/$${level}_$$stage.log 2>&1 || tail -n 3 $(SIGNOFF_WORK)/layout/$${level}_$$stage.log; \
 	   done; \
@@ -196,11 +207,13 @@ signoff-cells:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/cells.log
 	@{ status=0; \
 	   for level in $(LEVELS); do \
-	       $(MAKE) --no-print-directory check-cells LEVEL=$$level || status=1; \
+	       $(MAKE) --no-print-directory check-cells LEVEL=$$level OUT_DIR=$$(case $$level in \
+	           sfr_pipe) echo $(LAYOUT_DIR_sfr_pipe);; *) echo $(LAYOUT_DIR_sfr_top);; esac) \
+	           CELLS_DIR=$(SIGNOFF_CELLS)/$$level || status=1; \
 	       awk -v level=$$level '$$1 == "$(SIGNOFF_STAGE).odb" { \
 	           print "FIGURE off_list_cells_" level, $$3; print "FIGURE slvt_share_pct_" level, $$4; found = 1 } \
 	           END { if (!found) { print "CHECK_CELLS FAIL " level ": no $(SIGNOFF_STAGE).odb among the checkpoints"; exit 1 } }' \
-	           $(BUILD_DIR)/cells/$$level/summary.txt || status=1; \
+	           $(SIGNOFF_CELLS)/$$level/summary.txt || status=1; \
 	   done; \
 	   exit $$status; } 2>&1 | tee $(SIGNOFF_LOGS)/cells.log
 
@@ -227,10 +240,11 @@ signoff-scripts:
 	done; \
 	exit $$status
 
-# Every level is built to GDS, signed off whole, the partition first, and
-# checked by the project's scripts. The run goes on past a failure so that it
-# lists every miss.
+# Every level is built to GDS, its release's metal revision applied, signed
+# off whole, the partition first, and checked by the project's scripts. The
+# run goes on past a failure so that it lists every miss.
 .PHONY: signoff
+signoff: SIGNOFF_ECO = $(RELEASE_ECO)
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.log
 	@for level in $(LEVELS); do \
@@ -241,13 +255,22 @@ signoff:
 	        echo "FLOW FAIL $$level did not reach GDS" >> $(SIGNOFF_LOGS)/flow.log; \
 	    fi; \
 	done
+	@for level in $(if $(SIGNOFF_ECO),$(LEVELS)); do \
+	    echo "=== metal revision $(SIGNOFF_ECO) of $$level"; \
+	    if $(MAKE) --no-print-directory eco-synth eco-spare ECO=$(SIGNOFF_ECO) LEVEL=$$level; then \
+	        echo "FLOW PASS $$level revision $(SIGNOFF_ECO) built to $(BUILD_DIR)/eco/$(SIGNOFF_ECO)/$$level/6_final.gds" \
+	            >> $(SIGNOFF_LOGS)/flow.log; \
+	    else \
+	        echo "FLOW FAIL $$level revision $(SIGNOFF_ECO) did not reach GDS" >> $(SIGNOFF_LOGS)/flow.log; \
+	    fi; \
+	done
 	@for level in $(LEVELS); do \
 	    echo "=== sign-off of $$level"; \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
-	        > $(SIGNOFF_LOGS)/signoff_$$level.log 2>&1 || true; \
+	    $(SIGNOFF) run signoff/$(if $(SIGNOFF_ECO),eco_$(SIGNOFF_ECO)_)$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	        --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_LOGS)/signoff_$$level.log 2>&1 || true; \
 	    tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log; \
 	done
-	@$(MAKE) --no-print-directory signoff-scripts SIGNOFF_STAGE=6_final || true
+	@$(MAKE) --no-print-directory signoff-scripts SIGNOFF_STAGE=6_final SIGNOFF_ECO=$(SIGNOFF_ECO) || true
 	@echo "=== summary"
 	@$(signoff_summary) | tee $(SIGNOFF_LOGS)/summary.txt
 
