@@ -500,6 +500,45 @@ def diff(design, args):
           f'{len(set(first) ^ set(second))} in one only')
 
 
+def used(design, args):
+    """Spare cells wired into the logic, with the registers they feed."""
+    clusters = {}
+    total = 0
+    for name, (cell, pins) in sorted(design.instances.items()):
+        if not name.startswith('spare_') or name.endswith('_tie'):
+            continue
+        total += 1
+        library = design.cells[cell]
+        outputs = [net for pin, net in pins.items() if pin in library['outputs']]
+        if not outputs:
+            continue
+        reached = set()
+        frontier = list(outputs)
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in design.loads.get(net, []):
+                if design.cells[design.instances[load][0]]['sequential']:
+                    reached.add(load)
+                else:
+                    load_cell, load_pins = design.instances[load]
+                    frontier += [n for p, n in load_pins.items() if p in design.cells[load_cell]['outputs']]
+        x, y = design.places.get(name, (0.0, 0.0))
+        rows = []
+        for register in sorted(reached):
+            rx, ry = design.places.get(register.replace('\\', ''), (x, y))
+            rows.append(f'{register} {abs(rx - x) + abs(ry - y):.1f} um')
+        cluster = re.match(r'spare_(\d+)_', name).group(1)
+        clusters.setdefault(cluster, []).append(name)
+        print(f'{name:22s} {cell:22s} ({x:.1f}, {y:.1f}) feeds {"; ".join(rows) or "no register"}')
+    count = sum(len(names) for names in clusters.values())
+    print(f'{count} spare cells used in {len(clusters)} clusters ({", ".join(sorted(clusters, key=int))}), '
+          f'{total - count} of {total} left')
+
+
 def spares(design, args):
     if args.target in design.places:
         x0, y0 = design.places[args.target]
@@ -548,12 +587,13 @@ def main():
     command.add_argument('--set', action='append')
     command.add_argument('--vectors', type=int, default=8192)
     command.add_argument('--seed', type=int, default=1)
+    command = commands.add_parser('used')
     command = commands.add_parser('spares')
     command.add_argument('target', help='instance or X,Y in um')
     command.add_argument('--limit', type=int, default=20)
     args = parser.parse_args()
     design = Design(args)
-    {'cone': cone, 'fanout': fanout, 'match': match, 'check': check, 'diff': diff, 'spares': spares}[args.command](design, args)
+    {'cone': cone, 'fanout': fanout, 'match': match, 'check': check, 'diff': diff, 'used': used, 'spares': spares}[args.command](design, args)
 
 
 if __name__ == '__main__':
