@@ -114,6 +114,8 @@ handoff-level: $(HANDOFF_FILES)
 .PHONY: handoff handoff-manifest
 # The package holds the release's metal revision of each level (flow/eco.mk).
 HANDOFF_ECO     = $(RELEASE_ECO)
+HANDOFF_LAYOUT_sfr_pipe = $(BUILD_DIR)/$(if $(HANDOFF_ECO),eco/$(HANDOFF_ECO)/)sfr_pipe
+HANDOFF_LAYOUT_sfr_top  = $(BUILD_DIR)/$(if $(HANDOFF_ECO),eco/$(HANDOFF_ECO)/)sfr_top
 handoff_eco     = $(if $(HANDOFF_ECO),OUT_DIR=$(BUILD_DIR)/eco/$(HANDOFF_ECO)/$(1) ECO=$(HANDOFF_ECO) \
                   ECO_START=$(BUILD_DIR)/$(1)/6_final.odb ECO_EDITS=eco/$(HANDOFF_ECO)/$(1).edits \
                   PARTITION_VIEWS=$(BUILD_DIR)/eco/$(HANDOFF_ECO)/sfr_pipe/views)
@@ -140,19 +142,25 @@ cell-list-result: $(KIT_FILES)
 	for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory check-cells LEVEL=$$level > $(BUILD_DIR)/cells/$$level.log 2>&1 || status=1; \
 	    tail -n 1 $(BUILD_DIR)/cells/$$level.log; \
+	    if [ -n "$(HANDOFF_ECO)" ]; then \
+	        $(MAKE) --no-print-directory check-cells LEVEL=$$level OUT_DIR=$(BUILD_DIR)/eco/$(HANDOFF_ECO)/$$level \
+	            CELLS_DIR=$(BUILD_DIR)/cells/eco_$(HANDOFF_ECO)/$$level > $(BUILD_DIR)/cells/eco_$$level.log 2>&1 || status=1; \
+	        tail -n 1 $(BUILD_DIR)/cells/eco_$$level.log; \
+	    fi; \
 	done; \
 	$(MAKE) --no-print-directory test-cells > $(BUILD_DIR)/cells/test.log 2>&1 || status=1; \
 	cat $(BUILD_DIR)/cells/test.log; \
 	$(PYTHON) $(HANDOFF_SCRIPTS)/cell_list_result.py --kit $(KIT_DIR) --cells $(BUILD_DIR)/cells \
-	    $(addprefix --level ,$(LEVELS)) --tests $(BUILD_DIR)/cells/test.log --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" \
+	    $(addprefix --level ,$(LEVELS) $(if $(HANDOFF_ECO),$(addprefix eco_$(HANDOFF_ECO)/,$(LEVELS)))) --tests $(BUILD_DIR)/cells/test.log --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" \
 	    --out doc/cell_list_result.rst || status=1; \
 	exit $$status
 
 # Pin map, clock, power and scan tables of the integration notes, from the
 # final DEF and chain table of the top and a whole sign-off run
 integration-figures:
-	$(PYTHON) $(HANDOFF_SCRIPTS)/pin_map.py --def $(BUILD_DIR)/sfr_top/6_final.def \
+	$(PYTHON) $(HANDOFF_SCRIPTS)/pin_map.py --def $(HANDOFF_LAYOUT_sfr_top)/6_final.def \
 	    --source "$(HANDOFF_RUN), $(HANDOFF_COMMIT)" \
 	    --pins doc/integration/sfr_top_pins.csv --groups doc/integration/pin_groups.csv
 	$(PYTHON) $(HANDOFF_SCRIPTS)/integration_figures.py --signoff $(SIGNOFF_RUN_DIR) --checks $(CHECKS_RUN_DIR) \
-	    --build $(BUILD_DIR) --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --out doc/integration
+	    --build $(BUILD_DIR) $(foreach level,$(LEVELS),--layout $(level)=$(HANDOFF_LAYOUT_$(level))) \
+	    --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --out doc/integration

@@ -58,7 +58,7 @@ def checkpoint_rows(cells_dir, level, kit):
     names = [line.split()[0] for line in summary.read_text().splitlines()[1:] if line.strip()]
     if not names:
         raise ReadError(f"{summary} lists no checkpoint")
-    blocks = {"sfr_pipe"} if level == "sfr_top" else set()
+    blocks = {"sfr_pipe"} if level.endswith("sfr_top") else set()
     rows = []
     for name in names:
         cells, counts = read_values(cells_dir / level / f"{name}.cells.txt")
@@ -115,7 +115,10 @@ def level_section(number, level, rows):
     worst = max(row["slvt"] for row in rows)
     off = sum(row["off_list"] for row in rows)
     found = "none holds an instance" if off == 0 else f"{off} instances are"
-    title = f"{number}. ``{level}``"
+    # A metal revision's checkpoints come as REVISION/LEVEL.
+    revision, _, name = level.rpartition("/")
+    level = f"{name}, metal revision {revision.removeprefix('eco_')}" if revision else name
+    title = f"{number}. ``{name}``" + (f", metal revision ``{revision.removeprefix('eco_')}``" if revision else "")
     text = [title, "=" * len(title), "",
             paragraph(f"The checkpoints of ``{level}`` are listed below. Each DEF gave the same figures as the "
                       "database of its stage and is not shown." if not def_notes else

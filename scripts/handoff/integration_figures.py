@@ -34,18 +34,18 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def read_report(signoff_dir, build_dir, level):
-    """A whole sign-off report of the level, taken on the layout in the build."""
+def read_report(signoff_dir, layout_dir, level):
+    """A whole sign-off report of the level, taken on the layout in its folder."""
     path = signoff_dir / level / "report.json"
     if not path.exists():
         raise FigureError(f"{path} is missing")
     report = json.loads(path.read_text())
     if report.get("verdict") not in ("PASS", "OPEN") or report.get("not_run"):
         raise FigureError(f"{path} is not a whole run (verdict {report.get('verdict')})")
-    layout = f"build/{level}/6_final.def"
+    layout = f"{layout_dir}/6_final.def"
     recorded = report.get("inputs", {}).get(layout)
-    if recorded != sha256(build_dir / level / "6_final.def"):
-        raise FigureError(f"{path} was not run on the layout in {build_dir / level}")
+    if recorded != sha256(Path(layout)):
+        raise FigureError(f"{path} was not run on the layout in {layout_dir}")
     return report
 
 
@@ -164,18 +164,22 @@ def main():
     parser.add_argument("--signoff", required=True, type=Path, help="folder of a whole sign-off run")
     parser.add_argument("--checks", required=True, type=Path, help="folder of the project's checks of that run")
     parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--layout", action="append", default=[],
+                        help="LEVEL=FOLDER of a level's final layout, by default BUILD/LEVEL")
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True, help="commit of the scripts, in words")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     try:
-        reports = {level: read_report(args.signoff, args.build, level) for level in LEVELS}
+        layouts = {level: f"{args.build}/{level}" for level in LEVELS}
+        layouts.update(item.split("=", 1) for item in args.layout)
+        reports = {level: read_report(args.signoff, layouts[level], level) for level in LEVELS}
         limits = {level: tomllib.loads(Path(f"signoff/{level}.limits.toml").read_text())["limits"]["ir_drop_pct"]
                   for level in LEVELS}
         tables = {"clock": clock_table(args.checks, reports), "power": power_table(reports),
                   "ir": ir_table(reports, limits), "bumps": bump_table(Path("signoff/sfr_top.toml")),
-                  "scan": scan_table(args.build / "sfr_top" / "scan_chains.txt",
+                  "scan": scan_table(Path(layouts["sfr_top"]) / "scan_chains.txt",
                                      Path("flow/settings/sfr_top.tcl"))}
     except (FigureError, OSError, KeyError, ValueError) as error:
         print(f"integration_figures: {error}", file=sys.stderr)
