@@ -57,6 +57,10 @@ E2        ``exp_ready`` may change in any cycle and may stay low for any time.
 E3        The records of one epoch are those of the held slots, in increasing
           slot order, and each held flow appears exactly once.
 E4        ``exp_valid`` is low in every cycle in which the top is in reset.
+E5        ``STATUS`` bit 4 (``EXPORT_STALLED``, release 1.2) reads the value
+          of ``exp_valid`` high with ``exp_ready`` low in the core cycle
+          before the cycle that serves the read, not in that cycle. It reads
+          zero after the first core clock of a core reset.
 ========  ====================================================================
 
 4. Register port
@@ -109,6 +113,10 @@ P4        Each ``cfg_valid`` pulse is answered by exactly one ``cfg_rvalid``
           answer to the previous one.
 P5        ``rst_n`` is synchronous to ``clk``. The partition registers it once
           more before its logic and its ``desc_ready`` gate use it.
+P6        The partition's ``STATUS`` bit 2 (``NO_CREDIT``, release 1.2) is
+          high when the partition holds no credit in the cycle that serves
+          the read, the cycle before ``cfg_rvalid``. A credit returned by a
+          ``cand_credit`` pulse counts from the second cycle after the pulse.
 ========  ====================================================================
 
 6. Requests that meet
@@ -160,6 +168,9 @@ written in mid-epoch            descriptor keyed after the marker.
 mid-epoch                       next cycle.
 A counter read while it         Returns its value in the core cycle in which
 changes                         the request is served.
+``STATUS`` read while the       Bit 4 gives the export port one cycle before
+export stalls or the credits    the cycle that serves the read, the
+change                          partition's bit 2 the credits in that cycle.
 A write to a read-only or       Ignored and acknowledged.
 unlisted address
 A register access during a      Waits (core reset) or is discarded by the
@@ -170,3 +181,12 @@ Candidates arriving during the  Wait in the receivers. When full, the
 export or heap initialisation   partitions drop new candidates for lack of
                                 credit (``CAND_DROP_CREDIT``).
 ==============================  ==============================================
+
+7. Changes at release 1.2
+=========================
+
+Release 1.2 adds ``STATUS`` bit 4 of the top (rule E5), bit 2 of the
+partition's ``STATUS`` (rule P6) and the metal revision 0x01 in ``ID`` bits
+7:0, which reads 0x5F520101 (design specification, sections 6 and 12). No
+port, pin, timing view or other rule changes.
+

@@ -562,13 +562,15 @@ top's registers are listed below.
 ==========  ==================  ====  ============  =========================================
 Address     Name                Type  Reset         Contents
 ==========  ==================  ====  ============  =========================================
-0x0000      ``ID``              RO    0x5F520100    identification
+0x0000      ``ID``              RO    0x5F520101    bits 31:8 identification 0x5F5201,
+                                                    bits 7:0 metal revision
 0x0002      ``EPOCH_LENGTH``    RW    0x00100000    epoch length in cycles, written values
                                                     below 1,024 are stored as 1,024
 0x0003      ``EPOCH_TIME``      RO    0             epoch timer
 0x0004      ``STATUS``          RO    0             bit 0 epoch parity, bit 1 heap
                                                     initialising, bit 2 export active, bit 3
-                                                    insert busy, bits 16:8 held flows
+                                                    insert busy, bit 4 ``EXPORT_STALLED``,
+                                                    bits 16:8 held flows
 0x0005      ``EPOCH_COUNT``     RO    0             completed epochs
 0x0010      ``CAND_RECEIVED``   RO    0             candidates taken by the flow engine
 0x0011      ``CAND_STALE``      RO    0             candidates of the previous epoch
@@ -585,7 +587,15 @@ Address     Name                Type  Reset         Contents
 Counters are 32 bits wide, wrap, and are cleared only by the core reset.
 Each counts one cycle after its event. ``STATUS`` bit 2 is high from the
 epoch end until the last record has transferred, and the record's epoch field
-is ``EPOCH_COUNT`` during the export. The
+is ``EPOCH_COUNT`` during the export. ``STATUS`` bit 4 (``EXPORT_STALLED``)
+is high when a record was offered at the export port and not taken
+(``exp_valid`` high and ``exp_ready`` low) in the core cycle before the cycle
+that serves the read. A register beside the export port samples it, because
+the port lies about 400 um from the register block. The register has no
+reset, and ``exp_valid`` is low in a core reset, so the bit reads zero after
+the first core clock of a reset. ``ID`` bits 7:0 give the metal revision of
+the silicon: 0x00 for releases 1.0 and 1.1, 0x01 from release 1.2
+(section 12). The
 partition registers appear at ``0x1000 + 0x100 * pipe + offset``, and the
 offsets below are the partition's ``cfg_addr``.
 
@@ -594,7 +604,8 @@ Offset      Name                  Type  Reset           Contents
 ==========  ====================  ====  ==============  =================================
 0x00        ``CONTROL``           RW    0               bit 0 ``ADMIT``, admission enable
 0x01        ``STATUS``            RO    0               bit 0 epoch parity at key select,
-                                                        bit 1 generator seed pending
+                                                        bit 1 generator seed pending,
+                                                        bit 2 ``NO_CREDIT``
 0x02        ``GEN_SEED_LO``       RW    0               generator seed bits 31:0 (shadow)
 0x03        ``GEN_SEED_HI``       RW    0               generator seed bits 63:32 (shadow)
 0x08 + r    ``HASH_SEED[r]``      RW    r * 0x9E3779B9  seed of row r (shadow), r < ROWS
@@ -604,6 +615,11 @@ Offset      Name                  Type  Reset           Contents
 0x22        ``CAND_DROP_CREDIT``  RO    0               candidates dropped for lack of credit
 0x23        ``EPOCH_CHANGES``     RO    0               epoch changes at the read stage
 ==========  ====================  ====  ==============  =================================
+
+``STATUS`` bit 2 (``NO_CREDIT``) is high while the partition holds none of
+its four candidate credits, sampled in the cycle that serves the read. A
+candidate that arrives while it is high is dropped and counted in
+``CAND_DROP_CREDIT``.
 
 Shadow registers read back the last value written. They are copied to the
 working registers at the epoch change (section 2.6). ``CONTROL`` acts at
@@ -917,3 +933,30 @@ use the list as their don't-use list, and a project script checks every
 checkpoint and the final netlists against it. SLVT cells are held to 25% of
 instances. Hold is fixed with unit-drive buffers, because no delay cell
 below unit drive is on the list.
+
+12. Metal revisions
+===================
+
+A functional change after tape-out is made on the spare cells of the
+released layouts, so that only metal and via masks change (ECO guide,
+section 3). The RTL, model and testbench stay frozen, and each revision's
+changes to them are kept as patches that make applies to a copy of the
+sources. ``ID`` bits 7:0 give the revision. The revisions are listed below.
+
+========  =======  ====================================================================
+Revision  Release  Change
+========  =======  ====================================================================
+0x00      1.0      first silicon
+0x00      1.1      hold-buffer recovery, a new layout with the same function
+0x01      1.2      ``STATUS`` bit 4 ``EXPORT_STALLED`` of the top, partition
+                   ``STATUS`` bit 2 ``NO_CREDIT``, metal revision in ``ID``
+                   (patches ``eco/rev01``)
+========  =======  ====================================================================
+
+Release 1.2 rewires 7 spare cells of the partition and 20 of the top on the
+release 1.1 layouts. The stall sample takes a spare flip-flop of the east
+column, and ``exp_ready`` reaches it through eight inversions of spare
+inverters and NOR gates, because the direct path missed hold by 39 ps at
+the fast corner. Every cell, filler, tap, pin and the clock tree of both
+levels stay where release 1.1 placed them.
+
