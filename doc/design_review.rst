@@ -137,3 +137,40 @@ T3     minor     The SRAMs' 50 ps hold time cost 839 and 635     SRAM clocks up 
                  port's net loaded the whole partition tree      levels and never from the port's net, and up
                  and moved every flip-flop 65 ps later.          to 40 ps before the top registers' mean.
 =====  ========  ==============================================  ==============================================  ===========================
+
+5. Metal revision 1
+===================
+
+The rows below are the risks of metal revision 1 (release 1.2), the
+functional change on the spare cells of the release 1.1 layouts. Each names
+the run or check that covers it. The figures are those of the revision's
+run record.
+
+=====  ========  ==============================================  ==============================================  ===========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ===========================
+M1     serious   ``exp_ready`` enters on the east edge about     A spare flip-flop beside the port samples the   ``+test=export_stall``;
+                 400 um from the register block. Read            stall in the cycle before the read is served,   ``make eco-paths``;
+                 combinationally, the path could miss setup,     and four spare inverters carry it to the read   sign-off slack at both
+                 and sampled beside the port it missed hold by   mux. Eight inversions of spare inverters and    levels; flat timing
+                 39 ps at FF.                                    NOR gates delay ``exp_ready`` into the sample.
+M2     minor     A spare input left on its tie or floating       Every input of a used spare gate is wired,      sign-off structure and
+                 gives a constant or an unknown value, and a     but the B inputs of the four NOR gates on the   equiv; ``make eco-spare``
+                 floating gate draws current.                    hold delay, which stay on their cluster's tie   expectations
+                                                                 so that the gate inverts. No input is left
+                                                                 open.
+M3     minor     The spare flip-flops have no reset, so the      ``exp_valid`` is low in a core reset, so the    ``+test=export_stall`` at
+                 stall sample is unknown at power-up.            first core clock in reset clears the sample.    reset; four-state check;
+                                                                 The bit is read only through the registered     gatesim from random
+                                                                 read data, after reset.                         starts
+M4     minor     The partition layout is placed four times, so   One edit list serves all four copies, and the   ``+test=no_credit`` on
+                 a fault in its round shows in every pipe, and   test spends and returns credits on more than    more than one pipe;
+                 a test on one pipe can miss a wrong copy or a   one pipe. The top's sign-off reads the          sign-off levels; flat
+                 wrong pipe address.                             partition's new views and GDS.                  timing over the four copies
+M5     minor     The router lays rerouted nets again and may     Only the nets of the edit lists were unrouted.  ``make eco-paths``;
+                 move neighbours aside, which can cost slack     No other net was moved aside. The worst path    sign-off slack, routing
+                 elsewhere.                                      through every rerouted net is listed.           and frozen; flat timing
+M6     minor     A gate whose output an edit takes away drives   ``_34875_`` of the partition keeps its place    sign-off structure
+                 a net with no load.                             and input, as every base-layer cell must, and
+                                                                 drives a net with no load.
+=====  ========  ==============================================  ==============================================  ===========================

@@ -12,18 +12,17 @@ Visby-SFR engineering changes
 The RTL and the layout scripts of Visby-SFR are frozen, and make rebuilds the
 routed database of each level from them. An engineering change (ECO) never
 edits the frozen sources. It is a script that starts from the routed
-database of a level (``build/LEVEL/6_final.odb``), reads the parasitics of
-the sign-off run that judged that database, changes cells or wires, routes
-what changed incrementally and writes the final stage again. The GDS, and
-for the partition its views for the top, are then made again from the new
-database. An RTL or testbench change that goes with the ECO is kept as a
-patch in ``eco/``, which make applies to a copy of the sources.
+database of a level (``build/LEVEL/6_final.odb``), changes cells or wires,
+routes what changed incrementally and writes a final stage. The GDS, and for
+the partition its views for the top, are then made from the new database. An
+RTL or testbench change that goes with the ECO is kept as a patch in
+``eco/NAME/``, which make applies to a copy of the sources.
 
-The ECO targets are listed below. Each round copies its start database to
-``6_final_before_eco.odb`` (timing) or ``6_final_before_spare.odb``
-(functional) in the level's folder before it writes the final stage. The
-functional round and the top's timing round also keep the start's DEF beside
-it, which the ECO's sign-off compares with the result (section 4).
+The ECO targets are listed below. A timing round copies its start database
+to ``6_final_before_eco.odb`` in the level's folder and writes the final
+stage there. A functional round leaves the frozen level as it is and writes
+its own final stage under ``build/eco/NAME/LEVEL``, so that the release it
+starts from still builds and the sign-off compares the two (section 4).
 
 ===================================  =========================  ==============================================
 Target                               Script                     Change
@@ -31,13 +30,18 @@ Target                               Script                     Change
 ``make eco LEVEL=sfr_pipe``          ``flow/eco_pipe.tcl``      repair of the ends that miss on the partition
 ``make eco LEVEL=sfr_top``           ``flow/eco_top.tcl``       sizing and buffer edits, then repair of the
                                                                 ends that miss on the top
-``make eco-spare LEVEL=L``           ``flow/eco_spare.tcl``     rewiring of placed spare cells, with no cell
-                                                                placed, moved or resized
+``make eco-spare ECO=NAME LEVEL=L``  ``flow/eco_spare.tcl``     rewiring of placed spare cells, with no cell
+                                                                placed, moved or resized, into
+                                                                ``build/eco/NAME/L``
+``make eco-paths ECO=NAME LEVEL=L``  ``flow/eco_paths.tcl``     worst setup and hold path through each net of
+                                                                the edit list, in every mode
 ``make eco-tree ECO=NAME``           make only                  copy of ``rtl``, ``model``, ``tb`` and
                                                                 ``designs`` with ``eco/NAME/*.patch`` applied,
                                                                 in ``build/eco/NAME/src``
 ``make eco-synth ECO=NAME LEVEL=L``  synthesis                  netlist of the patched copy, in
-                                                                ``build/eco/NAME/L/1_synth.v``
+                                                                ``build/eco/NAME/L/1_synth.v``, and the
+                                                                registers whose next state changed
+``make test-eco``                    make only                  the edit check on a good and a bad case
 ===================================  =========================  ==============================================
 
 The settings of the rounds are given on make's command line, as listed
@@ -47,13 +51,14 @@ below.
 Setting                  Meaning                                          Default
 =======================  ===============================================  ======================================
 ``ECO_SIGNOFF``          output folder of the sign-off run whose          ``build/signoff/LEVEL``
-                         ``parasitics/SS.spef`` and ``FF.spef`` are read
+                         ``parasitics/SS.spef`` and ``FF.spef`` a timing
+                         round reads
 ``ECO_CHANGES``          Tcl file of sizing and buffer commands that the  none
                          top's round runs before its repair
 ``ECO_SETUP_MARGIN_PS``  setup slack that the top's repair aims for       half the level's ``setup_margin_ps``
 ``ECO_HOLD_MARGIN_PS``   hold slack that the top's repair aims for        half the level's ``hold_margin_ps``
-``ECO_EDITS``            edit list of a functional round                  none, required by ``eco-spare``
-``ECO``                  folder ``eco/NAME`` of an ECO's patches          none
+``ECO``                  folder ``eco/NAME`` of an ECO's patches, edit    none, required by ``eco-spare``
+                         lists and expectations
 =======================  ===============================================  ======================================
 
 The sign-off parasitics describe the start database only. A second round on
@@ -134,16 +139,31 @@ steps.
    sign-off and synthesis read the changed RTL. A patch that does not apply
    fails the target.
 #. ``make eco-synth ECO=NAME LEVEL=L`` synthesizes the copy. Its netlist is
-   the reference of the equivalence check, and its difference from the
-   frozen netlist shows the registers whose fan-in changed.
+   the reference of the equivalence check. The registers whose next state
+   differs from the frozen synthesis, from random states with small values
+   favoured, are listed in ``1_synth_diff.txt`` beside it.
 #. The change is mapped by hand onto spare cells near the registers it
    touches, and written as an edit list, ``eco/NAME/L.edits``. No tool
-   computes the patch.
-#. ``make eco-spare LEVEL=L ECO_EDITS=eco/NAME/L.edits`` rewires the
-   database, unroutes only the nets whose pins changed, routes them with an
-   incremental global route and the detailed router, checks the route and
-   writes the final stage, its GDS and, for the partition, its views. Its
-   log, ``logs/6_eco_spare.log``, has ``eco:`` lines as in section 2.2.
+   computes the patch. ``scripts/eco/netlist_probe.py`` helps: ``cone``
+   prints a pin's fan-in with places, ``match`` finds existing nets equal to
+   a decode or a count at zero (or their complement), and ``spares`` lists
+   the spare cells nearest a point.
+#. The value of each changed net is written as an expectation,
+   ``eco/NAME/L.expect``: a line ``NET = EXPRESSION`` over ``reg('BUS')``
+   (a register's stored value or an input port), ``net('NAME')`` after the
+   edits and ``old('NAME')`` before them.
+#. ``make eco-spare ECO=NAME LEVEL=L`` simulates the edit list on the frozen
+   final netlist against the expectations and stops on a mismatch. It then
+   rewires a copy of the frozen database, unroutes only the nets whose pins
+   changed, routes them with an incremental global route and the detailed
+   router, checks the route and writes the final stage, its GDS and, for the
+   partition, its views under ``build/eco/NAME/L``. Its log,
+   ``logs/6_eco_spare.log``, has ``eco:`` lines as in section 2.2. At the
+   top, the round uses the partition's round where the ECO has one, so the
+   partition is done first.
+#. ``make eco-paths ECO=NAME LEVEL=L`` lists the worst setup and hold path
+   through each net of the edit list, in every mode, on the round's own
+   extraction.
 #. The ECO is signed off with its own configuration (section 4).
 
 An edit list holds one edit a line, in the forms given below. Names are
@@ -175,53 +195,79 @@ any routing layer.
 4. Sign-off of an ECO
 =====================
 
-Every ECO has a configuration of its own, ``signoff/eco_NAME.toml``. It
-includes the level's locked limits file, so that the limits are the same as
-the frozen design's, names the patched copy's design description and
-netlist, and adds a ``[frozen]`` table that compares the ECO's layout with
-its start. The start is the DEF of the frozen database, which each round
-keeps as ``6_final_before_spare.def`` or ``6_final_before_eco.def`` beside
-the database. The other entries of the level's configuration (modes, ports,
-macros, scan, crossings, power) are copied from it unchanged. A minimal
-example for a functional ECO on the partition is given below.
+Every ECO has a configuration of its own for each level,
+``signoff/eco_NAME_LEVEL.toml``. It includes the level's locked limits file,
+so that the limits are the same as the frozen design's, keeps the level's
+name, names the patched copy's design description and netlist, and adds a
+``[frozen]`` table that compares the ECO's layout with its start, the DEF of
+the frozen final database. The top's configuration takes the partition's
+views and GDS from the partition's round. The other entries of the level's
+configuration (modes, ports, macros, scan, crossings, power, faults) are
+copied from it unchanged. The faults are planted in the frozen databases,
+which the project's checks read when no revision is named. The partition's
+configuration of metal revision 1 reads as follows, in part.
 
 .. code-block:: toml
 
     include = "signoff/sfr_pipe.limits.toml"
-    name    = "sfr_pipe-eco-NAME"
-    design  = "build/eco/NAME/src/designs/sfr_pipe.json"
+    name    = "sfr_pipe"
+    design  = "build/eco/rev01/src/designs/sfr_pipe.json"
 
     [files]
-    synth = "build/eco/NAME/sfr_pipe/1_synth.v"
-    def   = "build/sfr_pipe/6_final.def"
-    gds   = "build/sfr_pipe/6_final.gds"
+    synth = "build/eco/rev01/sfr_pipe/1_synth.v"
+    def   = "build/eco/rev01/sfr_pipe/6_final.def"
+    gds   = "build/eco/rev01/sfr_pipe/6_final.gds"
 
     # modes, ports, macros and scan as in signoff/sfr_pipe.toml
 
     [frozen]
-    start  = "build/sfr_pipe/6_final_before_spare.def"
+    start  = "build/sfr_pipe/6_final.def"
     keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-    layers = ["M6"]
-    reason = "metal-only change on spare cells, with cells, fill, pins and the clock tree in place"
+    layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+    reason = "metal revision 1 rewires spare cells of the release 1.1 layout"
 
 The ``keep`` list above suits a functional ECO, which changes the netlist
 and its function but no cell. A timing ECO adds and resizes cells, so it
 keeps ``logic`` and ``placement`` in place of ``base_layers``. The round
 locks every cell that keeps its size, so no start cell moves and no
 ``except`` entry is needed. ``layers`` names only layers that the log of the round
-shows untouched. The run goes to its own output folder:
+shows untouched.
 
-.. code-block:: sh
+The release's revision is named by ``RELEASE_ECO`` (``rev01``). ``make
+signoff`` builds the frozen layouts of both levels, runs ``eco-synth`` and
+``eco-spare`` for each, signs off each level with its revision's
+configuration and runs the project's own scripts (scan shift, four-state
+simulation, flat timing, clock offsets, cell list, IR split) on the
+revision's databases and patched design descriptions. Run alone, the
+scripts read a revision named by ``SIGNOFF_ECO``. ``make handoff`` packages
+the revision and names its patches in the manifest.
 
-    signoff run signoff/eco_NAME.toml -j 4 --out build/signoff/eco_NAME
+5. Trials and metal revision 1
+==============================
 
-The project's own scripts (scan shift, four-state simulation, flat timing,
-cell list) are run on the ECO's database as well, as the verification
-document describes for the frozen design.
+Both kinds of round were first tried on copies of the databases, each with a
+change that a second round took back (run record of the ECO trials). Metal
+revision 1 (release 1.2) was the first real round, on the release 1.1
+layouts (run record of metal revision 1). It taught the following.
 
-5. Trials
-=========
-
-Both kinds of round were tried on copies of the databases, each with a
-change that a second round took back. The figures and what was not run are
-in the run record of the ECO trials.
+* The sign-off parasitics a round starts from belong to one sign-off run,
+  which a clean build does not have. The functional round times its start
+  on the flow's own extraction and writes its result beside the frozen
+  level, so that make can rebuild both.
+* A signal that arrives at an input port and is sampled at once by a spare
+  flip-flop beside the port misses hold: ``exp_ready`` to the stall sample
+  missed by 39 ps at FF. Spare inverters, and NOR gates with one input left
+  on the cluster's tie cell, serve as delay. Eight inversions gave 70 ps.
+* A long new net takes repeaters from the clusters along its way. Four
+  spare inverters carried the stall sample about 430 um with 221 ps of
+  setup slack.
+* The read data of a register block is an AND-OR tree whose terms are
+  gated by the read qualifier. A new read bit is added most cheaply at the
+  input that carries the existing terms of that bit, where the qualifier
+  already gates it: two or three gates a bit.
+* The router laid the new nets on any layer up to the level's top signal
+  layer. At the top every signal layer and via changed (M1 to M7), in the
+  partition M1 to M6. Only M8 and M9 were held at both levels.
+* A cell whose output an edit takes away keeps its input and drives a net
+  with no load (``_34875_`` in the partition). Sign-off's structure check
+  passes it.

@@ -15,7 +15,10 @@ the four descriptor buses, the export bus, the register port, two clocks,
 two resets and the scan ports, and places and times the top as one block.
 
 ``make handoff`` writes one folder for each level under ``build/handoff``
-from that level's final database. Each folder contains the files below.
+from that level's final database. From release 1.2 the final database is
+that of metal revision 1 (``build/eco/rev01/LEVEL``), which rewires spare
+cells of the release 1.1 layout and changes only metal and via shapes
+(section 8). Each folder contains the files below.
 
 ==============================  ==================================================
 File                            Contents
@@ -38,7 +41,8 @@ File                            Contents
                                 its rule
 ==============================  ==================================================
 
-``build/handoff/manifest.txt`` lists every file with its size and SHA-256.
+``build/handoff/manifest.txt`` lists every file with its size and SHA-256,
+and the patches of the metal revision with theirs.
 The manifest of the last package run is kept in ``doc/handoff_manifest.txt``
 (``make handoff-manifest``). The count of cells off the approved list at
 every checkpoint is given in the Visby-SFR cell-list result, which ``make
@@ -226,10 +230,28 @@ Level           Clusters  Pitch      Spare cells
 ``sfr_top``     52        21.5 um    364
 ==============  ========  =========  ===============
 
-The spare flip-flops have no reset and no scan, and their outputs are left
-open. The sign-off command's structure and equivalence checks pass with them
-in place, and the cell checks count them as approved cells. The ECO document
-describes how a change is wired onto them.
+The spare flip-flops have no reset and no scan, and the outputs of unused
+ones are left open. The sign-off command's structure and equivalence checks
+pass with them in place, and the cell checks count them as approved cells.
+The ECO document describes how a change is wired onto them.
+
+Metal revision 1 (release 1.2) used the spare cells below. Each partition
+copy carries the same change.
+
+==============  ===========================================  =============  ===========
+Level           Clusters used                                Cells used     Cells left
+==============  ===========================================  =============  ===========
+``sfr_pipe``    3 and 5, beside the read data register and   7              357
+                the credit counter
+``sfr_top``     42, 43 and 47 (export port), 32, 24, 19 and  20             344
+                14 (repeaters), 35 (register block)
+==============  ===========================================  =============  ===========
+
+Release 1.2 changes no pin, port timing or view other than the registers:
+``ID`` reads 0x5F520101, ``STATUS`` bit 4 of the top is ``EXPORT_STALLED``
+and bit 2 of each partition's ``STATUS`` is ``NO_CREDIT`` (design
+specification, section 6). Software tells the releases apart by ``ID`` bits
+7:0.
 
 9. Estimates
 ============

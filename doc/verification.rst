@@ -43,10 +43,15 @@ Run                                    Contents                                 
                                        through placement with its floorplan
                                        check, cell checks, equivalence of the
                                        placed partition, ``signoff --early``
-                                       on each level
-``make signoff``                       both levels rebuilt to GDS, a whole        outside CI, before a
-                                       ``signoff run`` of each level, every       release
-                                       script of section 4, and a summary
+                                       on each level, the edit check on its
+                                       bad case, ``signoff --only
+                                       design,bench`` of the patched design
+                                       of the release's metal revision
+``make signoff``                       both levels rebuilt to GDS, the            outside CI, before a
+                                       release's metal revision applied, a        release
+                                       whole ``signoff run`` of each level,
+                                       every script of section 4, and a
+                                       summary
 ``make test-signoff-scripts``          every script of section 4 on its bad       after a change to the
                                        input                                      scripts
 ``make prove-mutants``                 proofs of the mutants that section 6       outside CI, after a
@@ -55,8 +60,11 @@ Run                                    Contents                                 
 =====================================  =========================================  ==========================
 
 ``make signoff`` calls the flow's ``final`` target of each level, then
-``signoff run signoff/LEVEL.toml -j 4 --out build/signoff/LEVEL`` for the
-partition and the top, then ``make signoff-scripts``. It goes on past a
+``eco-synth`` and ``eco-spare`` of the release's metal revision
+(``RELEASE_ECO``, ``rev01``) for each level, then ``signoff run
+signoff/eco_rev01_LEVEL.toml -j 4 --out build/signoff/LEVEL`` for the
+partition and the top, then ``make signoff-scripts`` on the revision's
+databases and patched design descriptions. It goes on past a
 failure, so that one run lists every miss, and ends with the line
 ``SIGNOFF_SUMMARY PASS`` only when both sign-off runs say ``SIGNOFF PASS``
 and every script passes. The logs and the summary are kept in
@@ -135,6 +143,27 @@ The command does not count an extra testbench under its release bars.
 The command times each level alone, the top with the partition's Liberty
 view, and counts clock skew and latency over a level's own registers only.
 It does not trace scan chains. Those gaps are covered by the scripts below.
+
+The revision's patched testbench adds the tests below, which join the
+``export_backpressure`` run, because sign-off allows at most twelve runs
+(``+test=export_backpressure+export_stall+no_credit+revision_id``). Each
+also runs alone by its own ``+test`` name.
+
+==================  ==========================================================================
+Test                Checks
+==================  ==========================================================================
+``export_stall``    ``STATUS`` bit 4 at reset, while idle with ``exp_ready`` high and low,
+                    under back-pressure, while records stream, with the last record held and
+                    after it, and across a core reset in a stall. A read is judged only where
+                    the stall held one value through the whole access, because the register
+                    port's crossing hides the cycle that serves it.
+``no_credit``       Each partition's ``STATUS`` after staggered rounds of candidates on pipes
+                    0, 2 and 3 while an export holds the engine (credits 4 down to 0, and a
+                    drop for lack of credit), pipe 1 idle, and all zero once credits return.
+``revision_id``     ``ID`` reads 0x5F520101 after start-up, after writes and after each reset.
+partition bench     Credits withheld to zero and returned one at a time; a credit returned in
+                    the cycle that serves the read does not count yet.
+==================  ==========================================================================
 
 4. Project scripts
 ==================
@@ -319,6 +348,15 @@ The following are not checked by any run.
   does not apply a reset in mid-traffic, which the testbench does.
 * The flat timing and clock figures rest on the flow's extraction, not on
   the command's, and on typical-only SRAM views.
+* The cycle in which ``EXPORT_STALLED`` is sampled. A hand-made mutant that
+  reads the stall in the serving cycle instead of the cycle before
+  survives, because the register port's crossing hides which cycle serves
+  a read. A stall that ignores ``exp_ready`` is caught only by the reads
+  that happen to fall while records stream (four of about twelve in the
+  run's seed); the test fails when fewer than three can be judged.
+* ``NO_CREDIT`` with exactly one credit returned is checked in the
+  partition's own testbench only. The top's testbench shows one credit left
+  and all credits returned.
 
 The mutants below survive the testbenches in the command's default draw
 (runs of commit dff0722) or in ``--seed 2`` (runs of commit 9fc7573). Each
