@@ -89,7 +89,27 @@ $(OUT_DIR)/reports/6_eco_paths.rpt: $(OUT_DIR)/6_final.odb $(call sum,flow/eco_p
 
 .PHONY: eco-paths-report
 eco-paths-report: $(OUT_DIR)/reports/6_eco_paths.rpt
+
+$(OUT_DIR)/reports/6_eco.png: $(OUT_DIR)/6_final.def $(call sum,flow/eco_picture.tcl)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE_LEFS="$(MACRO_LEFS) $(if $(filter sfr_top,$(LEVEL)),$(PARTITION_VIEWS)/sfr_pipe.lef)" PICTURE_DEF=$< \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ $(LAYOUT_VIEW) flow/eco_picture.tcl > $(OUT_DIR)/logs/6_eco_picture.log 2>&1
+
+# The documents keep a small copy of the round's picture and of the routed
+# level.
+doc/images/$(LEVEL)_$(ECO).png: $(OUT_DIR)/reports/6_eco.png
+	@mkdir -p $(@D)
+	convert $< -resize 1200x -colors 64 -strip PNG8:$@
+
+.PHONY: eco-picture-files
+eco-picture-files: doc/images/$(LEVEL)_$(ECO).png doc/images/$(LEVEL)_routed.png
 endif
+
+# Pictures of a round: its nets and spare cells, and the routed level
+.PHONY: eco-picture
+eco-picture:
+	$(MAKE) --no-print-directory eco-picture-files LEVEL=$(LEVEL) ECO=$(ECO) OUT_DIR=$(ECO_BASE)/$(LEVEL) \
+	    ECO_START=$(BUILD_DIR)/$(LEVEL)/6_final.odb ECO_EDITS=eco/$(ECO)/$(LEVEL).edits PARTITION_VIEWS=$(ECO_BLOCK_VIEWS)
 
 # Worst setup and hold path through each net of a round, for its record
 .PHONY: eco-paths
