@@ -407,5 +407,6 @@ help:
 	@echo "make eco-spare ECO=NAME LEVEL=L  a functional ECO round on the spare cells of L, in build/eco/NAME/L"
 	@echo "make eco-paths ECO=NAME LEVEL=L  worst setup and hold path through each net of the round"
 	@echo "make eco-picture ECO=NAME LEVEL=L  pictures of the round's nets and of the routed level"
+	@echo "make eco-before ECO=NAME       the revision's new tests on the frozen RTL and netlists, where each must fail"
 	@echo "make test-eco                 the edit check on a good and a bad edit list"
 	@echo "LEVEL is one of $(LEVELS); tools/README.rst names the tool of each step."

@@ -159,6 +159,52 @@ eco-synth: eco-tree
 	@cat $(ECO_DIR)/$(LEVEL)/1_synth_diff.txt
 
 # -----------------------------------------------------------------------------
+# New tests on the frozen design
+# -----------------------------------------------------------------------------
+
+# The revision's model and testbench patches alone, on the frozen RTL and
+# layouts, with each new test as a run of its own and seeds from 13 on. The
+# bench and gatesim checks must fail every run, each test by a check of its
+# own as well as by the ID at start-up (TEST=PATTERN of its own failure).
+ECO_BEFORE     = $(ECO_DIR)/before
+ECO_NEW_TESTS ?= export_stall=EXPORT_STALLED no_credit=STATUS.after.candidate.round revision_id=ID.reads
+
+define ECO_BEFORE_RUNS
+import json, sys
+path, tests = sys.argv[1], sys.argv[2:]
+design = json.load(open(path))
+design["bench"]["plusargs"] = [f"+test={test.split('=')[0]} +seed={13 + index}" for index, test in enumerate(tests)]
+json.dump(design, open(path, "w"), indent=2)
+endef
+export ECO_BEFORE_RUNS
+
+.PHONY: eco-before
+eco-before:
+	@test -n "$(ECO)" && test -d eco/$(ECO) || { echo "ECO names no folder under eco/"; exit 1; }
+	$(MAKE) --no-print-directory final views LEVEL=sfr_pipe
+	$(MAKE) --no-print-directory final LEVEL=sfr_top
+	rm -rf $(ECO_BEFORE) && mkdir -p $(ECO_BEFORE)/src && cp -r $(ECO_COPIED) $(ECO_BEFORE)/src/
+	@for patch in $$(find eco/$(ECO) -name '*.patch' | sort); do \
+	    if grep -q '^+++ b/rtl/' $$patch; then echo "eco: $$patch left out"; continue; fi; \
+	    echo "eco: $$patch"; \
+	    patch -d $(ECO_BEFORE)/src -p1 --batch --forward --no-backup-if-mismatch < $$patch > /dev/null \
+	        || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	sed -i 's#"\(rtl\|model\|tb\)/#"$(ECO_BEFORE)/src/\1/#g' $(ECO_BEFORE)/src/designs/*.json
+	@for level in $(LEVELS); do \
+	    $(PYTHON) -c "$$ECO_BEFORE_RUNS" $(ECO_BEFORE)/src/designs/$$level.json $(ECO_NEW_TESTS) || exit 1; \
+	done
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/eco_$(ECO)_$$level.before.toml --only bench,gatesim -j $(SIGNOFF_JOBS) \
+	        --out $(ECO_BEFORE)/signoff_$$level > $(ECO_BEFORE)/signoff_$$level.log 2>&1; \
+	    tail -n 1 $(ECO_BEFORE)/signoff_$$level.log; \
+	    $(PYTHON) scripts/eco/expect_failures.py --level $$level --report $(ECO_BEFORE)/signoff_$$level/report.json \
+	        $(addprefix --test ,$(ECO_NEW_TESTS)) || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # The edit check on its own cases
 # -----------------------------------------------------------------------------
 
