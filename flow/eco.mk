@@ -169,14 +169,6 @@ eco-synth: eco-tree
 ECO_BEFORE     = $(ECO_DIR)/before
 ECO_NEW_TESTS ?= export_stall=EXPORT_STALLED no_credit=STATUS.after.candidate.round revision_id=ID.reads
 
-define ECO_BEFORE_RUNS
-import json, sys
-path, tests = sys.argv[1], sys.argv[2:]
-design = json.load(open(path))
-design["bench"]["plusargs"] = [f"+test={test.split('=')[0]} +seed={13 + index}" for index, test in enumerate(tests)]
-json.dump(design, open(path, "w"), indent=2)
-endef
-export ECO_BEFORE_RUNS
 
 .PHONY: eco-before
 eco-before:
@@ -192,12 +184,12 @@ eco-before:
 	done
 	sed -i 's#"\(rtl\|model\|tb\)/#"$(ECO_BEFORE)/src/\1/#g' $(ECO_BEFORE)/src/designs/*.json
 	@for level in $(LEVELS); do \
-	    $(PYTHON) -c "$$ECO_BEFORE_RUNS" $(ECO_BEFORE)/src/designs/$$level.json $(ECO_NEW_TESTS) || exit 1; \
+	    $(PYTHON) scripts/eco/single_runs.py $(ECO_BEFORE)/src/designs/$$level.json $(ECO_NEW_TESTS) || exit 1; \
 	done
 	@status=0; \
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/eco_$(ECO)_$$level.before.toml --only bench,gatesim -j $(SIGNOFF_JOBS) \
-	        --out $(ECO_BEFORE)/signoff_$$level > $(ECO_BEFORE)/signoff_$$level.log 2>&1; \
+	        --out $(ECO_BEFORE)/signoff_$$level > $(ECO_BEFORE)/signoff_$$level.log 2>&1 || true; \
 	    tail -n 1 $(ECO_BEFORE)/signoff_$$level.log; \
 	    $(PYTHON) scripts/eco/expect_failures.py --level $$level --report $(ECO_BEFORE)/signoff_$$level/report.json \
 	        $(addprefix --test ,$(ECO_NEW_TESTS)) || status=1; \
@@ -219,4 +211,9 @@ test-eco: $(KIT_FILES)
 	    check $(ECO_CASES)/probe_case_bad.edits --expect-file $(ECO_CASES)/probe_case.expect \
 	    > $(BUILD_DIR)/eco/test_bad.log 2>&1; then echo "test-eco: a bad edit list passed"; exit 1; fi
 	@grep "^FAIL eco_read" $(BUILD_DIR)/eco/test_bad.log && echo "test-eco: the bad edit list fails as expected"
+	@if $(PYTHON) scripts/eco/expect_failures.py --level case --report $(ECO_CASES)/before_passing/report.json \
+	    --test export_stall=EXPORT_STALLED > $(BUILD_DIR)/eco/test_before.log 2>&1; then \
+	    echo "test-eco: new tests that pass on the frozen design were accepted"; exit 1; fi
+	@grep -c "^EXPECT_FAILURES FAIL" $(BUILD_DIR)/eco/test_before.log > /dev/null \
+	    && echo "test-eco: new tests that pass on the frozen design fail the check as expected"
 
