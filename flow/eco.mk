@@ -99,7 +99,7 @@ $(OUT_DIR)/reports/6_eco.png: $(OUT_DIR)/6_final.def $(call sum,flow/eco_picture
 # level.
 doc/images/$(LEVEL)_$(ECO).png: $(OUT_DIR)/reports/6_eco.png
 	@mkdir -p $(@D)
-	convert $< -resize 1200x -colors 64 -strip PNG8:$@
+	convert $< -resize $(if $(filter sfr_top,$(LEVEL)),2400x,900x) -colors 64 -strip PNG8:$@
 
 .PHONY: eco-picture-files
 eco-picture-files: doc/images/$(LEVEL)_$(ECO).png doc/images/$(LEVEL)_routed.png
