@@ -24,3 +24,5 @@ pipe-013,sfr_pipe,6_final,28.4,0.0,49.6,6.4,2,0,5868.0,59.0,38062b5,sfr_release.
 top-012,sfr_top,6_final,43.9,0.0,101.0,6.7,73,0,6263.5,18.8,38062b5,sfr_release.rst
 pipe-014,sfr_pipe,6_final,25.2,0.0,30.5,6.5,3,0,5733.5,58.2,06e2f50,sfr_hold_recovery.rst
 top-013,sfr_top,6_final,87.6,0.0,108.7,2.6,73,0,6253.3,18.8,06e2f50,sfr_hold_recovery.rst
+pipe-015,sfr_pipe,6_final,25.2,0.0,,6.2,,0,5733.5,58.2,4684034,sfr_eco_rev01.rst
+top-014,sfr_top,6_final,87.0,0.0,,2.6,,0,6253.3,18.8,4684034,sfr_eco_rev01.rst
