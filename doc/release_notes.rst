@@ -6,10 +6,75 @@
 Visby-SFR release notes
 =========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 is commit 824803d. It is metal revision 1 of the release 1.1
+layouts, made on their spare cells, so that only metal and via masks change.
+The frozen RTL, model and testbench change only through the patches in
+``eco/rev01``. Commit 4684034 built both 1.1 layouts in a fresh clone with an
+empty build folder and home, applied the revision (runs pipe-015 and
+top-014) and signed off the result by ``make signoff
+SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS sfr_pipe`` (30 checks), ``SIGNOFF
+PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS`` 18 of 18. Commit
+824803d adds only that run's record (``runs/signoff.csv``); the same clone,
+brought to it, redid no stage, and its ``make signoff
+SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS sfr_pipe`` (31 checks), ``SIGNOFF PASS sfr_top`` (32 checks) and ``SIGNOFF_SUMMARY PASS`` 18 of 18, with nothing pending. The runs are recorded in the run
+record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
+
+1.2 Changes since release 1.1
+-----------------------------
+
+- ``ID`` bits 7:0 give the metal revision, 0x01; ``ID`` reads 0x5F520101.
+- ``STATUS`` bit 4 of the top (``EXPORT_STALLED``) is high when a record
+  was offered at the export port and not taken in the core cycle before the
+  cycle that serves the read, sampled by a spare flip-flop beside the port.
+- ``STATUS`` bit 2 of each partition (``NO_CREDIT``) is high while the
+  partition holds no candidate credit, in the cycle that serves the read.
+- The partition uses 7 spare cells (357 left), the top 20 (344 left). No
+  cell, filler, tap, pin or clock tree cell moved, and M8 and M9 are
+  unchanged at both levels; M1 to M6 changed in the partition and M1 to M7
+  at the top.
+- ``make signoff`` builds the release 1.1 layouts, applies the revision and
+  signs off the result with the revision's configurations
+  (``signoff/eco_rev01_LEVEL.toml``) and the project's checks.
+  ``make eco-before`` shows each new test failing on the 1.1 RTL and final
+  netlists, and ``make handoff`` packages the revision and names its
+  patches.
+
+1.3 Before and after
+--------------------
+
+=============================================  ======================  ======================
+Figure                                         1.1 (pipe-014,          1.2 (pipe-015,
+                                               top-013)                top-014)
+=============================================  ======================  ======================
+Setup, sfr_pipe / sfr_top / flat (ps)          +25.2 / +87.6 / +15.0   +25.2 / +87.0 / +15.0
+Hold, sfr_pipe / sfr_top / flat (ps)           +6.5 / +2.6 / +5.2      +6.2 / +2.6 / +5.3
+Cell area, sfr_pipe / sfr_top (um2)            5,733.5 / 6,253.3       5,733.5 / 6,253.3
+Power, sfr_pipe / sfr_top (mW)                 33.535 / 160.912        33.536 / 160.915
+Spare cells used, sfr_pipe / sfr_top           0 / 0                   7 / 20
+Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
+=============================================  ======================  ======================
+
+1.4 Open items
+--------------
+
+- No test sees the cycle in which ``EXPORT_STALLED`` is sampled; a mutant
+  that reads it in the serving cycle instead survives the testbench.
+- The revision's mutant runs left four survivors, all in release 1.1 logic
+  (run record, section 3).
+- Every signal layer is a new mask at both levels (run record, section 4).
+- The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
+  among them.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 is commit a1bde83. It keeps the frozen RTL of commit 4d9baa6,
@@ -26,7 +91,7 @@ checks), ``SIGNOFF PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS``
 recorded in the run record of the hold-buffer recovery
 (``runs/sfr_hold_recovery.rst``).
 
-1.2 Changes since release 1.0
+2.2 Changes since release 1.0
 -----------------------------
 
 - The partition's minimum port delays take offset terms derived from flat
@@ -48,7 +113,7 @@ recorded in the run record of the hold-buffer recovery
   paths; the worst-path excerpts take the worst path over all path groups
   and add flat timing.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -76,7 +141,7 @@ writes 839 / 635 to 232 / 539, register 20 / 292 to 93 / 74, scan hops
 aim of 700 hold buffers; the run record lists the classes, their worst paths
 and what limits them.
 
-1.4 Targets
+2.4 Targets
 -----------
 
 Every target of the specification stays met, with the same outlines
@@ -86,7 +151,7 @@ the approved list, channels are at most 10.04 um, IR drop sums to 1.58%,
 throughput is 1.7007 G/s (0.42517 per pipe), every chain shifts and no
 control output is unknown after reset.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. Known and stated:
@@ -102,10 +167,10 @@ Nothing is pending in ``signoff/pending``. Known and stated:
   (``doc/handoff_manifest.txt``); the ECO rounds were not repeated on them.
 
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 is commit ac7a85a. It holds the frozen RTL of commit 4d9baa6,
@@ -118,7 +183,7 @@ had built the layouts from 38062b5 and was then brought to ac7a85a, gave
 and ``SIGNOFF_SUMMARY PASS`` 15 of 15, with nothing pending. The runs are
 recorded in the run record of the release sign-off (``runs/sfr_release.rst``).
 
-2.2 Changes since the first signed-off layouts
+3.2 Changes since the first signed-off layouts
 ----------------------------------------------
 
 The layouts signed off at commit 9836078 are replaced by these, with the
@@ -141,7 +206,7 @@ same RTL, outlines, constraints and limits:
   command plants and judges.
 - Three surviving mutants are proved equivalent by ``make prove-mutants``.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 Each target of the specification is given below with its figure and the
@@ -172,7 +237,7 @@ Scan                                   every chain shifts      8 of 8 and 9 of 9
 Unknown control outputs after reset    none                    none in 51,275 samples
 =====================================  ======================  ======================================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. The following are known and

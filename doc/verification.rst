@@ -54,6 +54,11 @@ Run                                    Contents                                 
                                        summary
 ``make test-signoff-scripts``          every script of section 4 on its bad       after a change to the
                                        input                                      scripts
+``make eco-before ECO=NAME``           the revision's new tests, each a run of    after a change to a
+                                       its own, on the frozen RTL, synthesis and  revision's tests
+                                       final netlists: bench and gatesim must
+                                       fail every run, each test by a check of
+                                       its own
 ``make prove-mutants``                 proofs of the mutants that section 6       outside CI, after a
                                        lists as equivalent, and the refusal of    change to the partition's
                                        a change that is not                       testbench or draw
