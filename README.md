@@ -36,8 +36,11 @@ revision (runs pipe-015 and top-014) and signed off the result in a fresh
 clone with an empty build folder and home, by `make signoff
 SIGNOFF_FLAGS=--record`: SIGNOFF PASS at both levels and 18 of 18 summary
 items. 824803d adds that run's record; the same clone, brought to it, redid
-no stage, and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at `sfr_pipe` (31 checks) and `sfr_top` (32 checks), every check of the project passed (18 of 18), and nothing is pending. The
-run record is `runs/sfr_eco_rev01.rst`.
+no stage, and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
+`sfr_pipe` (31 checks) and `sfr_top` (32 checks), every check of the project
+passed (18 of 18), and nothing is pending. The run record is
+`runs/sfr_eco_rev01.rst`, and `make handoff` packages the revision with its
+patches named in the manifest.
 
 ## Release 1.1
 
