@@ -85,7 +85,7 @@
       "+test=epochs +seed=9",
       "+test=big_estimates +seed=10",
       "+test=config_midepoch +seed=11",
-      "+test=export_backpressure +seed=12"
+      "+test=export_backpressure+export_stall+no_credit+revision_id +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -159,6 +159,54 @@ eco-synth: eco-tree
 	@cat $(ECO_DIR)/$(LEVEL)/1_synth_diff.txt
 
 # -----------------------------------------------------------------------------
+# A revision folded into the sources
+# -----------------------------------------------------------------------------
+
+# The release that shipped a revision is rebuilt from its commit with the
+# revision's patches applied, as eco-tree made it there. Its ID is set to the
+# ID of the sources, because the new base changes only that constant. The
+# sources' synthesis of each level is then proved equal to its own RTL and to
+# that patched RTL, which makes the two RTL trees equal with the ID aside.
+FOLD_RELEASE ?= 824803d
+FOLD_DIR      = $(BUILD_DIR)/fold/$(ECO)
+FOLD_SRC      = $(FOLD_DIR)/src
+FOLD_ID       = $(shell sed -n "s/.*SFR_ID *= *32'h\([0-9A-Fa-f_]*\);.*/\1/p" rtl/common/sfr_pkg.sv)
+
+.PHONY: eco-fold
+eco-fold: $(KIT_FILES)
+	@test -n "$(ECO)" && test -n "$(FOLD_ID)" || { echo "eco-fold needs ECO and the ID of rtl/common/sfr_pkg.sv"; exit 1; }
+	rm -rf $(FOLD_SRC) && mkdir -p $(FOLD_SRC)
+	git archive $(FOLD_RELEASE) $(ECO_COPIED) eco/$(ECO) | tar -x -C $(FOLD_SRC)
+	@for patch in $$(find $(FOLD_SRC)/eco/$(ECO) -name '*.patch' | sort); do \
+	    echo "eco: $$patch"; \
+	    patch -d $(FOLD_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch > /dev/null \
+	        || { echo "$$patch does not apply to $(FOLD_RELEASE)"; exit 1; }; \
+	done
+	sed -i "s/\(SFR_ID *= *32'h\)[0-9A-Fa-f_]*;/\1$(FOLD_ID);/" $(FOLD_SRC)/rtl/common/sfr_pkg.sv
+	sed -i 's#"\(rtl\|model\|tb\)/#"$(FOLD_SRC)/\1/#g' $(FOLD_SRC)/designs/*.json
+	@diff -r -q $(FOLD_SRC)/rtl rtl || true
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory synth LEVEL=$$level OUT_DIR=$(FOLD_DIR)/$$level BLOCK_LIBS= || exit 1; \
+	    rm -rf $(FOLD_DIR)/netlist/$$level && mkdir -p $(FOLD_DIR)/netlist/$$level; \
+	    cp -r $(FOLD_DIR)/$$level/1_synth.v $(FOLD_DIR)/$$level/1_synth.stages $(FOLD_DIR)/netlist/$$level/; \
+	    for against in sources release; do \
+	        design=designs/$$level.json; \
+	        if [ $$against = release ]; then design=$(FOLD_SRC)/designs/$$level.json; fi; \
+	        $(MAKE) --no-print-directory eq LEVEL=$$level DESIGN_JSON=$$design BLOCK_LIBS= \
+	            EQ_NETLIST=$(FOLD_DIR)/netlist/$$level/1_synth.v EQ_STAGES=$(FOLD_DIR)/netlist/$$level/1_synth.stages \
+	            EQ_DIR=$(FOLD_DIR)/eq/$${level}_$$against || status=1; \
+	    done; \
+	done; \
+	for level in $(LEVELS); do \
+	    for against in sources release; do \
+	        if [ -f $(FOLD_DIR)/eq/$${level}_$$against.pass ]; then result=PASS; else result=FAIL; status=1; fi; \
+	        echo "EQ_FOLD $$result $$level synthesis of the sources against the $$against RTL"; \
+	    done; \
+	done | tee $(FOLD_DIR)/summary.txt; \
+	! grep -q "^EQ_FOLD FAIL" $(FOLD_DIR)/summary.txt && exit $$status
+
+# -----------------------------------------------------------------------------
 # New tests on the frozen design
 # -----------------------------------------------------------------------------
 

@@ -26,7 +26,7 @@ package sfr_model_pkg;
   localparam logic [31:0] LOOKUP3_INIT       = 32'hDEAD_BEEF + 32'd16;
   localparam logic [31:0] PROFILE_RESET      = 32'h03FF_0000;
   localparam logic [31:0] PROFILE_MASK       = 32'h03FF_FFFF;
-  localparam logic [31:0] ID_VALUE           = 32'h5F52_0100;
+  localparam logic [31:0] ID_VALUE           = 32'h5F52_0200;
   localparam logic [31:0] EPOCH_LENGTH_RESET = 32'h0010_0000;
   localparam logic [31:0] EPOCH_LENGTH_MIN   = 32'd1024;
 
@@ -64,6 +64,10 @@ package sfr_model_pkg;
   localparam int S_HEAP_INIT = 1;
   localparam int S_EXPORT    = 2;
   localparam int S_BUSY      = 3;
+  localparam int S_STALLED   = 4;
+
+  // partition status bits
+  localparam int PS_NO_CREDIT = 2;
 
   function automatic logic [15:0] pipe_address(input int pipe, input logic [7:0] offset);
     return 16'h1000 + 16'(pipe) * 16'h0100 + {8'h00, offset};
@@ -271,6 +275,10 @@ package sfr_model_pkg;
     logic [31:0] lane       [MAX_ROWS][LANES];
     bit          word_valid [MAX_ROWS][WORDS];
 
+    // Candidate credits are spent and returned by the caller, because the
+    // top decides when one comes back.
+    int          credits;
+
     // counters
     logic [31:0] desc_count;
     logic [31:0] cand_sent;
@@ -299,6 +307,7 @@ package sfr_model_pkg;
       end
       generator        = GEN_SEED_ZERO;
       parity           = 0;
+      credits          = CREDITS;
       desc_count       = '0;
       cand_sent        = '0;
       cand_drop_credit = '0;
@@ -418,7 +427,7 @@ package sfr_model_pkg;
       if (offset == P_CONTROL)
         return {31'd0, admit};
       if (offset == P_STATUS)
-        return {30'd0, seed_pending, parity};
+        return {29'd0, credits == 0, seed_pending, parity};
       if (offset == P_GEN_SEED_LO)
         return gen_seed_lo;
       if (offset == P_GEN_SEED_HI)
@@ -716,7 +725,7 @@ package sfr_model_pkg;
         epoch_length = (data < EPOCH_LENGTH_MIN) ? EPOCH_LENGTH_MIN : data;
     endfunction
 
-    // EPOCH_TIME and the transient STATUS bits are the caller's to judge
+    // EPOCH_TIME and the transient STATUS bits 1 to 4 are the caller's to judge
     function logic [31:0] read(logic [15:0] address);
       case (address)
         A_ID:             return ID_VALUE;

@@ -106,6 +106,7 @@ module sfr_pipe_tb;
   bit          returning = 1;
   int          starved_credits = 0;
   int          credits_owed = 0;
+  int          credits_released = 0;
 
   // epoch change between the accepts at t+1 and t+2 of an epoch_start at t
   bit          epoch_request = 0;
@@ -210,9 +211,11 @@ module sfr_pipe_tb;
     cand_credit = 0;
     if (cand_valid === 1'b1 && rst_sampled)
       credits_owed++;
-    if (returning && credits_owed > 0) begin
+    if ((returning || credits_released > 0) && credits_owed > 0) begin
       cand_credit = 1;
       credits_owed--;
+      if (!returning)
+        credits_released--;
     end
 
     // epoch start
@@ -383,6 +386,60 @@ module sfr_pipe_tb;
     wait_cycles(2 * CREDITS + 4);
   endtask
 
+  // STATUS with NO_CREDIT as the bench counts it, the rest from the model
+  task automatic status_check(bit no_credit, string when);
+    logic [31:0] value;
+    logic [31:0] wanted;
+    wanted = model.read(P_STATUS);
+    wanted[PS_NO_CREDIT] = no_credit;
+    cfg_access(0, P_STATUS, random.next32(), value);
+    if (value !== wanted)
+      mismatch($sformatf("STATUS reads %h %s, expected %h", value, when, wanted));
+  endtask
+
+  // descriptors one at a time until the withheld credits are spent
+  task automatic spend_withheld();
+    int tries;
+
+    tries = 0;
+    while (starved_credits > 0 && tries < 8 * CREDITS) begin
+      queue_traffic(1);
+      drain();
+      tries++;
+      status_check(starved_credits == 0, $sformatf("with %0d credits left", starved_credits));
+    end
+    if (starved_credits > 0)
+      mismatch($sformatf("bench: %0d descriptors left credits unspent", tries));
+  endtask
+
+  // Credits are withheld until none is left and then given back one at a
+  // time. A credit given in the cycle of a STATUS request counts only after
+  // that read, and one given a cycle earlier counts in it.
+  task automatic credit_status();
+    drain();
+    returning       = 0;
+    starved_credits = CREDITS;
+    status_check(0, "with every credit held");
+    spend_withheld();
+
+    @(posedge clk);
+    credits_released = 1;
+    status_check(1, "with a credit given in the cycle of the request");
+    status_check(0, "once that credit came back");
+
+    starved_credits = 1;
+    spend_withheld();
+
+    @(posedge clk);
+    credits_released = 1;
+    @(posedge clk);
+    status_check(0, "with a credit given in the cycle before the request");
+
+    returning = 1;
+    wait_cycles(2 * CREDITS + 4);
+    status_check(0, "with every credit back");
+  endtask
+
   // Every word of every row is probed across an epoch change. A probe fills
   // its word twice in the old epoch. In the new epoch, blockers that share
   // its lanes in the other rows are counted first, so the probed row decides
@@ -522,6 +579,9 @@ module sfr_pipe_tb;
     queue_traffic(100);
     drain();
     check_registers("at the end");
+
+    note("credits withheld and given back one at a time");
+    credit_status();
   endtask
 
   // ==========================================================================

@@ -121,6 +121,7 @@ module sfr_top_tb;
       end
 
       tb.exp_ready = bench.ready_next();
+      bench.observe_stall(tb.exp_valid === 1 && !tb.exp_ready);
       if (core_reset_edges >= 4) begin
         bench.observe_export(tb.exp_valid === 1);
         if (tb.exp_valid === 1 && tb.exp_ready)

@@ -16,7 +16,8 @@ module sfr_cand_out
   output logic [CAND_W-1:0] cand_data,
   input  logic              cand_credit,
 
-  output logic              dropped_q
+  output logic              dropped_q,
+  output logic              no_credit
 );
 
   logic                credit_return_q;
@@ -32,7 +33,8 @@ module sfr_cand_out
     end
   end
 
-  assign send = candidate & (credits_q != '0);
+  assign send      = candidate & (credits_q != '0);
+  assign no_credit = (credits_q == '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -268,6 +268,7 @@ module sfr_pipe
 
   // ---------------------------------------------------------------- cycle 16: candidate
   logic              dropped;
+  logic              no_credit;
   logic [CAND_W-1:0] candidate_data;
 
   assign candidate_data[CAND_KEY_LSB +: KEY_W]   = line15[KEY_W-1:0];
@@ -284,7 +285,8 @@ module sfr_pipe
     .cand_valid     (cand_valid),
     .cand_data      (cand_data),
     .cand_credit    (cand_credit),
-    .dropped_q      (dropped)
+    .dropped_q      (dropped),
+    .no_credit      (no_credit)
   );
 
   // ---------------------------------------------------------------- registers
@@ -307,6 +309,7 @@ module sfr_pipe
     .seed_marker      (marker_cycle[2]),
     .generator_marker (marker_cycle[12]),
     .epoch_parity     (epoch_parity),
+    .no_credit        (no_credit),
     .admit            (admit),
     .generator_reload (generator_reload),
     .generator_seed   (generator_seed),

@@ -28,6 +28,7 @@ module sfr_pipe_regs
   input  logic                          seed_marker,
   input  logic                          generator_marker,
   input  logic                          epoch_parity,
+  input  logic                          no_credit,
 
   // settings
   output logic                          admit,
@@ -203,7 +204,7 @@ module sfr_pipe_regs
     read_value = '0;
     case (address_q)
       P_CONTROL:          read_value = {31'b0, admit_q};
-      P_STATUS:           read_value = {30'b0, seed_pending_q, epoch_parity};
+      P_STATUS:           read_value = {29'b0, no_credit, seed_pending_q, epoch_parity};
       P_GEN_SEED_LO:      read_value = seed_lo_q;
       P_GEN_SEED_HI:      read_value = seed_hi_q;
       P_DESC_COUNT:       read_value = desc_count_q;

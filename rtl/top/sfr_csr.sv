@@ -29,6 +29,7 @@ module sfr_csr
   input  logic                      parity,
   input  logic                      heap_initialising,
   input  logic                      export_active,
+  input  logic                      export_stalled,
   input  logic                      insert_active,
   input  logic [HELD_COUNT_W-1:0]   held_count,
   input  logic [OVERFLOW_IDX_W-1:0] overflow_used,
@@ -112,7 +113,7 @@ module sfr_csr
   logic [31:0] status;
   logic [31:0] read_value;
 
-  assign status = {15'b0, held_count, 4'b0, insert_active, export_active, heap_initialising, parity};
+  assign status = {15'b0, held_count, 3'b0, export_stalled, insert_active, export_active, heap_initialising, parity};
 
   always_comb begin
     case (request_addr)

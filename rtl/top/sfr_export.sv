@@ -24,7 +24,8 @@ module sfr_export
   output logic                      exp_valid,
   output logic [EXP_W-1:0]          exp_data,
   input  logic                      exp_ready,
-  output logic                      transferred
+  output logic                      transferred,
+  output logic                      stalled
 );
 
   typedef enum logic [2:0] {
@@ -125,5 +126,12 @@ module sfr_export
   // of a core reset
   assign exp_valid   = valid_q && gate_n;
   assign transferred = exp_valid && exp_ready;
+
+  // Export stall for STATUS, sampled here beside the port one cycle before
+  // the register block reads it. It has no reset: exp_valid is low in
+  // reset, so the first core clock of a reset clears it.
+  always_ff @(posedge clk) begin
+    stalled <= exp_valid && !exp_ready;
+  end
 
 endmodule

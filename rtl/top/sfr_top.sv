@@ -375,6 +375,7 @@ module sfr_top
   logic                      parity;
   logic                      heap_initialising;
   logic                      export_active;
+  logic                      export_stalled;
   logic                      insert_active;
   logic [HELD_COUNT_W-1:0]   held_count;
   logic [OVERFLOW_IDX_W-1:0] overflow_used;
@@ -402,6 +403,7 @@ module sfr_top
     .parity            (parity),
     .heap_initialising (heap_initialising),
     .export_active     (export_active),
+    .export_stalled    (export_stalled),
     .insert_active     (insert_active),
     .held_count        (held_count),
     .overflow_used     (overflow_used),
@@ -525,7 +527,8 @@ module sfr_top
     .exp_valid    (exp_valid),
     .exp_data     (exp_data),
     .exp_ready    (exp_ready),
-    .transferred  (exported)
+    .transferred  (exported),
+    .stalled      (export_stalled)
   );
 
 endmodule

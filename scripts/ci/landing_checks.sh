@@ -52,13 +52,8 @@ for level in sfr_top sfr_pipe; do
   eval "function_$level=$!"
 done
 
-# The release's metal revision: its patched sources, their tests among them,
-# on the bench at the top
+# The ECO stages stay ready for a revision of this base.
 step "edit check seen to fail on a bad edit list" make test-eco
-step "patched sources of metal revision rev01" make eco-tree ECO=rev01
-signoff_ok build/ci/eco_rev01.function.log signoff/eco_rev01_sfr_top.toml -j 2 \
-  --only design,bench --out build/ci/signoff_eco_rev01 > /dev/null 2>&1 &
-function_eco=$!
 
 step "flow of sfr_pipe through placement" make ci-place LEVEL=sfr_pipe
 step "approved cells at every checkpoint of sfr_pipe" make check-cells LEVEL=sfr_pipe
@@ -75,9 +70,6 @@ for level in sfr_top sfr_pipe; do
   step "sign-off $function_checks of $level" wait "$job"
   tail -n 25 build/ci/$level.function.log
 done
-
-step "sign-off design,bench of metal revision rev01" wait "$function_eco"
-tail -n 25 build/ci/eco_rev01.function.log
 
 # ---------------------------------------------------------------- summary
 for name in "${failures[@]}"; do

@@ -16,8 +16,9 @@ SIGNOFF_LOGS     = $(SIGNOFF_WORK)/logs
 
 # A metal revision (flow/eco.mk) that the checks read in place of the frozen
 # layouts, with its patched design descriptions and synthesis. make signoff
-# names the release's revision, RELEASE_ECO.
-RELEASE_ECO         ?= rev01
+# names the release's revision, RELEASE_ECO, which is empty for a base
+# layout. Release 1.2's revision, rev01, is part of the sources since 2.0.
+RELEASE_ECO         ?=
 SIGNOFF_ECO         ?=
 LAYOUT_DIR_sfr_pipe  = $(if $(SIGNOFF_ECO),$(BUILD_DIR)/eco/$(SIGNOFF_ECO)/sfr_pipe,$(BUILD_DIR)/sfr_pipe)
 LAYOUT_DIR_sfr_top   = $(if $(SIGNOFF_ECO),$(BUILD_DIR)/eco/$(SIGNOFF_ECO)/sfr_top,$(BUILD_DIR)/sfr_top)
