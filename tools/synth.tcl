@@ -64,7 +64,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # plain enable registers only.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 32
 
-synthesize -stages $out/stages
+# The highest effort searches longer for smaller cells at the same timing.
+# At 1 GHz the partition then placed at 55.8% of its free area, against
+# 57.2% at the default effort, within the floorplan check's 54% +- 2.
+synthesize -effort max -stages $out/stages
 write_netlist $netlist
 
 report_results > $out/results.txt
