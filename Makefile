@@ -18,7 +18,8 @@ BUILD_DIR       := build
 KIT_DIR         := $(BUILD_DIR)/kit
 OUT_DIR         ?= $(BUILD_DIR)/$(LEVEL)
 DESIGN_JSON     ?= designs/$(LEVEL).json
-SDC_FILE        ?= constraints/$(LEVEL)_func.sdc
+# Layouts are closed at the 1 GHz grade and signed off at both grades.
+SDC_FILE        ?= constraints/$(LEVEL)_func_1ghz.sdc
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR := /opt/signoff
 PYTHON          ?= python3
@@ -87,6 +88,16 @@ define require_design
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no files"; exit 1; }
 	@test "$(DESIGN_TOP)" = "$(LEVEL)" || { echo "$(DESIGN_JSON) names top '$(DESIGN_TOP)'"; exit 1; }
 endef
+
+# The 1 GHz grade's sign-off reads a copy of each design description whose
+# clock period comes from the grade's limits, so that the bench runs at it.
+GRADE_DESIGNS := $(foreach level,$(LEVELS),$(BUILD_DIR)/designs/$(level)_1ghz.json)
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS)
+
+$(BUILD_DIR)/designs/%_1ghz.json: designs/%.json signoff/%_1ghz.limits.toml scripts/designs/grade_design.py
+	@$(PYTHON) scripts/designs/grade_design.py $< --limits signoff/$*_1ghz.limits.toml --out $@
 
 # ------------------------------------------------------------------------------
 # Kit: approved cell list from the installed libraries

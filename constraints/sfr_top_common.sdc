@@ -92,7 +92,7 @@ set reset_inputs [get_ports {rst_n reg_rst_n}]
 # Both resets are asynchronous and enter plain two-flop synchronizers. The
 # path from each pin to the first stage is bounded to one core period, and its
 # hold is not checked because that stage may go metastable.
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs ;# asynchronous reset pins
 
 # -----------------------------------------------------------------------------
@@ -103,10 +103,10 @@ set_false_path -hold -from $reset_inputs ;# asynchronous reset pins
 # write flag and data are held from before the request until the acknowledge.
 # Each path is bounded to one core period. The clocks have no phase relation,
 # so hold is not checked between them.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] ;# no phase relation
 
 # The acknowledge is synchronized back into reg_clk by two flip-flops, and the
 # read data is held from before the acknowledge until the request falls.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk] ;# no phase relation

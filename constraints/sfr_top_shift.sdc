@@ -6,8 +6,11 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk     -period 10000 [get_ports clk]
-create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+# The crossing and reset bounds of sfr_top_common.sdc take one period of the
+# mode's core clock, which in shift is the tester's clock.
+set core_period 10000
+create_clock -name clk     -period $core_period [get_ports clk]
+create_clock -name reg_clk -period        10000 [get_ports reg_clk]
 
 # -----------------------------------------------------------------------------
 # Mode

@@ -87,9 +87,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "constraints/sfr_pipe_func.sdc",
+    "config": "constraints/sfr_pipe_func_1ghz.sdc",
     "sdc": [
-      "constraints/sfr_pipe_func.sdc"
+      "constraints/sfr_pipe_func_1ghz.sdc",
+      "constraints/sfr_pipe_func.sdc",
+      "constraints/sfr_pipe_shift.sdc"
     ]
   },
   "goal": {

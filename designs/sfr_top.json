@@ -99,9 +99,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "constraints/sfr_top_func.sdc",
+    "config": "constraints/sfr_top_func_1ghz.sdc",
     "sdc": [
-      "constraints/sfr_top_func.sdc"
+      "constraints/sfr_top_func_1ghz.sdc",
+      "constraints/sfr_top_func.sdc",
+      "constraints/sfr_top_shift.sdc"
     ]
   },
   "goal": {

@@ -6,7 +6,7 @@ HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_RUN     ?= the working tree
 HANDOFF_COMMIT  ?= commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),\
                    with local changes)
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func_1ghz func shift
 HANDOFF_LEVEL   := $(HANDOFF_DIR)/$(LEVEL)
 HANDOFF_DB      := $(OUT_DIR)/6_final.odb
 HANDOFF_SCRIPTS := scripts/handoff

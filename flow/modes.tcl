@@ -10,7 +10,7 @@ proc read_modes {} {
     global sdc_file corners kit_dir platform macro_masters
     read_sdc -mode func $sdc_file
     set_propagated_clock [all_clocks]
-    read_sdc -mode shift [string map {_func.sdc _shift.sdc} $sdc_file]
+    read_sdc -mode shift [regsub {_func(_[0-9a-z]+)?\.sdc$} $sdc_file _shift.sdc]
     set_propagated_clock [all_clocks]
     foreach lib_corner $corners {
         set libs [read_list $kit_dir/${lib_corner}_lib.txt]

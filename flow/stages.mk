@@ -7,12 +7,12 @@ BUILD_DIR    ?= build
 OUT_DIR      ?= $(BUILD_DIR)/$(LEVEL)
 KIT_DIR      ?= $(BUILD_DIR)/kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SDC_FILE     ?= constraints/$(LEVEL)_func.sdc
+SDC_FILE     ?= constraints/$(LEVEL)_func_1ghz.sdc
 NETLIST      ?= $(OUT_DIR)/1_synth.v
 THREADS      ?= 8
 CHECK_EDIT   ?=
 LAYOUT_VIEW  ?= openroad -exit -no_init
-MODES        ?= func shift
+MODES        ?= func_1ghz func shift
 
 ifndef PNR
 $(error PNR, the place-and-route command, comes from tools/tools.mk)
@@ -290,12 +290,12 @@ HANDOFF_VIEWS = $(if $(filter sfr_pipe,$(LEVEL)),$(OUT_DIR)/views/$(LEVEL).v $(O
 check-again:
 CHECK_AGAIN = $(if $(CHECK_EDIT),check-again)
 
-# Every mode's constraints are read on the placed design, each in a session
-# of its own.
+# Every mode's constraints, the functional mode at both grades, are read on
+# the placed design, each in a session of its own.
 $(OUT_DIR)/reports/ci_checks.ok: $(OUT_DIR)/3_place.odb $(call sum,flow/ci_checks.tcl) $(call sum,$(wildcard constraints/$(LEVEL)_*.sdc)) $(CHECK_AGAIN)
 	@rm -f $@
 	@for mode in $(MODES); do \
-	    sdc=$(SDC_FILE); sdc=$${sdc%_func.sdc}_$$mode.sdc; status=0; \
+	    sdc=constraints/$(LEVEL)_$$mode.sdc; status=0; \
 	    $(STAGE_ENV) SDC_FILE=$$sdc STAGE_IN=$< CHECK_EDIT=$(CHECK_EDIT) $(PNR) flow/ci_checks.tcl \
 	        > $(OUT_DIR)/logs/ci_checks_$$mode.log 2>&1 || status=$$?; \
 	    grep -h "^check" $(OUT_DIR)/logs/ci_checks_$$mode.log || true; \
@@ -327,7 +327,9 @@ SIGNOFF     ?= signoff
 EARLY_STAGE ?= $(if $(filter sfr_pipe,$(LEVEL)),$(OUT_DIR)/3_place.odb,$(NETLIST))
 EARLY_INPUT  = $(patsubst %.odb,%.def,$(EARLY_STAGE))
 
-early: $(EARLY_STAGE)
+# Both speed grades are judged, each in a folder of its own.
+early: $(EARLY_STAGE) $(BUILD_DIR)/designs/$(LEVEL)_1ghz.json
+	$(SIGNOFF) run signoff/$(LEVEL)_1ghz.toml --early $(EARLY_INPUT) --out $(OUT_DIR)/signoff_early_1ghz
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(OUT_DIR)/signoff_early
 
 # -----------------------------------------------------------------------------

@@ -88,7 +88,9 @@ set sram_clock_lead_ps       30
 set sram_clock_buffers       {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set sram_clock_buffer_um     3.0
 
-set setup_margin_ps          10
+# Setup repair aims 20 ps past the clock, because flat timing took about
+# 10 ps from the partition's own worst path in release 1.2.
+set setup_margin_ps          20
 set hold_margin_ps           10
 
 # -----------------------------------------------------------------------------

@@ -44,18 +44,26 @@ step "reference model unit tests" model/run_tests.sh
 step "RTL unit benches" tests/unit/run_tests.sh
 
 # The function checks of both levels take longest, so they run beside the
-# flow and are judged at the end.
+# flow and are judged at the end. The 1 GHz grade runs the bench at its own
+# period from its design descriptions.
 function_checks=lock,design,bench,coverage,mutants
 for level in sfr_top sfr_pipe; do
   signoff_ok build/ci/$level.function.log signoff/$level.toml -j 4 \
     --only $function_checks --out build/ci/signoff_$level > /dev/null 2>&1 &
   eval "function_$level=$!"
 done
+step "design descriptions of the 1 GHz grade" make grade-designs
+grade_checks=lock,design,bench
+for level in sfr_top sfr_pipe; do
+  signoff_ok build/ci/${level}_1ghz.function.log signoff/${level}_1ghz.toml -j 2 \
+    --only $grade_checks --out build/ci/signoff_${level}_1ghz > /dev/null 2>&1 &
+  eval "grade_$level=$!"
+done
 
 # The ECO stages stay ready for a revision of this base.
 step "edit check seen to fail on a bad edit list" make test-eco
 
-step "flow of sfr_pipe through placement" make ci-place LEVEL=sfr_pipe
+step "flow of sfr_pipe through placement at 1 GHz" make ci-place LEVEL=sfr_pipe
 step "approved cells at every checkpoint of sfr_pipe" make check-cells LEVEL=sfr_pipe
 step "placed sfr_pipe equal to its RTL" make eq LEVEL=sfr_pipe EQ_NETLIST=build/sfr_pipe/3_place.odb
 step "early sign-off of sfr_pipe" make early LEVEL=sfr_pipe
@@ -69,6 +77,12 @@ for level in sfr_top sfr_pipe; do
   eval "job=\$function_$level"
   step "sign-off $function_checks of $level" wait "$job"
   tail -n 25 build/ci/$level.function.log
+done
+
+for level in sfr_top sfr_pipe; do
+  eval "job=\$grade_$level"
+  step "sign-off $grade_checks of ${level}_1ghz" wait "$job"
+  tail -n 25 build/ci/${level}_1ghz.function.log
 done
 
 # ---------------------------------------------------------------- summary

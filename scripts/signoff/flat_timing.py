@@ -56,9 +56,9 @@ def body():
             raise CheckError(f"{mode} at {corner} was timed without parasitics")
         rows.append((mode, corner, prefix, values))
 
-    print(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}")
+    print(f"{'mode':<10} {'corner':<6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}")
     for mode, corner, _, values in rows:
-        print(f"{mode:<6} {corner:<6} " + " ".join(f"{values[key]:>{10 if 'wns' in key else 12}.1f}" for key in KEYS))
+        print(f"{mode:<10} {corner:<6} " + " ".join(f"{values[key]:>{10 if 'wns' in key else 12}.1f}" for key in KEYS))
     misses = []
     for mode, corner, prefix, values in rows:
         for kind in ("setup", "hold"):

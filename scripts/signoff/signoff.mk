@@ -139,7 +139,9 @@ signoff-xcheck: $(KIT_FILES)
 # Flat timing, clock insertion and skew
 # -----------------------------------------------------------------------------
 
-FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+# The functional mode is timed at both speed grades (func_1ghz and func).
+FLAT_RUNS  := func_1ghz:slow func_1ghz:fast func:slow func:fast shift:slow shift:fast
+CLOCK_MODE := func_1ghz
 
 # The partition's port budgets allow this offset between a partition's mean
 # clock arrival and its strip's or the top's, and the top's hold margin this
@@ -160,7 +162,7 @@ signoff-timing: $(KIT_FILES)
 	       $(foreach run,$(FLAT_RUNS),--run $(run):$(SIGNOFF_WORK)/flat/$(subst :,_,$(run))); \
 	 } 2>&1 | tee $(SIGNOFF_LOGS)/timing.log || status=1; \
 	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/clock_tree.py \
-	    --run slow:$(SIGNOFF_WORK)/flat/func_slow --run fast:$(SIGNOFF_WORK)/flat/func_fast \
+	    --run slow:$(SIGNOFF_WORK)/flat/$(CLOCK_MODE)_slow --run fast:$(SIGNOFF_WORK)/flat/$(CLOCK_MODE)_fast \
 	    2>&1 | tee $(SIGNOFF_LOGS)/clock.log || status=1; \
 	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/clock_offsets.py --out $(SIGNOFF_WORK)/flat/clock_offsets.tsv \
 	    --allowance-ps $(CLOCK_OFFSET_ALLOWANCE_PS) --reference-allowance-ps $(REFERENCE_OFFSET_ALLOWANCE_PS) \
@@ -197,11 +199,19 @@ signoff-floorplan: $(KIT_FILES)
 # IR drop over both levels, approved cells and SLVT share
 # -----------------------------------------------------------------------------
 
+# The drops of each grade's runs, whose power follows its clock
+IR_PAIRS := sfr_pipe_1ghz:sfr_top_1ghz sfr_pipe:sfr_top
+
 .PHONY: signoff-ir signoff-cells
 signoff-ir:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/ir.log
-	@$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py --partition $(SIGNOFF_OUT)/sfr_pipe/report.json \
-	    --top $(SIGNOFF_OUT)/sfr_top/report.json 2>&1 | tee $(SIGNOFF_LOGS)/ir.log
+	@{ status=0; \
+	   for pair in $(IR_PAIRS); do \
+	       echo "runs $${pair%%:*} and $${pair##*:}"; \
+	       $(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/ir_split.py --partition $(SIGNOFF_OUT)/$${pair%%:*}/report.json \
+	           --top $(SIGNOFF_OUT)/$${pair##*:}/report.json || status=1; \
+	   done; \
+	   exit $$status; } 2>&1 | tee $(SIGNOFF_LOGS)/ir.log
 
 # Every checkpoint of each level, the final netlist among them
 signoff-cells:
@@ -226,7 +236,7 @@ SIGNOFF_CHECKS := scan xcheck timing clock clock_offsets floorplan ir cells
 SIGNOFF_TARGETS := signoff-scan signoff-xcheck signoff-timing signoff-floorplan signoff-ir signoff-cells
 
 define signoff_summary
-$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/summary.py $(foreach level,$(LEVELS),--report $(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
+$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/summary.py $(foreach config,$(SIGNOFF_CONFIGS),--report $(config)=$(SIGNOFF_OUT)/$(config)/report.json) \
     --log flow=$(SIGNOFF_LOGS)/flow.log $(foreach check,$(SIGNOFF_CHECKS),--log $(check)=$(SIGNOFF_LOGS)/$(check).log)
 endef
 
@@ -242,8 +252,11 @@ signoff-scripts:
 	exit $$status
 
 # Every level is built to GDS, its release's metal revision applied, signed
-# off whole, the partition first, and checked by the project's scripts. The
-# run goes on past a failure so that it lists every miss.
+# off whole at both speed grades, the partition first, and checked by the
+# project's scripts. The run goes on past a failure so that it lists every
+# miss.
+SIGNOFF_CONFIGS := sfr_pipe sfr_pipe_1ghz sfr_top sfr_top_1ghz
+
 .PHONY: signoff
 signoff: SIGNOFF_ECO = $(RELEASE_ECO)
 signoff:
@@ -265,11 +278,12 @@ signoff:
 	        echo "FLOW FAIL $$level revision $(SIGNOFF_ECO) did not reach GDS" >> $(SIGNOFF_LOGS)/flow.log; \
 	    fi; \
 	done
-	@for level in $(LEVELS); do \
-	    echo "=== sign-off of $$level"; \
-	    $(SIGNOFF) run signoff/$(if $(SIGNOFF_ECO),eco_$(SIGNOFF_ECO)_)$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	        --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_LOGS)/signoff_$$level.log 2>&1 || true; \
-	    tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log; \
+	@$(MAKE) --no-print-directory grade-designs
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    echo "=== sign-off of $$config"; \
+	    $(SIGNOFF) run signoff/$(if $(SIGNOFF_ECO),eco_$(SIGNOFF_ECO)_)$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	        --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_LOGS)/signoff_$$config.log 2>&1 || true; \
+	    tail -n 1 $(SIGNOFF_LOGS)/signoff_$$config.log; \
 	done
 	@$(MAKE) --no-print-directory signoff-scripts SIGNOFF_STAGE=6_final SIGNOFF_ECO=$(SIGNOFF_ECO) || true
 	@echo "=== summary"
