@@ -62,13 +62,15 @@ command = "make signoff-timing FLAT_RUNS='func_1ghz:slow func_1ghz:fast' SIGNOFF
 says    = "CLOCK_TREE FAIL insertion"
 needs   = ["build/sfr_pipe/6_final.odb", "build/sfr_top/6_final.odb", "build/sfr_pipe/6_final.spef", "build/sfr_top/6_final.spef"]
 
-# Every data net of the partition's worst setup path, five times slower in
-# every copy
+# The net into the end of the flat worst setup path at 1 GHz (runs pipe-016
+# and top-015) with 50 times its resistance and capacitance, in every copy.
+# The partition's own worst paths end at its descriptor ports, whose flat
+# slack is far larger.
 [[fault]]
 name    = "slow_partition_path"
-build   = "python3 tests/cases/faults/slow_net.py build/sfr_pipe/6_final.spef --worst-path build/sfr_pipe/reports/6_final_setup_slow.rpt --whole-path --factor 5"
-command = "make signoff-timing FLAT_RUNS='func:slow func:fast' SIGNOFF_THREADS=1"
-says    = "FLAT_TIMING FAIL setup in func at slow"
+build   = "python3 tests/cases/faults/slow_net.py build/sfr_pipe/6_final.spef --instance 'g_row[1].u_hash.c6_q[17]$_DFFE_PP_' --pin D --factor 50"
+command = "make signoff-timing FLAT_RUNS='func_1ghz:slow func_1ghz:fast' SIGNOFF_THREADS=1"
+says    = "FLAT_TIMING FAIL setup in func_1ghz at slow"
 needs   = ["build/sfr_pipe/6_final.odb", "build/sfr_top/6_final.odb", "build/sfr_pipe/6_final.spef", "build/sfr_top/6_final.spef"]
 
 # u_pipe2 moved 5 um east, which widens the channel to its west
