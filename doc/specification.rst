@@ -15,8 +15,8 @@ of byte counts and offers flows to the shared top, ``sfr_top``. The top keeps
 the 256 flows with the lowest rank seen in the current epoch and exports them
 at the end of the epoch. The partition is hardened once and placed four times
 (``u_pipe0`` to ``u_pipe3``). The design is implemented in ASAP7 with the
-approved cell list at 850 MHz (1.176 ns) at the slow corner (SS, 0.63 V,
-100 C).
+approved cell list and is closed at the slow corner (SS, 0.63 V, 100 C) in
+two speed grades from one layout (section 1.2).
 
 The planned size is given below. The first estimate was 26,000 cells for a
 partition and 14,000 for the top's own logic, 118,000 in all. The first
@@ -59,6 +59,29 @@ top's are inverters behind flip-flops, because the approved flip-flops with a
 scan twin have an inverted output only and synthesis keeps every register's
 polarity, so that the equivalence check can pair registers.
 
+1.2 Speed grades
+----------------
+
+From release 2.0 one layout of each level is signed off at two core clock
+periods, as listed below. The function and the cycle timing are the same in
+both grades, and only the period and the throughput that follows from it
+differ. The port budgets are kept in absolute time (section 10), because the
+logic outside the ports does not get faster. Each grade has its own
+functional constraints and sign-off configurations, and the layouts are
+built with the 1 GHz constraints.
+
+=========  ==========  ====================  ==============================  ==================================
+Grade      Period      Throughput            Constraints                     Sign-off configurations
+=========  ==========  ====================  ==============================  ==================================
+1 GHz      1.000 ns    0.5 G/s a pipe,       ``LEVEL_func_1ghz.sdc``         ``sfr_pipe_1ghz``, ``sfr_top_1ghz``
+                       2.0 G/s in all
+850 MHz    1.176 ns    0.425 G/s a pipe,     ``LEVEL_func.sdc``              ``sfr_pipe``, ``sfr_top``
+                       1.7 G/s in all
+=========  ==========  ====================  ==============================  ==================================
+
+Both grades share ``LEVEL_common_func.sdc``, which takes the period from the
+grade's file, and scan shift runs at 100 MHz in both.
+
 2. Partition function
 =====================
 
@@ -90,7 +113,8 @@ Bits       Field
 
 The partition pipeline is listed below by cycle after acceptance (cycle 0 is
 the cycle in which the descriptor is taken into the input register). The
-pipeline never stalls. Every stage moves on every cycle.
+pipeline never stalls. Every stage moves on every cycle. The cycle timing is
+the same in both speed grades.
 
 =========  ======================  ==================================================
 Cycle      Unit                    Work
@@ -480,7 +504,8 @@ following epoch.
 
 ``csr_ack`` rises four ``reg_clk`` cycles after ``csr_req`` for a top
 register and five for a partition register when the core clock runs at
-850 MHz. The bridge's capture registers are not reset, so a write that the
+850 MHz. At 1 GHz the core side of the exchange is shorter, so the
+acknowledge comes no later. The bridge's capture registers are not reset, so a write that the
 core has taken completes after a register reset.
 
 4. Memories
@@ -511,7 +536,8 @@ names.
 ===========  ===========  ===========================  ==========  ===========================
 Clock        Port         Functional                   Shift       Domain
 ===========  ===========  ===========================  ==========  ===========================
-core         ``clk``      850 MHz (1.176 ns)           100 MHz     all but the register bridge
+core         ``clk``      1 GHz (1.000 ns) or          100 MHz     all but the register bridge
+                          850 MHz (1.176 ns)
 register     ``reg_clk``  100 MHz, asynchronous        100 MHz     register bridge
 ===========  ===========  ===========================  ==========  ===========================
 
@@ -562,7 +588,7 @@ top's registers are listed below.
 ==========  ==================  ====  ============  =========================================
 Address     Name                Type  Reset         Contents
 ==========  ==================  ====  ============  =========================================
-0x0000      ``ID``              RO    0x5F520101    bits 31:8 identification 0x5F5201,
+0x0000      ``ID``              RO    0x5F520200    bits 31:8 identification 0x5F5202,
                                                     bits 7:0 metal revision
 0x0002      ``EPOCH_LENGTH``    RW    0x00100000    epoch length in cycles, written values
                                                     below 1,024 are stored as 1,024
@@ -713,7 +739,9 @@ Utilization is the standard-cell area (taps and buffers included, fill and
 decap excluded) over the core area less the macro area, measured after
 placement with the scan flip-flops in. The sign-off figure
 ``utilisation_pct`` also counts the macros. The first placement measured
-53.9% and 70.5% respectively.
+53.9% and 70.5% respectively. Release 2.0 keeps the outline. Synthesized at
+1 GHz, the partition has 4,749.0 um2 of cells and placed at 55.8% and 71.7%
+(run pipe-016), within the floorplan check's 54% +- 2.
 
 8.2 Top
 -------
@@ -734,7 +762,9 @@ east edge.
 
 The RTL is frozen at commit 4d9baa6. From then on an RTL change needs a
 reason from a report, a review or a failing test. The outlines below are
-fixed with it.
+fixed with it. Release 2.0 folds metal revision 1 into the RTL (commit
+f4cb65d) and keeps both outlines at 1 GHz, where no path asked for a change
+of the RTL.
 
 ==============  ========================  ==============  ===================================
 Level           Die (um)                  Die area (um2)  Basis
@@ -850,7 +880,8 @@ inputs                                               (fast clock to output) less
 ``cfg_rvalid``, ``rdata``    250         -35         as ``cand_*``; 0 less a 35 offset term
 ``scan_in``, ``scan_out``    700         0, -25      a hop between partitions needs at least
 in ``func``                                          1176 - 35 + 115 (150 um of strip wire)
-                                                     + 2 x 50 = 1356 over both ends; the
+                                                     + 2 x 50 = 1356 over both ends at
+                                                     850 MHz and 1180 at 1 GHz; the
                                                      minimums are 25 less 25, 0 less 25
 ``scan_in``, ``scan_out``    4350        -25         4000 tester budget, 9 driver, 230 for up
 in ``shift``                                         to 300 um from the west-half pins, 50
@@ -910,6 +941,34 @@ arrival, which its port budgets count from, lies within 8 ps of the mean
 over every register, which flat timing counts them from, and the project's
 clock-offset check fails a layout in which it does not.
 
+Release 2.0 measured the offsets again on its 1 GHz layouts (runs pipe-016
+and top-015), flat at SS and FF at both grades and in shift. A partition's
+mean clock arrival lay within 3.9 ps of its strip's for inputs and 9.8 ps
+for outputs, and the top's reference within 5.1 ps, inside the check's 12
+and 8 ps. The flat hold slack of each port group at FF at 1 GHz, and the
+term that the rule above gives from it, are listed below.
+
+=============================  =================  ===========  ===========  ===========
+Ports                          Flat hold at FF,   Offset term  Rule on the  Offset term
+                               1 GHz, 2.0 (ps)    1.1 (ps)     2.0 layout   2.0 (ps)
+=============================  =================  ===========  ===========  ===========
+``desc_valid``, ``data``       32.4               50           40           50
+``desc_ready``                 84.7               25           25           25
+strip inputs                   51.4               25           25           25
+``cand_valid``, ``data``       28.5               30           25           30
+``cfg_rvalid``, ``rdata``      35.1               35           25           35
+``scan_in`` in ``shift``       49.3               25           25           25
+``scan_out``                   16.1               25           25           25
+=============================  =================  ===========  ===========  ===========
+
+A layout with the lower terms of the rule gained 1.9 ps of setup at the
+partition's descriptor inputs, its worst path at 1 GHz, and lost 3.6 ps of
+the partition's hold. The top placed differently against the new partition
+views, one gated branch of its tree came out 50 ps later than the rest, and
+the tree's insertion rose to 666.5 ps, over the 600 ps cap. Release 2.0
+therefore keeps the terms of release 1.1, which the offsets measured at 1 GHz
+support.
+
 The negative minimum delays allow for the offset between a partition's
 registers and the top's strip registers (design review S4). The sketch row
 loop is closed in one cycle without an exception, and a new threshold
@@ -951,6 +1010,8 @@ Revision  Release  Change
 0x01      1.2      ``STATUS`` bit 4 ``EXPORT_STALLED`` of the top, partition
                    ``STATUS`` bit 2 ``NO_CREDIT``, metal revision in ``ID``
                    (patches ``eco/rev01``)
+0x00      2.0      new base layout at 1 GHz and 850 MHz, revision 1 in the RTL,
+                   ``ID`` 0x5F520200
 ========  =======  ====================================================================
 
 Release 1.2 rewires 7 spare cells of the partition and 20 of the top on the
@@ -960,3 +1021,10 @@ inverters and NOR gates, because the direct path missed hold by 39 ps at
 the fast corner. Every cell, filler, tap, pin and the clock tree of both
 levels stay where release 1.1 placed them.
 
+
+Release 2.0 is a new base. The patches of revision 1 are applied to the
+RTL, model and testbench, the identification becomes 0x5F5202 and the metal
+revision starts again at 0x00. ``eco/rev01`` stays as the record of release
+1.2, and ``make eco-fold ECO=rev01`` proves the 2.0 sources equal to release
+1.2's patched RTL with the ``ID`` set aside. A later revision of 2.0 uses the
+spare cells of the 2.0 layouts in the same way, 364 at each level.
