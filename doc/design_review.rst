@@ -10,7 +10,8 @@ Visby-SFR design review
 ==========
 
 The plan was reviewed twice by readers who had no part in it and worked
-concrete cases through it. Each finding below gives the failing case, its
+concrete cases through it, and its speed grade of release 2.0 once more
+(section 6). Each finding below gives the failing case, its
 severity, the change made or the reason for none, and the testbench run or
 flow run that covers it. Testbench runs are named by their ``+test`` value.
 
@@ -173,4 +174,45 @@ M5     minor     The router lays rerouted nets again and may     Only the nets o
 M6     minor     A gate whose output an edit takes away drives   ``_34875_`` of the partition keeps its place    sign-off structure
                  a net with no load.                             and input, as every base-layer cell must, and
                                                                  drives a net with no load.
+=====  ========  ==============================================  ==============================================  ===========================
+
+6. Release 2.0 plan
+===================
+
+The plan of the 1 GHz speed grade (release 2.0) was reviewed by a reader who
+had the requirements, the plan, the new limits and the project as released
+in 1.2. Its findings are listed below.
+
+=====  ========  ==============================================  ==============================================  ===========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ===========================
+G1     serious   A two-cycle exception on registers that load    No multicycle path is added at 1 GHz, and the   sign-off ``exceptions`` and
+                 in alternate cycles would also take in          specification's timing budgets (section 10)     ``slack`` at 1.000 ns in
+                 ``a3_q`` to ``c4_q`` of the hash, which load    are unchanged on this point. No path at 1 GHz   the release 2.0 record run
+                 in consecutive cycles for one descriptor, and   needed an RTL change.
+                 so hide a real one-cycle miss. It would also
+                 take in the sketch row loop, and the
+                 specification allows no multicycle path.
+G2     serious   With metal revision 1 folded into the sources,  ``RELEASE_ECO`` is empty, the ``eco_rev01``     the release 2.0 record run
+                 ``RELEASE_ECO = rev01`` in ``make signoff``     configurations are removed, and CI no longer    of ``make signoff`` in a
+                 and the revision's patched tree in CI would     builds the revision's patched tree.             clean clone
+                 apply patches that are already in the sources.  ``eco/rev01`` stays as the record of release
+                 ``make signoff`` also ran one configuration a   1.2. ``make signoff`` runs all four
+                 level, so the 1 GHz configurations would never  configurations (``SIGNOFF_CONFIGS``) and the
+                 run.                                            project's checks at both periods.
+G3     serious   The partition placed at 54.70% on a locked      The sources were synthesized and placed at      floorplan check at every
+                 outline, and the floorplan check fails above    1.000 ns before any RTL change. At the default  placement (``ci-place`` in
+                 56%. That leaves about 2.4% of cell area for a  synthesis effort the partition placed at 57.2%  CI) and in ``make signoff``
+                 clock 15% faster, which synthesis at the        and failed the check, and at the highest
+                 shorter period and upsizing in repair can use   effort at 55.8% and passed (run pipe-016).
+                 up.                                             Synthesis runs at the highest effort, and the
+                                                                 outline does not grow.
+G4     serious   The flat worst path of release 1.2 lay inside   The admission multiply is a named class. At     flat timing at 1.000 ns in
+                 the partition (``reciprocal_q13`` to            1 GHz its worst path has +32.3 ps in the        ``make signoff`` and the
+                 ``product_q14``, +15.0 ps flat against          partition, and the flat worst path is a hash    release 2.0 record run
+                 +25.2 ps in the partition's own sign-off), and  path (``b4_held_q`` to ``c6_q``) at +29.0 ps
+                 the plan's path classes left it out. A          (runs pipe-016 and top-015). The partition's
+                 partition closed at zero slack would then fail  setup repair aims 20 ps past the clock
+                 flat timing by about 10 ps.                     (``setup_margin_ps`` in
+                                                                 ``flow/settings/sfr_pipe.tcl``).
 =====  ========  ==============================================  ==============================================  ===========================

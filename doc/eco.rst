@@ -9,14 +9,16 @@ Visby-SFR engineering changes
 1. Starting point
 =================
 
-The RTL and the layout scripts of Visby-SFR are frozen, and make rebuilds the
-routed database of each level from them. An engineering change (ECO) never
-edits the frozen sources. It is a script that starts from the routed
-database of a level (``build/LEVEL/6_final.odb``), changes cells or wires,
-routes what changed incrementally and writes a final stage. The GDS, and for
-the partition its views for the top, are then made from the new database. An
-RTL or testbench change that goes with the ECO is kept as a patch in
-``eco/NAME/``, which make applies to a copy of the sources.
+The RTL and the layout scripts of Visby-SFR are frozen, and make rebuilds
+the routed database of each level from them. The current base is release
+2.0, whose sources contain metal revision 1 of release 1.2 (section 6), so a
+later revision of 2.0 starts from the 2.0 base layouts. An engineering
+change (ECO) never edits the frozen sources. It is a script that starts from
+the routed database of a level (``build/LEVEL/6_final.odb``), changes cells
+or wires, routes what changed incrementally and writes a final stage. The
+GDS, and for the partition its views for the top, are then made from the new
+database. An RTL or testbench change that goes with the ECO is kept as a
+patch in ``eco/NAME/``, which make applies to a copy of the sources.
 
 The ECO targets are listed below. A timing round copies its start database
 to ``6_final_before_eco.odb`` in the level's folder and writes the final
@@ -42,6 +44,9 @@ Target                               Script                     Change
                                                                 ``build/eco/NAME/L/1_synth.v``, and the
                                                                 registers whose next state changed
 ``make test-eco``                    make only                  the edit check on a good and a bad case
+``make eco-fold ECO=NAME``           synthesis, equivalence     proof that the sources equal a released
+                                                                revision's patched RTL with the ``ID`` set
+                                                                aside, in ``build/fold/NAME`` (section 6)
 ===================================  =========================  ==============================================
 
 The settings of the rounds are given on make's command line, as listed
@@ -116,13 +121,14 @@ parasitics alone, and on a layout that signs off it changes nothing.
 ---------------
 
 Both levels carry spare inverters, NAND and NOR gates and flip-flops from
-the approved cell list, placed after global placement. Their instances are
-named ``spare_*``, their inputs are tied low through tie cells of their own,
-and the logic gates are ``dont_touch``. The flip-flops are left free,
-because the clock tree builder stops on a ``dont_touch`` flip-flop. A tie
-net must not share its tie cell's name, because sign-off can't read the
-netlist that it writes from such a DEF, and the checks that read it can't
-run.
+the approved cell list, placed after global placement. The 2.0 layouts hold
+364 of them at each level, ties aside, all unused (integration notes,
+section 8). Their instances are named ``spare_*``, their inputs are tied low
+through tie cells of their own, and the logic gates are ``dont_touch``. The
+flip-flops are left free, because the clock tree builder stops on a
+``dont_touch`` flip-flop. A tie net must not share its tie cell's name,
+because sign-off can't read the netlist that it writes from such a DEF, and
+the checks that read it can't run.
 
 3.2 Procedure
 -------------
@@ -195,17 +201,46 @@ any routing layer.
 4. Sign-off of an ECO
 =====================
 
-Every ECO has a configuration of its own for each level,
-``signoff/eco_NAME_LEVEL.toml``. It includes the level's locked limits file,
-so that the limits are the same as the frozen design's, keeps the level's
-name, names the patched copy's design description and netlist, and adds a
-``[frozen]`` table that compares the ECO's layout with its start, the DEF of
-the frozen final database. The top's configuration takes the partition's
-views and GDS from the partition's round. The other entries of the level's
-configuration (modes, ports, macros, scan, crossings, power, faults) are
-copied from it unchanged. The faults are planted in the frozen databases,
-which the project's checks read when no revision is named. The partition's
-configuration of metal revision 1 reads as follows, in part.
+Every ECO has a configuration of its own for each sign-off configuration of
+the base, ``signoff/eco_NAME_CONFIG.toml``, which ``make signoff`` runs in
+place of the base's when ``RELEASE_ECO`` names the revision. Each includes
+the locked limits file of its level and grade, so that the limits are the
+same as the base's, keeps the level's name, names the patched copy's design
+description and netlist, and adds a ``[frozen]`` table that compares the
+ECO's layout with its start, the DEF of the base's final database. The top's
+configurations take the partition's views and GDS from the partition's
+round, and the top's 1 GHz configuration takes the report of the partition's
+1 GHz run, as ``sfr_top_1ghz.toml`` does. The other entries (modes, ports,
+macros, scan, crossings, power, faults) are taken over unchanged from the
+base's file of the same grade, whose shared entries stand in
+``signoff/LEVEL.common.toml``. The faults of the project's own checks are in
+the 850 MHz files only. They are planted in the frozen databases, which the
+project's checks read when no revision is named.
+
+The base has been signed off at both speed grades since release 2.0, so a
+revision of 2.0 needs the four configurations below. None of them exists
+yet.
+
+=================================  =================================  ===============================================
+Configuration                      Limits                             Design description
+=================================  =================================  ===============================================
+``eco_NAME_sfr_pipe.toml``         ``sfr_pipe.limits.toml``           the patched copy's ``sfr_pipe.json``
+``eco_NAME_sfr_pipe_1ghz.toml``    ``sfr_pipe_1ghz.limits.toml``      the patched ``sfr_pipe.json`` at 1.0 ns
+``eco_NAME_sfr_top.toml``          ``sfr_top.limits.toml``            the patched copy's ``sfr_top.json``
+``eco_NAME_sfr_top_1ghz.toml``     ``sfr_top_1ghz.limits.toml``       the patched ``sfr_top.json`` at 1.0 ns
+=================================  =================================  ===============================================
+
+``make grade-designs`` grades only the descriptions in ``designs/``, so a
+revision's 1 GHz configurations also need a graded copy of the patched
+description (``scripts/designs/grade_design.py``), which no make target
+writes yet.
+
+Metal revision 1 was signed off at 850 MHz alone, with
+``eco_rev01_sfr_pipe.toml`` and ``eco_rev01_sfr_top.toml``. These files, and
+the revision's ``.mutants.toml`` and ``.before.toml`` files, were removed
+from the repository when the revision was folded into the sources, and they
+stay in git history at commit 824803d. The partition's configuration read as
+follows, in part.
 
 .. code-block:: toml
 
@@ -233,14 +268,16 @@ locks every cell that keeps its size, so no start cell moves and no
 ``except`` entry is needed. ``layers`` names only layers that the log of the round
 shows untouched.
 
-The release's revision is named by ``RELEASE_ECO`` (``rev01``). ``make
-signoff`` builds the frozen layouts of both levels, runs ``eco-synth`` and
-``eco-spare`` for each, signs off each level with its revision's
-configuration and runs the project's own scripts (scan shift, four-state
+The release's revision is named by ``RELEASE_ECO``. It was ``rev01`` for
+release 1.2 and is empty for release 2.0, a base layout, so ``make signoff``
+and ``make handoff`` work on ``build/LEVEL``. When it names a revision,
+``make signoff`` builds the base layouts of both levels, runs ``eco-synth``
+and ``eco-spare`` for each, signs off each configuration with the
+revision's file and runs the project's own scripts (scan shift, four-state
 simulation, flat timing, clock offsets, cell list, IR split) on the
 revision's databases and patched design descriptions. Run alone, the
-scripts read a revision named by ``SIGNOFF_ECO``. ``make handoff`` packages
-the revision and names its patches in the manifest.
+scripts read a revision named by ``SIGNOFF_ECO``. ``make handoff`` then
+packages the revision and names its patches in the manifest.
 
 5. Trials and metal revision 1
 ==============================
@@ -271,3 +308,32 @@ layouts (run record of metal revision 1). It taught the following.
 * A cell whose output an edit takes away keeps its input and drives a net
   with no load (``_34875_`` in the partition). Sign-off's structure check
   passes it.
+
+6. Folding a revision into the sources
+======================================
+
+A new base layout takes the last revision's function into its sources. The
+revision's RTL, model and testbench patches are applied to ``rtl``,
+``model``, ``tb`` and ``designs``, and ``ID`` gets a new identification in
+bits 31:8 with the metal revision 0x00 in bits 7:0. ``eco/NAME`` stays as
+the record of the release that shipped the revision, and the base's layouts
+are then built from the new sources.
+
+``make eco-fold ECO=NAME`` proves the fold. It takes ``rtl``, ``model``,
+``tb``, ``designs`` and ``eco/NAME`` from the commit of that release
+(``FOLD_RELEASE``) by ``git archive``, applies the patches in name order as
+``eco-tree`` did there, and sets the copy's ``SFR_ID`` to that of
+``rtl/common/sfr_pkg.sv`` (``FOLD_ID``), because the new base changes only
+that constant. It then synthesizes each level of the sources and proves the
+netlist equal both to the sources' RTL and to the release's patched RTL,
+which makes the two RTL trees equal with the ``ID`` set aside. Each proof
+gives an ``EQ_FOLD`` line in ``build/fold/NAME/summary.txt``, and the target
+fails on any ``EQ_FOLD FAIL``.
+
+Release 2.0 folds metal revision 1 of release 1.2 (commit 824803d, the
+default of ``FOLD_RELEASE``). ``make eco-fold ECO=rev01`` passes 4 of 4
+proofs. With the ``ID`` not set aside (``FOLD_ID=5F52_0101``, the ID of
+release 1.2), the top's proof against the release fails, as it must. The
+partition has no ``ID``, so its proofs pass either way. The revision's
+sign-off configurations left the repository with the fold (section 4),
+while ``make test-eco`` keeps the edit check on its own cases.

@@ -15,10 +15,12 @@ the four descriptor buses, the export bus, the register port, two clocks,
 two resets and the scan ports, and places and times the top as one block.
 
 ``make handoff`` writes one folder for each level under ``build/handoff``
-from that level's final database. From release 1.2 the final database is
-that of metal revision 1 (``build/eco/rev01/LEVEL``), which rewires spare
-cells of the release 1.1 layout and changes only metal and via shapes
-(section 8). Each folder contains the files below.
+from that level's final database. Release 2.0 is a base layout, so the
+package is taken from ``build/LEVEL`` and holds no metal revision
+(``RELEASE_ECO`` is empty). A release that names a metal revision is
+packaged from the revision's database under ``build/eco/NAME/LEVEL``
+instead, as release 1.2 was (section 8). Each folder contains the files
+below.
 
 ==============================  ==================================================
 File                            Contents
@@ -28,8 +30,10 @@ File                            Contents
 ``LEVEL.v``                     final netlist without fill, tap and decap cells
 ``LEVEL_physical.v``            final netlist with every cell and supply pin
 ``LEVEL.spef``                  parasitics, one file for every corner
-``LEVEL_func.sdc``,             constraints of each mode, written back from the
-``LEVEL_shift.sdc``             routed database with every port delay resolved
+``LEVEL_func_1ghz.sdc``,        constraints of each mode (functional at 1 GHz,
+``LEVEL_func.sdc``,             functional at 850 MHz, scan shift), written back
+``LEVEL_shift.sdc``             from the routed database with every port delay
+                                resolved
 ``LEVEL.lef``                   abstract, with every used layer closed
 ``LEVEL_slow.lib``,             timing views at SS, TT and FF
 ``LEVEL_typical.lib``,
@@ -42,7 +46,8 @@ File                            Contents
 ==============================  ==================================================
 
 ``build/handoff/manifest.txt`` lists every file with its size and SHA-256,
-and the patches of the metal revision with theirs.
+and the patches of a packaged metal revision with theirs. The 2.0 package
+names no patch.
 The manifest of the last package run is kept in ``doc/handoff_manifest.txt``
 (``make handoff-manifest``). The count of cells off the approved list at
 every checkpoint is given in the Visby-SFR cell-list result, which ``make
@@ -77,14 +82,16 @@ pins on every M9 strap, which the chip's bumps feed from above.
 3. Clocks and resets
 ====================
 
-``clk`` runs at up to 850 MHz and ``reg_clk`` at up to 100 MHz, with no
-phase relation between them. Each reset is active low and may be asserted
-and released at any time, because the block synchronizes both edges. A reset
-must stay low for at least four cycles of its own clock while that clock
-runs. The two resets are independent (design specification, section 5). No
-port accepts a transfer while the logic behind it is in reset: ``descN_ready``
-and ``exp_valid`` stay low during a core reset, and register requests are
-acknowledged only once both domains are out of reset.
+``clk`` runs at up to 1 GHz and ``reg_clk`` at up to 100 MHz, with no phase
+relation between them. One layout is signed off at two speed grades of
+``clk``, 1 GHz and 850 MHz (design specification, section 1.2). Each reset
+is active low and may be asserted and released at any time, because the
+block synchronizes both edges. A reset must stay low for at least four
+cycles of its own clock while that clock runs. The two resets are
+independent (design specification, section 5). No port accepts a transfer
+while the logic behind it is in reset: ``descN_ready`` and ``exp_valid``
+stay low during a core reset, and register requests are acknowledged only
+once both domains are out of reset.
 
 3.1 Clock insertion
 -------------------
@@ -139,10 +146,20 @@ Ports                              Budget
 ``scan_in``, ``scan_out``          4.0 ns each way, in scan shift at 100 MHz
 =================================  ====================================================
 
+The budgets are absolute times and hold unchanged at both speed grades,
+because the logic outside the block does not get faster at 1 GHz. The
+partitions' own port budgets (design specification, section 10) are
+unchanged too. Only the time left inside the block behind a ``clk`` port's
+budget, which for the descriptor ports lies in the partitions, is 176 ps
+shorter at 1 GHz, and the block is closed for it. The register and scan
+ports run at 100 MHz in both grades.
+
 The block is closed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
-4 fF load on each output. The timing views are written without that driving
-cell, one corner in a session of its own, so that the chip's own drivers
-and loads set the port delays. The constraints between ``clk`` and
+4 fF load on each output. The timing views of each level are written from
+its 1 GHz constraints without that driving cell, one corner in a session of
+its own, so that the chip's own drivers and loads set the port delays. The
+same views serve both grades, because the arcs of a Liberty view do not
+depend on the clock period. The constraints between ``clk`` and
 ``reg_clk`` are bounds between registers inside the block, so the views,
 which leave out exceptions with ``-to`` or ``-through``, lose none of them at
 a port.
@@ -151,10 +168,10 @@ a port.
 ========
 
 The power of each level at the workload of the testbench, one descriptor per
-two cycles on every pipe, is given below. It is the sign-off command's figure
-at the typical corner with the activity of that run, so glitch power is left
-out. At the top, each partition counts with the power of its own run, and the
-SRAMs and partitions stand under macros.
+two cycles on every pipe, is given below for the 850 MHz grade. It is the
+sign-off command's figure at the typical corner with the activity of that
+run, so glitch power is left out. At the top, each partition counts with the
+power of its own run, and the SRAMs and partitions stand under macros.
 
 .. csv-table::
    :file: integration/power.csv
@@ -162,7 +179,9 @@ SRAMs and partitions stand under macros.
 
 The block's static IR drop is budgeted at 3% of the supply for each rail,
 1% in each partition and 2% in the top, because the drops of the two levels
-add. The measured drops are given below.
+add. The measured drops of the 850 MHz grade are given below. The 1 GHz
+runs are held to the same budgets, each level by its sign-off and the sum by
+the project's check.
 
 .. csv-table::
    :file: integration/ir.csv
@@ -202,11 +221,13 @@ package.
 Both levels carry clusters of spare cells from the approved list for
 functional ECOs. They are placed after global placement on a square grid
 over the free core, 3 um clear of every macro and partition, and legalized
-with the logic. Each cluster holds the cells below. All gate and flip-flop
-data inputs of a cluster are tied low by its own TIELO cell, and the
-flip-flop is clocked by ``clk`` through the clock tree, so that an ECO finds
-a clocked register nearby. The gates and ties are fixed against repair. The
-flip-flops are not, because the tree builder stops on a fixed sink.
+with the logic. The settings ask for 48 clusters, which sets the grid's
+pitch, and every site of that grid clear of the macros gets a cluster. Each
+cluster holds the cells below. All gate and flip-flop data inputs of a
+cluster are tied low by its own TIELO cell, and the flip-flop is clocked by
+``clk`` through the clock tree, so that an ECO finds a clocked register
+nearby. The gates and ties are fixed against repair. The flip-flops are not,
+because the tree builder stops on a fixed sink.
 
 ==============================  =========  ==========================
 Cell                            In a       Instance names
@@ -235,8 +256,10 @@ ones are left open. The sign-off command's structure and equivalence checks
 pass with them in place, and the cell checks count them as approved cells.
 The ECO document describes how a change is wired onto them.
 
-Metal revision 1 (release 1.2) used the spare cells below. Each partition
-copy carries the same change.
+The release 2.0 layouts have the function of metal revision 1 in their
+logic, and all 364 spare cells of each level are free. Metal revision 1 used
+the spare cells below on the release 1.1 layouts, so these figures belong to
+the layouts of release 1.2. Each partition copy carried the same change.
 
 ==============  ===========================================  =============  ===========
 Level           Clusters used                                Cells used     Cells left
@@ -247,11 +270,13 @@ Level           Clusters used                                Cells used     Cell
                 14 (repeaters), 35 (register block)
 ==============  ===========================================  =============  ===========
 
-Release 1.2 changes no pin, port timing or view other than the registers:
-``ID`` reads 0x5F520101, ``STATUS`` bit 4 of the top is ``EXPORT_STALLED``
-and bit 2 of each partition's ``STATUS`` is ``NO_CREDIT`` (design
-specification, section 6). Software tells the releases apart by ``ID`` bits
-7:0.
+Release 1.2 changed no pin, port timing or view other than the registers:
+``ID`` read 0x5F520101, ``STATUS`` bit 4 of the top became
+``EXPORT_STALLED`` and bit 2 of each partition's ``STATUS`` became
+``NO_CREDIT`` (design specification, section 6). Release 2.0 keeps both
+status bits, and its ``ID`` reads 0x5F520200. Software tells the releases
+apart by ``ID``: bits 31:8 change with a new base layout (0x5F5201 up to
+release 1.2, 0x5F5202 from 2.0) and bits 7:0 with a metal revision.
 
 9. Estimates
 ============

@@ -57,10 +57,10 @@ E2        ``exp_ready`` may change in any cycle and may stay low for any time.
 E3        The records of one epoch are those of the held slots, in increasing
           slot order, and each held flow appears exactly once.
 E4        ``exp_valid`` is low in every cycle in which the top is in reset.
-E5        ``STATUS`` bit 4 (``EXPORT_STALLED``, release 1.2) reads the value
-          of ``exp_valid`` high with ``exp_ready`` low in the core cycle
-          before the cycle that serves the read, not in that cycle. It reads
-          zero after the first core clock of a core reset.
+E5        ``STATUS`` bit 4 (``EXPORT_STALLED``) reads the value of
+          ``exp_valid`` high with ``exp_ready`` low in the core cycle before
+          the cycle that serves the read, not in that cycle. It reads zero
+          after the first core clock of a core reset.
 ========  ====================================================================
 
 4. Register port
@@ -113,9 +113,9 @@ P4        Each ``cfg_valid`` pulse is answered by exactly one ``cfg_rvalid``
           answer to the previous one.
 P5        ``rst_n`` is synchronous to ``clk``. The partition registers it once
           more before its logic and its ``desc_ready`` gate use it.
-P6        The partition's ``STATUS`` bit 2 (``NO_CREDIT``, release 1.2) is
-          high when the partition holds no credit in the cycle that serves
-          the read, the cycle before ``cfg_rvalid``. A credit returned by a
+P6        The partition's ``STATUS`` bit 2 (``NO_CREDIT``) is high when the
+          partition holds no credit in the cycle that serves the read, the
+          cycle before ``cfg_rvalid``. A credit returned by a
           ``cand_credit`` pulse counts from the second cycle after the pulse.
 ========  ====================================================================
 
@@ -190,3 +190,14 @@ partition's ``STATUS`` (rule P6) and the metal revision 0x01 in ``ID`` bits
 7:0, which reads 0x5F520101 (design specification, sections 6 and 12). No
 port, pin, timing view or other rule changes.
 
+8. Changes at release 2.0
+=========================
+
+Release 2.0 is a new base layout. Its RTL contains the function that release
+1.2 added by a metal revision, so rules E5 and P6 hold as stated. The block
+is specified at two speed grades, with the core clock at 1 GHz or at
+850 MHz (design specification, section 1.2), and the cycle behaviour at
+every port is the same in both. At 1 GHz the core side of a register access
+is shorter, so ``csr_ack`` rises no later than at 850 MHz. ``ID`` reads
+0x5F520200, the identification 0x5F5202 with metal revision 0x00. No other
+port, pin or rule changes.

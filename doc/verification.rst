@@ -10,27 +10,33 @@ Visby-SFR verification
 ===========
 
 Visby-SFR is verified against its specification at each level. The reference
-model and the self-checking testbench judge function on the RTL, and the same
-testbench runs on the synthesized and final netlists. The installed
+model and the self-checking testbench judge function on the RTL, and the
+same testbench runs on the synthesized and final netlists. The installed
 ``signoff`` command judges each level, ``sfr_pipe`` first and then
-``sfr_top``, on its final layout. Where the command does not measure a
-target, or measures a level alone where the target spans both, a script of
-the project measures it. Every script prints its figures on ``FIGURE`` lines
-and ends with a verdict line, and it fails on a miss and on any input that it
-cannot read. Each script is seen to fail on a bad input kept in
-``tests/cases/signoff``.
+``sfr_top``, on its final layout. From release 2.0 one layout of each level
+is judged at both speed grades of the specification (section 1.2), under
+``sfr_pipe`` and ``sfr_top`` at 850 MHz (1.176 ns) and under
+``sfr_pipe_1ghz`` and ``sfr_top_1ghz`` at 1 GHz (1.000 ns). Where the
+command does not measure a target, or measures a level alone where the
+target spans both, a script of the project measures it. Every script prints
+its figures on ``FIGURE`` lines and ends with a verdict line, and it fails
+on a miss and on any input that it cannot read. Each script is seen to fail
+on a bad input kept in ``tests/cases/signoff``.
 
 A mutant of the command's draws that survives the testbenches gets a better
 test. Where it changes no output, it is proved equivalent by ``make
 prove-mutants`` or listed with its reason in section 6.
 
-A miss of one of the project's scripts is listed in ``signoff/pending`` under
-a key without a colon, with its figure and cause, until a run meets it.
+Open items stand in ``tb/pending``, the project's one list of them. A miss
+of one of the project's scripts is listed there under a key without a
+colon, with its figure and cause, until a run meets it. A miss of a check
+of the command stands under the configuration and the check, as the
+testbench's misses at 1.0 ns do (section 3.1).
 
 2. Runs
 =======
 
-The checks run at four points, listed below.
+The checks run at the points listed below.
 
 =====================================  =========================================  ==========================
 Run                                    Contents                                   When
@@ -39,18 +45,21 @@ Run                                    Contents                                 
                                        equivalence job on a bad netlist, model
                                        and unit tests, ``signoff --only
                                        lock,design,bench,coverage,mutants``
-                                       on each level, flow of ``sfr_pipe``
-                                       through placement with its floorplan
-                                       check, cell checks, equivalence of the
-                                       placed partition, ``signoff --early``
-                                       on each level, the edit check on its
-                                       bad case, ``signoff --only
-                                       design,bench`` of the patched design
-                                       of the release's metal revision
-``make signoff``                       both levels rebuilt to GDS, the            outside CI, before a
-                                       release's metal revision applied, a        release
-                                       whole ``signoff run`` of each level,
-                                       every script of section 4, and a
+                                       of ``sfr_pipe`` and ``sfr_top``, ``make
+                                       grade-designs`` and ``signoff --only
+                                       lock,design,bench`` of ``sfr_pipe_1ghz``
+                                       and ``sfr_top_1ghz``, the edit check on
+                                       its bad case, flow of ``sfr_pipe``
+                                       through placement at 1 GHz with its
+                                       floorplan check, cell checks,
+                                       equivalence of the placed partition,
+                                       synthesis of the top, ``signoff
+                                       --early`` of each level at both grades
+``make signoff``                       both levels rebuilt to GDS, the design     outside CI, before a
+                                       descriptions of the 1 GHz grade, a         release
+                                       whole ``signoff run`` of each of the
+                                       four configurations, every script of
+                                       section 4 at both periods, and a
                                        summary
 ``make test-signoff-scripts``          every script of section 4 on its bad       after a change to the
                                        input                                      scripts
@@ -59,31 +68,66 @@ Run                                    Contents                                 
                                        final netlists: bench and gatesim must
                                        fail every run, each test by a check of
                                        its own
+``make eco-fold ECO=rev01``            release 1.2's patched RTL rebuilt from     outside CI, when a
+                                       commit 824803d with the ID of the          revision is folded into
+                                       sources, and the synthesis of each level   the sources
+                                       of the sources proved equal to the
+                                       sources' RTL and to that patched RTL
 ``make prove-mutants``                 proofs of the mutants that section 6       outside CI, after a
                                        lists as equivalent, and the refusal of    change to the partition's
                                        a change that is not                       testbench or draw
 =====================================  =========================================  ==========================
 
+The landing checks run the function checks of the 850 MHz configurations
+beside the flow. ``make grade-designs`` then writes the design descriptions
+of the 1 GHz grade (section 3), and the bench of ``sfr_pipe_1ghz`` and
+``sfr_top_1ghz`` runs at 1.0 ns. A sign-off step of CI passes on ``SIGNOFF
+PASS``, ``OPEN`` or ``PARTIAL``, so the open rows of section 3.1 do not stop
+a landing. Coverage and mutants run at 1.176 ns only. The early check
+(``make early``) judges each level against both grades' configurations,
+the partition on its placed database and the top on its synthesized
+netlist. Metal revision 1 is part of the sources since release 2.0, so CI
+no longer builds its patched tree. The edit check on its own cases stays,
+so that the ECO stages are ready for a revision of the 2.0 layouts.
+
 ``make signoff`` calls the flow's ``final`` target of each level, then
-``eco-synth`` and ``eco-spare`` of the release's metal revision
-(``RELEASE_ECO``, ``rev01``) for each level, then ``signoff run
-signoff/eco_rev01_LEVEL.toml -j 4 --out build/signoff/LEVEL`` for the
-partition and the top, then ``make signoff-scripts`` on the revision's
-databases and patched design descriptions. It goes on past a
-failure, so that one run lists every miss, and ends with the line
-``SIGNOFF_SUMMARY PASS`` only when both sign-off runs say ``SIGNOFF PASS``
-and every script passes. The logs and the summary are kept in
-``build/checks/logs``. The design is signed off when one such run
-passes.
+``make grade-designs``, then ``signoff run signoff/CONFIG.toml -j 4 --out
+build/signoff/CONFIG`` for each configuration of ``SIGNOFF_CONFIGS`` in the
+order ``sfr_pipe``, ``sfr_pipe_1ghz``, ``sfr_top``, ``sfr_top_1ghz``, so
+that each top runs after the partition's run at its grade. It then runs
+``make signoff-scripts`` on the final databases. The project's checks cover
+both periods. Flat timing runs in ``func_1ghz``, ``func`` and ``shift`` at
+the slow and fast corners (``FLAT_RUNS``), the clock tree check reads the
+``func_1ghz`` runs (``CLOCK_MODE``), the clock offsets are judged on every
+run, and the IR split adds the drops of each grade's pair of runs
+(``IR_PAIRS``). A release that carries a metal revision names it in
+``RELEASE_ECO``, and the run then builds and judges the revision's
+databases under the revision's own configurations. Release 2.0 is a base
+layout, so ``RELEASE_ECO`` is empty and the ``eco_rev01`` configurations
+are removed. The run goes on past a failure, so that one run lists every
+miss, and ends with the line ``SIGNOFF_SUMMARY PASS`` only when all four
+sign-off runs say ``SIGNOFF PASS`` and every script passes. A run that ends
+in ``SIGNOFF OPEN`` does not count as a pass. The logs and the summary are
+kept in ``build/checks/logs``. The design is signed off when one such run
+passes. The figures of release 2.0 are those of the release 2.0 record run
+(run record of the 1 GHz speed grade, ``runs/sfr_speed_grade_1ghz.rst``).
+
+``make eco-fold ECO=rev01`` applies the patches of ``eco/rev01`` to release
+1.2's sources from commit 824803d and sets their ``ID`` to that of the
+sources, because the fold-in changes only that constant. On commit f4cb65d
+all four proofs passed (``EQ_FOLD PASS``). The synthesis of each level of
+the sources is proved equal both to the sources' RTL and to release 1.2's
+patched RTL. With the ``ID`` not set aside (``FOLD_ID=5F52_0101``) the top's
+proof against release 1.2 fails, as it must. The partition holds no ``ID``.
 
 A release run (``signoff run --release``) runs every check and refuses
 ``--only``. For the function checks its bars are those of any other run,
 except that an extra testbench does not count. Between releases these bars
 are therefore judged by ``--only lock,design,bench,coverage,mutants`` on a
-copy of each configuration without its ``[[extra_bench]]`` entries, and
-with ``signoff/pending`` empty. The runs of commit dff0722 in the default
-draw gave the figures below, with ``sfr_top_tb`` as the only testbench
-counted at both levels.
+copy of each configuration without its ``[[extra_bench]]`` entries, and with
+no open items. The runs of commit dff0722 in the default draw gave the
+figures below, with ``sfr_top_tb`` as the only testbench counted at both
+levels.
 
 ==========  ========  ========  ===============  ===============  =========================================
 Level       Lines     Branches  Mutants, all     Mutants,         Survivors
@@ -99,6 +143,14 @@ partition and 909 and 456 at the top, where two branch points of the flow
 engine are excluded in the configuration, because way 0 is always the first
 match tried.
 
+On the 2.0 sources the function checks of ``sfr_pipe`` and ``sfr_top``
+passed at 1.176 ns with coverage and mutants. The partition's mutants check
+passed both its items, and its survivors are ``hash_q[20]`` inverted and
+``key_cycle``, as listed in section 6. Under the 1 GHz configurations
+coverage and mutants are open (section 3.1), because they need every run to
+pass. The proofs of section 5 are run again for release 2.0, and ``make
+prove-mutants`` passed on the 2.0 sources (commit f4cb65d and later).
+
 The partition's own testbench (``tb/sfr_pipe_tb.sv``) was also tried as
 the partition's named testbench, with its two runs, in the runs of commit
 d0ee9ac. It met the bars with 27 of 30 and 16 of 20 mutants and 99.4% of
@@ -111,26 +163,27 @@ partition's own stays an extra testbench for its checks of hash bits 31:16.
 ===================
 
 The checks of the ``signoff`` command are listed below by group. Their limits
-are the specification's and stand in ``signoff/sfr_pipe.limits.toml`` and
-``signoff/sfr_top.limits.toml``.
+are the specification's and stand in ``signoff/LEVEL.limits.toml`` for
+850 MHz and ``signoff/LEVEL_1ghz.limits.toml`` for 1 GHz. The two differ
+only in the core clock period and the throughput.
 
 ===========  =================================================  ==================================================
 Group        Checks and what they measure                       Limits
 ===========  =================================================  ==================================================
 project      ``lock`` (limits equal to the locked copies),      planned sizes 26,000 and 14,000 cells, with
              ``levels`` (the partition passed its own run on    ceilings of 52,000 and 28,000; throughput 1.7 G/s
-             this GDS), ``goals``, ``faults``, ``rebuilt``,     in all and 0.425 G/s per pipe
-             ``record``
+             this GDS), ``goals``, ``faults``, ``rebuilt``,     in all and 0.425 G/s per pipe at 850 MHz, 2.0 G/s
+             ``record``                                         and 0.5 G/s at 1 GHz
 function     ``design``, ``bench`` (every testbench run on      every run passes, coverage 90% of lines and
              the RTL), ``gatesim`` (the same runs on the        branches, 26 of 30 and 14 of 20 mutants caught
              synthesized and final netlists), ``coverage``,
              ``mutants``
 logic        ``size``, ``structure``, ``crossings``,            no latch, loop or unlisted crossing; every
              ``equiv``, ``rtl``                                 register proved or matched
-timing       ``corners``, ``parasitics``, ``slack``,            1.176 ns on ``clk``, 10 ns on ``reg_clk`` and in
-             ``clocks``, ``electrical``, ``sdc``,               ``shift``; 35 ps setup and 8 ps hold
-             ``constrained``, ``exceptions``                    uncertainty; 5% OCV, 10% on the SRAMs; the port
-                                                                budgets of specification section 10
+timing       ``corners``, ``parasitics``, ``slack``,            1.176 ns on ``clk`` at 850 MHz and 1.000 ns at
+             ``clocks``, ``electrical``, ``sdc``,               1 GHz, 10 ns on ``reg_clk`` and in ``shift``; 35 ps
+             ``constrained``, ``exceptions``                    setup and 8 ps hold uncertainty; 5% OCV, 10% on the
+                                                                SRAMs; the port budgets of specification section 10
 layout       ``placement``, ``macros``, ``grid``, ``routing``,  signals to M6 in the partition and M7 at the top,
              ``antenna``, ``power``, ``ir``                     M8 and M9 for power; IR drop 1% in the partition
                                                                 and 2% at the top
@@ -145,11 +198,26 @@ compares every field of every candidate with the reference model at the
 partition's port, hash bits 31:16 among them, which the top never reads.
 The command does not count an extra testbench under its release bars.
 
+The 1 GHz configurations judge the same databases as the 850 MHz ones, with
+the 1 GHz functional constraints (``LEVEL_func_1ghz.sdc``) and limits. Every
+other setting of both grades stands once in ``signoff/LEVEL.common.toml``.
+The fault entries of the project's checks stand in the 850 MHz files only
+(section 4.1), and the top's 1 GHz configuration takes the partition's
+1 GHz run for its ``levels`` check. The command passes the clock period of
+the design description to every testbench run as ``+period_ns``, and
+``designs/LEVEL.json`` gives 1.176 ns. ``make grade-designs`` therefore
+writes ``build/designs/LEVEL_1ghz.json``, a copy of each design description
+with the core clock period of the grade's locked limits (1.000 ns), and the
+1 GHz configurations read that copy, so that the testbench runs at 1.0 ns
+there. ``make signoff`` and the landing checks make it before they run
+those configurations.
+
 The command times each level alone, the top with the partition's Liberty
 view, and counts clock skew and latency over a level's own registers only.
 It does not trace scan chains. Those gaps are covered by the scripts below.
 
-The revision's patched testbench adds the tests below, which join the
+The tests that metal revision 1 added are part of the testbench since
+release 2.0. They are listed below, and they join the
 ``export_backpressure`` run, because sign-off allows at most twelve runs
 (``+test=export_backpressure+export_stall+no_credit+revision_id``). Each
 also runs alone by its own ``+test`` name.
@@ -165,10 +233,70 @@ Test                Checks
 ``no_credit``       Each partition's ``STATUS`` after staggered rounds of candidates on pipes
                     0, 2 and 3 while an export holds the engine (credits 4 down to 0, and a
                     drop for lack of credit), pipe 1 idle, and all zero once credits return.
-``revision_id``     ``ID`` reads 0x5F520101 after start-up, after writes and after each reset.
+``revision_id``     ``ID`` reads 0x5F520200 after start-up, after writes and after each reset.
 partition bench     Credits withheld to zero and returned one at a time; a credit returned in
                     the cycle that serves the read does not count yet.
 ==================  ==========================================================================
+
+3.1 Testbench at 1.0 ns
+-----------------------
+
+The testbench is locked at its release 1.2 form. At 1.176 ns every run
+passes on the 2.0 sources, 15 of 15 bench items in the partition and 16 of
+16 at the top. At 1.0 ns two runs fail by faults of the testbench itself.
+Traces of both runs show the RTL and the reference model agreeing with the
+specification. The misses are listed below.
+
+=====================  =========================  ==============================================================
+Run                    First failing check        Cause
+=====================  =========================  ==============================================================
+``threshold``, seed 6  ``CAND_SENT`` of pipe 1    A trial sends a flow on pipe 0 and a second flow on pipe 1
+                       one above the model        after a delay, two cycles in the first trial. The collector
+                                                  lets pipe 0 fill only the slots that it owns, one in four, so
+                                                  pipe 1's candidate can reach the flow engine first, as
+                                                  specification section 3.1 allows. The engine then inserts the second flow and drops the
+                                                  first as busy. ``DROP_BUSY`` and ``INSERTS`` rise by one
+                                                  either way, and the testbench books the insert and the drop
+                                                  the wrong way round, so the model's root later differs by one
+                                                  unit.
+``set_full``, seed 8   ``OVERFLOW_USED`` after a  A fill flow of the testbench happens to share the set and tag
+                       flow took the overflow     of the twelve twins (two ways and ten overflow entries), so
+                       entry of its own set       its insert takes 13 frames, one confirm frame for each
+                                                  possible match (specification, section 3.3). The testbench
+                                                  paces new flows a fixed 48 cycles apart, so the next one
+                                                  reaches the engine inside the insert window, where the engine
+                                                  drops it as busy, as specified. The testbench tells the model
+                                                  that no insert was in progress, the model inserts the flow,
+                                                  and the heap contents part from then on.
+=====================  =========================  ==============================================================
+
+Both faults depend on the period because the register port runs on its own
+10 ns clock. An access lasts a different number of core cycles at each
+period, and the testbench draws random numbers in every core cycle (the
+data of each idle pipe), so the random sequence and the cycle phase of later
+stimulus change with the period. The cycle behaviour of the RTL does not.
+
+The misses stand in ``tb/pending`` as the rows below, which narrow the
+locked list's open row (``*``) to what the two runs fail.
+
+==============================================  ==================================================
+Key                                             Reason
+==============================================  ==================================================
+``sfr_*_1ghz:bench:run/test=threshold,seed=6``  the ``threshold`` miss above
+``sfr_*_1ghz:bench:run/test=set_full,seed=8``   the ``set_full`` miss above
+``sfr_*_1ghz:gatesim:*/test=threshold,seed=6``  the same run on the synthesized and final netlists
+``sfr_*_1ghz:gatesim:*/test=set_full,seed=8``   the same run on the synthesized and final netlists
+``sfr_*_1ghz:coverage:run``                     needs every run to pass. Coverage of the same RTL
+                                                passes at 1.176 ns.
+``sfr_*_1ghz:mutants:run``                      needs every run to pass with no mutant on. Mutants
+                                                of the same RTL pass at 1.176 ns.
+``sfr_top_1ghz:levels``                         needs the partition's 1 GHz run to pass, which is
+                                                open only for the rows above
+==============================================  ==================================================
+
+While these rows stand, the 1 GHz runs end in ``SIGNOFF OPEN`` at best, and
+a release run, in which nothing may be open, cannot pass at 1 GHz. Further
+seeds of the same two tests fail at both periods (section 6).
 
 4. Project scripts
 ==================
@@ -198,23 +326,26 @@ Target and script        Measure                                          Limit 
                          every cycle after reset has acted.
 ``signoff-timing``,      Both levels' final netlists linked flat, each    setup and hold slack     ``flat_case.v``: a slow path and a
 ``flat_sta.tcl``,        partition copy's SPEF read at its path, the      not negative             register clocked through thirty
-``flat_timing.py``       top's SPEF, the top's SDC of each mode, at the                            buffers, at a 150 ps period. Fault
-                         slow and fast corners: WNS, TNS and the worst                             entry ``slow_partition_path``
+``flat_timing.py``       top's SPEF, the top's SDC of each mode                                    buffers, at a 150 ps period. Fault
+                         (``func_1ghz``, ``func`` and ``shift``), at the                           entry ``slow_partition_path``
+                         slow and fast corners: WNS, TNS and the worst
                          path of each kind.
 ``signoff-timing``,      Clock arrival from the ``clk`` pin at every      insertion 600 ps,        ``flat_case.v`` (as above). Fault
 ``clock_tree.py``        flip-flop and SRAM of the four partitions and    skew 100 ps              entry ``slow_partition_clock``
-                         the top, in ``func`` at both corners.
+                         the top, in ``func_1ghz`` at both corners.
 ``signoff-timing``,      Mean clock arrival of each partition copy, its   12 ps between a          ``offsets_wide.clock.tsv``: a
 ``clock_offsets.py``     strip's registers, the top's registers and all   partition and its strip  partition 40 ps before its strip.
-                         registers, from the arrival tables of both       or the top; 8 ps         No fault entry; the release 1.0
-                         modes at both corners; flat slack through each   between the top's mean   layouts fail it too (23.7 and
-                         partition port group is written beside it.       and the mean over all    13.8 ps)
+                         registers, from the arrival tables of every      or the top; 8 ps         No fault entry; the release 1.0
+                         flat run; flat slack through each partition      between the top's mean   layouts fail it too (23.7 and
+                         port group is written beside it.                 and the mean over all    13.8 ps)
 ``signoff-floorplan``,   Partition utilization of the placed partition    54% within 2 points;     ``floorplan_*.tsv``: 39.8% and a
 ``layout_figures.tcl``,  (the routed figure is printed beside it), the    channels 12 um           15 um channel. Fault entry
 ``floorplan.py``         plain channels between the routed partitions.                             ``wide_partition_channel``
 ``signoff-ir``,          The partition's and the top's IR drop from       3% per rail in all       ``ir_*_report.json``: 1.4% and
-``ir_split.py``          their sign-off reports, added by rail.                                    1.8% on VDD. Fault entry
-                                                                                                   ``partition_ir_drop``
+``ir_split.py``          their sign-off reports, added by rail, for                                1.8% on VDD. Fault entry
+                         each grade's pair of runs: ``sfr_pipe_1ghz``                              ``partition_ir_drop``
+                         with ``sfr_top_1ghz`` and ``sfr_pipe`` with
+                         ``sfr_top``.
 ``signoff-cells``        ``make check-cells`` at each level: approved     no cell off the list,    ``make test-cells``. Fault entries
                          cells and SLVT share at every checkpoint and     SLVT 25%                 ``slvt_flop_in_final_netlist`` and
                          in the final netlist.                                                     ``slvt_logic_at_clock_tree``
@@ -230,13 +361,13 @@ printed beside it and not judged. The report shows the command's
 4.1 Fault entries
 -----------------
 
-The fault entries stand at the end of the sign-off configurations. The
-command's ``faults`` check plants each one in a copy of the project and its
-build, and the entry is caught when its command passes on the clean copy and
-fails on the planted one with the line that the entry names. The cell checks
-judge the partition, so their entries are in ``signoff/sfr_pipe.toml``. The
-other checks read both levels, and their entries are in
-``signoff/sfr_top.toml``. The planting scripts are kept in
+The fault entries stand at the end of the 850 MHz sign-off configurations.
+The command's ``faults`` check plants each one in a copy of the project and
+its build, and the entry is caught when its command passes on the clean copy
+and fails on the planted one with the line that the entry names. The cell
+checks judge the partition, so their entries are in
+``signoff/sfr_pipe.toml``. The other checks read both levels, and their
+entries are in ``signoff/sfr_top.toml``. The planting scripts are kept in
 ``tests/cases/faults``. The entries are listed below.
 
 ==============================  ==========================  ==================================================
@@ -252,12 +383,13 @@ Entry                           Command                     Planted fault
                                                             bypasses its flip-flop at position 401
 ``unreset_answer_pipeline``     ``make signoff-xcheck``     ``sfr_pipe_unreset.sv`` in place of the
                                                             partition's RTL
-``slow_partition_path``         ``make signoff-timing``,    every data net of the partition's worst setup
-                                functional runs             path in the flow's report, with 5 times its
-                                                            resistance and capacitance in the partition's
+``slow_partition_path``         ``make signoff-timing``,    the net into the D pin of ``c6_q[17]`` of row 1's
+                                ``func_1ghz`` runs          hash, the end of the flat worst setup path at
+                                                            1 GHz (runs pipe-016 and top-015), with 50 times
+                                                            its resistance and capacitance in the partition's
                                                             SPEF
 ``slow_partition_clock``        ``make signoff-timing``,    the clock net into ``u_pipe3`` with 50 times its
-                                functional runs             resistance and capacitance in the top's SPEF
+                                ``func_1ghz`` runs          resistance and capacitance in the top's SPEF
 ``wide_partition_channel``      ``make signoff-floorplan``  ``u_pipe2`` moved 5 um east in the top's final
                                                             database, which widens the channel to its west
                                                             to 15 um
@@ -270,11 +402,12 @@ are judged at the top after a whole run of the partition, in the order that
 ``make signoff`` keeps. Without that report their clean runs fail. The top's
 own report is written only when its run ends, so the IR entry adds the top's
 drops of ``ir_top_report.json`` (1.8% on VDD) to the partition's, in place of
-the top's own. The timing entries make only the two functional flat runs,
-which the clock tree check reads, on one thread. That took 81 s, against
-129 s for all four runs (``make signoff-timing SIGNOFF_THREADS=1`` with and
-without ``FLAT_RUNS='func:slow func:fast'``). The copies of a build over 3 GB
-hold only the large files that an entry names under ``needs``.
+the top's own. The timing entries make only the two flat runs at 1 GHz,
+which the clock tree check reads, on one thread. On the release 1.x layouts
+the two functional runs took 81 s, against 129 s for the four runs of that
+time (``make signoff-timing SIGNOFF_THREADS=1`` with and without
+``FLAT_RUNS='func:slow func:fast'``). The copies of a build over 3 GB hold
+only the large files that an entry names under ``needs``.
 
 The faults check passed with every entry caught, in 82 s at the partition
 and 184 s at the top with ``-j 3`` (``signoff run signoff/LEVEL.toml --only
@@ -283,6 +416,11 @@ then in the build folder). The floorplan and IR entries read the partition's
 whole sign-off report of an earlier layout in that run, because none had
 been made of the new one. A whole ``make signoff`` with these entries has
 not been run.
+
+For release 2.0 the flat path entry moved to the flat worst endpoint at
+1 GHz, because the partition's own worst paths end at its descriptor ports,
+where flat slack is far larger. The faults check of the 2.0 configurations
+runs in the release 2.0 record run.
 
 5. Method
 =========
@@ -358,10 +496,29 @@ The following are not checked by any run.
   survives, because the register port's crossing hides which cycle serves
   a read. A stall that ignores ``exp_ready`` is caught only by the reads
   that happen to fall while records stream (four of about twelve in the
-  run's seed); the test fails when fewer than three can be judged.
+  run's seed); the test fails when fewer than three can be judged. The
+  mutant of release 1.2 stays listed in release 2.0, where the stall
+  sample is part of the RTL, because the testbench is locked.
 * ``NO_CREDIT`` with exactly one credit returned is checked in the
   partition's own testbench only. The top's testbench shows one credit left
   and all credits returned.
+* Two new flows from different pipes that reach the flow engine in the other
+  order than they were sent. The ``threshold`` test assumes that the flow
+  sent first arrives first (section 3.1), so a run in which the order
+  inverts fails instead of being judged. Seed sweeps of the test on the 2.0
+  sources, outside sign-off and with the locked testbench, failed seeds 2, 7
+  and 9 of 1 to 30 at 1.176 ns, and 27 of seeds 1 to 30 at 1.0 ns (all but
+  9, 24 and 29). Every failing run had exactly one first flow of pipe 0
+  dropped as busy, and no passing run had one.
+* A new flow of ``set_full`` that arrives inside the insert window of a fill
+  flow that collides with the twins. The fixed 48-cycle pacing does not
+  allow for the longer insert, and the model is told that no insert was in
+  progress (section 3.1), so such a run fails instead of being judged. The
+  same sweeps failed seeds 148, 261 and 264 of 1 to 300 at 1.176 ns, and 8,
+  111 and 239 at 1.0 ns, each with one busy drop after such a collision. A
+  copy of the testbench that waits two cycles more for each possible match
+  beyond the first passed seeds 1 to 300 at both periods. The copy shows the
+  cause only, and the testbench stays locked and unchanged.
 
 The mutants below survive the testbenches in the command's default draw
 (runs of commit dff0722) or in ``--seed 2`` (runs of commit 9fc7573). Each
@@ -409,7 +566,8 @@ heap (``epochs``), the zero-u flag's stage enable and a receiver's rank bit
 and rank bit 3 only.
 
 The equivalences of ``parity_q``, ``key_cycle`` and ``hash_q[20]`` are proved
-by ``make prove-mutants`` (section 5), which passed on commit 6b399b9. The
+by ``make prove-mutants`` (section 5), which passed on commit 6b399b9 and
+again on the 2.0 sources (section 2). The
 same target fails on ``hash_q20_load_inverted.patch``, a change that inverts
 the hash bit where it is loaded and so reaches the candidate port. It is
 refused by a counterexample from reset at step 13. The proofs hold under the
