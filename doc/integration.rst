@@ -177,14 +177,25 @@ power of its own run, and the SRAMs and partitions stand under macros.
    :file: integration/power.csv
    :header-rows: 1
 
+The power of the 1 GHz grade, from the workload run at 1.0 ns, is given
+below.
+
+.. csv-table::
+   :file: integration/power_1ghz.csv
+   :header-rows: 1
+
 The block's static IR drop is budgeted at 3% of the supply for each rail,
 1% in each partition and 2% in the top, because the drops of the two levels
-add. The measured drops of the 850 MHz grade are given below. The 1 GHz
-runs are held to the same budgets, each level by its sign-off and the sum by
-the project's check.
+add. The measured drops of the 850 MHz grade are given below, and those of
+the 1 GHz grade after them. Each level is held to its budget by its
+sign-off and the sum by the project's check.
 
 .. csv-table::
    :file: integration/ir.csv
+   :header-rows: 1
+
+.. csv-table::
+   :file: integration/ir_1ghz.csv
    :header-rows: 1
 
 The top's drop was analysed with feed points on the M9 straps under the bump

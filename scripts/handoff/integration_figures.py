@@ -34,9 +34,9 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def read_report(signoff_dir, layout_dir, level):
-    """A whole sign-off report of the level, taken on the layout in its folder."""
-    path = signoff_dir / level / "report.json"
+def read_report(signoff_dir, layout_dir, level, grade=""):
+    """A whole sign-off report of the level at a grade, taken on the layout in its folder."""
+    path = signoff_dir / f"{level}{grade}" / "report.json"
     if not path.exists():
         raise FigureError(f"{path} is missing")
     report = json.loads(path.read_text())
@@ -117,8 +117,18 @@ def ir_table(reports, limits):
     return ["Level", "Budget %", "VDD drop %", "VSS drop %"], rows
 
 
+def power_sources(configuration):
+    """[power.sources] of a configuration or of the files that it includes."""
+    settings = tomllib.loads(configuration.read_text())
+    sources = settings.get("power", {}).get("sources")
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        sources = sources or power_sources(Path(name))
+    return sources
+
+
 def bump_table(configuration):
-    sources = tomllib.loads(configuration.read_text()).get("power", {}).get("sources")
+    sources = power_sources(configuration)
     if not sources:
         raise FigureError(f"{configuration}: no [power.sources]")
     rows = []
@@ -175,10 +185,12 @@ def main():
         layouts = {level: f"{args.build}/{level}" for level in LEVELS}
         layouts.update(item.split("=", 1) for item in args.layout)
         reports = {level: read_report(args.signoff, layouts[level], level) for level in LEVELS}
+        reports_1ghz = {level: read_report(args.signoff, layouts[level], level, "_1ghz") for level in LEVELS}
         limits = {level: tomllib.loads(Path(f"signoff/{level}.limits.toml").read_text())["limits"]["ir_drop_pct"]
                   for level in LEVELS}
         tables = {"clock": clock_table(args.checks, reports), "power": power_table(reports),
-                  "ir": ir_table(reports, limits), "bumps": bump_table(Path("signoff/sfr_top.toml")),
+                  "ir": ir_table(reports, limits), "power_1ghz": power_table(reports_1ghz),
+                  "ir_1ghz": ir_table(reports_1ghz, limits), "bumps": bump_table(Path("signoff/sfr_top.toml")),
                   "scan": scan_table(Path(layouts["sfr_top"]) / "scan_chains.txt",
                                      Path("flow/settings/sfr_top.tcl"))}
     except (FigureError, OSError, KeyError, ValueError) as error:
