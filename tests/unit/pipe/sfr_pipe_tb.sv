@@ -94,6 +94,7 @@ module sfr_pipe_tb;
   int unsigned  drop_count;
   int unsigned  epoch_count;
   int unsigned  credits;
+  bit           serving_no_credit;
   candidate_t   expected [$];
   bit           switch_pending;
   int unsigned  switch_edge;
@@ -279,6 +280,11 @@ module sfr_pipe_tb;
       credits = credits - 32'(send) + 32'(cand_credit_previous && reset_register_previous);
     end
 
+    // credit count in the cycle that serves a register read
+    if (cfg_valid && reset_register) begin
+      serving_no_credit = (credits == 0);
+    end
+
     // epoch switch and acceptance
     if (reset_register) begin
       if (switch_pending && edge_count >= switch_edge) begin
@@ -405,6 +411,9 @@ module sfr_pipe_tb;
     logic [31:0] model_value;
     model_value = model_read(address);
     cfg_access(1'b0, address, 32'b0, value);
+    if (address == P_STATUS) begin
+      model_value[2] = serving_no_credit;
+    end
     check(value === model_value, $sformatf("register %h reads %h, model %h", address, value, model_value));
   endtask
 
