@@ -27,10 +27,11 @@ sdc  = ["constraints/sfr_top_shift.sdc"]
 # -----------------------------------------------------------------------------
 
 [[macro]]
-name = "sfr_pipe"
-lef  = "build/sfr_pipe/views/sfr_pipe.lef"
-gds  = "build/sfr_pipe/6_final.gds"
-lib  = { slow = "build/sfr_pipe/views/sfr_pipe_slow.lib", typical = "build/sfr_pipe/views/sfr_pipe_typical.lib", fast = "build/sfr_pipe/views/sfr_pipe_fast.lib" }
+name   = "sfr_pipe"
+lef    = "build/sfr_pipe/views/sfr_pipe.lef"
+gds    = "build/sfr_pipe/6_final.gds"
+report = "build/signoff/sfr_pipe/report.json"
+lib    = { slow = "build/sfr_pipe/views/sfr_pipe_slow.lib", typical = "build/sfr_pipe/views/sfr_pipe_typical.lib", fast = "build/sfr_pipe/views/sfr_pipe_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Faults of the project's own checks
