@@ -40,7 +40,7 @@ sfr_top,exceptions,11
 sfr_top,hold_slack_ns,0.002372
 sfr_top,max_delays_ns,11.176
 sfr_top,period_ns,1.176
-sfr_top,power_mw,176.511
+sfr_top,power_mw,162.216
 sfr_top,setup_slack_ns,0.210923
 sfr_top,synth_cells,24147
 sfr_top,timed_endpoints,40241
