@@ -26,3 +26,10 @@ pipe-014,sfr_pipe,6_final,25.2,0.0,30.5,6.5,3,0,5733.5,58.2,06e2f50,sfr_hold_rec
 top-013,sfr_top,6_final,87.6,0.0,108.7,2.6,73,0,6253.3,18.8,06e2f50,sfr_hold_recovery.rst
 pipe-015,sfr_pipe,6_final,25.2,0.0,,6.2,,0,5733.5,58.2,4684034,sfr_eco_rev01.rst
 top-014,sfr_top,6_final,87.0,0.0,,2.6,,0,6253.3,18.8,4684034,sfr_eco_rev01.rst
+pipe-016,sfr_pipe,6_final,1.4,0.0,23.0,7.9,31,0,5826.8,59.2,598c553,sfr_speed_grade_1ghz.rst
+top-015,sfr_top,6_final,34.9,0.0,36.2,2.4,56,0,6161.6,18.5,598c553,sfr_speed_grade_1ghz.rst
+pipe-017,sfr_pipe,6_final,3.3,0.0,21.7,4.3,,0,,,598c553,sfr_speed_grade_1ghz.rst
+top-016,sfr_top,6_final,27.8,0.0,-59.4,5.4,,0,,,598c553,sfr_speed_grade_1ghz.rst
+top-017,sfr_top,4_cts,-338.7,-16327.0,,10.1,,,,,598c553,sfr_speed_grade_1ghz.rst
+pipe-018,sfr_pipe,3_place,-4.4,-4.4,-5.7,-33.3,,,5693.4,57.2,baac3c0,sfr_speed_grade_1ghz.rst
+pipe-019,sfr_pipe,6_final,13.4,0.0,21.9,6.6,,0,,,a1e390e,sfr_speed_grade_1ghz.rst

@@ -362,5 +362,5 @@ PATHS_OUT   ?= runs/sfr_release_paths.txt
 
 .PHONY: signoff-paths
 signoff-paths:
-	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/path_excerpts.py $(foreach level,$(LEVELS),--run $(level):$(SIGNOFF_OUT)/$(level)) \
+	$(SIGNOFF_PYTHON) $(SIGNOFF_SCRIPTS)/path_excerpts.py $(foreach config,$(SIGNOFF_CONFIGS),--run $(config):$(SIGNOFF_OUT)/$(config)) \
 	    --flat $(SIGNOFF_WORK)/flat --label "$(PATHS_LABEL)" --out $(PATHS_OUT)
