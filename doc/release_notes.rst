@@ -6,10 +6,105 @@
 Visby-SFR release notes
 =========================
 
-1. Release 1.2
+1. Release 2.0
 ==============
 
 1.1 Release
+-----------
+
+Release 2.0 is a new base layout of both levels on the outlines of release
+1.x, closed at 1 GHz (1.000 ns) and signed off from the same databases at 1
+GHz and at 850 MHz (design specification, section 1.2). Commit 598c553
+built both layouts (runs pipe-016 and top-015) in a fresh clone with an
+empty build folder and home, by ``make signoff SIGNOFF_FLAGS=--record``,
+and every project check passed at both periods. Commit 7830321 names the
+partition run that the 850 MHz top takes, and commit 73541ed re-records the
+top's power from the same clone. The clone, brought to 73541ed, redid no
+stage, and its ``make signoff SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS
+sfr_pipe`` (30 checks) and ``SIGNOFF PASS sfr_top`` (31 checks), and
+``SIGNOFF FAIL`` at ``sfr_pipe_1ghz`` and ``sfr_top_1ghz`` (25 checks pass
+at each) on the locked testbench's two misses at 1.0 ns alone. Every
+project check passed, 17 of 19 summary items with the two 1 GHz runs. The
+850 MHz grade is signed off and the 1 GHz grade is not. The runs are
+recorded in the run record of the speed grade
+(``runs/sfr_speed_grade_1ghz.rst``).
+
+1.2 Changes since release 1.2
+-----------------------------
+
+- The RTL, model and testbench hold the function of metal revision 1:
+  ``STATUS`` bit 4 (``EXPORT_STALLED``) of the top and ``STATUS`` bit 2
+  (``NO_CREDIT``) of each partition. ``ID`` reads 0x5F520200 (identification
+  0x5F5202, metal revision 0x00). ``make eco-fold ECO=rev01`` proves the
+  sources equal to release 1.2's patched RTL with the ``ID`` set aside.
+- Each level's functional constraints have a body shared by both grades and
+  a file a grade that sets the core period. The port budgets are unchanged
+  in absolute time. The layouts are built with the 1 GHz constraints.
+- Sign-off has four configurations, ``sfr_pipe`` and ``sfr_top`` at 850 MHz
+  and ``sfr_pipe_1ghz`` and ``sfr_top_1ghz`` at 1 GHz, and ``make signoff``
+  runs all four and the project's checks at both periods. The 1 GHz
+  configurations run the testbench at 1.0 ns from the design descriptions
+  that ``make grade-designs`` writes.
+- Synthesis runs at the highest effort, which keeps the partition within
+  the floorplan check at 1 GHz (55.8% after placement, against 57.2% at the
+  default effort). The partition's setup repair aims 20 ps past the clock.
+- Metal revision 1 leaves the build: ``RELEASE_ECO`` is empty and its
+  sign-off configurations are gone. ``eco/rev01`` stays as the record of
+  release 1.2, and the ECO stages stay ready for a revision of 2.0.
+- The landing checks add the lock, design and testbench checks of both
+  1 GHz configurations, place the partition at 1 GHz and run the early
+  check at both grades.
+- The partition's unit bench models ``STATUS.NO_CREDIT``.
+
+1.3 Before and after
+--------------------
+
+The figures below are those of the record runs, with the 850 MHz top's
+power and IR drop from the 2.0 release run.
+
+=============================================  ======================  ======================  ======================
+Figure                                         1.2 at 1.176 ns         2.0 at 1.176 ns         2.0 at 1.000 ns
+                                               (pipe-015, top-014)     (pipe-016, top-015)     (pipe-016, top-015)
+=============================================  ======================  ======================  ======================
+Setup, sfr_pipe / sfr_top / flat (ps)          +25.2 / +87.0 / +15.0   +177.4 / +210.9 /       +1.4 / +34.9 / +29.0
+                                                                       +205.0
+Hold, sfr_pipe / sfr_top / flat (ps)           +6.2 / +2.6 / +5.3      +7.9 / +2.4 / +5.3      +7.9 / +2.4 / +5.3
+Flat insertion, skew at SS (ps)                571.5, 76.7             575.0, 84.1             575.0, 84.1
+Synthesized cells, sfr_pipe / sfr_top          31,766 / 24,769         31,042 / 24,147         31,042 / 24,147
+Cell area, sfr_pipe / sfr_top (um2)            5,733.5 / 6,253.3       5,826.8 / 6,161.6       5,826.8 / 6,161.6
+Partition utilization, placed                  54.70%                  55.77%                  55.77%
+Hold buffers, sfr_pipe / sfr_top               1,233 / 861             1,307 / 648             1,307 / 648
+SLVT share, sfr_pipe / sfr_top                 9.49% / 4.07%           13.26% / 5.53%          13.26% / 5.53%
+Power, sfr_pipe / sfr_top (mW)                 33.54 / 160.92          33.84 / 162.22          37.41 / 179.67
+IR drop over both levels, worst rail           1.576%                  1.589%                  1.765%
+=============================================  ======================  ======================  ======================
+
+1.4 Open items
+--------------
+
+- The locked testbench fails ``threshold`` seed 6 and ``set_full`` seed 8 at
+  1.0 ns by faults of its own (verification plan, section 3.1). They stand
+  as open rows in ``tb/pending``, with the gatesim, coverage and mutant
+  checks and the top's level check of the 1 GHz configurations, so the 1 GHz
+  grade is not signed off. A probe found other seeds of the same two tests
+  failing at 1.176 ns as well.
+- The partition's worst path at 1 GHz is at its descriptor inputs, +1.4 ps
+  at sign-off. The lower offset terms that the rule gives were tried and not
+  kept (run record, section 6).
+- A gated branch of the top's tree whose registers the placer spreads can
+  set the tree's latency target on its own, as in the trial of section 6 of
+  the run record; no check other than the insertion cap guards against it.
+- The surviving mutant of release 1.2 (``EXPORT_STALLED`` sampled in the
+  serving cycle) stays, because the testbench is locked.
+- Release 1.2 was not rebuilt. Its lock check now fails on the files locked
+  since (README).
+- The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
+  among them.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 is commit 824803d. It is metal revision 1 of the release 1.1
@@ -25,7 +120,7 @@ brought to it, redid no stage, and its ``make signoff
 SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS sfr_pipe`` (31 checks), ``SIGNOFF PASS sfr_top`` (32 checks) and ``SIGNOFF_SUMMARY PASS`` 18 of 18, with nothing pending. The runs are recorded in the run
 record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
 
-1.2 Changes since release 1.1
+2.2 Changes since release 1.1
 -----------------------------
 
 - ``ID`` bits 7:0 give the metal revision, 0x01; ``ID`` reads 0x5F520101.
@@ -45,7 +140,7 @@ record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
   netlists, and ``make handoff`` packages the revision and names its
   patches.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -60,7 +155,7 @@ Spare cells used, sfr_pipe / sfr_top           0 / 0                   7 / 20
 Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
 =============================================  ======================  ======================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - No test sees the cycle in which ``EXPORT_STALLED`` is sampled; a mutant
@@ -71,10 +166,10 @@ Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 is commit a1bde83. It keeps the frozen RTL of commit 4d9baa6,
@@ -91,7 +186,7 @@ checks), ``SIGNOFF PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS``
 recorded in the run record of the hold-buffer recovery
 (``runs/sfr_hold_recovery.rst``).
 
-2.2 Changes since release 1.0
+3.2 Changes since release 1.0
 -----------------------------
 
 - The partition's minimum port delays take offset terms derived from flat
@@ -113,7 +208,7 @@ recorded in the run record of the hold-buffer recovery
   paths; the worst-path excerpts take the worst path over all path groups
   and add flat timing.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -141,7 +236,7 @@ writes 839 / 635 to 232 / 539, register 20 / 292 to 93 / 74, scan hops
 aim of 700 hold buffers; the run record lists the classes, their worst paths
 and what limits them.
 
-2.4 Targets
+3.4 Targets
 -----------
 
 Every target of the specification stays met, with the same outlines
@@ -151,7 +246,7 @@ the approved list, channels are at most 10.04 um, IR drop sums to 1.58%,
 throughput is 1.7007 G/s (0.42517 per pipe), every chain shifts and no
 control output is unknown after reset.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. Known and stated:
@@ -167,10 +262,10 @@ Nothing is pending in ``signoff/pending``. Known and stated:
   (``doc/handoff_manifest.txt``); the ECO rounds were not repeated on them.
 
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is commit ac7a85a. It holds the frozen RTL of commit 4d9baa6,
@@ -183,7 +278,7 @@ had built the layouts from 38062b5 and was then brought to ac7a85a, gave
 and ``SIGNOFF_SUMMARY PASS`` 15 of 15, with nothing pending. The runs are
 recorded in the run record of the release sign-off (``runs/sfr_release.rst``).
 
-3.2 Changes since the first signed-off layouts
+4.2 Changes since the first signed-off layouts
 ----------------------------------------------
 
 The layouts signed off at commit 9836078 are replaced by these, with the
@@ -206,7 +301,7 @@ same RTL, outlines, constraints and limits:
   command plants and judges.
 - Three surviving mutants are proved equivalent by ``make prove-mutants``.
 
-3.3 Targets
+4.3 Targets
 -----------
 
 Each target of the specification is given below with its figure and the
@@ -237,7 +332,7 @@ Scan                                   every chain shifts      8 of 8 and 9 of 9
 Unknown control outputs after reset    none                    none in 51,275 samples
 =====================================  ======================  ======================================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. The following are known and

@@ -28,9 +28,20 @@ pipe-017, top-016     598c553    trial with the lower port offset terms of secti
                       and edits  not kept
 top-017               598c553    trial with the export registers held in the east column,
                       and edits  stopped after the clock tree, not kept
+pipe-018              baac3c0    the partition at the default synthesis effort, placed
+pipe-019              a1e390e    the partition at the highest effort with a setup margin of
+                                 10 ps, routed
 1.2 at 1.000 ns       598c553    the release 1.2 databases (pipe-015, top-014) timed with the
                                  1 GHz constraints, per level and flat
+re-record             73541ed    ``signoff run signoff/sfr_top.toml --record --only
+                                 power,ir,levels`` in the record run's clone (section 8)
+release run           73541ed    the same clone brought to 73541ed, ``make signoff
+                                 SIGNOFF_FLAGS=--release``
 ====================  =========  ===============================================================
+
+The trial rows of the run table give the router's own figures at the end
+of their last stage, but for pipe-017, whose setup and hold are the 1 GHz
+sign-off's (``--only slack,clocks``).
 
 2. Fold-in
 ==========
@@ -186,3 +197,95 @@ rows in ``tb/pending`` for the bench, gatesim, coverage and mutant checks of
 ``sfr_pipe_1ghz`` and ``sfr_top_1ghz`` and for the top's level check, and
 the verification plan (section 3.1) gives the traces' findings and the
 seeds that fail at either period.
+
+8. Sign-off
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 598c553
+with an empty build folder and home, ten jobs, in 70 minutes. It built both
+layouts and gave::
+
+    SIGNOFF PASS sfr_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF OPEN sfr_pipe_1ghz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN sfr_top (not signed off): 29 passed; open: levels
+    SIGNOFF OPEN sfr_top_1ghz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels
+    SIGNOFF_SUMMARY FAIL 16 of 19 items pass
+
+Every project check passed at both periods (flat timing in six runs, clock,
+offsets, floorplan, IR at both grades, cells, scan, X-check). The 1 GHz runs
+are open only for the testbench's rows (section 7). The 850 MHz top was open
+because its configuration named no partition run, and the level check took
+the latest run on the same GDS, the open 1 GHz one; its power also counted
+each partition with the 1 GHz run's 37.41 mW::
+
+    levels  sfr_pipe  build/signoff/sfr_pipe_1ghz/report.json says OPEN
+
+Commit 7830321 names ``build/signoff/sfr_pipe/report.json`` in
+``sfr_top.toml``. In the record run's clone, with the 850 MHz partition
+run's report in place, ``signoff run signoff/sfr_top.toml --record --only
+power,ir,levels`` passed all three checks and re-recorded the top's power
+as 162.216 mW (176.511 before), with IR at 1.48%. Commit 73541ed holds that
+record.
+
+The same clone, brought to 73541ed, redid no stage of either layout, and
+``make signoff SIGNOFF_FLAGS=--release`` with twelve jobs took 60 minutes::
+
+    SIGNOFF PASS sfr_pipe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL sfr_pipe_1ghz (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+    SIGNOFF PASS sfr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF FAIL sfr_top_1ghz (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, levels
+    IR_SPLIT PASS every rail drops 1.589% or less over both levels, within 3%
+    SIGNOFF_SUMMARY FAIL 17 of 19 items pass
+
+A release run counts no open row, so the 1 GHz runs fail on the rows of
+section 7 and on nothing else. Every project check passed at both periods.
+The 850 MHz grade is signed off; the 1 GHz grade is not.
+
+9. Figures
+==========
+
+The figures of release 1.2 (850 MHz) and of release 2.0 at both grades are
+listed below, from the record runs and the flat timing of section 5, with
+the 850 MHz top's power and IR drop from the 2.0 release run.
+
+=====================================  =====================  =====================  =====================
+Figure                                 1.2 at 1.176 ns        2.0 at 1.176 ns        2.0 at 1.000 ns
+                                       (pipe-015, top-014)    (pipe-016, top-015)    (pipe-016, top-015)
+=====================================  =====================  =====================  =====================
+Setup WNS, sfr_pipe / sfr_top (ps)     +25.2 / +87.0          +177.4 / +210.9        +1.4 / +34.9
+Setup TNS, both levels                 0                      0                      0
+Setup WNS, flat (ps)                   +15.0                  +205.0                 +29.0
+Hold WNS, sfr_pipe / sfr_top / flat    +6.2 / +2.6 / +5.3     +7.9 / +2.4 / +5.3     +7.9 / +2.4 / +5.3
+(ps)
+Flat insertion, skew at SS (ps)        571.5, 76.7            575.0, 84.1            575.0, 84.1
+SLVT share, sfr_pipe / sfr_top         9.49% / 4.07%          13.26% / 5.53%         13.26% / 5.53%
+Synthesized cells, sfr_pipe / sfr_top  31,766 / 24,769        31,042 / 24,147        31,042 / 24,147
+Placed cells, sfr_pipe / sfr_top       36,062 / 37,383        36,074 / 36,000        36,074 / 36,000
+Cell area, sfr_pipe / sfr_top (um2)    5,733.5 / 6,253.3      5,826.8 / 6,161.6      5,826.8 / 6,161.6
+Hold buffers, sfr_pipe / sfr_top /     1,233 / 861 / 5,793    1,307 / 648 / 5,876    1,307 / 648 / 5,876
+chip
+Partition utilization, placed /        54.70% / 58.24%        55.77% / 59.18%        55.77% / 59.18%
+routed
+Power, sfr_pipe / sfr_top with its     33.54 / 160.92         33.84 / 162.22         37.41 / 179.67
+partitions (mW)
+IR drop, partition / top / sum         0.108 / 1.468 / 1.576  0.107 / 1.482 / 1.589  0.126 / 1.639 / 1.765
+(%, worst rail)
+=====================================  =====================  =====================  =====================
+
+The hold buffers are counted in the final DEFs (instances named ``hold*``).
+The 2.0 columns at the two grades share one layout, so only timing, power
+and IR differ between them.
+
+10. Not run and open
+====================
+
+- The 1 GHz grade is not signed off while the locked testbench fails its two
+  runs at 1.0 ns (section 7).
+- The partition's worst path at 1 GHz is a descriptor input port at +1.4 ps
+  at sign-off, thin against any change of the top's strip. The lower offset
+  terms were tried and not kept (section 6).
+- A gated branch of the top's tree whose registers the placer spreads can
+  set the whole tree's latency target (section 6); only the insertion cap
+  catches it.
+- Release 1.2 was not rebuilt. A timing ECO round and the functional ECO
+  stages were not run on the 2.0 databases.

@@ -5,42 +5,68 @@ of the four ingress pipes feeds a hardened partition, `sfr_pipe`, that keeps a
 count-min sketch of byte counts in four SRAMs and offers flows to the shared
 top, `sfr_top`. The top keeps the 256 flows of lowest rank in the current
 epoch in a heap, an index and a record table, and exports them at the end of
-the epoch on a 192-bit valid/ready bus. The design targets ASAP7 at 850 MHz
-with the yield-approved cell list: four partitions and the top, about 150,000
-cells and 20 SRAM macros.
+the epoch on a 192-bit valid/ready bus. The design targets ASAP7 with the
+yield-approved cell list, in two speed grades from one layout, 1 GHz and 850
+MHz: four partitions and the top, about 150,000 cells and 20 SRAM macros.
 
 ![Routed partition](doc/images/sfr_pipe_routed.png)
 
-The picture shows the routed `sfr_pipe` of run pipe-015, metal revision 1
-of pipe-014: the four sketch SRAMs face two logic channels, with the
-descriptor pins on the north edge and the candidate and control pins on the
-south edge. It is drawn by `flow/picture.tcl`. The routed top of run top-014
-is in `doc/images/sfr_top_routed.png`, and `doc/images/sfr_pipe_rev01.png`
-and `doc/images/sfr_top_rev01.png` show the revision's new nets over the
-spare clusters (`flow/eco_picture.tcl`).
+The picture shows the routed `sfr_pipe` of run pipe-016, the release 2.0
+layout: the four sketch SRAMs face two logic channels, with the descriptor
+pins on the north edge and the candidate and control pins on the south
+edge. It is drawn by `flow/picture.tcl`. The routed top of run top-015 is in
+`doc/images/sfr_top_routed.png`.
 
-The RTL is frozen at commit 4d9baa6 (design specification, section 8.3).
-Metal revision 1 changes it, the model and the testbench only through the
-patches in `eco/rev01` (design specification, section 12).
+The RTL was frozen at commit 4d9baa6 (design specification, section 8.3).
+Release 2.0 folds metal revision 1 of release 1.2 into it, and no path at 1
+GHz asked for a further change (design specification, sections 1.2 and 12).
+
+## Release 2.0
+
+Release 2.0 is a new base layout of both levels on the outlines of 1.x,
+built with the 1 GHz constraints and signed off at 1 GHz (`sfr_pipe_1ghz`,
+`sfr_top_1ghz`) and at 850 MHz (`sfr_pipe`, `sfr_top`). Its sources hold the
+function of metal revision 1 (`STATUS.EXPORT_STALLED` at the top,
+`STATUS.NO_CREDIT` in each partition), and `ID` reads 0x5F520200. `make
+eco-fold ECO=rev01` proves the sources equal to release 1.2's patched RTL
+with the `ID` set aside. Synthesis at 1.000 ns at the highest effort keeps
+the partition at 55.8% utilization after placement, and the repair after
+the clock tree closes every path class of 1.2 without an RTL change (run
+record `runs/sfr_speed_grade_1ghz.rst`).
+
+Commit 598c553 built both layouts (runs pipe-016 and top-015) in a fresh
+clone with an empty build folder and home, by `make signoff
+SIGNOFF_FLAGS=--record` with ten jobs in 70 minutes, and every project
+check passed at both periods. Its 850 MHz top was open, because the top's
+configuration named no partition run and took the 1 GHz one; commit
+7830321 names it, and commit 73541ed re-records the top's power from the
+same clone. That clone, brought to 73541ed, redid no stage, and `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at `sfr_pipe` (30
+checks) and `sfr_top` (31 checks), SIGNOFF FAIL at `sfr_pipe_1ghz` and
+`sfr_top_1ghz` on the testbench's two misses alone (bench, coverage,
+mutants, gatesim and the top's level check), every project check passed at
+both periods, and `signoff lock` passes.
+
+The locked testbench fails two of its runs at `+period_ns=1.0`, by faults of
+its own: `threshold` seed 6 and `set_full` seed 8 (verification plan,
+section 3.1). Both pass at 1.176 ns, and cycle traces show the RTL and model
+acting as the specification states. They stand as open rows in
+`tb/pending`, so the 1 GHz configurations end in SIGNOFF OPEN and cannot
+pass with `--release` while the testbench is locked. Release 2.0 is
+therefore signed off at 850 MHz and not signed off at 1 GHz.
 
 ## Release 1.2
 
-Release 1.2 is commit 824803d. It is metal revision 1 of the release 1.1
-layouts: `STATUS` bit 4 (`EXPORT_STALLED`) of the top, `STATUS` bit 2
-(`NO_CREDIT`) of each partition and the revision 0x01 in `ID` bits 7:0, wired
-onto 7 spare cells of the partition and 20 of the top. Every cell, filler,
-tap, pin and the clock tree stay where 1.1 placed them; only metal and via
-shapes change (M1 to M6 in the partition, M1 to M7 at the top; M8 and M9 are
-unchanged at both levels). Commit 4684034 built the 1.1 layouts, applied the
-revision (runs pipe-015 and top-014) and signed off the result in a fresh
-clone with an empty build folder and home, by `make signoff
-SIGNOFF_FLAGS=--record`: SIGNOFF PASS at both levels and 18 of 18 summary
-items. 824803d adds that run's record; the same clone, brought to it, redid
-no stage, and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
-`sfr_pipe` (31 checks) and `sfr_top` (32 checks), every check of the project
-passed (18 of 18), and nothing is pending. The run record is
-`runs/sfr_eco_rev01.rst`, and `make handoff` packages the revision with its
-patches named in the manifest.
+Release 1.2 is commit 824803d, metal revision 1 of the release 1.1 layouts
+(`runs/sfr_eco_rev01.rst`), signed off with `--release` at both levels and
+18 of 18 project checks. It still builds from its commit: in a clone of
+824803d with `build/` linked to an empty folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilds the 1.1 layouts, applies the revision and
+signs the result off, as its record run did. Its sign-off compares the
+project with today's locked files, which hold the 1 GHz limits and release
+1.2's testbench with the revision's patch applied, so its lock check now
+fails on five files (`signoff lock` in a clone of 824803d). It was not
+rebuilt for release 2.0.
 
 ## Release 1.1
 
@@ -74,36 +100,45 @@ the 1.0 side of release 1.1's comparison.
 ## Targets and measured results
 
 The targets of the specification are listed below against the measured
-figures of the release 1.2 layouts, runs pipe-015 and top-014 (metal
-revision 1 of pipe-014 and top-013) of commit 4684034. The figures come
-from its clean-checkout `make signoff` with `--record` ("record run"), and
-the release run of 824803d times the same databases
-(`runs/sfr_eco_rev01.rst`). Figures that involve the SRAMs rest on their
-typical-only timing and power views and are estimates.
+figures of the release 2.0 layouts, runs pipe-016 and top-015, built by the
+clean-checkout `make signoff` with `--record` of commit 598c553 ("record
+run"), whose sign-off of each configuration and project checks give the
+figures, and the release run of 73541ed on the same databases. Where a
+figure differs between the grades, the 1 GHz value comes first. The 850 MHz
+top's power and IR drop come from the release run, because the record run
+counted its partitions with the 1 GHz partition run
+(`runs/sfr_speed_grade_1ghz.rst`, section 8). Figures that
+involve the SRAMs rest on their typical-only timing and power views and are
+estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.176 ns | WNS >= 0 | sfr_pipe +25.2 ps; sfr_top +87.0 ps (sign-off); flat over both levels +15.05 ps | 4684034 record run: pipe-015, top-014, `signoff-timing` |
-| Hold at SS and FF | WNS >= 0 | sfr_pipe +6.2 ps; sfr_top +2.6 ps (sign-off); flat +5.25 ps | as above |
-| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top | 4684034 record run: top-014 |
-| Clock insertion from the pin, flat | <= 600 ps | 571.5 ps at SS, 374.3 ps at FF | 4684034 record run: `signoff-timing` |
-| Clock skew over all partitions and the top, flat | <= 100 ps | 76.7 ps at SS with the SRAMs (50.7 ps over flip-flops), 58.3 ps at FF | 4684034 record run: `signoff-timing` |
-| Partition clock offset against its strip and the top, flat (port budgets) | <= 12 ps; top's mean within 8 ps | 11.7 ps; 5.8 ps | 4684034 record run: `signoff-timing` |
-| Partition clock (sign-off) | - | latency 223.1 ps, skew 40.7 ps (227.2 and 24.8 ps in 1.0) | 4684034 record run: pipe-015 |
-| SLVT share of instances | <= 25% | sfr_pipe 9.49% final; sfr_top 4.07% | 4684034 record run: `signoff-cells` |
-| Cells off the approved list | none at any checkpoint | none at any checkpoint file of both levels | 4684034 record run: `signoff-cells` |
-| Partition utilization, after placement | 54% | 54.70% with 364 spare cells (58.24% routed, not judged) | 4684034 record run: `signoff-floorplan` |
-| Channels between partitions | <= 12 um | at most 10.038 um | 4684034 record run: `signoff-floorplan` |
-| Outline (die area) | 16,112 um2 partition, 102,350 um2 top | 16,111 and 102,349 um2 | 4684034 record run: sign-off `goals` |
-| Throughput, all pipes | >= 1.7 G/s | 1.7007 G/s | 4684034 record run: bench `+test=workload` |
-| Throughput, slowest pipe | >= 0.425 G/s | 0.42517 G/s | 4684034 record run: bench `+test=workload` |
-| Static IR drop | 1% partition, 2% top, 3% in all | sfr_pipe 0.108%; sfr_top 1.468%; 1.576% in all | 4684034 record run: pipe-015, top-014, `signoff-ir` |
-| Router violations, DRC, LVS | none | none at either level | 4684034 record run: pipe-015, top-014 |
-| Scan | chains shift at both levels | 8 of 8 in sfr_pipe, 9 of 9 in sfr_top | 4684034 record run: `signoff-scan` |
-| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | 4684034 record run: `signoff-xcheck` |
-| Hold buffers (aim of release 1.1, not a target) | <= 700 per level | sfr_pipe 1,233, sfr_top 861, missed (2,140 and 1,261 in 1.0); 5,793 over the chip; metal revision 1 changes no cell | 06e2f50: `runs/sfr_hold_recovery.rst` |
-| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,766 and 24,769 at synthesis of the patched RTL; 151,795 over all levels | 4684034 record run: sign-off `size` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe and sfr_top with `--release`, and every check of the project passes (18 of 18); `signoff/pending` is empty | 824803d release run |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, 1.000 ns | WNS >= 0 | sfr_pipe +1.4 ps (descriptor input port); sfr_top +34.9 ps (sign-off); flat over both levels +29.0 ps | 598c553 record run: pipe-016, top-015, `signoff-timing` |
+| Setup, the same at 1.176 ns | WNS >= 0 | sfr_pipe +177.4 ps; sfr_top +210.9 ps; flat +205.0 ps | as above |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | sfr_pipe +7.9 ps; sfr_top +2.4 ps (sign-off, both grades); flat +5.3 ps | as above |
+| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top at both grades | 598c553 record run: top-015 |
+| Scan shift | 100 MHz, 8 and 9 chains | timed in `shift` at both grades; 8 of 8 chains shift in sfr_pipe, 9 of 9 in sfr_top | 598c553 record run: `signoff-scan` |
+| Clock insertion from the pin, flat | <= 600 ps | 575.0 ps at SS, 380.5 ps at FF | 598c553 record run: `signoff-timing` |
+| Clock skew over all partitions and the top, flat | <= 100 ps | 84.1 ps at SS with the SRAMs (51.4 ps over flip-flops), 60.1 ps at FF | 598c553 record run: `signoff-timing` |
+| Partition clock offset against its strip and the top, flat (port budgets) | <= 12 ps; top's mean within 8 ps | 9.8 ps; 5.1 ps | 598c553 record run: `signoff-timing` |
+| Partition clock (sign-off) | - | latency 246.3 ps, skew 39.0 ps | 598c553 record run: pipe-016 |
+| SLVT share of instances | <= 25% | sfr_pipe 13.26% final; sfr_top 5.53% | 598c553 record run: `signoff-cells` |
+| Cells off the approved list | none at any checkpoint | none at any checkpoint file of both levels | 598c553 record run: `signoff-cells` |
+| Partition utilization, after placement | 54% within 2 points | 55.77% with 364 spare cells (59.18% routed, not judged) | 598c553 record run: `signoff-floorplan` |
+| Channels between partitions | <= 12 um | at most 10.038 um | 598c553 record run: `signoff-floorplan` |
+| Outline (die area) | 16,112 um2 partition, 102,350 um2 top | 16,111 and 102,349 um2 | 598c553 record run: sign-off `goals` at both grades |
+| Port budgets | absolute, as specified | unchanged at both grades; offset terms of 1.1 kept (specification, section 10.1) | 598c553 record run |
+| Throughput, all pipes | >= 2.0 G/s at 1 GHz; >= 1.7 G/s at 850 MHz | 2.0 G/s at 1.0 ns; 1.7007 G/s at 1.176 ns | 598c553 record run: bench `+test=workload` |
+| Throughput, slowest pipe | >= 0.5 G/s; >= 0.425 G/s | 0.5 G/s; 0.42517 G/s | as above |
+| Static IR drop | 1% partition, 2% top, 3% in all | at 1 GHz sfr_pipe 0.126%, sfr_top 1.639%, 1.765% in all; at 850 MHz sfr_pipe 0.107%, sfr_top 1.482%, 1.589% in all | 598c553 record run; 73541ed release run: `signoff-ir` |
+| Power at the workload | - | sfr_pipe 37.41 mW at 1 GHz, 33.84 mW at 850 MHz; sfr_top with its partitions 179.67 mW at 1 GHz, 162.22 mW at 850 MHz | as above |
+| Router violations, DRC, LVS | none | none at either level | 598c553 record run: pipe-016, top-015 |
+| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | 598c553 record run: `signoff-xcheck` |
+| Hold buffers (aim of release 1.1, not a target) | <= 700 per level | sfr_pipe 1,307, sfr_top 648; 5,876 over the chip (1.2: 1,233, 861, 5,793) | 598c553: pipe-016, top-015 final DEFs |
+| Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,042 and 24,147 at synthesis; 148,277 over all levels | 598c553 record run: sign-off `size` |
+| Sign-off, 850 MHz | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe (30 checks) and sfr_top (31 checks) with `--release` | 73541ed release run |
+| Sign-off, 1 GHz | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN at sfr_pipe_1ghz and sfr_top_1ghz (record run) and SIGNOFF FAIL with `--release`, both only for the locked testbench's two misses at 1.0 ns (`tb/pending`); 25 checks pass at each | 598c553 record run, 73541ed release run |
+| Project checks at both periods | pass | all 15 items pass (flat timing in six runs, clock, offsets, floorplan, IR at both grades, cells, scan, X-check, both flows); summary 17 of 19 with the two 1 GHz runs | 73541ed release run |
 
 ## Use
 
@@ -114,20 +149,22 @@ The test command, which the landing checks run, is
 
 It builds the approved cell list, runs the reference model's and the RTL's
 unit tests, the sign-off command's design, testbench, coverage and mutant
-checks at both levels, the flow of `sfr_pipe` through placement with its
-floorplan and cell checks, the equivalence of the placed netlist with the
-RTL, synthesis of `sfr_top`, and the early sign-off of both levels.
-`make signoff` rebuilds both levels to GDS, applies the release's metal
-revision (`RELEASE_ECO`, `rev01`), and runs the whole sign-off and the
-project's own checks on the revision (`doc/verification.rst`); it runs
-outside the landing checks, and took about 70 minutes with eight jobs from
-a clean checkout.
+checks at both levels at 850 MHz and the lock, design and testbench checks
+of both 1 GHz configurations, the flow of `sfr_pipe` through placement at 1
+GHz with its floorplan and cell checks, the equivalence of the placed
+netlist with the RTL, synthesis of `sfr_top`, and the early sign-off of both
+levels at both grades.
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off of
+the four configurations and the project's own checks at both periods
+(`doc/verification.rst`); it runs outside the landing checks, and took about
+70 minutes with ten jobs from a clean checkout.
 `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command.
+`make grade-designs` writes the design descriptions of the 1 GHz grade,
 `make handoff` builds the hand-off package of both levels, `make eco` and
 `make eco-spare` run timing and functional ECO rounds (`doc/eco.rst`),
-`make eco-before ECO=rev01` shows the revision's new tests failing on the
-release 1.1 design, and `make prove-mutants` reruns the proofs of the
-mutants listed as equivalent.
+`make eco-fold ECO=rev01` proves the sources equal to release 1.2's patched
+RTL, and `make prove-mutants` reruns the proofs of the mutants listed as
+equivalent.
 
 ## Tools
 
@@ -143,12 +180,12 @@ version. Pictures use OpenROAD and the GDS merge uses KLayout.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, and simulation models of the SRAM macros |
 | `eco/` | patches, edit lists and expectations of each metal revision |
-| `model/`, `tb/` | reference model and self-checking top-level testbench |
+| `model/`, `tb/` | reference model, self-checking top-level testbench and its open items (`tb/pending`) |
 | `tests/` | unit benches, test inputs written here (`cases/`) and from elsewhere (`fixtures/`) |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, mode and speed grade |
 | `flow/` | one Tcl script per layout stage, settings by level |
 | `scripts/` | approved cell list, floorplan and sign-off checks of the project, hand-off generators, mutant proofs |
-| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of both grades and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, verification plan, ECO guide, cell-list result, release notes |
 | `runs/` | run table and records of the runs that decided something |
 | `tools/` | tool command lines, synthesis script, versions |
