@@ -23,16 +23,18 @@ GHz asked for a further change (design specification, sections 1.2 and 12).
 
 ## Release 2.0
 
-Release 2.0 is a new base layout of both levels on the outlines of 1.x,
-built with the 1 GHz constraints and signed off at 1 GHz (`sfr_pipe_1ghz`,
-`sfr_top_1ghz`) and at 850 MHz (`sfr_pipe`, `sfr_top`). Its sources hold the
-function of metal revision 1 (`STATUS.EXPORT_STALLED` at the top,
-`STATUS.NO_CREDIT` in each partition), and `ID` reads 0x5F520200. `make
-eco-fold ECO=rev01` proves the sources equal to release 1.2's patched RTL
-with the `ID` set aside. Synthesis at 1.000 ns at the highest effort keeps
-the partition at 55.8% utilization after placement, and the repair after
-the clock tree closes every path class of 1.2 without an RTL change (run
-record `runs/sfr_speed_grade_1ghz.rst`).
+Release 2.0 is commit 73541ed; the later commits change documents and
+generated tables only. It is a new base layout of both levels on the
+outlines of 1.x, built with the 1 GHz constraints and judged by sign-off at
+1 GHz (`sfr_pipe_1ghz`, `sfr_top_1ghz`) and at 850 MHz (`sfr_pipe`,
+`sfr_top`).
+Its sources hold the function of metal revision 1 (`STATUS.EXPORT_STALLED`
+at the top, `STATUS.NO_CREDIT` in each partition), and `ID` reads
+0x5F520200. `make eco-fold ECO=rev01` proves the sources equal to release
+1.2's patched RTL with the `ID` set aside. Synthesis at 1.000 ns at the
+highest effort keeps the partition at 55.8% utilization after placement, and
+the repair after the clock tree closes every path class of 1.2 without an
+RTL change (run record `runs/sfr_speed_grade_1ghz.rst`).
 
 Commit 598c553 built both layouts (runs pipe-016 and top-015) in a fresh
 clone with an empty build folder and home, by `make signoff
