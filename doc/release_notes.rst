@@ -13,8 +13,8 @@ Visby-SFR release notes
 -----------
 
 Release 2.0 is a new base layout of both levels on the outlines of release
-1.x, closed at 1 GHz (1.000 ns) and signed off from the same databases at 1
-GHz and at 850 MHz (design specification, section 1.2). Commit 598c553
+1.x, closed at 1 GHz (1.000 ns) and judged by sign-off from the same databases
+at 1 GHz and at 850 MHz (design specification, section 1.2). Commit 598c553
 built both layouts (runs pipe-016 and top-015) in a fresh clone with an
 empty build folder and home, by ``make signoff SIGNOFF_FLAGS=--record``,
 and every project check passed at both periods. Commit 7830321 names the

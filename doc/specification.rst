@@ -62,8 +62,8 @@ polarity, so that the equivalence check can pair registers.
 1.2 Speed grades
 ----------------
 
-From release 2.0 one layout of each level is signed off at two core clock
-periods, as listed below. The function and the cycle timing are the same in
+From release 2.0 one layout of each level is judged by sign-off at two core
+clock periods, as listed below. The function and the cycle timing are the same in
 both grades, and only the period and the throughput that follows from it
 differ. The port budgets are kept in absolute time (section 10), because the
 logic outside the ports does not get faster. Each grade has its own
