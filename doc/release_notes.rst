@@ -96,8 +96,9 @@ IR drop over both levels, worst rail           1.576%                  1.589%   
   the run record; no check other than the insertion cap guards against it.
 - The surviving mutant of release 1.2 (``EXPORT_STALLED`` sampled in the
   serving cycle) stays, because the testbench is locked.
-- Release 1.2 was not rebuilt. Its lock check now fails on the files locked
-  since (README).
+- Release 1.2's sign-off was not run again. Its layouts and revision rebuilt
+  from its commit with final DEFs equal to those of its release build, and
+  its lock check now fails on the files locked since (README).
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
 

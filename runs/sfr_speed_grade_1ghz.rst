@@ -287,5 +287,8 @@ and IR differ between them.
 - A gated branch of the top's tree whose registers the placer spreads can
   set the whole tree's latency target (section 6); only the insertion cap
   catches it.
-- Release 1.2 was not rebuilt. A timing ECO round and the functional ECO
-  stages were not run on the 2.0 databases.
+- Release 1.2's layouts and revision were rebuilt from 824803d in a fresh
+  clone with an empty build folder and home, with final DEFs equal byte for
+  byte to those of its release build; its sign-off was not run again. A
+  timing ECO round and the functional ECO stages were not run on the 2.0
+  databases.

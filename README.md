@@ -67,8 +67,11 @@ SIGNOFF_FLAGS=--release` rebuilds the 1.1 layouts, applies the revision and
 signs the result off, as its record run did. Its sign-off compares the
 project with today's locked files, which hold the 1 GHz limits and release
 1.2's testbench with the revision's patch applied, so its lock check now
-fails on five files (`signoff lock` in a clone of 824803d). It was not
-rebuilt for release 2.0.
+fails on five files (`signoff lock` in a clone of 824803d). A fresh clone of
+824803d with an empty build folder and home rebuilt both 1.1 layouts and the
+revision (`make final`, then `make eco-synth eco-spare ECO=rev01`, for each
+level) with final DEFs equal byte for byte to those of the 1.2 release
+build; its sign-off was not run again.
 
 ## Release 1.1
 
