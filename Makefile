@@ -314,6 +314,28 @@ test-cells: $(KIT_FILES)
 	    $(PYTHON) scripts/cells/slvt_share.py --kit $(KIT_DIR) $(CELL_CASES)/slvt_heavy.v
 
 # ------------------------------------------------------------------------------
+# Corner order of timing views
+# ------------------------------------------------------------------------------
+
+# A hand-written view set passes, and the same set fails with the slow
+# clock-to-output in its fast view, or with a view cut off.
+VIEW_CASES := tests/cases/views
+
+.PHONY: test-views
+test-views:
+	@mkdir -p $(BUILD_DIR)/views_test
+	@$(PYTHON) scripts/handoff/check_views.py $(VIEW_CASES) block > $(BUILD_DIR)/views_test/good.txt \
+	    || { cat $(BUILD_DIR)/views_test/good.txt; echo "good views: failed"; exit 1; }
+	@echo "good views: pass"
+	@for case in slow_in_fast:"out of corner order" broken:"is not closed"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    if $(PYTHON) scripts/handoff/check_views.py $(VIEW_CASES)/$$name block > $(BUILD_DIR)/views_test/$$name.txt; then \
+	        echo "$$name: passed a bad input"; exit 1; fi; \
+	    grep -qF "$$expected" $(BUILD_DIR)/views_test/$$name.txt || { echo "$$name: no '$$expected'"; exit 1; }; \
+	    echo "$$name: fails as expected"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
 # ------------------------------------------------------------------------------
 
@@ -402,6 +424,7 @@ help:
 	@echo "make check-cells LEVEL=L      approved list and SLVT share at every checkpoint of L"
 	@echo "make test-cells               the cell checks on their bad inputs"
 	@echo "make test-eq                  the equivalence job on a good and a bad netlist"
+	@echo "make test-views               the view corner-order check on good and bad views"
 	@echo "make prove-mutants            proofs of the surviving mutants listed as equivalent"
 	@echo "make eq LEVEL=L [EQ_NETLIST=F] equivalence of a netlist of L with the RTL"
 	@echo "make ci                       the checks run on every landing"

@@ -157,7 +157,14 @@ ports run at 100 MHz in both grades.
 The block is closed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
 4 fF load on each output. The timing views of each level are written from
 its 1 GHz constraints without that driving cell, one corner in a session of
-its own, so that the chip's own drivers and loads set the port delays. The
+its own, so that the chip's own drivers and loads set the port delays. A
+session with several corners loaded writes the slow delays into the fast
+view, which hides hold misses at the level above, so ``make views`` and
+``make handoff`` stop unless every delay arc of a level's views is faster at
+FF than at TT, and at TT than at SS. On the release 2.0 views (run pipe-016)
+the partition's 964 arcs pass with FF between 0.54 and 0.67 of SS, and its
+first clock-to-output arc, at zero slew and the least load, is 206 ps at FF
+against 370 ps at SS. The
 same views serve both grades, because the arcs of a Liberty view do not
 depend on the clock period. The constraints between ``clk`` and
 ``reg_clk`` are bounds between registers inside the block, so the views,

@@ -42,8 +42,9 @@ The checks run at the points listed below.
 Run                                    Contents                                   When
 =====================================  =========================================  ==========================
 ``make ci``                            approved cell list and its bad inputs,     every landing
-                                       equivalence job on a bad netlist, model
-                                       and unit tests, ``signoff --only
+                                       equivalence job on a bad netlist, view
+                                       corner-order check on its bad views,
+                                       model and unit tests, ``signoff --only
                                        lock,design,bench,coverage,mutants``
                                        of ``sfr_pipe`` and ``sfr_top``, ``make
                                        grade-designs`` and ``signoff --only

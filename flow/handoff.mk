@@ -28,7 +28,7 @@ $(TOP_VIEW_LIBS): $(OUT_DIR)/views/$(LEVEL)_%.lib: $(HANDOFF_DB) $(OUT_DIR)/6_fi
 	$(call run_stage,views_top.tcl,$(HANDOFF_DB),views_$*,LIB_CORNER=$* SDC_FILE=$(OUT_DIR)/views/$(LEVEL).sdc)
 
 .PHONY: views-top
-views-top: $(TOP_VIEW_LIBS) $(OUT_DIR)/views/$(LEVEL).lef
+views-top: $(TOP_VIEW_LIBS) $(OUT_DIR)/views/$(LEVEL).lef $(OUT_DIR)/reports/views_corner_order.ok
 endif
 
 # -----------------------------------------------------------------------------
@@ -93,7 +93,7 @@ HANDOFF_ORIGINS := $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(
                    $(OUT_DIR)/6_final.gds=$(OUT_DIR)/6_final.def
 
 .PHONY: handoff-level
-handoff-level: $(HANDOFF_FILES)
+handoff-level: $(HANDOFF_FILES) $(OUT_DIR)/reports/views_corner_order.ok
 	@stale=0; \
 	for pair in $(HANDOFF_ORIGINS); do \
 	    view=$${pair%%=*}; origin=$${pair#*=}; \

@@ -260,6 +260,14 @@ $(OUT_DIR)/views/$(LEVEL)_%.lib: $(VIEW_SOURCE) $(OUT_DIR)/views/$(LEVEL).sdc $(
 
 $(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_slow.lib
 
+# Every delay arc must be faster at the fast corner than at the typical one,
+# and there than at the slow one, before the level above reads the views.
+$(OUT_DIR)/reports/views_corner_order.ok: $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib) \
+                                          $(call sum,scripts/handoff/check_views.py)
+	@rm -f $@ && mkdir -p $(@D)
+	$(PYTHON) scripts/handoff/check_views.py $(OUT_DIR)/views $(LEVEL) | tee $(@D)/views_corner_order.log
+	@touch $@
+
 $(OUT_DIR)/views/$(LEVEL)_scan_chains.txt: $(VIEW_SOURCE)
 	@mkdir -p $(@D)
 	cp $(OUT_DIR)/scan_chains.txt $@
@@ -345,7 +353,7 @@ place: $(OUT_DIR)/3_place.odb $(OUT_DIR)/reports/3_place.png
 place-picture: $(OUT_DIR)/reports/3_place.png
 
 views: $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib) $(OUT_DIR)/views/$(LEVEL).lef \
-       $(OUT_DIR)/views/$(LEVEL)_scan_chains.txt $(HANDOFF_VIEWS)
+       $(OUT_DIR)/reports/views_corner_order.ok $(OUT_DIR)/views/$(LEVEL)_scan_chains.txt $(HANDOFF_VIEWS)
 
 # CHECK_EDIT=tests/cases/floorplan/misplaced.tcl runs the check on a spoilt
 # copy; broken_macro_supply.tcl does the same for ci-place.
