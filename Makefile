@@ -317,7 +317,7 @@ test-cells: $(KIT_FILES)
 # Corner order of timing views
 # ------------------------------------------------------------------------------
 
-# A hand-written view set passes, and the same set fails with the slow
+# A small view set passes, and the same set fails with the slow
 # clock-to-output in its fast view, or with a view cut off.
 VIEW_CASES := tests/cases/views
 

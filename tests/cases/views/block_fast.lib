@@ -1,4 +1,4 @@
-/* Hand-written fast view of a two-pin block for the corner-order check */
+/* Fast view of a two-pin block for the corner-order check */
 library (block_fast) {
   delay_model : table_lookup;
   time_unit : "1ps";

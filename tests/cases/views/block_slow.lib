@@ -1,4 +1,4 @@
-/* Hand-written slow view of a two-pin block for the corner-order check */
+/* Slow view of a two-pin block for the corner-order check */
 library (block_slow) {
   delay_model : table_lookup;
   time_unit : "1ps";

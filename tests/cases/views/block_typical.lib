@@ -1,4 +1,4 @@
-/* Hand-written typical view of a two-pin block for the corner-order check */
+/* Typical view of a two-pin block for the corner-order check */
 library (block_typical) {
   delay_model : table_lookup;
   time_unit : "1ps";

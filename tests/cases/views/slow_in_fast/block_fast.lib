@@ -1,4 +1,4 @@
-/* Hand-written fast view, with the slow clock-to-output, of a two-pin block for the corner-order check */
+/* Fast view, with the slow clock-to-output, of a two-pin block for the corner-order check */
 library (block_fast) {
   delay_model : table_lookup;
   time_unit : "1ps";
