@@ -217,9 +217,10 @@ base's file of the same grade, whose shared entries stand in
 the 850 MHz files only. They are planted in the frozen databases, which the
 project's checks read when no revision is named.
 
-The base has been signed off at both speed grades since release 2.0, so a
-revision of 2.0 needs the four configurations below. None of them exists
-yet.
+Since release 2.0 the base is judged at both speed grades. It is signed off
+at 850 MHz, and its 1 GHz grade stays open on the testbench's two misses at
+1.0 ns (verification plan, section 3.1). A revision of 2.0 therefore needs
+the four configurations below. None of them exists yet.
 
 =================================  =================================  ===============================================
 Configuration                      Limits                             Design description
