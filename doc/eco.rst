@@ -310,6 +310,37 @@ layouts (run record of metal revision 1). It taught the following.
   with no load (``_34875_`` in the partition). Sign-off's structure check
   passes it.
 
+5.1 Rounds on the 2.0 databases
+-------------------------------
+
+Both rounds of the partition were run once on a scratch copy of the 2.0
+build (run pipe-016), to show that the stages serve a later revision of
+2.0. Neither result is kept, and neither was judged by sign-off.
+
+The functional round took the trial edit list
+``tests/cases/eco/pipe_spare_inverter_2_0.edits``, which stores address bit
+0 of the register port inverted through the nearest spare inverter
+(``spare_2_inv_0``, about 14 um from its flip-flop). Its expectation held on
+2,048 random states of the final netlist, and the round ended as below::
+
+    eco: 1 spare cells wired
+    eco: 0 cells added
+    eco: 0 cells removed
+    eco: 0 cells resized
+    eco: 0 cells moved
+    eco: 3 nets new or changed, 2 of them unrouted
+    eco: 0 router violations, 0 antenna nets
+    eco: net eco_address_0_n from spare_2_inv_0/Y, setup slack 491.9 ps, hold slack 25.2 ps
+
+The timing round (``make eco LEVEL=sfr_pipe``) started from the parasitics
+of the 1 GHz sign-off of the release 2.0 record run. The flow's timing gave
++11.1 ps of setup at SS, against +1.4 ps at sign-off for the same
+descriptor input, which is above the round's repair margin of 10 ps, so the
+round changed no cell and routed no net. The two timings differ in the
+clock arrival that the port delays are referred to, 256.3 ps in the flow and
+266.0 ps at sign-off, and agree on the path itself. A round that must reach
+the sign-off figure at a port needs a margin about 10 ps higher.
+
 6. Folding a revision into the sources
 ======================================
 

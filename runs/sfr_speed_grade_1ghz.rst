@@ -290,5 +290,6 @@ and IR differ between them.
 - Release 1.2's layouts and revision were rebuilt from 824803d in a fresh
   clone with an empty build folder and home, with final DEFs equal byte for
   byte to those of its release build; its sign-off was not run again. A
-  timing ECO round and the functional ECO stages were not run on the 2.0
-  databases.
+  functional and a timing ECO round of the partition were run on a scratch
+  copy of the 2.0 build, outside sign-off (ECO guide, section 5.1). The
+  top's rounds were not run on the 2.0 databases.
