@@ -152,8 +152,9 @@ The test command, which the landing checks run, is
 
     make ci
 
-It builds the approved cell list, runs the reference model's and the RTL's
-unit tests, the sign-off command's design, testbench, coverage and mutant
+It builds the approved cell list, shows the cell, equivalence and view
+corner-order checks failing on their bad inputs, runs the reference model's
+and the RTL's unit tests, the sign-off command's design, testbench, coverage and mutant
 checks at both levels at 850 MHz and the lock, design and testbench checks
 of both 1 GHz configurations, the flow of `sfr_pipe` through placement at 1
 GHz with its floorplan and cell checks, the equivalence of the placed
