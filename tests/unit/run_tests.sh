@@ -28,6 +28,20 @@ mkdir -p "$work"
 sed 's#^tests/unit/top/sfr_pipe_stub.sv$#tests/cases/top/sfr_pipe_no_credit.sv#' \
     tests/unit/top/sfr_top_tb.f > "$work/top_no_credit.f"
 
+# Mutants, each a patch of one RTL file applied to a copy
+mutant_copy() {
+    local name=$1
+    local file=$2
+    mkdir -p "$work/$name.rtl"
+    patch -s -o "$work/$name.rtl/$(basename "$file")" "$file" "tests/cases/top/$name.patch"
+}
+
+for name in export_stall_serving_cycle export_stall_ignores_ready; do
+    mutant_copy "$name" rtl/top/sfr_export.sv
+    sed "s#^rtl/top/sfr_export.sv\$#$work/$name.rtl/sfr_export.sv#" rtl/sfr_top.f > "$work/$name.rtl.f"
+    sed "s#^-f rtl/sfr_top.f\$#-f $work/$name.rtl.f#" tests/unit/top/sfr_top_tb.f > "$work/$name.f"
+done
+
 # ----------------------------------------------------------------------------
 # Cases: name, expected outcome, bench top, files, options, plusargs
 # ----------------------------------------------------------------------------
@@ -42,6 +56,8 @@ cases=(
     "pipe_rows5|pass|sfr_pipe_tb|$work/pipe.f tests/unit/pipe/sfr_pipe_tb.sv|-GROWS=5|"
     "top|pass|sfr_top_tb|tests/unit/top/sfr_top_tb.f||"
     "top_no_credit|fail:flow engine takes one candidate every two cycles|sfr_top_tb|$work/top_no_credit.f||"
+    "top_stall_serving_cycle|fail:EXPORT_STALLED is the stall of the cycle before the serving cycle|sfr_top_tb|$work/export_stall_serving_cycle.f||"
+    "top_stall_ignores_ready|fail:EXPORT_STALLED is the stall of the cycle before the serving cycle|sfr_top_tb|$work/export_stall_ignores_ready.f||"
 )
 
 # ----------------------------------------------------------------------------

@@ -388,6 +388,45 @@ module sfr_top_tb;
     if (!dut.reg_reset_n && csr_ack) check(0, "csr_ack low in register reset");
   end
 
+  // STATUS reads in an export. A top read is served in the cycle in which
+  // the register block's answer_top is high, the cycle after the bridge's
+  // req_valid, and bit 4 must give the stall of the cycle before. exp_ready
+  // is steered around each read so that the two cycles differ, by a stall
+  // that ends in the serving cycle or by a transfer in the cycle before, in
+  // turn.
+  bit   stall_reads = 0;
+  bit   transfer_next = 0;
+  bit   stall_expected [$];
+  int   stall_ended = 0;
+  int   stall_after_transfer = 0;
+  logic valid_before = 1'b0;
+  logic ready_before = 1'b0;
+
+  always @(negedge clk) begin
+    bit serving;
+    bit stall_now;
+
+    serving = dut.u_csr.answer_top && !dut.u_csr.request_write && dut.u_csr.request_addr == A_STATUS;
+
+    if (stall_reads) begin
+      if (dut.u_bridge.req_valid) begin
+        exp_ready = transfer_next;
+      end else begin
+        exp_ready = serving;
+      end
+    end
+
+    stall_now = exp_valid && !exp_ready;
+    if (stall_reads && serving) begin
+      stall_expected.push_back(valid_before && !ready_before);
+      if (valid_before && !ready_before && !stall_now) stall_ended++;
+      if (valid_before && ready_before) stall_after_transfer++;
+      transfer_next = !transfer_next;
+    end
+    valid_before = exp_valid;
+    ready_before = exp_ready;
+  end
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -866,6 +905,48 @@ module sfr_top_tb;
     csr_read_reg(A_CAND_RECEIVED, value);
     check(value == counts_start[0], "register reset leaves the core untouched");
     csr_write_reg(A_EPOCH_LENGTH, 32'd1_000_000);
+
+    // ------------------------------------------------------------ export stall
+    $display("%0t: STATUS reads during an export", $time);
+    wait_heap_ready();
+    for (int i = 0; i < 48; i++) begin
+      send(free_flow($urandom_range(3)), 24'($urandom_range(24'hFFFFFE)), 11'($urandom), 1'b1);
+      wait_drained();
+    end
+    csr_read_reg(A_STATUS, value);
+    $display("%0d held flows before the export", value[16:8]);
+    csr_write_reg(A_EPOCH_LENGTH, 32'd0);
+    @(negedge clk);
+    exp_ready = 1'b0;
+    while (dut.u_epoch.state != 2'd2) @(negedge clk);
+    while (!exp_valid && dut.u_epoch.state == 2'd2) @(negedge clk);
+    stall_expected.delete();
+    stall_reads = 1;
+    begin
+      automatic int judged = 0;
+      for (int i = 0; i < 40 && dut.u_epoch.state == 2'd2; i++) begin
+        csr_read_reg(A_STATUS, value);
+        if (stall_expected.size() != 1) begin
+          check(0, $sformatf("STATUS read %0d served once in the core, not %0d times", i, stall_expected.size()));
+        end else begin
+          automatic bit expected = stall_expected.pop_front();
+          check(value[4] == expected,
+                $sformatf("EXPORT_STALLED is the stall of the cycle before the serving cycle (read %0d: %0b, expected %0b)",
+                          i, value[4], expected));
+          judged++;
+        end
+        stall_expected.delete();
+      end
+      stall_reads = 0;
+      @(negedge clk);
+      exp_ready = 1'b1;
+      $display("%0d STATUS reads judged, %0d where the stall ended in the serving cycle, %0d after a transfer",
+               judged, stall_ended, stall_after_transfer);
+      check(judged >= 36 && stall_ended >= 12 && stall_after_transfer >= 12,
+            "enough STATUS reads judged during the export");
+    end
+    csr_write_reg(A_EPOCH_LENGTH, 32'd1_000_000);
+    wait_heap_ready();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
