@@ -42,6 +42,10 @@ for name in export_stall_serving_cycle export_stall_ignores_ready; do
     sed "s#^-f rtl/sfr_top.f\$#-f $work/$name.rtl.f#" tests/unit/top/sfr_top_tb.f > "$work/$name.f"
 done
 
+for name in counter_high_next_bit11 counter_high_q_bit14; do
+    mutant_copy "$name" rtl/top/sfr_counter.sv
+done
+
 # ----------------------------------------------------------------------------
 # Cases: name, expected outcome, bench top, files, options, plusargs
 # ----------------------------------------------------------------------------
@@ -58,6 +62,9 @@ cases=(
     "top_no_credit|fail:flow engine takes one candidate every two cycles|sfr_top_tb|$work/top_no_credit.f||"
     "top_stall_serving_cycle|fail:EXPORT_STALLED is the stall of the cycle before the serving cycle|sfr_top_tb|$work/export_stall_serving_cycle.f||"
     "top_stall_ignores_ready|fail:EXPORT_STALLED is the stall of the cycle before the serving cycle|sfr_top_tb|$work/export_stall_ignores_ready.f||"
+    "counter|pass|sfr_counter_tb|rtl/top/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
+    "counter_high_bit11|fail:expected 08000000, carry into bit 27|sfr_counter_tb|$work/counter_high_next_bit11.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
+    "counter_high_bit14|fail:expected 40000000, carry into bit 30|sfr_counter_tb|$work/counter_high_q_bit14.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
 )
 
 # ----------------------------------------------------------------------------
