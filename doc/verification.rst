@@ -159,6 +159,59 @@ bit 29 of a row's lane sum, which the top's testbench catches. The top's
 testbench therefore stays the named testbench of the partition, and the
 partition's own stays an extra testbench for its checks of hash bits 31:16.
 
+2.1 Unit benches
+----------------
+
+The unit benches in ``tests/unit`` run on the RTL with Verilator, outside
+sign-off, and ``tests/unit/run_tests.sh`` builds and runs them all in the
+landing checks. Each deliberate fault is a case that must fail with a named
+message, and a case that passes then counts as a failure of the script. A
+mutant's patch in ``tests/cases/top`` is applied to a copy of its RTL file,
+which replaces the file in the bench's list. The tests below were added for
+surviving mutants.
+
+=======================  ===========================================================================
+Test                     Checks
+=======================  ===========================================================================
+top bench, ``STATUS``    ``STATUS`` reads during an export of 48 held flows. A read is served in
+reads in an export       the cycle in which the register block's ``answer_top`` is high, and bit 4
+                         must equal the stall of the cycle before. ``exp_ready`` is low except
+                         around each read, where it gives in turn a stall that ends in the serving
+                         cycle and a transfer in the cycle before. The run judges 40 reads, 19 of
+                         the first kind and 20 of the second, and fails with fewer than 36 reads or
+                         fewer than 12 of either kind.
+``sfr_counter_tb``       ``count`` of one ``sfr_counter`` against a reference in every cycle: from
+                         reset to 0x00010010 with ``step`` low one cycle in four at random, through
+                         the carry into each of bits 16 to 31 with the bits above clear and with
+                         them set, the wrap from 0xFFFFFFFF, ``step`` held low with the lower half
+                         full, and ``clear`` and reset with the lower half full. Both halves and
+                         the full flag are written just below each carry, because the upper bits
+                         lie up to 2^32 steps from reset. It judges 88,238 cycles in 0.6 s.
+=======================  ===========================================================================
+
+All 12 cases of the script passed on commit 64b7f40, in under a minute with
+four jobs.
+
+The mutant cases and the message with which each must fail are listed below.
+The counter patches change the module, so all nine counters of the register
+block, and stand for the draw's mutants of one instance each.
+
+===========================  =================================================  ===============================
+Case                         Patch and mutant                                   Message
+===========================  =================================================  ===============================
+``top_stall_serving_cycle``  ``export_stall_serving_cycle.patch``, hand-made:   ``EXPORT_STALLED is the stall
+                             the stall of the serving cycle                     of the cycle before the serving
+                                                                                cycle``
+``top_stall_ignores_ready``  ``export_stall_ignores_ready.patch``, hand-made:   the same
+                             every offered record counts as a stall
+``counter_high_bit11``       ``counter_high_next_bit11.patch``, bit 11 of the   ``expected 08000000, carry into
+                             next value of ``high`` stuck at 0, drawn in        bit 27``
+                             ``g_counter[8]`` (``EXPORTED``)
+``counter_high_bit14``       ``counter_high_q_bit14.patch``, ``high[14]``       ``expected 40000000, carry into
+                             stuck at 0 at the register's output, drawn in      bit 30``
+                             ``g_counter[2]`` (``HELD_UPDATES``)
+===========================  =================================================  ===============================
+
 3. Sign-off command
 ===================
 
@@ -229,7 +282,8 @@ Test                Checks
                     under back-pressure, while records stream, with the last record held and
                     after it, and across a core reset in a stall. A read is judged only where
                     the stall held one value through the whole access, because the register
-                    port's crossing hides the cycle that serves it.
+                    port's crossing hides the cycle that serves it. The top's unit bench
+                    judges that cycle (section 2.1).
 ``no_credit``       Each partition's ``STATUS`` after staggered rounds of candidates on pipes
                     0, 2 and 3 while an export holds the engine (credits 4 down to 0, and a
                     drop for lack of credit), pipe 1 idle, and all zero once credits return.
@@ -491,14 +545,15 @@ The following are not checked by any run.
   does not apply a reset in mid-traffic, which the testbench does.
 * The flat timing and clock figures rest on the flow's extraction, not on
   the command's, and on typical-only SRAM views.
-* The cycle in which ``EXPORT_STALLED`` is sampled. A hand-made mutant that
-  reads the stall in the serving cycle instead of the cycle before
-  survives, because the register port's crossing hides which cycle serves
-  a read. A stall that ignores ``exp_ready`` is caught only by the reads
-  that happen to fall while records stream (four of about twelve in the
-  run's seed); the test fails when fewer than three can be judged. The
-  mutant of release 1.2 stays listed in release 2.0, where the stall
-  sample is part of the RTL, because the testbench is locked.
+* The cycle in which ``EXPORT_STALLED`` is sampled, on the netlists. The
+  register port's crossing hides from the testbench which cycle serves a
+  read, so a hand-made mutant that reads the stall in the serving cycle
+  instead of the cycle before survives it. A stall that ignores
+  ``exp_ready`` is caught there only by the reads that happen to fall
+  while records stream (four of about twelve in the run's seed), and the
+  test fails when fewer than three can be judged. The testbench is locked,
+  so the top's unit bench judges the cycle of every read on the RTL and
+  catches both mutants (section 2.1). It does not run on the netlists.
 * ``NO_CREDIT`` with exactly one credit returned is checked in the
   partition's own testbench only. The top's testbench shows one credit left
   and all credits returned.
@@ -528,9 +583,12 @@ are.
 ==========  ===============================================  ===============================================
 Level       Mutant                                           Reason
 ==========  ===============================================  ===============================================
-sfr_top     ``EXPORTED`` counter, high bit 11 stuck at 0     needs 2^27 exported records, beyond any run
-sfr_top     ``HELD_UPDATES`` counter, high bit 14 stuck at   needs 2^30 held updates, beyond any run
-            0
+sfr_top     ``EXPORTED`` counter, high bit 11 stuck at 0     needs 2^27 exported records, beyond any run of
+                                                             the testbench. Caught by the counter's unit
+                                                             bench (``counter_high_bit11``)
+sfr_top     ``HELD_UPDATES`` counter, high bit 14 stuck at   needs 2^30 held updates, beyond any run of the
+            0                                                testbench. Caught by the counter's unit bench
+                                                             (``counter_high_bit14``)
 sfr_top     ``parity_q`` of key select inverted              proved equivalent: the register holds by its
                                                              inverted output and is read only after two
                                                              inversions, since no descriptor is taken on two
@@ -557,6 +615,11 @@ sfr_pipe    ``dropped_count_q[19]`` (second draw)            needs 2^19 dropped 
 The command also sets aside one mutant at each level in the default draw,
 an SRAM's enable stuck at 1 (``write_cycle`` of a sketch row in the
 partition, the record counters' enable at the top), and does not judge it.
+
+The two counter mutants and the hand-made stall mutant above fail
+the unit benches (section 2.1). The command's mutants check runs the locked
+testbench only, so it still counts the two counter mutants as survivors, and
+they stay in the table.
 
 Four other survivors of the top's second draw are caught since commit
 9fc7573: the way-1 tag compare (``set_full``), a drain that ignores the
