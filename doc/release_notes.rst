@@ -95,12 +95,33 @@ IR drop over both levels, worst rail           1.576%                  1.589%   
   set the tree's latency target on its own, as in the trial of section 6 of
   the run record; no check other than the insertion cap guards against it.
 - The surviving mutant of release 1.2 (``EXPORT_STALLED`` sampled in the
-  serving cycle) stays, because the testbench is locked.
+  serving cycle) still survives the locked testbench. The top's unit bench
+  catches it on the RTL (section 1.5).
 - Release 1.2's sign-off was not run again. Its layouts and revision rebuilt
   from its commit with final DEFs equal to those of its release build, and
   its lock check now fails on the files locked since (README).
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
+
+1.5 Changes after the release run
+---------------------------------
+
+The commits after 73541ed change no layout stage, so the release 2.0
+databases and their sign-off stand.
+
+- ``make views`` and ``make handoff`` check that every delay arc of a
+  level's timing views is faster at FF than at TT and at TT than at SS, so
+  that a view written with several corners loaded cannot reach the top.
+  The 2.0 views pass (integration notes, section 5).
+- The top's unit bench judges ``STATUS.EXPORT_STALLED`` against the stall
+  of the cycle before each serving cycle, and a unit bench of the counter
+  carries into every upper bit. The hand-made stall mutants and the two
+  counter mutants that survive the command's draw fail them (verification
+  plan, section 2.1).
+- The kept hand-off manifest was written in the clone of the record and
+  release runs, from the GDS that sign-off judged.
+- Both ECO rounds of the partition were run on a copy of the 2.0 build
+  (ECO guide, section 5.1).
 
 2. Release 1.2
 ==============
