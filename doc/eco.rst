@@ -313,9 +313,10 @@ layouts (run record of metal revision 1). It taught the following.
 5.1 Rounds on the 2.0 databases
 -------------------------------
 
-Both rounds of the partition were run once on a scratch copy of the 2.0
-build (run pipe-016), to show that the stages serve a later revision of
-2.0. Neither result is kept, and neither was judged by sign-off.
+Both rounds of the partition and the timing round of the top were run once
+on a scratch copy of the 2.0 build (runs pipe-016 and top-015), to show
+that the stages serve a later revision of 2.0. No result is kept, and none
+was judged by sign-off.
 
 The functional round took the trial edit list
 ``tests/cases/eco/pipe_spare_inverter_2_0.edits``, which stores address bit
@@ -340,6 +341,21 @@ round changed no cell and routed no net. The two timings differ in the
 clock arrival that the port delays are referred to, 256.3 ps in the flow and
 266.0 ps at sign-off, and agree on the path itself. A round that must reach
 the sign-off figure at a port needs a margin about 10 ps higher.
+
+The top's timing round (``make eco LEVEL=sfr_top``) started from the
+parasitics of the top's 1 GHz sign-off in the same record run, where hold at
+FF was +2.4 ps, below the round's margin of 5 ps. It added five hold
+buffers and routed them with no violation::
+
+    eco: start, sign-off parasitics: fast worst setup slack 232.2 ps, worst hold slack 2.4 ps, setup TNS 0.0 ps
+    eco: setup margin 5.0 ps, hold margin 5.0 ps
+    eco: 5 cells added
+    eco: 12 nets with new wires, 2 of them moved aside by the router, 0 removed
+    eco: 0 router violations, 0 antenna nets
+    eco: end, flow extraction: fast worst setup slack 231.9 ps, worst hold slack 7.5 ps, setup TNS 0.0 ps
+
+The released top keeps its +2.4 ps, because a changed layout would need the
+whole sign-off again.
 
 6. Folding a revision into the sources
 ======================================

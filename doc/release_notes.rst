@@ -120,8 +120,8 @@ databases and their sign-off stand.
   plan, section 2.1).
 - The kept hand-off manifest was written in the clone of the record and
   release runs, from the GDS that sign-off judged.
-- Both ECO rounds of the partition were run on a copy of the 2.0 build
-  (ECO guide, section 5.1).
+- Both ECO rounds of the partition and the timing round of the top were
+  run on a copy of the 2.0 build and not kept (ECO guide, section 5.1).
 
 2. Release 1.2
 ==============

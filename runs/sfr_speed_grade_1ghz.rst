@@ -289,7 +289,8 @@ and IR differ between them.
   catches it.
 - Release 1.2's layouts and revision were rebuilt from 824803d in a fresh
   clone with an empty build folder and home, with final DEFs equal byte for
-  byte to those of its release build; its sign-off was not run again. A
-  functional and a timing ECO round of the partition were run on a scratch
-  copy of the 2.0 build, outside sign-off (ECO guide, section 5.1). The
-  top's rounds were not run on the 2.0 databases.
+  byte to those of its release build; its sign-off was not run again. Both
+  ECO rounds of the partition and the timing round of the top were run on
+  a scratch copy of the 2.0 build, outside sign-off, and not kept (ECO
+  guide, section 5.1). The top's functional round was not run on the 2.0
+  databases.
