@@ -65,8 +65,11 @@ def main():
     if empty:
         sys.exit(f"gds_merge: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
 
+    # Structure headers carry zero times, so that a rebuild of the same
+    # layout gives the same bytes.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"gds_merge: {top.name}, {len(used)} cell masters, written to {args.out}")
 

@@ -73,8 +73,11 @@ def main():
         sys.exit(f"gds_merge_top: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
 
     blocks = [name for name in used if layout.cell(name) is not None and layout.cell(name).child_instances() > 0]
+    # Structure headers carry zero times, so that a rebuild of the same
+    # layout gives the same bytes.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"gds_merge_top: {top.name}, {len(used)} cell masters, {len(blocks)} of them with cells of their own, "
           f"written to {args.out}")
