@@ -51,9 +51,11 @@ names no patch.
 The manifest of the last package run is kept in ``doc/handoff_manifest.txt``
 (``make handoff-manifest``). The kept manifest of release 2.0 was written in
 the clone of its record and release runs, from the databases and GDS that
-sign-off judged. The GDS stream carries the time at which it was written in
-its structure headers, so a rebuild of the same layouts gives equal DEFs and
-databases but GDS files that differ in those bytes. The count of cells off the approved list at
+sign-off judged. Its GDS files carry the time at which they were written in
+their library and structure headers, so a rebuild of the same layouts gives
+equal DEFs and databases but GDS files that differ in those records. From
+commit 68890b8 the merge writes zero times, and a rebuild gives the same
+GDS bytes. The count of cells off the approved list at
 every checkpoint is given in the Visby-SFR cell-list result, which ``make
 cell-list-result`` writes.
 

@@ -119,7 +119,8 @@ databases and their sign-off stand.
   counter mutants that survive the command's draw fail them (verification
   plan, section 2.1).
 - The kept hand-off manifest was written in the clone of the record and
-  release runs, from the GDS that sign-off judged.
+  release runs, from the GDS that sign-off judged. The GDS merge now writes
+  zero times into the GDS headers, so that a rebuild gives the same bytes.
 - Both ECO rounds of the partition and the timing round of the top were
   run on a copy of the 2.0 build and not kept (ECO guide, section 5.1).
 
