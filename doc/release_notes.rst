@@ -106,8 +106,9 @@ IR drop over both levels, worst rail           1.576%                  1.589%   
 1.5 Changes after the release run
 ---------------------------------
 
-The commits after 73541ed change no layout stage, so the release 2.0
-databases and their sign-off stand.
+The commits after 73541ed change no netlist, placement or wiring. The GDS
+merge writes zero header times since then, and the GDS geometry is
+unchanged, so the release 2.0 databases and their sign-off stand.
 
 - ``make views`` and ``make handoff`` check that every delay arc of a
   level's timing views is faster at FF than at TT and at TT than at SS, so
