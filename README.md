@@ -23,8 +23,8 @@ GHz asked for a further change (design specification, sections 1.2 and 12).
 
 ## Release 2.0
 
-Release 2.0 is commit 73541ed; the later commits change documents and
-generated tables only. It is a new base layout of both levels on the
+Release 2.0 is commit 73541ed. The later commits add checks and tests and
+change no netlist, placement or wiring (release notes, section 1.5). It is a new base layout of both levels on the
 outlines of 1.x, built with the 1 GHz constraints and judged by sign-off at
 1 GHz (`sfr_pipe_1ghz`, `sfr_top_1ghz`) and at 850 MHz (`sfr_pipe`,
 `sfr_top`).
