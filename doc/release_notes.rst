@@ -122,6 +122,8 @@ unchanged, so the release 2.0 databases and their sign-off stand.
 - The kept hand-off manifest was written in the clone of the record and
   release runs, from the GDS that sign-off judged. The GDS merge now writes
   zero times into the GDS headers, so that a rebuild gives the same bytes.
+  Both levels merged so from the 2.0 DEFs equal the signed-off GDS record
+  by record, but for the library and structure headers.
 - Both ECO rounds of the partition and the timing round of the top were
   run on a copy of the 2.0 build and not kept (ECO guide, section 5.1).
 
