@@ -565,7 +565,12 @@ The following are not checked by any run.
   sources, outside sign-off and with the locked testbench, failed seeds 2, 7
   and 9 of 1 to 30 at 1.176 ns, and 27 of seeds 1 to 30 at 1.0 ns (all but
   9, 24 and 29). Every failing run had exactly one first flow of pipe 0
-  dropped as busy, and no passing run had one.
+  dropped as busy, and no passing run had one. A copy of the testbench that
+  books the two flows of each trial in the order in which the flow engine
+  reads their index (``index_read`` of ``u_engine``, the cycle in which the
+  engine also samples whether an insert is in progress) passed seeds 1 to
+  30 at both periods. Pipe 1's flow reached the engine first in exactly the
+  seeds that fail with the locked testbench, 27 at 1.0 ns and 3 at 1.176 ns.
 * A new flow of ``set_full`` that arrives inside the insert window of a fill
   flow that collides with the twins. The fixed 48-cycle pacing does not
   allow for the longer insert, and the model is told that no insert was in
@@ -573,8 +578,10 @@ The following are not checked by any run.
   same sweeps failed seeds 148, 261 and 264 of 1 to 300 at 1.176 ns, and 8,
   111 and 239 at 1.0 ns, each with one busy drop after such a collision. A
   copy of the testbench that waits two cycles more for each possible match
-  beyond the first passed seeds 1 to 300 at both periods. The copy shows the
-  cause only, and the testbench stays locked and unchanged.
+  beyond the first passed seeds 1 to 300 at both periods. With both
+  changes, the copy also passed ``set_full`` seeds 1 to 60 and every other
+  run of the top's design description once at both periods. The copies
+  show the causes only, and the testbench stays locked and unchanged.
 
 The mutants below survive the testbenches in the command's default draw
 (runs of commit dff0722) or in ``--seed 2`` (runs of commit 9fc7573). Each

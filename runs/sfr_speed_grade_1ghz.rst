@@ -198,6 +198,17 @@ rows in ``tb/pending`` for the bench, gatesim, coverage and mutant checks of
 the verification plan (section 3.1) gives the traces' findings and the
 seeds that fail at either period.
 
+A copy of the testbench with both faults mended, outside the repository,
+confirms the cause. It books the two flows of a threshold trial in the
+order in which the flow engine reads their index, and lengthens the
+``set_full`` pacing by two cycles for each possible match beyond the first.
+On the 2.0 RTL it passed ``threshold`` seeds 1 to 30 and ``set_full`` seeds
+1 to 60 at 1.0 and 1.176 ns, and every other run of the top's design
+description at both periods, where the locked testbench failed 27 and 3
+threshold seeds and one ``set_full`` seed of the same sets. The copy reads
+the engine's hierarchy, so it would not serve the netlist runs as it
+stands.
+
 8. Sign-off
 ===========
 
