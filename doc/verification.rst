@@ -554,7 +554,12 @@ The following are not checked by any run.
   while records stream (four of about twelve in the run's seed), and the
   test fails when fewer than three can be judged. The testbench is locked,
   so the top's unit bench judges the cycle of every read on the RTL and
-  catches both mutants (section 2.1). It does not run on the netlists.
+  catches both mutants (section 2.1). The unit bench does not run on the
+  netlists. The sign-off command's rtl check proves the top's final
+  netlist equal to the RTL in all 9,236 registers and 230 outputs with
+  ``scan_en`` low (release run of 73541ed, both grades), so the register
+  that samples the stall has the same next state there, but no simulation
+  of a netlist judges the cycle.
 * ``NO_CREDIT`` with exactly one credit returned is checked in the
   partition's own testbench only. The top's testbench shows one credit left
   and all credits returned.
