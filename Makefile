@@ -402,6 +402,7 @@ test-eq: $(KIT_FILES)
 -include flow/handoff.mk
 -include flow/eco.mk
 -include scripts/mutants/mutants.mk
+-include scripts/bench/bench.mk
 
 # ------------------------------------------------------------------------------
 # Landing checks
@@ -426,6 +427,7 @@ help:
 	@echo "make test-eq                  the equivalence job on a good and a bad netlist"
 	@echo "make test-views               the view corner-order check on good and bad views"
 	@echo "make prove-mutants            proofs of the surviving mutants listed as equivalent"
+	@echo "make bench-mended             testbench copy with the mended 1.0 ns tests, and the locked one failing them"
 	@echo "make eq LEVEL=L [EQ_NETLIST=F] equivalence of a netlist of L with the RTL"
 	@echo "make ci                       the checks run on every landing"
 	@echo "make final LEVEL=L            layout of L to its final database and GDS"
