@@ -565,12 +565,7 @@ The following are not checked by any run.
   sources, outside sign-off and with the locked testbench, failed seeds 2, 7
   and 9 of 1 to 30 at 1.176 ns, and 27 of seeds 1 to 30 at 1.0 ns (all but
   9, 24 and 29). Every failing run had exactly one first flow of pipe 0
-  dropped as busy, and no passing run had one. A copy of the testbench that
-  books the two flows of each trial in the order in which the flow engine
-  reads their index (``index_read`` of ``u_engine``, the cycle in which the
-  engine also samples whether an insert is in progress) passed seeds 1 to
-  30 at both periods. Pipe 1's flow reached the engine first in exactly the
-  seeds that fail with the locked testbench, 27 at 1.0 ns and 3 at 1.176 ns.
+  dropped as busy, and no passing run had one.
 * A new flow of ``set_full`` that arrives inside the insert window of a fill
   flow that collides with the twins. The fixed 48-cycle pacing does not
   allow for the longer insert, and the model is told that no insert was in
@@ -578,10 +573,61 @@ The following are not checked by any run.
   same sweeps failed seeds 148, 261 and 264 of 1 to 300 at 1.176 ns, and 8,
   111 and 239 at 1.0 ns, each with one busy drop after such a collision. A
   copy of the testbench that waits two cycles more for each possible match
-  beyond the first passed seeds 1 to 300 at both periods. With both
-  changes, the copy also passed ``set_full`` seeds 1 to 60 and every other
-  run of the top's design description once at both periods. The copies
-  show the causes only, and the testbench stays locked and unchanged.
+  beyond the first passed seeds 1 to 300 at both periods.
+
+The patches in ``tests/cases/tb_mended`` mend both faults on a copy of the
+testbench, which reads only the top's ports and the reference model. The
+``set_full`` patch is the pacing above. A ``threshold`` trial holds both
+flows back from the model until ``DROP_BUSY``, ``INSERTS`` and
+``DROP_FULL`` are read, and plays each arrival order on a copy of the top
+model. Where both orders fit the counters and only one holds pipe 0's flow,
+one more descriptor of that flow, chosen to be a candidate, is a held
+update in one order and a new flow in the other, so ``HELD_UPDATES`` and
+``INSERTS`` settle the order. Where both orders hold both flows, the two
+inserts came an insert window apart, which the collector cannot reorder, so
+pipe 0's flow is booked first and the export judges the slots. A trial that
+fits no order fails. ``make bench-mended`` applies the patches to a copy
+under ``build/``, runs the copy and the locked testbench, and fails unless
+the locked one fails ``threshold`` seed 6 and ``set_full`` seed 8 at
+1.0 ns. Its runs at commit 78efea1 are listed below. The gate-level rows
+use the synthesized and final netlists of both levels built at commit
+b5b1573, whose RTL is the same, flattened into one module with the kit's
+Liberty functions and started as the command starts them (three random
+states and all ones).
+
+===========  ===========  =========  ======  ========  ====  ====
+Testbench    Design       Test       Seeds   Period    Pass  Fail
+===========  ===========  =========  ======  ========  ====  ====
+mended copy  RTL          threshold  1-30    1.0 ns    30    0
+mended copy  RTL          threshold  1-30    1.176 ns  30    0
+mended copy  RTL          set_full   1-60    1.0 ns    60    0
+mended copy  RTL          set_full   1-60    1.176 ns  60    0
+mended copy  RTL          other ten  listed  1.0 ns    10    0
+mended copy  RTL          other ten  listed  1.176 ns  10    0
+mended copy  synthesized  threshold  6       1.0 ns    4     0
+mended copy  synthesized  set_full   8       1.0 ns    4     0
+mended copy  final        threshold  6       1.0 ns    4     0
+mended copy  final        set_full   8       1.0 ns    4     0
+locked       RTL          threshold  1-30    1.0 ns    3     27
+locked       RTL          set_full   1-60    1.0 ns    59    1
+===========  ===========  =========  ======  ========  ====  ====
+
+The copy passes the command's design rules (``bench/inside``, ``bench/dpi``
+and ``bench/writes``). The command's bench check of ``sfr_top_1ghz`` and
+``sfr_pipe_1ghz`` on a scratch copy of the sources with the patched
+testbench passed all twelve runs at 1.0 ns, and failed only because the two
+``tb/pending`` rows of the bench no longer fail. On the RTL the copy also
+fails the ``threshold`` and ``set_full`` deliberate test bugs of
+``tests/cases/bench`` on every seed of the table, and a copy that books the
+order against the probe fails every seed, at a later trial that fits no
+order. Over seeds 1 to 300 at both periods the copy passed every
+``set_full`` run and all but six ``threshold`` runs, which stop where the
+test cannot set up its ranks (no rank below the root within 3,000
+descriptors, or fewer than 16 trials). The locked testbench stops in the
+same way on the same seeds. The gate-level runs cover two runs only, and
+the command's own netlist runs and its coverage and mutant checks have not
+been run with the copy. The testbench stays locked and unchanged, so the
+rows of ``tb/pending`` stand.
 
 The mutants below survive the testbenches in the command's default draw
 (runs of commit dff0722) or in ``--seed 2`` (runs of commit 9fc7573). Each
