@@ -126,6 +126,15 @@ unchanged, so the release 2.0 databases and their sign-off stand.
   by record, but for the library and structure headers.
 - Both ECO rounds of the partition and the timing round of the top were
   run on a copy of the 2.0 build and not kept (ECO guide, section 5.1).
+- Patches in ``tests/cases/tb_mended`` mend the testbench's two faults at
+  1.0 ns on a copy that reads only the top's ports, and ``make
+  bench-mended`` runs it. The copy passed every run of the verification
+  plan's table (section 6) on the RTL at both periods and the two failing
+  runs on both netlists. The locked testbench is unchanged, so the 1 GHz
+  grade stays not signed off.
+- The verification plan states that sign-off's rtl check proves the top's
+  final netlist equal to the RTL, the register that samples
+  ``EXPORT_STALLED`` among them.
 
 2. Release 1.2
 ==============

@@ -77,6 +77,10 @@ Run                                    Contents                                 
 ``make prove-mutants``                 proofs of the mutants that section 6       outside CI, after a
                                        lists as equivalent, and the refusal of    change to the partition's
                                        a change that is not                       testbench or draw
+``make bench-mended``                  the testbench copy with the patches of     outside CI, after a
+                                       section 6 on its run list at both          change to the patches,
+                                       periods, and the locked testbench, which   the RTL or the model
+                                       must fail its two 1.0 ns runs
 =====================================  =========================================  ==========================
 
 The landing checks run the function checks of the 850 MHz configurations

@@ -198,16 +198,22 @@ rows in ``tb/pending`` for the bench, gatesim, coverage and mutant checks of
 the verification plan (section 3.1) gives the traces' findings and the
 seeds that fail at either period.
 
-A copy of the testbench with both faults mended, outside the repository,
-confirms the cause. It books the two flows of a threshold trial in the
-order in which the flow engine reads their index, and lengthens the
-``set_full`` pacing by two cycles for each possible match beyond the first.
-On the 2.0 RTL it passed ``threshold`` seeds 1 to 30 and ``set_full`` seeds
-1 to 60 at 1.0 and 1.176 ns, and every other run of the top's design
-description at both periods, where the locked testbench failed 27 and 3
-threshold seeds and one ``set_full`` seed of the same sets. The copy reads
-the engine's hierarchy, so it would not serve the netlist runs as it
-stands.
+Patches of the testbench in ``tests/cases/tb_mended`` mend both faults on a
+copy and read only the top's ports and the reference model. The
+``threshold`` trial plays both arrival orders on copies of the top model and
+settles the order by the counters or, where they fit both, by one more
+descriptor of pipe 0's flow, which is a held update in one order and a new
+flow in the other. The ``set_full`` pacing waits two cycles more for each
+possible match beyond the first. ``make bench-mended`` at commit 78efea1
+passed ``threshold`` seeds 1 to 30 and ``set_full`` seeds 1 to 60 at 1.0
+and 1.176 ns and every other listed run at both periods on the RTL, and
+``threshold`` seed 6 and ``set_full`` seed 8 at 1.0 ns on the synthesized
+and final netlists from four starts each. The locked testbench failed 27
+``threshold`` seeds and ``set_full`` seed 8 of the same sets at 1.0 ns. The
+copy keeps the command's design rules for a testbench, and the command's
+bench check of both 1 GHz configurations passed all twelve runs with it on
+a scratch copy of the sources. The verification plan (section 6) gives the
+table. The testbench itself stays locked, so the rows stand.
 
 8. Sign-off
 ===========

@@ -55,7 +55,10 @@ section 3.1). Both pass at 1.176 ns, and cycle traces show the RTL and model
 acting as the specification states. They stand as open rows in
 `tb/pending`, so the 1 GHz configurations end in SIGNOFF OPEN and cannot
 pass with `--release` while the testbench is locked. Release 2.0 is
-therefore signed off at 850 MHz and not signed off at 1 GHz.
+therefore signed off at 850 MHz and not signed off at 1 GHz. A copy of the
+testbench with both faults mended through the top's ports alone passes
+every listed run at 1.0 ns (`make bench-mended`, verification plan,
+section 6).
 
 ## Release 1.2
 
@@ -169,8 +172,10 @@ the four configurations and the project's own checks at both periods
 `make handoff` builds the hand-off package of both levels, `make eco` and
 `make eco-spare` run timing and functional ECO rounds (`doc/eco.rst`),
 `make eco-fold ECO=rev01` proves the sources equal to release 1.2's patched
-RTL, and `make prove-mutants` reruns the proofs of the mutants listed as
-equivalent.
+RTL, `make prove-mutants` reruns the proofs of the mutants listed as
+equivalent, and `make bench-mended` runs a copy of the testbench with its
+two 1.0 ns faults mended (`tests/cases/tb_mended`) beside the locked one,
+which must fail them.
 
 ## Tools
 
