@@ -28,6 +28,7 @@ package sfr_bench_pkg;
   localparam int          RANK_SKIPS      = 3000;     // generator steps searched for one
   localparam int          RANK_BELOW      = 4;        // units below the root at most
   localparam int          SMALL_U_TRIALS  = 2;        // the same for u below 2^16
+  localparam int          ORDER_PROBES    = 8;        // descriptors tried as a threshold probe
   localparam int          ZERO_U_STEP     = 160;      // generator steps from a reload to a zero u
   localparam int          IN_FLIGHT       = 8;        // descriptors in a partition's pipeline
   localparam int          START_RESET     = 64;       // core cycles of reset at the start
@@ -97,11 +98,11 @@ package sfr_bench_pkg;
     cand_t         receiver [PIPES][$];
     bit            engine_stopped = 0;
 
-    // one candidate whose top outcome depends on timing, settled by a counter read
+    // candidates whose top outcome depends on timing, settled by counter reads
     bit            defer_pipe [PIPES];
-    cand_t         deferred_cand;
-    int            deferred_pipe = -1;
-    longint        deferred_cycle;
+    bit            deferred [PIPES];
+    cand_t         deferred_cand [PIPES];
+    longint        deferred_cycle [PIPES];
 
     // loaded runs: flows seen in the current partition epoch
     flow_history   history [flow_key_t];
@@ -120,6 +121,7 @@ package sfr_bench_pkg;
         receiver[pipe].delete();
         possible_candidates[pipe] = 0;
         defer_pipe[pipe] = 0;
+        deferred[pipe] = 0;
       end
       top_model = new();
       history.delete();
@@ -127,7 +129,6 @@ package sfr_bench_pkg;
       quiet_until      = 0;
       big_inserts      = 0;
       pipe_switch_cycle = -1;
-      deferred_pipe    = -1;
       pipe_epoch       = 0;
       top_epoch        = 0;
       most_held        = 0;
@@ -255,8 +256,11 @@ package sfr_bench_pkg;
     endfunction
 
     function void exact_candidate(int pipe, sample_t sample);
-      cand_t    cand;
-      outcome_e outcome;
+      cand_t      cand;
+      outcome_e   outcome;
+      logic [7:0] set;
+      logic [7:0] tag;
+      int         possible;
 
       if (!pipe_model[pipe].is_candidate(sample, top_model.root_rank()))
         return;
@@ -279,14 +283,29 @@ package sfr_bench_pkg;
 
       pipe_model[pipe].cand_sent++;
       if (defer_pipe[pipe]) begin
-        defer_pipe[pipe] = 0;
-        deferred_pipe    = pipe;
-        deferred_cand    = cand;
-        deferred_cycle   = vif.cycle;
+        defer_pipe[pipe]     = 0;
+        deferred[pipe]       = 1;
+        deferred_cand[pipe]  = cand;
+        deferred_cycle[pipe] = vif.cycle;
         return;
       end
+
+      // A new flow takes one confirm frame for each entry of its set and tag
+      // before the insert decision, and pace() allows for one.
+      set      = sfr_top_model::set_of(pipe, cand.hash0);
+      tag      = sfr_top_model::tag_of(pipe, cand.hash0);
+      possible = 0;
+      for (int way = 0; way < WAYS; way++)
+        if (top_model.way_valid[set][way] && top_model.way_tag[set][way] == tag)
+          possible++;
+      for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++)
+        if (top_model.overflow_valid[entry] && top_model.overflow_set[entry] == set &&
+            top_model.overflow_tag[entry] == tag)
+          possible++;
       outcome = top_model.candidate(pipe, cand, vif.cycle, 0);
       pace(outcome);
+      if ((outcome == OUT_INSERT || outcome == OUT_DROP_FULL) && possible > 1)
+        quiet_until += 2 * (possible - 1);
       if (outcome == OUT_INSERT && cand.estimate >= 32'h0100_0000)
         big_inserts++;
       if (verbose)
@@ -1560,6 +1579,64 @@ package sfr_bench_pkg;
     // threshold: a candidate compared while an insert changes the root
     // --------------------------------------------------------------------------
 
+    function bit holds(sfr_top_model model, int pipe, cand_t cand);
+      return model.find({2'(pipe), cand.key}, sfr_top_model::set_of(pipe, cand.hash0),
+                        sfr_top_model::tag_of(pipe, cand.hash0)) >= 0;
+    endfunction
+
+    // One of two models, each with the flows of a threshold trial taken in
+    // one order, holds pipe 0's flow. A further descriptor of that flow is
+    // then a held update in one and a new flow in the other. The root is the
+    // same in both, and descriptors that would not be candidates only step
+    // the generator. The chosen model is given the probe.
+    task probe_order(flow_t flow, sfr_top_model pipe0_first, sfr_top_model pipe1_first, int delay,
+                     output int early);
+      desc_t       probe;
+      bit          taken = 0;
+      int          tries = 0;
+      logic [31:0] held_updates;
+      logic [31:0] inserts;
+      bit          fits [2];
+      outcome_e    outcome [2];
+
+      early = 0;
+      if (pipe0_first.root_rank() != pipe1_first.root_rank()) begin
+        mismatch($sformatf("bench: the orders of delay %0d leave different roots", delay));
+        return;
+      end
+      top_model = pipe0_first;
+      while (!taken && tries < ORDER_PROBES) begin
+        probe         = flow_descriptor(flow, 16'd65535, random);
+        taken         = pipe_model[0].is_candidate(pipe_model[0].peek(probe), top_model.root_rank());
+        defer_pipe[0] = taken;
+        send(0, probe);
+        tries++;
+      end
+      wait_idle();
+      if (!deferred[0]) begin
+        mismatch($sformatf("bench: no probe of delay %0d became a candidate", delay));
+        defer_pipe[0] = 0;
+        return;
+      end
+      deferred[0] = 0;
+
+      reg_read(A_HELD_UPDATES, held_updates);
+      reg_read(A_INSERTS, inserts);
+      outcome[0] = pipe0_first.candidate(0, deferred_cand[0], deferred_cycle[0], 0);
+      outcome[1] = pipe1_first.candidate(0, deferred_cand[0], deferred_cycle[0], 0);
+      fits[0] = pipe0_first.held_updates == held_updates && pipe0_first.inserts == inserts;
+      fits[1] = pipe1_first.held_updates == held_updates && pipe1_first.inserts == inserts;
+      if (fits[0] == fits[1])
+        mismatch($sformatf("delay %0d: HELD_UPDATES %0d and INSERTS %0d after the probe fit %s order",
+                           delay, held_updates, inserts, fits[0] ? "either" : "neither"));
+      else
+        early = fits[1];
+      pace(outcome[early]);
+      if (verbose)
+        note($sformatf("delay %0d: probe of pipe 0's flow %s, pipe %0d flow taken first", delay,
+                       outcome_name(outcome[early]), early));
+    endtask
+
     task test_threshold();
       flow_t       fill [$];
       int          fill_pipe [$];
@@ -1572,10 +1649,15 @@ package sfr_bench_pkg;
       int          delay;
       logic [31:0] busy;
       logic [31:0] inserts;
-      outcome_e    outcome;
+      logic [31:0] full;
       int          trials = 0;
       logic [63:0] zero_state [PIPES];
       logic [63:0] seed_value;
+      sfr_top_model order [2];
+      outcome_e    late_outcome [2];
+      bit          fits [2];
+      bit          late_busy;
+      int          early;
 
       watchdog_cycles = 200000;
       exact = 1;
@@ -1622,6 +1704,7 @@ package sfr_bench_pkg;
         if (length == 0)
           continue;
         trials++;
+        defer_pipe[0] = 1;
         fork
           send(0, flow_descriptor(first, 16'd65535, random));
           begin
@@ -1635,27 +1718,56 @@ package sfr_bench_pkg;
         join
         wait_idle();
 
-        // the second flow was a candidate whatever the timing, then busy or inserted
+        // both flows were candidates whatever the timing
         reg_check(pipe_address(1, P_CAND_SENT), $sformatf("CAND_SENT of pipe 1, delay %0d", delay));
-        if (deferred_pipe != 1) begin
-          mismatch("model: the second flow was not a candidate");
+        if (!deferred[0] || !deferred[1]) begin
+          mismatch($sformatf("model: the two flows of delay %0d were not both candidates", delay));
+          for (int pipe = 0; pipe < 2; pipe++) begin
+            defer_pipe[pipe] = 0;
+            deferred[pipe]   = 0;
+          end
           continue;
         end
+
+        // Collector slots rotate among the pipes, so pipe 1's flow can reach
+        // the flow engine first. Each order is played on a copy of the model,
+        // the flow taken second busy or not as DROP_BUSY says, and kept where
+        // the counters fit it.
         reg_read(A_DROP_BUSY, busy);
         reg_read(A_INSERTS, inserts);
-        if (busy == top_model.drop_busy + 1)
-          outcome = top_model.candidate(1, deferred_cand, deferred_cycle, 1);
-        else if (inserts == top_model.inserts + 1)
-          outcome = top_model.candidate(1, deferred_cand, deferred_cycle, 0);
-        else begin
-          mismatch($sformatf("delay %0d: DROP_BUSY %0d and INSERTS %0d fit neither outcome", delay,
-                             busy, inserts));
-          outcome = top_model.candidate(1, deferred_cand, deferred_cycle, 0);
+        reg_read(A_DROP_FULL, full);
+        late_busy = (busy == top_model.drop_busy + 1);
+        for (int pipe = 0; pipe < 2; pipe++) begin
+          order[pipe] = new top_model;
+          void'(order[pipe].candidate(pipe, deferred_cand[pipe], deferred_cycle[pipe], 0));
+          late_outcome[pipe] = order[pipe].candidate(1 - pipe, deferred_cand[1 - pipe],
+                                                     deferred_cycle[1 - pipe], late_busy);
+          fits[pipe] = order[pipe].drop_busy == busy && order[pipe].inserts == inserts &&
+                       order[pipe].drop_full == full;
         end
-        deferred_pipe = -1;
-        pace(outcome);
+        deferred[0] = 0;
+        deferred[1] = 0;
+
+        // Both orders can fit the counters. Where only one of them holds pipe
+        // 0's flow, a probe settles it. Where both hold both flows, the inserts
+        // came an insert window apart, which the collector cannot reorder, so
+        // pipe 0's flow went first, and the export judges their slots.
+        if (fits[0] && fits[1] &&
+            holds(order[0], 0, deferred_cand[0]) != holds(order[1], 0, deferred_cand[0]))
+          probe_order(first, order[0], order[1], delay, early);
+        else if (fits[1] && !fits[0])
+          early = 1;
+        else begin
+          early = 0;
+          if (!fits[0])
+            mismatch($sformatf("delay %0d: DROP_BUSY %0d, INSERTS %0d and DROP_FULL %0d fit neither order",
+                               delay, busy, inserts, full));
+        end
+        top_model = order[early];
+        pace(late_outcome[early]);
         if (verbose)
-          note($sformatf("delay %0d: second flow %s", delay, outcome_name(outcome)));
+          note($sformatf("delay %0d: pipe %0d flow taken first, pipe %0d flow %s", delay, early,
+                         1 - early, outcome_name(late_outcome[early])));
       end
       note($sformatf("%0d threshold trials", trials));
       if (trials < 16)
