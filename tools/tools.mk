@@ -41,6 +41,9 @@ PNR_HOOKS      := tools/pnr_hooks.tcl
 SIM_RUN        := $(SIM_TOOL) sim
 # Kit netlists run with the cells' functions and no specify blocks
 SIM_GATE_FLAGS := -nospecify
+# Builds a C++ model from Verilator's options, as the sign-off runs the
+# testbench (make bench-fault, make bench-probe)
+SIM_VERILATE   := $(SIM_TOOL) verilate
 
 # ------------------------------------------------------------------------------
 # Equivalence
