@@ -403,6 +403,7 @@ test-eq: $(KIT_FILES)
 -include flow/eco.mk
 -include scripts/mutants/mutants.mk
 -include scripts/bench/bench.mk
+-include scripts/release/release.mk
 
 # ------------------------------------------------------------------------------
 # Landing checks
@@ -427,7 +428,10 @@ help:
 	@echo "make test-eq                  the equivalence job on a good and a bad netlist"
 	@echo "make test-views               the view corner-order check on good and bad views"
 	@echo "make prove-mutants            proofs of the surviving mutants listed as equivalent"
-	@echo "make bench-mended             testbench copy with the mended 1.0 ns tests, and the locked one failing them"
+	@echo "make bench-fault              release 2.0's testbench failing its two 1.0 ns runs, and tb/ passing them"
+	@echo "make bench-probe              tb/ on the RTL over wide seed ranges at both periods"
+	@echo "make compare-layouts OTHER=D  final layouts of both levels against those of build folder D"
+	@echo "make test-compare-layouts     the layout comparison on small good and bad builds"
 	@echo "make eq LEVEL=L [EQ_NETLIST=F] equivalence of a netlist of L with the RTL"
 	@echo "make ci                       the checks run on every landing"
 	@echo "make final LEVEL=L            layout of L to its final database and GDS"

@@ -1,22 +1,42 @@
 #!/usr/bin/env bash
 # ============================================================================
-# mended_runs.sh   Top testbench runs with the mended 1.0 ns tests
+# bench_runs.sh   Top testbench runs: the 1.0 ns fault record and the probe
 # ============================================================================
+# MODE=fault builds release 2.0's testbench (tb/ with the patches of
+# tests/cases/tb_mended reversed, checked against that file's hash) and the
+# locked tb/. Release 2.0's bench must fail each run of FAULT_RUNS and tb/
+# must pass it.
+# MODE=probe builds tb/ alone and runs threshold, set_full and every other
+# listed test over seed ranges at each period; each run must pass.
+# Netlists named by TOP_SYNTH, PIPE_SYNTH, TOP_FINAL and PIPE_FINAL add
+# gate-level runs of GATE_RUNS with tb/, in either mode.
 set -u -o pipefail
 
 cd "$(dirname "$0")/../.."
 root=$PWD
 
 # ---------------------------------------------------------------- settings
+MODE=${MODE:-fault}
 JOBS=${JOBS:-6}
-OUT=${BENCH_MENDED_DIR:-build/bench_mended}
-PATCHES=${BENCH_MENDED_PATCHES:-tests/cases/tb_mended}
+OUT=${BENCH_OUT:-build/bench_$MODE}
+PATCHES=${BENCH_PATCHES:-tests/cases/tb_mended}
+RELEASE_HASH=${RELEASE_HASH:-tests/cases/tb_mended/release_2.0.sha256}
 PERIODS=${PERIODS:-"1.0 1.176"}
-THRESHOLD_SEEDS=${THRESHOLD_SEEDS:-$(seq -s ' ' 1 30)}
-SET_FULL_SEEDS=${SET_FULL_SEEDS:-$(seq -s ' ' 1 60)}
+THRESHOLD_SEEDS=${THRESHOLD_SEEDS:-$(seq -s ' ' 1 200)}
+SET_FULL_SEEDS=${SET_FULL_SEEDS:-$(seq -s ' ' 1 300)}
+OTHER_SEEDS=${OTHER_SEEDS:-$(seq -s ' ' 1 20)}
+# Probe runs that fail with a cause found, one a line: simulator (BENCH_SIM),
+# run name as printed, cause. Such a run must fail, and is counted apart.
+PROBE_MISSES=${PROBE_MISSES:-tests/cases/bench_probe/misses.txt}
+BENCH_SIM=${BENCH_SIM:-signoff}
+# The fault mode's runs: plusargs@period, separated by '|'
+FAULT_RUNS=${FAULT_RUNS:-"+test=threshold +seed=6@1.0|+test=set_full +seed=8@1.0"}
 RUN_SECONDS=${RUN_SECONDS:-600}
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 PYTHON=${PYTHON:-python3}
+# The command that builds a C++ model from Verilator's options: Verilator, as
+# the sign-off runs the testbench, or the simulator's build (bench.mk)
+BENCH_BUILD=${BENCH_BUILD:-}
 
 # Gate-level runs need all four netlists. They are left out when none is
 # given.
@@ -27,7 +47,13 @@ PIPE_FINAL=${PIPE_FINAL:-}
 GATE_RUNS=${GATE_RUNS:-"+test=threshold +seed=6|+test=set_full +seed=8"}
 GATE_PERIOD=${GATE_PERIOD:-1.0}
 
+verdict_name=BENCH_${MODE^^}
+case "$MODE" in
+  fault|probe) ;;
+  *) echo "BENCH FAIL cannot run: MODE is fault or probe, not $MODE"; exit 1 ;;
+esac
 case "$OUT" in /*) ;; *) OUT=$root/$OUT ;; esac
+case "$RELEASE_HASH" in /*) ;; *) RELEASE_HASH=$root/$RELEASE_HASH ;; esac
 rm -rf "$OUT"
 mkdir -p "$OUT/logs"
 summary=$OUT/summary.txt
@@ -38,17 +64,31 @@ report() {
   echo "$*" | tee -a "$summary"
 }
 
+if [ -z "$BENCH_BUILD" ]; then
+  report "$verdict_name FAIL cannot run: BENCH_BUILD names no build command"
+  exit 1
+fi
+
 # ---------------------------------------------------------------- sources
-# The testbench copy gets the patches, the locked tb/ is built as it stands.
-mkdir -p "$OUT/src"
-cp -r tb "$OUT/src/tb"
-for patch in $(find "$PATCHES" -name '*.patch' | sort); do
-  if ! patch -d "$OUT/src" -p1 --batch --forward --no-backup-if-mismatch < "$patch" > "$OUT/patch.log" 2>&1; then
-    cat "$OUT/patch.log"
-    report "BENCH_MENDED FAIL cannot run: $patch does not apply to tb/"
+# Release 2.0's testbench: tb/ with the mend's patches reversed, last first,
+# and compared with the hash of release 2.0's file.
+if [ "$MODE" = fault ]; then
+  mkdir -p "$OUT/src"
+  cp -r tb "$OUT/src/tb"
+  for patch in $(find "$PATCHES" -name '*.patch' | sort -r); do
+    if ! patch -d "$OUT/src" -p1 -R --batch --no-backup-if-mismatch < "$patch" > "$OUT/patch.log" 2>&1; then
+      cat "$OUT/patch.log"
+      report "$verdict_name FAIL cannot run: $patch does not reverse on tb/"
+      exit 1
+    fi
+  done
+  if ! (cd "$OUT/src" && sha256sum --quiet --strict -c "$RELEASE_HASH") > "$OUT/hash.log" 2>&1; then
+    cat "$OUT/hash.log"
+    report "$verdict_name FAIL cannot run: tb/ with the mend reversed is not release 2.0's testbench ($RELEASE_HASH)"
     exit 1
   fi
-done
+  report "SOURCE release_2.0: tb/ with the mend reversed equals release 2.0's testbench"
+fi
 
 read -r -a design_files <<< "$($PYTHON -c '
 import json
@@ -60,6 +100,10 @@ mapfile -t listed_runs < <($PYTHON -c '
 import json
 for plusargs in json.load(open("designs/sfr_top.json"))["bench"]["plusargs"]:
     print(plusargs)')
+if [ "${#listed_runs[@]}" -eq 0 ] || [ "${#bench_files[@]}" -eq 0 ]; then
+  report "$verdict_name FAIL cannot run: designs/sfr_top.json lists no bench files or runs"
+  exit 1
+fi
 
 macro_models=$OUT/macros.sv
 {
@@ -87,14 +131,16 @@ build() {
   done
   mkdir -p "$folder"
   local started=$SECONDS
-  if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  # shellcheck disable=SC2086
+  if ! $BENCH_BUILD --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
          -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$folder/obj" --cc --main --exe \
          --prefix Vbench --top-module sfr_top_tb -o bench --x-initial unique --x-assign unique \
          --output-groups 4 --output-split-cfuncs 1000 --verilate-jobs "$JOBS" \
          -I"$root/model" -I"$bench_tb" -I"$root/rtl/common" -I"$root/rtl/pipe" -I"$root/rtl/top" -I"$root" \
          "$macro_models" "$@" "${files[@]}" > "$folder/build.log" 2>&1 \
      || ! make -s -C "$folder/obj" -f Vbench.mk -j "$JOBS" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
-         > "$folder/compile.log" 2>&1; then
+         > "$folder/compile.log" 2>&1 \
+     || [ ! -x "$folder/obj/bench" ]; then
     tail -n 5 "$folder/build.log" "$folder/compile.log"
     report "BUILD FAIL $name"
     return 1
@@ -107,8 +153,9 @@ for file in "${design_files[@]}"; do
   rtl_files+=("$root/$file")
 done
 
-if ! build mended "$OUT/src/tb" "${rtl_files[@]}" || ! build locked "$root/tb" "${rtl_files[@]}"; then
-  report "BENCH_MENDED FAIL cannot run: an RTL build failed"
+if ! build locked "$root/tb" "${rtl_files[@]}" \
+   || { [ "$MODE" = fault ] && ! build release_2.0 "$OUT/src/tb" "${rtl_files[@]}"; }; then
+  report "$verdict_name FAIL cannot run: an RTL build failed"
   exit 1
 fi
 
@@ -127,10 +174,10 @@ if [ -n "$TOP_SYNTH$PIPE_SYNTH$TOP_FINAL$PIPE_FINAL" ]; then
   for stage in synth final; do
     top_netlist=TOP_${stage^^}
     pipe_netlist=PIPE_${stage^^}
-    folder=$OUT/mended_$stage
+    folder=$OUT/locked_$stage
     mkdir -p "$folder"
     if [ ! -f "${!top_netlist}" ] || [ ! -f "${!pipe_netlist}" ]; then
-      report "BUILD FAIL mended_$stage: $top_netlist and $pipe_netlist must name netlists"
+      report "BUILD FAIL locked_$stage: $top_netlist and $pipe_netlist must name netlists"
       problems=$((problems + 1))
       continue
     fi
@@ -149,19 +196,19 @@ if [ -n "$TOP_SYNTH$PIPE_SYNTH$TOP_FINAL$PIPE_FINAL" ]; then
     started=$SECONDS
     if ! TMPDIR=/tmp yosys -q -l "$folder/flatten.log" "$folder/flatten.ys" > /dev/null 2>&1; then
       tail -n 5 "$folder/flatten.log"
-      report "BUILD FAIL mended_$stage: the netlists do not flatten"
+      report "BUILD FAIL locked_$stage: the netlists do not flatten"
       problems=$((problems + 1))
       continue
     fi
-    report "FLATTEN mended_$stage $((SECONDS - started)) s"
+    report "FLATTEN locked_$stage $((SECONDS - started)) s"
 
     for gate in $(grep -oE '^ +ICG[A-Za-z0-9]+_ASAP7_75t_[A-Z]+' "$folder/flat.v" | sort -u); do
       printf 'module %s (output GCLK, input ENA, input SE, input CLK);\n  reg enable;\n  always_latch\n    if (!CLK)\n      enable = ENA | SE;\n  assign GCLK = CLK & enable;\nendmodule\n' \
         "$gate"
     done > "$folder/clock_gates.v"
 
-    if build "mended_$stage" "$OUT/src/tb" "$folder/clock_gates.v" "$folder/flat.v"; then
-      gate_benches+=("mended_$stage")
+    if build "locked_$stage" "$root/tb" "$folder/clock_gates.v" "$folder/flat.v"; then
+      gate_benches+=("locked_$stage")
     else
       problems=$((problems + 1))
     fi
@@ -172,33 +219,57 @@ fi
 # One line a run: bench, plusargs, period, expected verdict
 jobs=$OUT/jobs.txt
 : > "$jobs"
-for period in $PERIODS; do
-  for seed in $THRESHOLD_SEEDS; do
-    echo "mended|+test=threshold +seed=$seed|$period|PASS" >> "$jobs"
+if [ "$MODE" = fault ]; then
+  IFS='|' read -r -a fault_runs <<< "$FAULT_RUNS"
+  for run in "${fault_runs[@]}"; do
+    echo "release_2.0|${run%@*}|${run##*@}|FAIL" >> "$jobs"
+    echo "locked|${run%@*}|${run##*@}|PASS" >> "$jobs"
   done
-  for seed in $SET_FULL_SEEDS; do
-    echo "mended|+test=set_full +seed=$seed|$period|PASS" >> "$jobs"
+else
+  if [ ! -f "$PROBE_MISSES" ]; then
+    report "$verdict_name FAIL cannot run: no list of misses $PROBE_MISSES"
+    exit 1
+  fi
+  # A listed miss is expected to fail; its name is the run's as printed.
+  probe_expect() {
+    local name
+    name=$(echo "$1" | sed -e 's/^+//' -e 's/ +/,/g'),period=$2
+    if awk -v sim="$BENCH_SIM" -v run="$name" '$1 == sim && $2 == run { found = 1 } END { exit !found }' \
+         "$PROBE_MISSES"; then
+      echo MISS
+    else
+      echo PASS
+    fi
+  }
+  probe_runs=()
+  for period in $PERIODS; do
+    for seed in $THRESHOLD_SEEDS; do
+      probe_runs+=("+test=threshold +seed=$seed|$period")
+    done
+    for seed in $SET_FULL_SEEDS; do
+      probe_runs+=("+test=set_full +seed=$seed|$period")
+    done
+    for plusargs in "${listed_runs[@]}"; do
+      case "$plusargs" in
+        "+test=threshold "*|"+test=set_full "*) ;;
+        *) for seed in $OTHER_SEEDS; do
+             probe_runs+=("${plusargs%%+seed=*}+seed=$seed|$period")
+           done ;;
+      esac
+    done
   done
-  for plusargs in "${listed_runs[@]}"; do
-    case "$plusargs" in
-      "+test=threshold "*|"+test=set_full "*) ;;
-      *) echo "mended|$plusargs|$period|PASS" >> "$jobs" ;;
-    esac
+  for run in "${probe_runs[@]}"; do
+    echo "locked|$run|$(probe_expect "${run%|*}" "${run#*|}")" >> "$jobs"
   done
-done
-
-# The locked testbench must fail its two known runs, and the same seeds are
-# swept for comparison.
-for seed in $THRESHOLD_SEEDS; do
-  expect=ANY
-  [ "$seed" = 6 ] && expect=FAIL
-  echo "locked|+test=threshold +seed=$seed|1.0|$expect" >> "$jobs"
-done
-for seed in $SET_FULL_SEEDS; do
-  expect=ANY
-  [ "$seed" = 8 ] && expect=FAIL
-  echo "locked|+test=set_full +seed=$seed|1.0|$expect" >> "$jobs"
-done
+  # Every listed miss of this simulator must be on the run list.
+  listed=$(awk -v sim="$BENCH_SIM" '$1 == sim { print $2 }' "$PROBE_MISSES" | sort)
+  on_list=$(awk -F'|' '$4 == "MISS" { print $2 "," $3 }' "$jobs" | sed -e 's/^+//' -e 's/ +/,/g' \
+              -e 's/,\([0-9.]*\)$/,period=\1/' | sort)
+  if [ "$listed" != "$on_list" ]; then
+    report "$verdict_name FAIL a listed miss of $BENCH_SIM is not on the run list: $(comm -23 <(echo "$listed") <(echo "$on_list") | tr '\n' ' ')"
+    problems=$((problems + 1))
+  fi
+fi
 
 # The sign-off's four starts of a netlist: three random and all ones
 IFS='|' read -r -a gate_runs <<< "$GATE_RUNS"
@@ -254,20 +325,25 @@ tr '\n' '\0' < "$jobs" | xargs -0 -P "$JOBS" -I{} bash -c 'IFS="|" read -r b p t
 report "RUNS $(wc -l < "$jobs") in $((SECONDS - started)) s with $JOBS jobs"
 
 # ---------------------------------------------------------------- summary
+# One row per bench, test, seed range and period
 report ""
 report "$(awk '
   { test = $4; sub(/,.*/, "", test); period = $4; sub(/.*period=/, "", period)
+    seed = $4; sub(/.*seed=/, "", seed); sub(/,.*/, "", seed)
     key = $3 " " test " " period; runs[key]++
+    if (!(key in low) || seed + 0 < low[key]) low[key] = seed + 0
+    if (!(key in high) || seed + 0 > high[key]) high[key] = seed + 0
     if ($1 == "PASS") pass[key]++; else if ($1 == "FAIL") fail[key]++; else unparsed[key]++
     time[key] += $5 }
-  END { printf "%-15s %-70s %7s %5s %5s %5s %5s %9s\n", "bench", "test", "period", "runs", "pass", "fail",
-               "other", "mean s"
+  END { printf "%-12s %-62s %-9s %7s %5s %5s %5s %5s %7s\n", "bench", "test", "seeds", "period", "runs", "pass",
+               "fail", "other", "mean s"
         for (key in runs) { split(key, part, " ")
-          printf "%-15s %-70s %7s %5d %5d %5d %5d %9.1f\n", part[1], part[2], part[3], runs[key], pass[key],
-                 fail[key], unparsed[key], time[key] / runs[key] } }' "$results" | sort)"
+          printf "%-12s %-62s %-9s %7s %5d %5d %5d %5d %7.1f\n", part[1], part[2], low[key] "-" high[key], part[3],
+                 runs[key], pass[key], fail[key], unparsed[key], time[key] / runs[key] } }' "$results" | sort)"
 
-# Expected pass: PASS. Expected fail: FAIL. ANY: a verdict of either kind.
-misses=$(awk '($2 == "PASS" && $1 != "PASS") || ($2 == "FAIL" && $1 != "FAIL") || $1 == "UNPARSED"' "$results")
+# Expected pass: PASS. Expected fail: FAIL or MISS (a listed miss).
+misses=$(awk '($2 == "PASS" && $1 != "PASS") || ($2 != "PASS" && $1 != "FAIL") || $1 == "UNPARSED"' "$results")
+listed_misses=$(awk '$2 == "MISS" && $1 == "FAIL"' "$results" | wc -l)
 if [ -n "$misses" ]; then
   report ""
   report "$misses"
@@ -278,8 +354,21 @@ if [ "$(wc -l < "$results")" -ne "$(wc -l < "$jobs")" ]; then
   problems=$((problems + 1))
 fi
 
+if [ "$listed_misses" -gt 0 ]; then
+  report ""
+  report "Listed misses, failing as listed ($PROBE_MISSES):"
+  report "$(awk '$2 == "MISS" && $1 == "FAIL"' "$results")"
+fi
 if [ "$problems" -gt 0 ]; then
-  report "BENCH_MENDED FAIL $problems problems"
+  if [ "$MODE" = probe ]; then
+    report "$verdict_name FAIL $problems problems, $listed_misses listed misses failing as listed"
+  else
+    report "$verdict_name FAIL $problems problems"
+  fi
   exit 1
 fi
-report "BENCH_MENDED PASS"
+if [ "$listed_misses" -gt 0 ]; then
+  report "$verdict_name PASS except $listed_misses listed misses: every other run has its expected verdict"
+else
+  report "$verdict_name PASS"
+fi
