@@ -41,6 +41,7 @@ step "approved cell list" make kit
 step "cell checks seen to fail on bad inputs" make test-cells
 step "equivalence check seen to fail on a bad netlist" make test-eq
 step "view corner-order check seen to fail on bad views" make test-views
+step "layout comparison seen to fail on bad builds" make test-compare-layouts
 step "reference model unit tests" model/run_tests.sh
 step "RTL unit benches" tests/unit/run_tests.sh
 
