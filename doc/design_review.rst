@@ -215,4 +215,16 @@ G4     serious   The flat worst path of release 1.2 lay inside   The admission m
                  partition closed at zero slack would then fail  setup repair aims 20 ps past the clock
                  flat timing by about 10 ps.                     (``setup_margin_ps`` in
                                                                  ``flow/settings/sfr_pipe.tcl``).
+G5     serious   At 1.0 ns the locked testbench of release 2.0   Since release 2.0.1 the locked testbench        ``make bench-fault`` (release
+                 failed ``threshold`` seed 6, booking two flows  carries the mend of ``tests/cases/tb_mended``:  2.0's testbench fails both
+                 in the order sent where pipe 1's reached the    a ``threshold`` trial keeps the arrival order   runs, ``tb/`` passes them);
+                 flow engine first, and ``set_full`` seed 8,     that fits ``DROP_BUSY``, ``INSERTS`` and        ``make bench-probe``; sign-off
+                 whose fixed pacing sent a new flow into the     ``DROP_FULL``, probing with one more            bench, gatesim, coverage and
+                 13-frame insert window of a fill flow with      descriptor where two orders fit, and            mutants of ``sfr_pipe_1ghz``
+                 twelve possible matches. The 1 GHz grade could  ``set_full`` waits two cycles more for each     and ``sfr_top_1ghz`` in the
+                 not be signed off.                              possible match beyond the first. Neither reads  release 2.0.1 record and
+                                                                 inside the design. ``tb/pending`` is empty.     release runs
 =====  ========  ==============================================  ==============================================  ===========================
+
+Row G5 was not a finding of the plan's review: the release 2.0 sign-off
+runs found it (verification plan, section 3.1).

@@ -217,10 +217,12 @@ base's file of the same grade, whose shared entries stand in
 the 850 MHz files only. They are planted in the frozen databases, which the
 project's checks read when no revision is named.
 
-Since release 2.0 the base is judged at both speed grades. It is signed off
-at 850 MHz, and its 1 GHz grade stays open on the testbench's two misses at
-1.0 ns (verification plan, section 3.1). A revision of 2.0 therefore needs
-the four configurations below. None of them exists yet.
+Since release 2.0 the base is judged at both speed grades. Release 2.0 was
+signed off at 850 MHz only, because the testbench failed two runs at 1.0 ns
+by faults of its own. Release 2.0.1, the same layouts with the testbench
+mended, is signed off at both grades (verification plan, section 3.1). A
+revision of 2.0.1 therefore needs the four configurations below. None of
+them exists yet.
 
 =================================  =================================  ===============================================
 Configuration                      Limits                             Design description

@@ -49,13 +49,15 @@ File                            Contents
 and the patches of a packaged metal revision with theirs. The 2.0 package
 names no patch.
 The manifest of the last package run is kept in ``doc/handoff_manifest.txt``
-(``make handoff-manifest``). The kept manifest of release 2.0 was written in
-the clone of its record and release runs, from the databases and GDS that
-sign-off judged. Its GDS files carry the time at which they were written in
-their library and structure headers, so a rebuild of the same layouts gives
-equal DEFs and databases but GDS files that differ in those records. From
-commit 68890b8 the merge writes zero times, and a rebuild gives the same
-GDS bytes. The count of cells off the approved list at
+(``make handoff-manifest``). The kept manifest is release 2.0.1's, written
+in the clone of its record and release runs, from the databases and GDS
+that sign-off judged. Release 2.0's GDS files carried the time at which
+they were written in their library and structure headers, so a rebuild of
+the same layouts gave equal DEFs and databases but GDS files that differ
+in those records. From commit 68890b8 the merge writes zero times, so
+release 2.0.1's GDS carry zeros there and a rebuild gives the same GDS
+bytes. Release 2.0.1's manifest equals release 2.0's (commit 73541ed) in
+every file but the two GDS. The count of cells off the approved list at
 every checkpoint is given in the Visby-SFR cell-list result, which ``make
 cell-list-result`` writes.
 

@@ -6,10 +6,81 @@
 Visby-SFR release notes
 =========================
 
-1. Release 2.0
-==============
+1. Release 2.0.1
+================
 
 1.1 Release
+-----------
+
+Release 2.0.1 is commit c6e531a. It signs release 2.0's layouts (runs
+pipe-016 and top-015) off at both speed grades, with the testbench's two
+1.0 ns faults mended in the locked testbench. In a fresh clone with an
+empty build folder and home, the record run rebuilt both layouts and gave
+SIGNOFF PASS at ``sfr_pipe`` (29 checks passed), ``sfr_pipe_1ghz`` (28),
+``sfr_top`` (30) and ``sfr_top_1ghz`` (29); the release run of the same
+commit in the same clone gave SIGNOFF PASS at all four with ``--release``
+(30, 29, 31 and 30) and SIGNOFF_SUMMARY PASS 19 of 19. ``make handoff``
+rebuilt the package from that build, and its manifest names release 2.0.1
+(``doc/handoff_manifest.txt``). The record is
+``runs/sfr_release_2.0.1.rst``.
+
+Release 2.0 (73541ed) stays as it was signed off: at 850 MHz, and not at 1
+GHz.
+
+1.2 Changes since release 2.0
+-----------------------------
+
+- The locked testbench carries the mend of its two 1.0 ns faults
+  (verification plan, section 3.1): a ``threshold`` trial keeps the arrival
+  order of its two flows that fits the counters read at the ports, and
+  ``set_full`` paces fill flows by their possible matches. ``tb/pending``
+  is empty. No RTL, netlist, placement or wiring changed.
+- ``make bench-fault`` replaces ``make bench-mended``. It rebuilds release
+  2.0's testbench by reversing the mend, checks it against that file's
+  hash, and passes only when it fails ``threshold`` seed 6 and ``set_full``
+  seed 8 at 1.0 ns and ``tb/`` passes both.
+- ``make bench-probe`` runs the locked testbench on the RTL at both periods
+  over ``threshold`` seeds 1-200, ``set_full`` seeds 1-300 and the other
+  listed tests at seeds 1-20, in Verilator or in the project's simulator.
+  The runs that stop on the testbench's own set-up limits are listed misses
+  (verification plan, section 6).
+- ``make compare-layouts`` compares a build's final layouts with another
+  build's, and the landing checks run it on good and bad cases.
+
+1.3 Figures
+-----------
+
+The layouts are release 2.0's, rebuilt with final databases, DEFs,
+netlists and parasitics equal byte for byte (36 of the 38 files of the
+hand-off package have release 2.0's SHA-256; the two GDS files differ in
+their header times), and every figure of the record and release
+runs equals the 2.0 columns of section 2.3 at both grades (run record of
+release 2.0.1, section 6). No figure moved.
+
+1.4 Open items
+--------------
+
+- The testbench's own set-up limits stop seven runs beyond the run list at
+  either period (``threshold``: the rank search within 3,000 descriptors;
+  ``sketch_words``: 8 probes a row). The RTL and model agree in each, and
+  the testbench is locked (verification plan, section 6).
+- The mend still books pipe 0's flow first where both flows of a
+  ``threshold`` trial are inserted, on a timing argument, and its order
+  probe changes the test's later stimulus (verification plan, section 6).
+- The partition's worst path at 1 GHz is at its descriptor input ports,
+  +1.4 ps at sign-off.
+- A late gated branch of the top's tree can set the tree's latency target
+  on its own; only the insertion cap guards against it (flat insertion
+  575.0 ps of 600).
+- The hold-buffer aim of release 1.1 (at most 700 per level) is not met:
+  1,307 in the partition and 648 at the top.
+- Release 1.2's lock check fails against today's locked files (README).
+- The other open items of releases 1.0 to 2.0 stand.
+
+2. Release 2.0
+==============
+
+2.1 Release
 -----------
 
 Release 2.0 is a new base layout of both levels on the outlines of release
@@ -29,7 +100,7 @@ project check passed, 17 of 19 summary items with the two 1 GHz runs. The
 recorded in the run record of the speed grade
 (``runs/sfr_speed_grade_1ghz.rst``).
 
-1.2 Changes since release 1.2
+2.2 Changes since release 1.2
 -----------------------------
 
 - The RTL, model and testbench hold the function of metal revision 1:
@@ -56,7 +127,7 @@ recorded in the run record of the speed grade
   check at both grades.
 - The partition's unit bench models ``STATUS.NO_CREDIT``.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 The figures below are those of the record runs, with the 850 MHz top's
@@ -79,7 +150,7 @@ Power, sfr_pipe / sfr_top (mW)                 33.54 / 160.92          33.84 / 1
 IR drop over both levels, worst rail           1.576%                  1.589%                  1.765%
 =============================================  ======================  ======================  ======================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The locked testbench fails ``threshold`` seed 6 and ``set_full`` seed 8 at
@@ -96,14 +167,14 @@ IR drop over both levels, worst rail           1.576%                  1.589%   
   the run record; no check other than the insertion cap guards against it.
 - The surviving mutant of release 1.2 (``EXPORT_STALLED`` sampled in the
   serving cycle) still survives the locked testbench. The top's unit bench
-  catches it on the RTL (section 1.5).
+  catches it on the RTL (section 2.5).
 - Release 1.2's sign-off was not run again. Its layouts and revision rebuilt
   from its commit with final DEFs equal to those of its release build, and
   its lock check now fails on the files locked since (README).
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
 
-1.5 Changes after the release run
+2.5 Changes after the release run
 ---------------------------------
 
 The commits after 73541ed change no netlist, placement or wiring. The GDS
@@ -136,10 +207,10 @@ unchanged, so the release 2.0 databases and their sign-off stand.
   final netlist equal to the RTL, the register that samples
   ``EXPORT_STALLED`` among them.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 is commit 824803d. It is metal revision 1 of the release 1.1
@@ -155,7 +226,7 @@ brought to it, redid no stage, and its ``make signoff
 SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS sfr_pipe`` (31 checks), ``SIGNOFF PASS sfr_top`` (32 checks) and ``SIGNOFF_SUMMARY PASS`` 18 of 18, with nothing pending. The runs are recorded in the run
 record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
 
-2.2 Changes since release 1.1
+3.2 Changes since release 1.1
 -----------------------------
 
 - ``ID`` bits 7:0 give the metal revision, 0x01; ``ID`` reads 0x5F520101.
@@ -175,7 +246,7 @@ record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
   netlists, and ``make handoff`` packages the revision and names its
   patches.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -190,7 +261,7 @@ Spare cells used, sfr_pipe / sfr_top           0 / 0                   7 / 20
 Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
 =============================================  ======================  ======================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - No test sees the cycle in which ``EXPORT_STALLED`` is sampled; a mutant
@@ -201,10 +272,10 @@ Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 is commit a1bde83. It keeps the frozen RTL of commit 4d9baa6,
@@ -221,7 +292,7 @@ checks), ``SIGNOFF PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS``
 recorded in the run record of the hold-buffer recovery
 (``runs/sfr_hold_recovery.rst``).
 
-3.2 Changes since release 1.0
+4.2 Changes since release 1.0
 -----------------------------
 
 - The partition's minimum port delays take offset terms derived from flat
@@ -243,7 +314,7 @@ recorded in the run record of the hold-buffer recovery
   paths; the worst-path excerpts take the worst path over all path groups
   and add flat timing.
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -271,7 +342,7 @@ writes 839 / 635 to 232 / 539, register 20 / 292 to 93 / 74, scan hops
 aim of 700 hold buffers; the run record lists the classes, their worst paths
 and what limits them.
 
-3.4 Targets
+4.4 Targets
 -----------
 
 Every target of the specification stays met, with the same outlines
@@ -281,7 +352,7 @@ the approved list, channels are at most 10.04 um, IR drop sums to 1.58%,
 throughput is 1.7007 G/s (0.42517 per pipe), every chain shifts and no
 control output is unknown after reset.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. Known and stated:
@@ -297,10 +368,10 @@ Nothing is pending in ``signoff/pending``. Known and stated:
   (``doc/handoff_manifest.txt``); the ECO rounds were not repeated on them.
 
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is commit ac7a85a. It holds the frozen RTL of commit 4d9baa6,
@@ -313,7 +384,7 @@ had built the layouts from 38062b5 and was then brought to ac7a85a, gave
 and ``SIGNOFF_SUMMARY PASS`` 15 of 15, with nothing pending. The runs are
 recorded in the run record of the release sign-off (``runs/sfr_release.rst``).
 
-4.2 Changes since the first signed-off layouts
+5.2 Changes since the first signed-off layouts
 ----------------------------------------------
 
 The layouts signed off at commit 9836078 are replaced by these, with the
@@ -336,7 +407,7 @@ same RTL, outlines, constraints and limits:
   command plants and judges.
 - Three surviving mutants are proved equivalent by ``make prove-mutants``.
 
-4.3 Targets
+5.3 Targets
 -----------
 
 Each target of the specification is given below with its figure and the
@@ -367,7 +438,7 @@ Scan                                   every chain shifts      8 of 8 and 9 of 9
 Unknown control outputs after reset    none                    none in 51,275 samples
 =====================================  ======================  ======================================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. The following are known and

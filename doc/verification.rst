@@ -31,7 +31,10 @@ Open items stand in ``tb/pending``, the project's one list of them. A miss
 of one of the project's scripts is listed there under a key without a
 colon, with its figure and cause, until a run meets it. A miss of a check
 of the command stands under the configuration and the check, as the
-testbench's misses at 1.0 ns do (section 3.1).
+testbench's misses at 1.0 ns did in release 2.0 (section 3.1). The list is
+empty since release 2.0.1. Runs beyond the sign-off's run list that fail
+with a cause found stand in ``tests/cases/bench_probe/misses.txt``
+(section 6).
 
 2. Runs
 =======
@@ -44,6 +47,7 @@ Run                                    Contents                                 
 ``make ci``                            approved cell list and its bad inputs,     every landing
                                        equivalence job on a bad netlist, view
                                        corner-order check on its bad views,
+                                       layout comparison on its bad builds,
                                        model and unit tests, ``signoff --only
                                        lock,design,bench,coverage,mutants``
                                        of ``sfr_pipe`` and ``sfr_top``, ``make
@@ -77,18 +81,29 @@ Run                                    Contents                                 
 ``make prove-mutants``                 proofs of the mutants that section 6       outside CI, after a
                                        lists as equivalent, and the refusal of    change to the partition's
                                        a change that is not                       testbench or draw
-``make bench-mended``                  the testbench copy with the patches of     outside CI, after a
-                                       section 6 on its run list at both          change to the patches,
-                                       periods, and the locked testbench, which   the RTL or the model
-                                       must fail its two 1.0 ns runs
+``make bench-fault``                   release 2.0's testbench (``tb/`` with the  outside CI, after a
+                                       mend of section 3.1 reversed), which must  change to the testbench,
+                                       fail ``threshold`` seed 6 and              the RTL or the model
+                                       ``set_full`` seed 8 at 1.0 ns, and
+                                       ``tb/``, which must pass both
+``make bench-probe``                   ``tb/`` on the RTL at both periods over    outside CI, after a
+                                       wide seed ranges (section 6), in           change to the testbench,
+                                       Verilator or the project's simulator       the RTL or the model
+``make test-compare-layouts``          the layout comparison on good and bad      every landing
+                                       builds
+``make compare-layouts OTHER=D``       final DEF, netlist and parasitics of both  at a release whose
+                                       levels equal to build D's, and the GDS     layouts repeat an
+                                       but for header dates                       earlier build's
 =====================================  =========================================  ==========================
 
 The landing checks run the function checks of the 850 MHz configurations
 beside the flow. ``make grade-designs`` then writes the design descriptions
 of the 1 GHz grade (section 3), and the bench of ``sfr_pipe_1ghz`` and
 ``sfr_top_1ghz`` runs at 1.0 ns. A sign-off step of CI passes on ``SIGNOFF
-PASS``, ``OPEN`` or ``PARTIAL``, so the open rows of section 3.1 do not stop
-a landing. Coverage and mutants run at 1.176 ns only. The early check
+PASS``, ``OPEN`` or ``PARTIAL``, so an open row of ``tb/pending`` would
+not stop a landing; the list is empty since release 2.0.1. Coverage and
+mutants run at 1.176 ns only in CI, and at both periods in ``make
+signoff``. The early check
 (``make early``) judges each level against both grades' configurations,
 the partition on its placed database and the top on its synthesized
 netlist. Metal revision 1 is part of the sources since release 2.0, so CI
@@ -116,6 +131,9 @@ in ``SIGNOFF OPEN`` does not count as a pass. The logs and the summary are
 kept in ``build/checks/logs``. The design is signed off when one such run
 passes. The figures of release 2.0 are those of the release 2.0 record run
 (run record of the 1 GHz speed grade, ``runs/sfr_speed_grade_1ghz.rst``).
+Release 2.0.1's record run rebuilt the same layouts and gave the same
+figures, and its release run signed off all four configurations
+(``runs/sfr_release_2.0.1.rst``).
 
 ``make eco-fold ECO=rev01`` applies the patches of ``eco/rev01`` to release
 1.2's sources from commit 824803d and sets their ``ID`` to that of the
@@ -300,11 +318,14 @@ partition bench     Credits withheld to zero and returned one at a time; a credi
 3.1 Testbench at 1.0 ns
 -----------------------
 
-The testbench is locked at its release 1.2 form. At 1.176 ns every run
-passes on the 2.0 sources, 15 of 15 bench items in the partition and 16 of
-16 at the top. At 1.0 ns two runs fail by faults of the testbench itself.
-Traces of both runs show the RTL and the reference model agreeing with the
-specification. The misses are listed below.
+Release 2.0's testbench, locked at its release 1.2 form, failed two runs at
+1.0 ns by faults of its own, and passed every run at 1.176 ns. Traces of
+both runs showed the RTL and the reference model agreeing with the
+specification. Since release 2.0.1 the locked testbench carries the mend of
+both faults: its ``tb/sfr_bench_pkg.sv`` is release 2.0's with the two
+patches of ``tests/cases/tb_mended`` applied in order, and no other file of
+``tb/`` changed. ``tb/pending`` is empty. The faults, as they stood in
+release 2.0, are listed below.
 
 =====================  =========================  ==============================================================
 Run                    First failing check        Cause
@@ -313,20 +334,20 @@ Run                    First failing check        Cause
                        one above the model        after a delay, two cycles in the first trial. The collector
                                                   lets pipe 0 fill only the slots that it owns, one in four, so
                                                   pipe 1's candidate can reach the flow engine first, as
-                                                  specification section 3.1 allows. The engine then inserts the second flow and drops the
-                                                  first as busy. ``DROP_BUSY`` and ``INSERTS`` rise by one
-                                                  either way, and the testbench books the insert and the drop
-                                                  the wrong way round, so the model's root later differs by one
-                                                  unit.
+                                                  specification section 3.1 allows. The engine then inserts the
+                                                  second flow and drops the first as busy. ``DROP_BUSY`` and
+                                                  ``INSERTS`` rise by one either way, and the testbench booked
+                                                  the insert and the drop the wrong way round, so the model's
+                                                  root later differed by one unit.
 ``set_full``, seed 8   ``OVERFLOW_USED`` after a  A fill flow of the testbench happens to share the set and tag
                        flow took the overflow     of the twelve twins (two ways and ten overflow entries), so
                        entry of its own set       its insert takes 13 frames, one confirm frame for each
                                                   possible match (specification, section 3.3). The testbench
-                                                  paces new flows a fixed 48 cycles apart, so the next one
-                                                  reaches the engine inside the insert window, where the engine
-                                                  drops it as busy, as specified. The testbench tells the model
-                                                  that no insert was in progress, the model inserts the flow,
-                                                  and the heap contents part from then on.
+                                                  paced new flows a fixed 48 cycles apart, so the next one
+                                                  reached the engine inside the insert window, where the engine
+                                                  drops it as busy, as specified. The testbench told the model
+                                                  that no insert was in progress, the model inserted the flow,
+                                                  and the heap contents parted from then on.
 =====================  =========================  ==============================================================
 
 Both faults depend on the period because the register port runs on its own
@@ -335,27 +356,34 @@ period, and the testbench draws random numbers in every core cycle (the
 data of each idle pipe), so the random sequence and the cycle phase of later
 stimulus change with the period. The cycle behaviour of the RTL does not.
 
-The misses stand in ``tb/pending`` as the rows below, which narrow the
-locked list's open row (``*``) to what the two runs fail.
+The mend reads only the top's ports and the reference model (section 6).
+The ``set_full`` patch waits two cycles more for each possible match of a
+fill flow beyond the first. A ``threshold`` trial holds both flows back
+from the model until ``DROP_BUSY``, ``INSERTS`` and ``DROP_FULL`` are read,
+and keeps the arrival order that fits them.
 
-==============================================  ==================================================
-Key                                             Reason
-==============================================  ==================================================
-``sfr_*_1ghz:bench:run/test=threshold,seed=6``  the ``threshold`` miss above
-``sfr_*_1ghz:bench:run/test=set_full,seed=8``   the ``set_full`` miss above
-``sfr_*_1ghz:gatesim:*/test=threshold,seed=6``  the same run on the synthesized and final netlists
-``sfr_*_1ghz:gatesim:*/test=set_full,seed=8``   the same run on the synthesized and final netlists
-``sfr_*_1ghz:coverage:run``                     needs every run to pass. Coverage of the same RTL
-                                                passes at 1.176 ns.
-``sfr_*_1ghz:mutants:run``                      needs every run to pass with no mutant on. Mutants
-                                                of the same RTL pass at 1.176 ns.
-``sfr_top_1ghz:levels``                         needs the partition's 1 GHz run to pass, which is
-                                                open only for the rows above
-==============================================  ==================================================
+``make bench-fault`` keeps the faults runnable. It reverses both patches on
+a copy of ``tb/`` under ``build/``, checks that the result equals release
+2.0's testbench (``tests/cases/tb_mended/release_2.0.sha256``, the SHA-256
+of that file at commit 73541ed), and builds it and ``tb/`` in Verilator
+with the command's options. It passes only when release 2.0's testbench
+fails ``threshold`` seed 6 and ``set_full`` seed 8 at 1.0 ns and ``tb/``
+passes both. It builds in Verilator because the sign-off runs the testbench
+there, and the project's simulator draws other trials for the same seed
+(``tools/README.rst``). ``tests/cases/tb_mended`` stays as the record of
+the mend and as the input of this target.
 
-While these rows stand, the 1 GHz runs end in ``SIGNOFF OPEN`` at best, and
-a release run, in which nothing may be open, cannot pass at 1 GHz. Further
-seeds of the same two tests fail at both periods (section 6).
+With the mend locked, the release 2.0.1 record run (commit c6e531a, a fresh
+clone with an empty build folder and home) passed every check of the
+command at 1.0 ns, among them bench (15 of 15 in the partition, 16 of 16 at
+the top), gatesim (24 of 24 at each level: every listed run on the
+synthesized and final netlists from three random starts and all ones),
+coverage (all lines and branches at both levels) and mutants (the
+survivors of section 6 and no others), and the top's level check.
+The release run of the same commit in the same clone
+gave SIGNOFF PASS at ``sfr_pipe``, ``sfr_pipe_1ghz``, ``sfr_top`` and
+``sfr_top_1ghz`` with ``--release`` (30, 29, 31 and 30 checks passed) and
+SIGNOFF_SUMMARY PASS 19 of 19. The record is ``runs/sfr_release_2.0.1.rst``.
 
 4. Project scripts
 ==================
@@ -567,76 +595,81 @@ The following are not checked by any run.
 * ``NO_CREDIT`` with exactly one credit returned is checked in the
   partition's own testbench only. The top's testbench shows one credit left
   and all credits returned.
-* Two new flows from different pipes that reach the flow engine in the other
-  order than they were sent. The ``threshold`` test assumes that the flow
-  sent first arrives first (section 3.1), so a run in which the order
-  inverts fails instead of being judged. Seed sweeps of the test on the 2.0
-  sources, outside sign-off and with the locked testbench, failed seeds 2, 7
-  and 9 of 1 to 30 at 1.176 ns, and 27 of seeds 1 to 30 at 1.0 ns (all but
-  9, 24 and 29). Every failing run had exactly one first flow of pipe 0
-  dropped as busy, and no passing run had one.
-* A new flow of ``set_full`` that arrives inside the insert window of a fill
-  flow that collides with the twins. The fixed 48-cycle pacing does not
-  allow for the longer insert, and the model is told that no insert was in
-  progress (section 3.1), so such a run fails instead of being judged. The
-  same sweeps failed seeds 148, 261 and 264 of 1 to 300 at 1.176 ns, and 8,
-  111 and 239 at 1.0 ns, each with one busy drop after such a collision. A
-  copy of the testbench that waits two cycles more for each possible match
-  beyond the first passed seeds 1 to 300 at both periods.
+* The order of two inserted flows in a ``threshold`` trial. The locked
+  testbench carries the mend of section 3.1 since release 2.0.1. A trial
+  holds both flows back from the model until ``DROP_BUSY``, ``INSERTS`` and
+  ``DROP_FULL`` are read, and plays each arrival order on a copy of the top
+  model. Where both orders fit the counters and only one holds pipe 0's
+  flow, one more descriptor of that flow, chosen to be a candidate, is a
+  held update in one order and a new flow in the other, so ``HELD_UPDATES``
+  and ``INSERTS`` settle the order. Where both orders hold both flows, the
+  test books pipe 0's flow first on a timing argument (the two inserts came
+  an insert window apart, which the collector cannot reorder) and does not
+  observe the order; the export then judges the slots. A trial that fits no
+  order fails.
+* The order probe of a ``threshold`` trial is a further descriptor, so it
+  changes the test's later stimulus: a seed's later trials are not those of
+  the same seed in release 2.0's testbench.
+* The testbench's own set-up searches can stop a run before it is judged.
+  ``threshold`` looks for a descriptor that gives a rank a few units below
+  the heap's root within 3,000 descriptors (``RANK_SKIPS``), and
+  ``sketch_words`` wants each sketch row to decide at least 8 probes alone
+  (``CROWD_ALONE``). A run that misses either stops with a message of the
+  testbench (``bench:`` or ``model:``), and in every such run below the RTL
+  and the model had agreed on every register and record compared before.
+  With the limits raised on a scratch copy of the testbench (``RANK_SKIPS``
+  30,000, ``CROWD_ALONE`` 7; not committed, as the testbench is locked) each
+  of these runs passes. The longest rank searches there took 3,981, 3,180 and
+  3,039 descriptors (``threshold`` seeds 97, 147 and 191 at 1.0 ns in
+  Verilator); those runs differ from the failing ones from the first search
+  that returns another descriptor under the larger limit. The
+  runs stand as listed misses in ``tests/cases/bench_probe/misses.txt``.
+  Release 2.0's testbench stops on the same ``sketch_words`` run and on the
+  same rank search in its runs of these seeds that get that far. The runs
+  of the sign-off's run list do not reach either limit.
 
-The patches in ``tests/cases/tb_mended`` mend both faults on a copy of the
-testbench, which reads only the top's ports and the reference model. The
-``set_full`` patch is the pacing above. A ``threshold`` trial holds both
-flows back from the model until ``DROP_BUSY``, ``INSERTS`` and
-``DROP_FULL`` are read, and plays each arrival order on a copy of the top
-model. Where both orders fit the counters and only one holds pipe 0's flow,
-one more descriptor of that flow, chosen to be a candidate, is a held
-update in one order and a new flow in the other, so ``HELD_UPDATES`` and
-``INSERTS`` settle the order. Where both orders hold both flows, the two
-inserts came an insert window apart, which the collector cannot reorder, so
-pipe 0's flow is booked first and the export judges the slots. A trial that
-fits no order fails. ``make bench-mended`` applies the patches to a copy
-under ``build/``, runs the copy and the locked testbench, and fails unless
-the locked one fails ``threshold`` seed 6 and ``set_full`` seed 8 at
-1.0 ns. Its runs at commit 78efea1 are listed below. The gate-level rows
-use the synthesized and final netlists of both levels built at commit
-b5b1573, whose RTL is the same, flattened into one module with the kit's
-Liberty functions and started as the command starts them (three random
-states and all ones).
+``make bench-probe`` runs the locked testbench on the RTL beyond the run
+list. Its runs of commit c6e531a are listed below, in Verilator with the
+command's options (``signoff``) and in the project's simulator's own
+build (``project``), whose random streams differ, so that its seeds are
+other trials (``tools/README.rst``). ``make bench-fault`` gave the first
+four rows, and the sign-off command's gatesim check of the 2.0.1 record run
+the netlist rows, from its three random starts and all ones, on the
+synthesized and final netlists of both levels at 1.0 ns.
 
-===========  ===========  =========  ======  ========  ====  ====
-Testbench    Design       Test       Seeds   Period    Pass  Fail
-===========  ===========  =========  ======  ========  ====  ====
-mended copy  RTL          threshold  1-30    1.0 ns    30    0
-mended copy  RTL          threshold  1-30    1.176 ns  30    0
-mended copy  RTL          set_full   1-60    1.0 ns    60    0
-mended copy  RTL          set_full   1-60    1.176 ns  60    0
-mended copy  RTL          other ten  listed  1.0 ns    10    0
-mended copy  RTL          other ten  listed  1.176 ns  10    0
-mended copy  synthesized  threshold  6       1.0 ns    4     0
-mended copy  synthesized  set_full   8       1.0 ns    4     0
-mended copy  final        threshold  6       1.0 ns    4     0
-mended copy  final        set_full   8       1.0 ns    4     0
-locked       RTL          threshold  1-30    1.0 ns    3     27
-locked       RTL          set_full   1-60    1.0 ns    59    1
-===========  ===========  =========  ======  ========  ====  ====
+===========  =========  ===========  ==========  =======  ========  ====  ====  ==========================
+Testbench    Simulator  Design       Test        Seeds    Period    Pass  Fail  Failing seeds
+===========  =========  ===========  ==========  =======  ========  ====  ====  ==========================
+release 2.0  signoff    RTL          threshold   6        1.0 ns    0     1     6
+release 2.0  signoff    RTL          set_full    8        1.0 ns    0     1     8
+locked       signoff    RTL          threshold   6        1.0 ns    1     0
+locked       signoff    RTL          set_full    8        1.0 ns    1     0
+locked       signoff    RTL          threshold   1-200    1.0 ns    197   3     97, 147, 191 (rank search)
+locked       signoff    RTL          threshold   1-200    1.176 ns  200   0
+locked       signoff    RTL          set_full    1-300    1.0 ns    300   0
+locked       signoff    RTL          set_full    1-300    1.176 ns  300   0
+locked       signoff    RTL          other ten   1-20     1.0 ns    200   0
+locked       signoff    RTL          other ten   1-20     1.176 ns  200   0
+locked       project    RTL          threshold   1-200    1.0 ns    198   2     74, 189 (rank search)
+locked       project    RTL          threshold   1-200    1.176 ns  199   1     183 (rank search)
+locked       project    RTL          set_full    1-300    1.0 ns    300   0
+locked       project    RTL          set_full    1-300    1.176 ns  300   0
+locked       project    RTL          other ten   1-20     1.0 ns    199   1     ``sketch_words`` 19 (crowd)
+locked       project    RTL          other ten   1-20     1.176 ns  200   0
+locked       signoff    synthesized  threshold   6        1.0 ns    8     0     (both 1 GHz configurations,
+locked       signoff    synthesized  set_full    8        1.0 ns    8     0     four starts each)
+locked       signoff    final        threshold   6        1.0 ns    8     0
+locked       signoff    final        set_full    8        1.0 ns    8     0
+===========  =========  ===========  ==========  =======  ========  ====  ====  ==========================
 
-The copy passes the command's design rules (``bench/inside``, ``bench/dpi``
-and ``bench/writes``). The command's bench check of ``sfr_top_1ghz`` and
-``sfr_pipe_1ghz`` on a scratch copy of the sources with the patched
-testbench passed all twelve runs at 1.0 ns, and failed only because the two
-``tb/pending`` rows of the bench no longer fail. On the RTL the copy also
-fails the ``threshold`` and ``set_full`` deliberate test bugs of
-``tests/cases/bench`` on every seed of the table, and a copy that books the
-order against the probe fails every seed, at a later trial that fits no
-order. Over seeds 1 to 300 at both periods the copy passed every
-``set_full`` run and all but six ``threshold`` runs, which stop where the
-test cannot set up its ranks (no rank below the root within 3,000
-descriptors, or fewer than 16 trials). The locked testbench stops in the
-same way on the same seeds. The gate-level runs cover two runs only, and
-the command's own netlist runs and its coverage and mutant checks have not
-been run with the copy. The testbench stays locked and unchanged, so the
-rows of ``tb/pending`` stand.
+"Other ten" are the ten further runs of the run list, each at seeds 1 to
+20. ``make bench-probe`` passes when every run passes and each listed miss
+fails. It failed as it must with ``tests/cases/bench_probe/misses_bad.txt``
+(a listed run that passes, and a listed run that is not on the run list),
+and ``make bench-fault`` failed as it must with a run that release 2.0's
+testbench passes (``FAULT_RUNS`` with ``workload`` seed 1) and with a wrong
+hash. Only the two runs of ``make bench-fault`` ran on the netlists, and
+only as the command's gatesim check runs them.
 
 The mutants below survive the testbenches in the command's default draw
 (runs of commit dff0722) or in ``--seed 2`` (runs of commit 9fc7573). Each

@@ -213,7 +213,12 @@ and final netlists from four starts each. The locked testbench failed 27
 copy keeps the command's design rules for a testbench, and the command's
 bench check of both 1 GHz configurations passed all twelve runs with it on
 a scratch copy of the sources. The verification plan (section 6) gives the
-table. The testbench itself stays locked, so the rows stand.
+table. The testbench itself stayed locked, so the rows stood in release
+2.0. (``make bench-mended`` was replaced by ``make bench-fault`` and ``make
+bench-probe`` in release 2.0.1.)
+
+Release 2.0.1 carries the mend in the locked testbench and signs the same
+layouts off at both grades; its record is ``runs/sfr_release_2.0.1.rst``.
 
 8. Sign-off
 ===========
@@ -296,8 +301,9 @@ and IR differ between them.
 10. Not run and open
 ====================
 
-- The 1 GHz grade is not signed off while the locked testbench fails its two
-  runs at 1.0 ns (section 7).
+- Release 2.0's 1 GHz grade is not signed off, as the locked testbench
+  failed its two runs at 1.0 ns (section 7). Release 2.0.1 signs the same
+  layouts off at both grades (``runs/sfr_release_2.0.1.rst``).
 - The partition's worst path at 1 GHz is a descriptor input port at +1.4 ps
   at sign-off, thin against any change of the top's strip. The lower offset
   terms were tried and not kept (section 6).

@@ -21,10 +21,44 @@ The RTL was frozen at commit 4d9baa6 (design specification, section 8.3).
 Release 2.0 folds metal revision 1 of release 1.2 into it, and no path at 1
 GHz asked for a further change (design specification, sections 1.2 and 12).
 
+## Release 2.0.1
+
+Release 2.0.1 is commit c6e531a: release 2.0's layouts (runs pipe-016 and
+top-015) with the testbench's two 1.0 ns faults mended in the locked
+testbench, signed off at both speed grades. It changes no RTL, netlist,
+placement or wiring. Commit d6b4ec8 synced `tb/` to the locked files and
+emptied `tb/pending`, and `signoff lock` passes; the commits up to c6e531a
+add `make bench-fault`, `make bench-probe` and `make compare-layouts`. The
+later commits add records and documents only.
+
+In a fresh clone of c6e531a with an empty build folder and home, `make
+signoff SIGNOFF_FLAGS=--record` rebuilt both layouts, with final databases,
+DEFs and parasitics whose SHA-256 equal those of release 2.0's hand-off
+manifest, and gave SIGNOFF PASS at `sfr_pipe`, `sfr_pipe_1ghz`, `sfr_top`
+and `sfr_top_1ghz` and SIGNOFF_SUMMARY PASS 19 of 19. Every recorded figure
+equals release 2.0's, so `runs/signoff.csv` did not change and c6e531a is
+the recording commit. The release run of the same commit in the same
+clone gave SIGNOFF PASS at all four configurations with `--release` and
+SIGNOFF_SUMMARY PASS 19 of 19, and `make handoff` rebuilt the package from
+that build. The package equals release 2.0's in every file but the two GDS,
+whose header times are now zero, and its manifest names release 2.0.1. The record is
+`runs/sfr_release_2.0.1.rst`.
+
+`make bench-fault` shows release 2.0's testbench failing `threshold` seed
+6 and `set_full` seed 8 at 1.0 ns and `tb/` passing them. `make
+bench-probe` runs `tb/` on the RTL over `threshold` seeds 1-200, `set_full`
+seeds 1-300 and the other listed tests at seeds 1-20 at both periods: it
+passed every run except seven listed misses over its two simulators, which
+the testbench's own set-up limits stop with the RTL and the model in
+agreement (verification plan, section 6).
+
+Release 2.0 (73541ed) stays as it was signed off: at 850 MHz, and not at 1
+GHz.
+
 ## Release 2.0
 
 Release 2.0 is commit 73541ed. The later commits add checks and tests and
-change no netlist, placement or wiring (release notes, section 1.5). It is a new base layout of both levels on the
+change no netlist, placement or wiring (release notes, section 2.5). It is a new base layout of both levels on the
 outlines of 1.x, built with the 1 GHz constraints and judged by sign-off at
 1 GHz (`sfr_pipe_1ghz`, `sfr_top_1ghz`) and at 850 MHz (`sfr_pipe`,
 `sfr_top`).
@@ -49,16 +83,13 @@ checks) and `sfr_top` (31 checks), SIGNOFF FAIL at `sfr_pipe_1ghz` and
 mutants, gatesim and the top's level check), every project check passed at
 both periods, and `signoff lock` passes.
 
-The locked testbench fails two of its runs at `+period_ns=1.0`, by faults of
-its own: `threshold` seed 6 and `set_full` seed 8 (verification plan,
-section 3.1). Both pass at 1.176 ns, and cycle traces show the RTL and model
-acting as the specification states. They stand as open rows in
-`tb/pending`, so the 1 GHz configurations end in SIGNOFF OPEN and cannot
-pass with `--release` while the testbench is locked. Release 2.0 is
-therefore signed off at 850 MHz and not signed off at 1 GHz. A copy of the
-testbench with both faults mended through the top's ports alone passes
-every listed run at 1.0 ns (`make bench-mended`, verification plan,
-section 6).
+Release 2.0's testbench failed two of its runs at `+period_ns=1.0`, by
+faults of its own: `threshold` seed 6 and `set_full` seed 8 (verification
+plan, section 3.1). Both passed at 1.176 ns, and cycle traces showed the RTL
+and model acting as the specification states. They stood as open rows in
+`tb/pending`, so the 1 GHz configurations could not pass with `--release`.
+Release 2.0 is therefore signed off at 850 MHz and not at 1 GHz. Release
+2.0.1 carries the mend in the locked testbench.
 
 ## Release 1.2
 
@@ -115,7 +146,10 @@ figures, and the release run of 73541ed on the same databases. Where a
 figure differs between the grades, the 1 GHz value comes first. The 850 MHz
 top's power and IR drop come from the release run, because the record run
 counted its partitions with the 1 GHz partition run
-(`runs/sfr_speed_grade_1ghz.rst`, section 8). Figures that
+(`runs/sfr_speed_grade_1ghz.rst`, section 8). The release 2.0.1 record run
+of c6e531a rebuilt the same layouts, with final DEFs equal byte for byte,
+and gave every one of these figures again (`runs/sfr_release_2.0.1.rst`,
+section 6); the sign-off rows come from the 2.0.1 runs. Figures that
 involve the SRAMs rest on their typical-only timing and power views and are
 estimates.
 
@@ -144,9 +178,9 @@ estimates.
 | No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | 598c553 record run: `signoff-xcheck` |
 | Hold buffers (aim of release 1.1, not a target) | <= 700 per level | sfr_pipe 1,307, sfr_top 648; 5,876 over the chip (1.2: 1,233, 861, 5,793) | 598c553: pipe-016, top-015 final DEFs |
 | Planned size (estimate) | 31,400 cells per partition, 24,200 top | 31,042 and 24,147 at synthesis; 148,277 over all levels | 598c553 record run: sign-off `size` |
-| Sign-off, 850 MHz | SIGNOFF PASS at every level | SIGNOFF PASS at sfr_pipe (30 checks) and sfr_top (31 checks) with `--release` | 73541ed release run |
-| Sign-off, 1 GHz | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN at sfr_pipe_1ghz and sfr_top_1ghz (record run) and SIGNOFF FAIL with `--release`, both only for the locked testbench's two misses at 1.0 ns (`tb/pending`); 25 checks pass at each | 598c553 record run, 73541ed release run |
-| Project checks at both periods | pass | all 15 items pass (flat timing in six runs, clock, offsets, floorplan, IR at both grades, cells, scan, X-check, both flows); summary 17 of 19 with the two 1 GHz runs | 73541ed release run |
+| Sign-off, 850 MHz | SIGNOFF PASS at every level | 2.0.1: SIGNOFF PASS at sfr_pipe (30 checks passed) and sfr_top (31) with `--release`; 2.0: the same | c6e531a release run (2.0.1); 2.0: 73541ed release run |
+| Sign-off, 1 GHz | SIGNOFF PASS at every level | 2.0.1: SIGNOFF PASS at sfr_pipe_1ghz (29 checks passed; bench 15 of 15) and sfr_top_1ghz (30; bench 16 of 16) with `--release` | c6e531a release run (2.0.1); 2.0 was not signed off at 1 GHz |
+| Project checks at both periods | pass | all 15 project items pass at both periods; SIGNOFF_SUMMARY PASS 19 of 19 with the four sign-off runs | c6e531a release run |
 
 ## Use
 
@@ -155,8 +189,8 @@ The test command, which the landing checks run, is
 
     make ci
 
-It builds the approved cell list, shows the cell, equivalence and view
-corner-order checks failing on their bad inputs, runs the reference model's
+It builds the approved cell list, shows the cell, equivalence, view
+corner-order and layout comparison checks failing on their bad inputs, runs the reference model's
 and the RTL's unit tests, the sign-off command's design, testbench, coverage and mutant
 checks at both levels at 850 MHz and the lock, design and testbench checks
 of both 1 GHz configurations, the flow of `sfr_pipe` through placement at 1
@@ -166,16 +200,20 @@ levels at both grades.
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 the four configurations and the project's own checks at both periods
 (`doc/verification.rst`); it runs outside the landing checks, and took about
-70 minutes with ten jobs from a clean checkout.
+70 to 80 minutes with ten jobs from a clean checkout.
 `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command.
 `make grade-designs` writes the design descriptions of the 1 GHz grade,
 `make handoff` builds the hand-off package of both levels, `make eco` and
 `make eco-spare` run timing and functional ECO rounds (`doc/eco.rst`),
 `make eco-fold ECO=rev01` proves the sources equal to release 1.2's patched
-RTL, `make prove-mutants` reruns the proofs of the mutants listed as
-equivalent, and `make bench-mended` runs a copy of the testbench with its
-two 1.0 ns faults mended (`tests/cases/tb_mended`) beside the locked one,
-which must fail them.
+RTL, and `make prove-mutants` reruns the proofs of the mutants listed as
+equivalent. `make bench-fault` rebuilds release 2.0's testbench from `tb/`
+by reversing the mend of `tests/cases/tb_mended` and shows it failing its
+two 1.0 ns runs, which `tb/` passes; `make bench-probe` runs `tb/` over wide
+seed ranges at both periods (`BENCH_SIM=project` for the project's
+simulator) against the listed misses of `tests/cases/bench_probe`; and
+`make compare-layouts OTHER=DIR` compares the final layouts of both levels
+with another build's. None of these three is part of `make ci`.
 
 ## Tools
 
@@ -191,11 +229,11 @@ version. Pictures use OpenROAD and the GDS merge uses KLayout.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, and simulation models of the SRAM macros |
 | `eco/` | patches, edit lists and expectations of each metal revision |
-| `model/`, `tb/` | reference model, self-checking top-level testbench and its open items (`tb/pending`) |
+| `model/`, `tb/` | reference model, self-checking top-level testbench (locked) and its open items (`tb/pending`, empty) |
 | `tests/` | unit benches, test inputs written here (`cases/`) and from elsewhere (`fixtures/`) |
 | `constraints/` | SDC by level, mode and speed grade |
 | `flow/` | one Tcl script per layout stage, settings by level |
-| `scripts/` | approved cell list, floorplan and sign-off checks of the project, hand-off generators, mutant proofs |
+| `scripts/` | approved cell list, floorplan and sign-off checks of the project, hand-off generators, mutant proofs, testbench runs beyond the run list, layout comparison |
 | `signoff/` | sign-off configurations of both grades and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, verification plan, ECO guide, cell-list result, release notes |
 | `runs/` | run table and records of the runs that decided something |
