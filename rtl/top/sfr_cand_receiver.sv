@@ -13,7 +13,7 @@ module sfr_cand_receiver
   input  logic [CAND_W-1:0] cand_data,
   output logic              cand_credit,
 
-  output logic              head_valid,
+  output logic [2:0]        head_count,
   output cand_t             head,
   input  logic              pop
 );
@@ -60,7 +60,7 @@ module sfr_cand_receiver
     end
   end
 
-  assign head_valid = (count != 3'd0);
+  assign head_count = count;
   assign head       = entry[read_ptr];
 
   // ---------------------------------------------------------------- credit

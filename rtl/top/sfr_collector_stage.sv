@@ -14,28 +14,21 @@ module sfr_collector_stage
   // Slot offers travel west from the flow engine
   input  logic              offer_in,
   input  logic [PIPE_W-1:0] offer_owner_in,
+  input  logic              offer_claimed_in,
+  input  logic [PIPE_W-1:0] offer_claimant_in,
   output logic              offer_out,
   output logic [PIPE_W-1:0] offer_owner_out,
+  output logic              offer_claimed_out,
+  output logic [PIPE_W-1:0] offer_claimant_out,
 
   // Slots travel east towards the flow engine
   input  slot_t             slot_in,
   output slot_t             slot_out,
 
-  input  logic              head_valid,
+  input  logic [2:0]        head_count,
   input  cand_t             head,
   output logic              pop
 );
-
-  // ---------------------------------------------------------------- offer chain
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offer_out       <= 1'b0;
-      offer_owner_out <= '0;
-    end else begin
-      offer_out       <= offer_in;
-      offer_owner_out <= offer_owner_in;
-    end
-  end
 
   // ---------------------------------------------------------------- slot
   // The westmost stage opens each slot from its own offer register
@@ -43,31 +36,78 @@ module sfr_collector_stage
 
   if (PIPE == 0) begin : g_first
     always_comb begin
-      arriving         = slot_in;
-      arriving.offered = offer_out;
-      arriving.filled  = 1'b0;
-      arriving.owner   = offer_owner_out;
+      arriving          = slot_in;
+      arriving.offered  = offer_out;
+      arriving.filled   = 1'b0;
+      arriving.owner    = offer_owner_out;
+      arriving.claimed  = offer_claimed_out;
+      arriving.claimant = offer_claimant_out;
     end
   end else begin : g_next
     assign arriving = slot_in;
   end
 
-  // A pipe fills an empty slot that it owns or whose owner lies west of it
-  logic take;
+  // ---------------------------------------------------------------- fill
+  // A claimed slot is filled by its claimant. A slot that nobody claimed is
+  // filled by its owner or a pipe east of it that holds an unclaimed
+  // candidate when the slot passes.
+  logic [2:0] claims;
+  logic       spare;
+  logic       take_claimed;
+  logic       take_open;
 
-  assign take = arriving.offered && !arriving.filled && head_valid &&
-                (PIPE_W'(PIPE) >= arriving.owner);
-  assign pop  = take;
+  assign spare        = (head_count > claims);
+  assign take_claimed = arriving.offered && arriving.claimed && (arriving.claimant == PIPE_W'(PIPE));
+  assign take_open    = arriving.offered && !arriving.claimed && !arriving.filled && spare &&
+                        (PIPE_W'(PIPE) >= arriving.owner);
+  assign pop          = take_claimed || take_open;
+
+  // ---------------------------------------------------------------- claim
+  // On the way west the owner claims its slot first, then the pipes west of
+  // it, nearest first. A candidate taken by an open slot in the same cycle
+  // is no longer spare.
+  logic claim;
+
+  assign claim = offer_in && !offer_claimed_in && (PIPE_W'(PIPE) <= offer_owner_in) &&
+                 (head_count > claims + 3'(take_open));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_out.offered <= 1'b0;
-      slot_out.filled  <= 1'b0;
-      slot_out.owner   <= '0;
+      claims <= '0;
     end else begin
-      slot_out.offered <= arriving.offered;
-      slot_out.filled  <= arriving.filled || take;
-      slot_out.owner   <= arriving.owner;
+      claims <= claims + 3'(claim) - 3'(take_claimed);
+    end
+  end
+
+  // ---------------------------------------------------------------- offer chain
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_out          <= 1'b0;
+      offer_owner_out    <= '0;
+      offer_claimed_out  <= 1'b0;
+      offer_claimant_out <= '0;
+    end else begin
+      offer_out          <= offer_in;
+      offer_owner_out    <= offer_owner_in;
+      offer_claimed_out  <= offer_claimed_in || claim;
+      offer_claimant_out <= claim ? PIPE_W'(PIPE) : offer_claimant_in;
+    end
+  end
+
+  // ---------------------------------------------------------------- slot register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_out.offered  <= 1'b0;
+      slot_out.filled   <= 1'b0;
+      slot_out.owner    <= '0;
+      slot_out.claimed  <= 1'b0;
+      slot_out.claimant <= '0;
+    end else begin
+      slot_out.offered  <= arriving.offered;
+      slot_out.filled   <= arriving.filled || pop;
+      slot_out.owner    <= arriving.owner;
+      slot_out.claimed  <= arriving.claimed;
+      slot_out.claimant <= arriving.claimant;
     end
   end
 
@@ -78,8 +118,8 @@ module sfr_collector_stage
     end
   end else begin : g_next_data
     always_ff @(posedge clk) begin
-      slot_out.pipe <= take ? PIPE_W'(PIPE) : arriving.pipe;
-      slot_out.cand <= take ? head : arriving.cand;
+      slot_out.pipe <= pop ? PIPE_W'(PIPE) : arriving.pipe;
+      slot_out.cand <= pop ? head : arriving.cand;
     end
   end
 

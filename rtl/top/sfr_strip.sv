@@ -38,8 +38,12 @@ module sfr_strip
   // Collector chain
   input  logic              offer_in,
   input  logic [PIPE_W-1:0] offer_owner_in,
+  input  logic              offer_claimed_in,
+  input  logic [PIPE_W-1:0] offer_claimant_in,
   output logic              offer_out,
   output logic [PIPE_W-1:0] offer_owner_out,
+  output logic              offer_claimed_out,
+  output logic [PIPE_W-1:0] offer_claimant_out,
   input  slot_t             slot_in,
   output slot_t             slot_out
 );
@@ -66,9 +70,9 @@ module sfr_strip
     .cfg_rdata_out  (cfg_rdata_out)
   );
 
-  logic  head_valid;
-  cand_t head;
-  logic  pop;
+  logic [2:0] head_count;
+  cand_t      head;
+  logic       pop;
 
   sfr_cand_receiver u_receiver (
     .clk         (clk),
@@ -76,7 +80,7 @@ module sfr_strip
     .cand_valid  (cand_valid),
     .cand_data   (cand_data),
     .cand_credit (cand_credit),
-    .head_valid  (head_valid),
+    .head_count  (head_count),
     .head        (head),
     .pop         (pop)
   );
@@ -84,17 +88,21 @@ module sfr_strip
   sfr_collector_stage #(
     .PIPE (PIPE)
   ) u_stage (
-    .clk             (clk),
-    .rst_n           (pipe_rst_n),
-    .offer_in        (offer_in),
-    .offer_owner_in  (offer_owner_in),
-    .offer_out       (offer_out),
-    .offer_owner_out (offer_owner_out),
-    .slot_in         (slot_in),
-    .slot_out        (slot_out),
-    .head_valid      (head_valid),
-    .head            (head),
-    .pop             (pop)
+    .clk                (clk),
+    .rst_n              (pipe_rst_n),
+    .offer_in           (offer_in),
+    .offer_owner_in     (offer_owner_in),
+    .offer_claimed_in   (offer_claimed_in),
+    .offer_claimant_in  (offer_claimant_in),
+    .offer_out          (offer_out),
+    .offer_owner_out    (offer_owner_out),
+    .offer_claimed_out  (offer_claimed_out),
+    .offer_claimant_out (offer_claimant_out),
+    .slot_in            (slot_in),
+    .slot_out           (slot_out),
+    .head_count         (head_count),
+    .head               (head),
+    .pop                (pop)
   );
 
 endmodule

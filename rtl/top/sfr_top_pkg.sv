@@ -29,6 +29,8 @@ package sfr_top_pkg;
     logic                   offered;
     logic                   filled;
     logic [PIPE_W-1:0]      owner;
+    logic                   claimed;
+    logic [PIPE_W-1:0]      claimant;
     logic [PIPE_W-1:0]      pipe;
     cand_t                  cand;
   } slot_t;

@@ -42,6 +42,10 @@ for name in export_stall_serving_cycle export_stall_ignores_ready; do
     sed "s#^-f rtl/sfr_top.f\$#-f $work/$name.rtl.f#" tests/unit/top/sfr_top_tb.f > "$work/$name.f"
 done
 
+mutant_copy collector_two_pending rtl/top/sfr_collector.sv
+sed "s#^rtl/top/sfr_collector.sv\$#$work/collector_two_pending.rtl/sfr_collector.sv#" rtl/sfr_top.f > "$work/collector_two_pending.rtl.f"
+sed "s#^-f rtl/sfr_top.f\$#-f $work/collector_two_pending.rtl.f#" tests/unit/top/sfr_top_tb.f > "$work/collector_two_pending.f"
+
 for name in counter_high_next_bit11 counter_high_q_bit14; do
     mutant_copy "$name" rtl/top/sfr_counter.sv
 done
@@ -59,7 +63,8 @@ cases=(
     "pipe_rows4|pass|sfr_pipe_tb|$work/pipe.f tests/unit/pipe/sfr_pipe_tb.sv|-GROWS=4|"
     "pipe_rows5|pass|sfr_pipe_tb|$work/pipe.f tests/unit/pipe/sfr_pipe_tb.sv|-GROWS=5|"
     "top|pass|sfr_top_tb|tests/unit/top/sfr_top_tb.f||"
-    "top_no_credit|fail:flow engine takes one candidate every two cycles|sfr_top_tb|$work/top_no_credit.f||"
+    "top_no_credit|fail:every candidate sent is received|sfr_top_tb|$work/top_no_credit.f||"
+    "top_collector_two_pending|fail:flow engine takes one candidate every two cycles|sfr_top_tb|$work/collector_two_pending.f||"
     "top_stall_serving_cycle|fail:EXPORT_STALLED is the stall of the cycle before the serving cycle|sfr_top_tb|$work/export_stall_serving_cycle.f||"
     "top_stall_ignores_ready|fail:EXPORT_STALLED is the stall of the cycle before the serving cycle|sfr_top_tb|$work/export_stall_ignores_ready.f||"
     "counter|pass|sfr_counter_tb|rtl/top/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"

@@ -303,6 +303,7 @@ module sfr_top_tb;
   bit              model_on = 0;
   logic [107:0]    sent_keys [logic [109:0]];
   logic [31:0]     sent_estimates [logic [109:0]][$];
+  int              sent_count = 0;
 
   always @(posedge clk) begin
     logic [3:0]         valid;
@@ -314,6 +315,7 @@ module sfr_top_tb;
     data[3] = dut.u_pipe3.cand_data;
     for (int p = 0; p < 4; p++) begin
       if (rst_n && valid[p]) begin
+        sent_count++;
         sent_keys[{2'(p), data[p][107:0]}] = data[p][107:0];
         sent_estimates[{2'(p), data[p][107:0]}].push_back(data[p][139:108]);
         if (model_on) begin
@@ -435,8 +437,8 @@ module sfr_top_tb;
     return (dut.u_collector.count == 0) && !dut.u_engine.busy && !dut.u_heap.busy &&
            !dut.u_engine.insert_active &&
            !dut.slot[1].filled && !dut.slot[2].filled && !dut.slot[3].filled && !dut.slot[4].filled &&
-           !dut.u_strip0.u_receiver.head_valid && !dut.u_strip1.u_receiver.head_valid &&
-           !dut.u_strip2.u_receiver.head_valid && !dut.u_strip3.u_receiver.head_valid;
+           (dut.u_strip0.u_receiver.head_count == 0) && (dut.u_strip1.u_receiver.head_count == 0) &&
+           (dut.u_strip2.u_receiver.head_count == 0) && (dut.u_strip3.u_receiver.head_count == 0);
   endfunction
 
   task automatic wait_drained();
@@ -537,6 +539,7 @@ module sfr_top_tb;
     int          stress_cycles;
     int          pops;
     int          busy_cycles;
+    int          sent_start;
 
     rst_n      = 1'b0;
     reg_rst_n  = 1'b0;
@@ -732,6 +735,7 @@ module sfr_top_tb;
     $display("%0t: four pipes at full rate", $time);
     wait_heap_ready();
     for (int i = 0; i < 16; i++) csr_read_reg(A_CAND_RECEIVED + 16'(i), counts_start[i]);
+    sent_start    = sent_count;
     stress_cycles = 0;
     pops          = 0;
     busy_cycles   = 0;
@@ -765,8 +769,8 @@ module sfr_top_tb;
           stress_cycles++;
           // Candidates waiting in the receivers: the path must then take
           // one every two cycles
-          if (dut.u_strip0.u_receiver.head_valid && dut.u_strip1.u_receiver.head_valid &&
-              dut.u_strip2.u_receiver.head_valid && dut.u_strip3.u_receiver.head_valid) begin
+          if (dut.u_strip0.u_receiver.head_count != 0 && dut.u_strip1.u_receiver.head_count != 0 &&
+              dut.u_strip2.u_receiver.head_count != 0 && dut.u_strip3.u_receiver.head_count != 0) begin
             busy_cycles++;
             if (dut.u_engine.head_pop) pops++;
           end
@@ -785,6 +789,9 @@ module sfr_top_tb;
       outcomes = 0;
       for (int i = 1; i < 8; i++) outcomes += int'(counts_end[i] - counts_start[i]);
       check(int'(counts_end[0] - counts_start[0]) == outcomes, "every candidate has exactly one outcome");
+      check(int'(counts_end[0] - counts_start[0]) == sent_count - sent_start,
+            $sformatf("every candidate sent is received: %0d sent, %0d received",
+                      sent_count - sent_start, counts_end[0] - counts_start[0]));
       check(counts_end[6] != counts_start[6], "some new flows met an insert in progress");
       csr_read_reg(A_STATUS, value);
       held_before = value[16:8];
