@@ -391,6 +391,8 @@ module sfr_flow_engine
   logic [31:0]                 d_word;
   logic [1:0]                  d_way_valid;
   logic                        d_stale;
+  logic                        d_insert_flow;
+  flow_cand_t                  insert_cand;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,25 +408,31 @@ module sfr_flow_engine
     end
   end
 
+  // The flow of the insert in progress is known from the cycle after the
+  // insert starts, which is never the cycle in which this stage loads
   always_ff @(posedge clk) begin
     if (phase1 && c_leave) begin
-      d_slot      <= c_slot;
-      d_cand      <= c_cand;
-      d_word      <= c_word;
-      d_way_valid <= c_way_valid;
+      d_slot        <= c_slot;
+      d_cand        <= c_cand;
+      d_word        <= c_word;
+      d_way_valid   <= c_way_valid;
+      d_insert_flow <= (c_cand.key == insert_cand.key);
     end
   end
 
   logic [SLOT_W-1:0]           insert_slot;
+  logic                        insert_replaced;
   logic                        d_held;
   logic                        d_discard;
   logic                        d_new;
   logic                        d_rank_below;
 
-  // A held update on the slot of the insert in progress would overwrite the
-  // new flow's counters
+  // An update of the evicted flow, confirmed against its record before the
+  // insert replaced it, would overwrite the new flow's counters. Updates of
+  // the new flow, and every update behind an abandoned insert, are applied.
   assign d_held       = d_valid && d_confirmed;
-  assign d_discard    = d_held && insert_active && (d_slot == insert_slot);
+  assign d_discard    = d_held && insert_active && insert_replaced && (d_slot == insert_slot) &&
+                        !d_insert_flow;
   assign d_new        = d_valid && !d_confirmed;
   assign d_rank_below = (d_cand.rank < root_rank);
   assign insert_start = d_new && d_rank_below && !d_stale;
@@ -441,7 +449,6 @@ module sfr_flow_engine
   } insert_state_t;
 
   insert_state_t               insert_state;
-  flow_cand_t                  insert_cand;
   logic [31:0]                 insert_word;
   logic [1:0]                  insert_way_valid;
   logic                        insert_held;
@@ -544,6 +551,15 @@ module sfr_flow_engine
   assign insert_commit = (insert_state == INSERT_WRITE) && insert_go;
   assign new_way       = {insert_slot, insert_cand.tag};
   assign new_loc       = insert_to_overflow ? insert_entry : OVERFLOW_IDX_W'(insert_way);
+
+  // Set once the insert has written the slot's record
+  always_ff @(posedge clk) begin
+    if (!rst_n || epoch_clear || insert_start) begin
+      insert_replaced <= 1'b0;
+    end else if (insert_commit) begin
+      insert_replaced <= 1'b1;
+    end
+  end
 
   assign heap_insert = insert_commit;
   assign heap_rank   = insert_cand.rank;

@@ -712,8 +712,8 @@ module sfr_top_tb;
       counters_now(end_counts);
       check(end_counts[4] - start_counts[4] == 1, "flow inserted once");
       check(end_counts[6] - start_counts[6] == 1, "candidate read before the insert's index write is DROP_BUSY");
-      check(end_counts[3] - start_counts[3] == 1, "held update inside the insert window is HELD_DISCARDED");
-      check(end_counts[2] - start_counts[2] == 1, "held update after the window is applied");
+      check(end_counts[3] - start_counts[3] == 0, "the new flow's own update is never HELD_DISCARDED");
+      check(end_counts[2] - start_counts[2] == 2, "held updates inside and after the window are applied");
 
       counters_now(start_counts);
       same  = free_flow(1);
