@@ -75,7 +75,8 @@ module sfr_reg_bridge (
     end
   end
 
-  // hold_q is stable while the synchronized acknowledge is high
+  // hold_q is stable while the synchronized acknowledge is high, because the
+  // core reloads it only after the acknowledge has fallen in the core
   always_ff @(posedge reg_clk) begin
     if (request_q && core_ack_sync) begin
       csr_rdata <= hold_q;
@@ -88,31 +89,42 @@ module sfr_reg_bridge (
   // Core clock side
   // ==========================================================================
 
+  // The request synchronizer and the acknowledge stay out of the core reset.
+  // A core reset after the acknowledge then leaves the request answered, and
+  // one before it gets the request served once the core is out of reset.
   logic request_sync;
   logic serving;
+  logic answer;
 
   sfr_sync2 u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request_q),
     .q     (request_sync)
   );
 
+  assign answer = serving && resp_valid && rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      serving    <= 1'b0;
-      core_ack_q <= 1'b0;
-      req_valid  <= 1'b0;
+      serving   <= 1'b0;
+      req_valid <= 1'b0;
     end else begin
       req_valid <= request_sync && !serving && !core_ack_q;
       if (request_sync && !serving && !core_ack_q) begin
         serving <= 1'b1;
-      end else if (serving && resp_valid) begin
-        serving    <= 1'b0;
-        core_ack_q <= 1'b1;
-      end else if (core_ack_q && !request_sync) begin
-        core_ack_q <= 1'b0;
+      end else if (answer) begin
+        serving <= 1'b0;
       end
+    end
+  end
+
+  // The acknowledge falls only once the request has fallen
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      core_ack_q <= 1'b0;
+    end else if (answer) begin
+      core_ack_q <= 1'b1;
     end
   end
 
@@ -125,10 +137,10 @@ module sfr_reg_bridge (
     end
   end
 
-  // Read-data holding register: not reset, and loaded only when the core
-  // serves a request, so a core reset never changes data that is crossing
+  // Read-data holding register, not reset. It is loaded only when the core
+  // answers a request, at most once for each acknowledge.
   always_ff @(posedge clk) begin
-    if (serving && resp_valid) begin
+    if (answer) begin
       hold_q <= resp_data;
     end
   end
