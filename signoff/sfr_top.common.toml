@@ -62,10 +62,9 @@ from   = ["rst_n", "reg_rst_n"]
 reason = "asynchronous reset pins, each into a plain two-flop synchronizer of its own clock"
 
 [[crossing]]
-scheme   = "synchroniser"
-from     = ["u_bridge.request_q*"]
-gated_by = ["u_reset.core_reset_n*"]
-reason   = "register port request, into clk through a two-flop synchronizer reset by the core reset register"
+scheme = "synchroniser"
+from   = ["u_bridge.request_q*"]
+reason = "register port request, into clk through a two-flop synchronizer outside the core reset, so that a core reset keeps a request and its acknowledge"
 
 [[crossing]]
 scheme   = "synchroniser"
@@ -81,7 +80,7 @@ reason = "request held from before the request rises until the acknowledge, load
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge.hold_q"]
-reason = "read data held from before the acknowledge rises, loaded into reg_clk only on the synchronized acknowledge"
+reason = "read data loaded once for each acknowledge and held until the synchronized request falls, after reg_clk has loaded it on the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
 # Scan
