@@ -81,7 +81,9 @@ C3        The host lowers ``csr_req`` after it sees ``csr_ack`` high, and
 C4        ``csr_ack`` is low in every cycle in which the register domain is in
           reset.
 C5        While the core is in reset a request waits. It is served once the
-          core is out of reset.
+          core is out of reset. A request that the core acknowledged before
+          the reset is not served again, and its acknowledge and read data
+          stand.
 C6        A register reset alone discards a pending acknowledge. A write that
           the core has taken completes. The next request is served normally.
 ========  ====================================================================
@@ -139,7 +141,9 @@ further apart                   the descriptors were processed one at a time.
 Descriptors of one flow on two  Two flows (the pipe number is part of the
 pipes                           flow key), counted in separate sketches.
 Candidates of several pipes     The collector slot owner in rotation is served
-waiting in one frame            first, then the first waiting pipe east of it.
+waiting in one frame            first, then the waiting pipes west of it from
+                                the nearest, then those east of it from the
+                                nearest.
                                 The flow engine takes candidates in the order
                                 in which the collector delivers them.
 One flow twice in flight at     The second candidate is held if its index
@@ -147,9 +151,12 @@ the top during its insert       read follows the insert's index write, and is
                                 otherwise dropped in ``DROP_BUSY``.
 Two held updates of one flow    Applied in arrival order. The counters keep
                                 the later estimate and time.
-A held update on the slot of    The held update is discarded and counted in
-the insert in progress          ``HELD_DISCARDED``. The slot then holds the
-                                new flow.
+A held update of the flow that  Discarded and counted in ``HELD_DISCARDED`` if
+the insert in progress evicts   it is decided after the insert has written the
+                                slot's record, which then holds the new flow.
+                                Applied if it is decided before that write,
+                                which then replaces it, or if the insert is
+                                abandoned (``DROP_FULL``).
 Two new flows within 32 cycles  The first is inserted (if its rank and set
                                 allow). The second is dropped in
                                 ``DROP_BUSY``.

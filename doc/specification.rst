@@ -304,9 +304,17 @@ one under each partition, that carries a single candidate bus from west to
 east. The bus offers one slot every two cycles. An offer starts at the east
 end, travels west one stage per cycle and opens the slot at stage 0, from
 where the slot travels east. Each slot has an owner pipe in rotation (0, 1,
-2, 3). The owner fills the slot when it holds a candidate, and otherwise the
-first pipe east of it that holds one does, so no pipe gets less than a
-quarter of the slots. The flow engine has an input queue of six entries, and
+2, 3). As the offer passes each stage on its way west, the owner claims the
+slot if it holds a candidate that no earlier slot has claimed. If the owner
+does not claim it, the pipes west of the owner may claim it in the same way,
+nearest first (owner - 1 down to pipe 0). As the slot passes each stage on
+its way east, the pipe that claimed it fills it. A slot that nobody claimed
+is filled by the owner, or else by the first pipe east of the owner, that
+holds an unclaimed candidate as the slot passes. The fill order is therefore
+the owner, then the pipes west of it from the nearest, then the pipes east
+of it from the nearest. An owner that holds an unclaimed candidate always
+gets its own slot, so no pipe gets less than a quarter of the slots, and a
+pipe that is busy alone can fill every slot. The flow engine has an input queue of six entries, and
 a slot is offered only while the slots in flight and the queued candidates
 are fewer than six. The collector adds the pipe number to the candidate.
 
@@ -362,9 +370,12 @@ then the overflow entries in order, and the engine stays with the candidate
 until a match is confirmed or none is left.
 
 A confirmed flow is held. Its estimate and the current epoch time are written
-to the record counters at its slot (``HELD_UPDATES``). A held update whose
-slot is the slot of the insert in progress is discarded and counted in
-``HELD_DISCARDED``.
+to the record counters at its slot (``HELD_UPDATES``). A held update of the
+flow that the insert in progress evicts, confirmed against that flow's record
+before the insert wrote the new one and decided after that write, is
+discarded and counted in ``HELD_DISCARDED``, because its slot now holds the
+new flow. Every other held update is applied, including updates of the new
+flow itself and updates behind an insert that was abandoned.
 
 A flow with no confirmed match is new. It is inserted only if all of the
 following hold, otherwise it is dropped and counted by cause.
@@ -569,12 +580,15 @@ and its handshake outputs are low in those cycles, so no port accepts a
 transfer while the logic behind it is in reset. Work in flight when a domain
 enters reset is discarded with the rest of its state.
 
-A core reset alone returns every core register to its reset value (the
-read-data holding register aside), keeps ``desc_ready`` and ``exp_valid``
-low, initialises the heap (128 cycles) and leaves register requests
-unacknowledged until the core is out of reset, when they are served. A
-request that the core served just before its reset may be served again after
-it, so every register write is idempotent. A register reset alone resets the
+A core reset alone returns every core register to its reset value, except
+the register bridge's request synchronizer, acknowledge and read-data holding
+register. It keeps ``desc_ready`` and ``exp_valid`` low, initialises the heap
+(128 cycles) and leaves register requests unacknowledged until the core is
+out of reset, when they are served. A request that the core acknowledged
+before the reset is not served again, and its read data stays unchanged
+until the register side has taken it. A request that the core took but had
+not acknowledged is served again after the reset, so every register write
+is idempotent. A register reset alone resets the
 bridge only. A write that the core has already taken completes, the stale
 acknowledge is discarded, and traffic continues.
 
@@ -601,7 +615,7 @@ Address     Name                Type  Reset         Contents
 0x0010      ``CAND_RECEIVED``   RO    0             candidates taken by the flow engine
 0x0011      ``CAND_STALE``      RO    0             candidates of the previous epoch
 0x0012      ``HELD_UPDATES``    RO    0             held flows updated
-0x0013      ``HELD_DISCARDED``  RO    0             held updates on a slot being inserted
+0x0013      ``HELD_DISCARDED``  RO    0             late held updates of evicted flows
 0x0014      ``INSERTS``         RO    0             new flows inserted
 0x0015      ``DROP_RANK``       RO    0             new flows with rank not below the root
 0x0016      ``DROP_BUSY``       RO    0             new flows met by an insert in progress

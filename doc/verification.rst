@@ -691,10 +691,10 @@ sfr_top     ``parity_q`` of key select inverted              proved equivalent: 
                                                              edges in a row
 sfr_top     ``held_above`` in the export (second draw)       equivalent: the changed value is used only from
                                                              slot 66 up, where it is already 0
-sfr_top     bridge ``hold_q`` loaded every cycle (second     equivalent: the response data changes without a
-            draw)                                            request only at the core's reset, and the
-                                                             request is served again before an acknowledge
-                                                             samples it
+sfr_top     bridge ``hold_q`` loaded every cycle (second     equivalent: the response data changes only when
+            draw)                                            the register block answers a request, and the
+                                                             register side reads ``hold_q`` only after an
+                                                             answer that loads it in both designs
 sfr_pipe    ``key_cycle`` inverted for ``length_q``          proved equivalent: the length loads one cycle
                                                              later from an input register that has not
                                                              changed
