@@ -91,7 +91,9 @@ pins on every M9 strap, which the chip's bumps feed from above.
 ====================
 
 ``clk`` runs at up to 1 GHz and ``reg_clk`` at up to 100 MHz, with no phase
-relation between them. One layout is signed off at two speed grades of
+relation between them. ``reg_clk`` may stop between register requests, once
+``csr_ack`` has fallen, and the core runs on while it is stopped. One layout
+is signed off at two speed grades of
 ``clk``, 1 GHz and 850 MHz (design specification, section 1.2). Each reset
 is active low and may be asserted and released at any time, because the
 block synchronizes both edges. A reset must stay low for at least four

@@ -111,10 +111,11 @@ Bits       Field
 2.2 Pipeline
 ------------
 
-The partition pipeline is listed below by cycle after acceptance (cycle 0 is
-the cycle in which the descriptor is taken into the input register). The
-pipeline never stalls. Every stage moves on every cycle. The cycle timing is
-the same in both speed grades.
+The partition pipeline is listed below by cycle after acceptance. Cycle 0 is
+the cycle in which ``desc_valid`` and ``desc_ready`` are both high, and the
+input register loads at the edge that closes it. The pipeline never stalls.
+Every stage moves on every cycle. The cycle timing is the same in both speed
+grades.
 
 =========  ======================  ==================================================
 Cycle      Unit                    Work
@@ -267,7 +268,9 @@ unsigned number. It is formed as follows.
 All ones is the rank of an empty heap node and of an estimate of zero, and is
 never a candidate. The descriptor is a candidate when admission is enabled
 (``CONTROL.ADMIT``) and its rank is less than the threshold that the top sends
-on ``thresh_rank``. A candidate is sent when the partition holds a credit,
+on ``thresh_rank``. A ``CONTROL`` write applies to every descriptor that has
+not passed cycle 13 when the write's ``cfg_valid`` is high, and to none that
+has. A candidate is sent when the partition holds a credit,
 otherwise it is dropped and counted in ``CAND_DROP_CREDIT``. Descriptors are
 never stalled by the candidate link.
 
@@ -450,12 +453,17 @@ and slots are offered again when it ends.
 
 An epoch timer counts core cycles from the epoch start. The epoch ends when
 the count reaches or passes ``EPOCH_LENGTH``. The top then stops offering
-slots (one cycle later), lets the flow engine finish its queue and any
-insert, and exports one 192-bit record for every held slot, in slot order, on
-``exp_valid``, ``exp_data`` and ``exp_ready``. Each held slot takes at least
-three cycles and each free slot before the last held one takes one. The
-export ends with the last held slot, and an epoch with no held slot ends at
-once. The records are listed below.
+slots (one cycle later). Once the slots already offered have arrived, the flow
+engine has finished every queued candidate and any insert has made its writes,
+the heap's sift-down included, it exports one 192-bit record for every held
+slot, in slot order, on ``exp_valid``, ``exp_data`` and ``exp_ready``. The
+rest of an insert's 32 cycles is not waited for, so ``STATUS`` bit 3 may still
+be high while the export runs. Each held slot takes at least three cycles and
+each free slot before the last held one takes one. The export ends with the
+last held slot. An epoch with no held slot changes 11 cycles after the first
+cycle in which the timer is at or above ``EPOCH_LENGTH`` if that cycle is
+phase 0 of the flow engine's frame, and 10 cycles after it otherwise. The
+records are listed below.
 
 =========  ===========================================
 Bits       Field
@@ -499,8 +507,9 @@ offset in bits 7:0) and forwards them on each partition's ``cfg_*`` port. The
 partition answers every ``cfg_valid`` with one ``cfg_rvalid`` pulse two
 cycles later (read data for a read, zero for a write), and the top sends no
 new request before that answer. A write takes effect at the edge after
-``cfg_valid``. A shadow write in the cycle of the epoch copy belongs to the
-following epoch.
+``cfg_valid``. A shadow write whose ``cfg_valid`` is in the cycle before the
+marker reaches the stage that copies the register (section 2.6) belongs to the
+following epoch, like any later one.
 
 ``csr_ack`` rises four ``reg_clk`` cycles after ``csr_req`` for a top
 register and five for a partition register when the core clock runs at
@@ -564,9 +573,16 @@ partition ``rst_n`` pins (strip registers)  3
 partition core logic, ``desc_ready`` gate   4
 ==========================================  ==========================================
 
+The register reset reaches the bridge's ``reg_clk`` registers and the
+``csr_ack`` gate from the start of ``reg_clk`` cycle 3, counted in the same
+way.
+
 A domain is in reset in every cycle in which its reset register is asserted,
 and its handshake outputs are low in those cycles, so no port accepts a
-transfer while the logic behind it is in reset. Work in flight when a domain
+transfer while the logic behind it is in reset. The partition's
+``cand_valid`` and ``cfg_rvalid`` are the exception, and may still be high in
+the partition's first reset cycle, when the top's receivers and register
+block are already in reset. Work in flight when a domain
 enters reset is discarded with the rest of its state.
 
 A core reset alone returns every core register to its reset value (the
@@ -597,7 +613,7 @@ Address     Name                Type  Reset         Contents
                                                     initialising, bit 2 export active, bit 3
                                                     insert busy, bit 4 ``EXPORT_STALLED``,
                                                     bits 16:8 held flows
-0x0005      ``EPOCH_COUNT``     RO    0             completed epochs
+0x0005      ``EPOCH_COUNT``     RO    0             epoch changes
 0x0010      ``CAND_RECEIVED``   RO    0             candidates taken by the flow engine
 0x0011      ``CAND_STALE``      RO    0             candidates of the previous epoch
 0x0012      ``HELD_UPDATES``    RO    0             held flows updated
@@ -611,9 +627,14 @@ Address     Name                Type  Reset         Contents
 ==========  ==================  ====  ============  =========================================
 
 Counters are 32 bits wide, wrap, and are cleared only by the core reset.
-Each counts one cycle after its event. ``STATUS`` bit 2 is high from the
+Each counts one cycle after its event. In the partition's numbering (section
+2.2), ``DESC_COUNT`` counts a descriptor in cycle 1, ``CAND_SENT`` and
+``CAND_DROP_CREDIT`` count a candidate in cycle 17, and ``EPOCH_CHANGES``
+counts the marker at the read stage (section 2.6). A read served in the next
+cycle returns the new value. ``STATUS`` bit 2 is high from the
 epoch end until the last record has transferred, and the record's epoch field
-is ``EPOCH_COUNT`` during the export. ``STATUS`` bit 4 (``EXPORT_STALLED``)
+is ``EPOCH_COUNT`` during the export, so the records of the first epoch after
+a core reset carry 0. ``STATUS`` bit 4 (``EXPORT_STALLED``)
 is high when a record was offered at the export port and not taken
 (``exp_valid`` high and ``exp_ready`` low) in the core cycle before the cycle
 that serves the read. A register beside the export port samples it, because
@@ -649,8 +670,9 @@ candidate that arrives while it is high is dropped and counted in
 
 Shadow registers read back the last value written. They are copied to the
 working registers at the epoch change (section 2.6). ``CONTROL`` acts at
-once. Unused bits of ``CONTROL`` and ``KEY_PROFILE`` are not stored and read
-as zero, and ``HASH_SEED[r]`` for r of ``ROWS`` or more reads zero.
+once (section 2.7). Unused bits of ``CONTROL`` and ``KEY_PROFILE`` are not
+stored and read as zero, and ``HASH_SEED[r]`` for r of ``ROWS`` or more reads
+zero.
 
 7. Ports
 ========
