@@ -92,7 +92,10 @@ pins on every M9 strap, which the chip's bumps feed from above.
 
 ``clk`` runs at up to 1 GHz and ``reg_clk`` at up to 100 MHz, with no phase
 relation between them. ``reg_clk`` may stop between register requests, once
-``csr_ack`` has fallen, and the core runs on while it is stopped. One layout
+``csr_ack`` has fallen, and the core runs on while it is stopped. At
+power-up, ``reg_clk`` must run for the register reset before ``rst_n`` is
+released, because the bridge's request flag is reset only on ``reg_clk`` and
+the core would serve a flag that powers up set. One layout
 is signed off at two speed grades of
 ``clk``, 1 GHz and 850 MHz (design specification, section 1.2). Each reset
 is active low and may be asserted and released at any time, because the

@@ -170,9 +170,10 @@ Epoch end during an insert      The insert completes before the export
 A shadow register (seed,        Read back at once. Takes effect at the next
 profile, generator seed)        epoch change, in one step, for every
 written in mid-epoch            descriptor keyed after the marker.
-``CONTROL.ADMIT`` or            Takes effect at once. An ``EPOCH_LENGTH``
-``EPOCH_LENGTH`` written in     below the current timer ends the epoch in the
-mid-epoch                       next cycle.
+``CONTROL.ADMIT`` or            ``ADMIT`` applies to the descriptors that
+``EPOCH_LENGTH`` written in     design specification section 2.7 gives. An
+mid-epoch                       ``EPOCH_LENGTH`` below the current timer ends
+                                the epoch in the next cycle.
 A counter read while it         Returns its value in the core cycle in which
 changes                         the request is served.
 ``STATUS`` read while the       Bit 4 gives the export port one cycle before
