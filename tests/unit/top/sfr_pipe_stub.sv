@@ -66,23 +66,29 @@ module sfr_pipe
 
   // ---------------------------------------------------------------- candidate
   logic        accepted;
+  logic        candidate;
   logic [2:0]  credits;
   logic        send;
+  int unsigned sent;
   int unsigned dropped;
 
-  assign accepted = desc_valid && desc_ready;
-  assign send     = accepted && (credits != 0) &&
-                    (desc_data[159] || (desc_data[131:108] < thresh_q));
+  assign accepted  = desc_valid && desc_ready;
+  assign candidate = accepted && (desc_data[159] || (desc_data[131:108] < thresh_q));
+  assign send      = candidate && (credits != 0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credits    <= 3'd4;
       cand_valid <= 1'b0;
+      sent       <= 0;
       dropped    <= 0;
     end else begin
       credits    <= credits - 3'(send) + 3'(cand_credit);
       cand_valid <= send;
-      if (accepted && !send && (credits == 0)) begin
+      if (send) begin
+        sent <= sent + 1;
+      end
+      if (candidate && (credits == 0)) begin
         dropped <= dropped + 1;
       end
     end
@@ -94,6 +100,8 @@ module sfr_pipe
   end
 
   // ---------------------------------------------------------------- registers
+  // CAND_SENT and CAND_DROP_CREDIT read the counts above, every other
+  // address reads back what was written
   logic [31:0] register_file [256];
   logic [1:0]  answer;
   logic [31:0] answer_data;
@@ -107,6 +115,10 @@ module sfr_pipe
         if (cfg_write) begin
           register_file[cfg_addr] <= cfg_wdata;
           answer_data <= '0;
+        end else if (cfg_addr == P_CAND_SENT) begin
+          answer_data <= sent;
+        end else if (cfg_addr == P_CAND_DROP_CREDIT) begin
+          answer_data <= dropped;
         end else begin
           answer_data <= register_file[cfg_addr];
         end
