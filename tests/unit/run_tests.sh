@@ -46,6 +46,11 @@ for name in counter_high_next_bit11 counter_high_q_bit14; do
     mutant_copy "$name" rtl/top/sfr_counter.sv
 done
 
+# A fault of the partition stand-in, patched the same way
+mutant_copy stub_sends_without_credit tests/unit/top/sfr_pipe_stub.sv
+sed "s#^tests/unit/top/sfr_pipe_stub.sv\$#$work/stub_sends_without_credit.rtl/sfr_pipe_stub.sv#" \
+    tests/unit/top/sfr_lone_pipe_tb.f > "$work/lone_pipe_without_credit.f"
+
 # ----------------------------------------------------------------------------
 # Cases: name, expected outcome, bench top, files, options, plusargs
 # ----------------------------------------------------------------------------
@@ -65,6 +70,8 @@ cases=(
     "counter|pass|sfr_counter_tb|rtl/top/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
     "counter_high_bit11|fail:expected 08000000, carry into bit 27|sfr_counter_tb|$work/counter_high_next_bit11.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
     "counter_high_bit14|fail:expected 40000000, carry into bit 30|sfr_counter_tb|$work/counter_high_q_bit14.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
+    "top_lone_pipe|pass|sfr_lone_pipe_tb|tests/unit/top/sfr_lone_pipe_tb.f||"
+    "top_lone_pipe_without_credit|fail:candidates sent and CAND_RECEIVED differ|sfr_lone_pipe_tb|$work/lone_pipe_without_credit.f||"
 )
 
 # ----------------------------------------------------------------------------
