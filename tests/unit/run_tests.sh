@@ -72,6 +72,7 @@ cases=(
     "counter_high_bit14|fail:expected 40000000, carry into bit 30|sfr_counter_tb|$work/counter_high_q_bit14.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
     "top_lone_pipe|pass|sfr_lone_pipe_tb|tests/unit/top/sfr_lone_pipe_tb.f||"
     "top_lone_pipe_without_credit|fail:candidates sent and CAND_RECEIVED differ|sfr_lone_pipe_tb|$work/lone_pipe_without_credit.f||"
+    "top_held_update|pass|sfr_held_update_tb|tests/unit/top/sfr_held_update_tb.f||"
 )
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,9 @@
+rtl/common/sfr_pkg.sv
+rtl/common/sfr_sram_256x128.sv
+-f rtl/sfr_top.f
+rtl/macros/fakeram_256x128.sv
+rtl/macros/fakeram_256x64.sv
+rtl/macros/fakeram7_128x64.sv
+rtl/macros/fakeram7_256x32.sv
+tests/unit/top/sfr_pipe_stub.sv
+tests/unit/top/sfr_held_update_tb.sv
