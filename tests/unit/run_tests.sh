@@ -46,6 +46,10 @@ for name in counter_high_next_bit11 counter_high_q_bit14; do
     mutant_copy "$name" rtl/top/sfr_counter.sv
 done
 
+mutant_copy bridge_serves_again rtl/top/sfr_reg_bridge.sv
+sed "s#^rtl/top/sfr_reg_bridge.sv\$#$work/bridge_serves_again.rtl/sfr_reg_bridge.sv#" \
+    tests/unit/top/sfr_bridge_reset_tb.f > "$work/bridge_serves_again.f"
+
 # A fault of the partition stand-in, patched the same way
 mutant_copy stub_sends_without_credit tests/unit/top/sfr_pipe_stub.sv
 sed "s#^tests/unit/top/sfr_pipe_stub.sv\$#$work/stub_sends_without_credit.rtl/sfr_pipe_stub.sv#" \
@@ -73,6 +77,11 @@ cases=(
     "top_lone_pipe|pass|sfr_lone_pipe_tb|tests/unit/top/sfr_lone_pipe_tb.f||"
     "top_lone_pipe_without_credit|fail:candidates sent and CAND_RECEIVED differ|sfr_lone_pipe_tb|$work/lone_pipe_without_credit.f||"
     "top_held_update|pass|sfr_held_update_tb|tests/unit/top/sfr_held_update_tb.f||"
+    "bridge_reset|pass|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||"
+    "bridge_reset_silent|fail:read across a core reset never acknowledged|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||+answer_after_reset=silent"
+    "bridge_reset_torn|fail:read returned neither the old nor the new value|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||+answer_after_reset=torn"
+    "bridge_reset_torn_late|fail:read reset before its answer does not return the value after the reset|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||+answer_after_reset=torn"
+    "bridge_serves_again|fail:read reset before its answer not served exactly once after the reset|sfr_bridge_reset_tb|$work/bridge_serves_again.f||"
 )
 
 # ----------------------------------------------------------------------------
