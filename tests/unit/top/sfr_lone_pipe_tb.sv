@@ -134,6 +134,7 @@ module sfr_lone_pipe_tb;
   // an estimate that is not zero
   logic [107:0] flow_keys   [FLOWS_PER_PIPE];
   logic [15:0]  flow_hashes [FLOWS_PER_PIPE];
+  bit           used_hashes [logic [15:0]];
 
   function automatic logic [DESC_W-1:0] random_descriptor();
     int flow = $urandom_range(FLOWS_PER_PIPE - 1);
@@ -144,19 +145,42 @@ module sfr_lone_pipe_tb;
   // Monitor of empty slots
   // ==========================================================================
 
-  // A slot that reaches the flow engine empty while the busy pipe's receiver
-  // held a candidate in each of the six cycles before has passed that
-  // candidate by, whatever the slot's owner
+  // Receiver occupancy from the partition ports: a credit pulse follows each
+  // freed entry by one cycle, so the candidates sent before a cycle less the
+  // credits up to and including it are the entries held in that cycle
+  int occupancy [4];
+  int sent_total [4];
+  int credit_total [4];
+
+  always @(posedge clk) begin
+    logic [3:0] valid;
+    logic [3:0] credit;
+    valid  = {dut.u_pipe3.cand_valid, dut.u_pipe2.cand_valid, dut.u_pipe1.cand_valid, dut.u_pipe0.cand_valid};
+    credit = {dut.u_pipe3.cand_credit, dut.u_pipe2.cand_credit, dut.u_pipe1.cand_credit, dut.u_pipe0.cand_credit};
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n) begin
+        sent_total[p]   = 0;
+        credit_total[p] = 0;
+      end else begin
+        credit_total[p] += int'(credit[p]);
+        occupancy[p]     = sent_total[p] - credit_total[p];
+        sent_total[p]   += int'(valid[p]);
+      end
+    end
+  end
+
+  // A pipe holds at most two claims on slots still on their way, so with
+  // three candidates in its receiver it has one that no slot has claimed. A
+  // slot that reaches the flow engine empty while the busy pipe held three
+  // in each of the nine cycles before (from the offer passing the pipe to
+  // the slot's arrival) has passed that candidate by, whatever its owner.
   int         busy_pipe = -1;
-  logic [5:0] waiting [4];
+  logic [8:0] waiting [4];
   int         passed_by;
 
   always @(posedge clk) begin
-    logic [3:0] head;
-    head = {dut.u_strip3.u_receiver.head_valid, dut.u_strip2.u_receiver.head_valid,
-            dut.u_strip1.u_receiver.head_valid, dut.u_strip0.u_receiver.head_valid};
     for (int p = 0; p < 4; p++) begin
-      waiting[p] = {waiting[p][4:0], head[p]};
+      waiting[p] = {waiting[p][7:0], occupancy[p] >= 3};
     end
     if (busy_pipe >= 0 && dut.slot[PIPES].offered && !dut.slot[PIPES].filled && (&waiting[busy_pipe])) begin
       passed_by++;
@@ -206,9 +230,16 @@ module sfr_lone_pipe_tb;
       automatic int dropped;
       automatic int received;
 
+      // Flows that share set and tag cost the flow engine a further confirm
+      // frame, below the rate of one candidate every two cycles, so every
+      // flow gets a hash of its own
+      used_hashes.delete();
       for (int f = 0; f < FLOWS_PER_PIPE; f++) begin
-        flow_keys[f]   = {$urandom, $urandom, $urandom, $urandom};
-        flow_hashes[f] = 16'($urandom);
+        flow_keys[f] = {$urandom, $urandom, $urandom, $urandom};
+        do begin
+          flow_hashes[f] = 16'($urandom);
+        end while (used_hashes.exists(flow_hashes[f]));
+        used_hashes[flow_hashes[f]] = 1'b1;
       end
 
       for (int p = 0; p < 4; p++) begin
@@ -251,7 +282,7 @@ module sfr_lone_pipe_tb;
         dropped += int'(dropped_after[p] - dropped_before[p]);
       end
       received = int'(received_after - received_before);
-      $display("pipe %0d alone: %0d candidates, CAND_SENT +%0d, CAND_DROP_CREDIT +%0d, CAND_RECEIVED +%0d, %0d slots passed a waiting candidate",
+      $display("pipe %0d alone: %0d candidates, CAND_SENT +%0d, CAND_DROP_CREDIT +%0d, CAND_RECEIVED +%0d, %0d slots passed a spare candidate",
                pipe, offered, sent, dropped, received, slots_skipped);
 
       check(sent == offered && dropped == 0,
@@ -261,7 +292,7 @@ module sfr_lone_pipe_tb;
             $sformatf("lone pipe %0d: candidates sent and CAND_RECEIVED differ (%0d sent, %0d received)",
                       pipe, sent, received));
       check(slots_skipped == 0,
-            $sformatf("lone pipe %0d: %0d slots reached the flow engine empty while it held a candidate",
+            $sformatf("lone pipe %0d: %0d slots reached the flow engine empty while it held a spare candidate",
                       pipe, slots_skipped));
 
       next_epoch();
