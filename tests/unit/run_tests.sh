@@ -51,9 +51,9 @@ sed "s#^rtl/top/sfr_reg_bridge.sv\$#$work/bridge_serves_again.rtl/sfr_reg_bridge
     tests/unit/top/sfr_bridge_reset_tb.f > "$work/bridge_serves_again.f"
 
 # A fault of the partition stand-in, patched the same way
-mutant_copy stub_sends_without_credit tests/unit/top/sfr_pipe_stub.sv
-sed "s#^tests/unit/top/sfr_pipe_stub.sv\$#$work/stub_sends_without_credit.rtl/sfr_pipe_stub.sv#" \
-    tests/unit/top/sfr_lone_pipe_tb.f > "$work/lone_pipe_without_credit.f"
+mutant_copy stub_sends_twice tests/unit/top/sfr_pipe_stub.sv
+sed "s#^tests/unit/top/sfr_pipe_stub.sv\$#$work/stub_sends_twice.rtl/sfr_pipe_stub.sv#" \
+    tests/unit/top/sfr_lone_pipe_tb.f > "$work/lone_pipe_sends_twice.f"
 
 # ----------------------------------------------------------------------------
 # Cases: name, expected outcome, bench top, files, options, plusargs
@@ -75,7 +75,7 @@ cases=(
     "counter_high_bit11|fail:expected 08000000, carry into bit 27|sfr_counter_tb|$work/counter_high_next_bit11.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
     "counter_high_bit14|fail:expected 40000000, carry into bit 30|sfr_counter_tb|$work/counter_high_q_bit14.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
     "top_lone_pipe|pass|sfr_lone_pipe_tb|tests/unit/top/sfr_lone_pipe_tb.f||"
-    "top_lone_pipe_without_credit|fail:candidates sent and CAND_RECEIVED differ|sfr_lone_pipe_tb|$work/lone_pipe_without_credit.f||"
+    "top_lone_pipe_sends_twice|fail:candidates sent and CAND_RECEIVED differ|sfr_lone_pipe_tb|$work/lone_pipe_sends_twice.f||"
     "top_held_update|pass|sfr_held_update_tb|tests/unit/top/sfr_held_update_tb.f||"
     "bridge_reset|pass|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||"
     "bridge_reset_silent|fail:read across a core reset never acknowledged|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||+answer_after_reset=silent"
