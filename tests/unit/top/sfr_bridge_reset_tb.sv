@@ -340,6 +340,8 @@ module sfr_bridge_reset_tb;
           early_cases++;
           check(done, "read across a core reset never acknowledged", where);
           if (done) begin
+            check(value == VALUE_BEFORE || value == VALUE_AFTER, "read returned neither the old nor the new value",
+                  $sformatf("%08h, %s", value, where));
             check(value == VALUE_AFTER, "read reset before its answer does not return the value after the reset",
                   $sformatf("%08h, %s", value, where));
           end
