@@ -82,10 +82,12 @@ cases=(
     "top_lone_pipe|pass|sfr_lone_pipe_tb|tests/unit/top/sfr_lone_pipe_tb.f||"
     "top_lone_pipe_sends_twice|fail:candidates sent and CAND_RECEIVED differ|sfr_lone_pipe_tb|$work/lone_pipe_sends_twice.f||"
     "top_held_update|pass|sfr_held_update_tb|tests/unit/top/sfr_held_update_tb.f||"
+    "top_held_update_short_fill|fail:heap filled with 256 flows, set S and the overflow table full|sfr_held_update_tb|tests/unit/top/sfr_held_update_tb.f||+other_sets=204"
     "bridge_reset|pass|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||"
     "bridge_reset_silent|fail:read across a core reset never acknowledged|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||+answer_after_reset=silent"
     "bridge_reset_torn|fail:read returned neither the old nor the new value|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||+answer_after_reset=torn"
     "bridge_reset_torn_late|fail:read reset before its answer does not return the value after the reset|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||+answer_after_reset=torn"
+    "bridge_reset_few_early|fail:too few reads reset between req_valid and the answer|sfr_bridge_reset_tb|tests/unit/top/sfr_bridge_reset_tb.f||+last_offset=1"
     "bridge_serves_again|fail:read reset before its answer not served exactly once after the reset|sfr_bridge_reset_tb|$work/bridge_serves_again.f||"
 )
 

@@ -262,6 +262,7 @@ module sfr_bridge_reset_tb;
     int cases       = 0;
     int torn_cases  = 0;
     int early_cases = 0;
+    int last_offset;
     int torn_phases [3][17];
 
     // -------------------------------------------------------- reset after the acknowledge
@@ -317,8 +318,10 @@ module sfr_bridge_reset_tb;
     // The core reset pin falls 0 to 5 core cycles after the request is
     // captured. Cases in which the bridge entered reset after issuing
     // req_valid and before any acknowledge are judged.
+    // Fewer offsets are the set-up guard's bad input
+    if (!$value$plusargs("last_offset=%d", last_offset)) last_offset = 10;
     for (int step = 0; step < 100; step++) begin
-      for (int half = 0; half <= 10; half++) begin
+      for (int half = 0; half <= last_offset; half++) begin
         automatic realtime phase = 0.1 * step;
         automatic string   where = $sformatf("phase %.1f ns, reset pin %0d half cycles after the request",
                                              phase, half);

@@ -352,13 +352,16 @@ module sfr_held_update_tb;
       int          held_count;
       int          overflow_used;
       int          last_estimate;
+      int          other_sets;
 
       for (int s = 0; s < 256; s++) begin
         if (8'(s) != SET_S && 8'(s) != SET_T) free_sets.push_back(8'(s));
       end
       free_sets.shuffle();
       for (int i = 0; i < 50; i++) fill.push_back(aimed_flow(SET_S, 8'(i)));
-      for (int i = 0; i < 205; i++) fill.push_back(aimed_flow(free_sets[i], 8'($urandom)));
+      // A smaller fill is the set-up guard's bad input
+      if (!$value$plusargs("other_sets=%d", other_sets)) other_sets = 205;
+      for (int i = 0; i < other_sets; i++) fill.push_back(aimed_flow(free_sets[i], 8'($urandom)));
       fill.shuffle();
       root_flow = aimed_flow(SET_T, 8'($urandom));
 
