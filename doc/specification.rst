@@ -800,7 +800,10 @@ The RTL is frozen at commit 4d9baa6. From then on an RTL change needs a
 reason from a report, a review or a failing test. The outlines below are
 fixed with it. Release 2.0 folds metal revision 1 into the RTL (commit
 f4cb65d) and keeps both outlines at 1 GHz, where no path asked for a change
-of the RTL.
+of the RTL. Release 2.1 changes three units of the top for function faults
+found by simulation (``sfr_collector_stage``, ``sfr_flow_engine`` and
+``sfr_reg_bridge``, commits 69ee684 to 50510fc) and keeps both outlines. The
+partition's RTL is unchanged.
 
 ==============  ========================  ==============  ===================================
 Level           Die (um)                  Die area (um2)  Basis
@@ -1048,6 +1051,9 @@ Revision  Release  Change
                    (patches ``eco/rev01``)
 0x00      2.0      new base layout at 1 GHz and 850 MHz, revision 1 in the RTL,
                    ``ID`` 0x5F520200
+0x00      2.1      new top layout for three function faults (collector fill
+                   order, held-update discard, register bridge across a core
+                   reset), partition layout of 2.0, ``ID`` unchanged
 ========  =======  ====================================================================
 
 Release 1.2 rewires 7 spare cells of the partition and 20 of the top on the
@@ -1062,5 +1068,7 @@ Release 2.0 is a new base. The patches of revision 1 are applied to the
 RTL, model and testbench, the identification becomes 0x5F5202 and the metal
 revision starts again at 0x00. ``eco/rev01`` stays as the record of release
 1.2, and ``make eco-fold ECO=rev01`` proves the 2.0 sources equal to release
-1.2's patched RTL with the ``ID`` set aside. A later revision of 2.0 uses the
-spare cells of the 2.0 layouts in the same way, 364 at each level.
+1.2's patched RTL with the ``ID`` set aside, at the 2.0 sources (commit
+73541ed). Release 2.1 changes the top's RTL directly and lays the top out
+again, because the three faults lie in the top alone. A later revision
+uses the spare cells of the 2.1 layouts in the same way, 364 at each level.

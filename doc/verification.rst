@@ -212,8 +212,72 @@ reads in an export       the cycle in which the register block's ``answer_top`` 
                          lie up to 2^32 steps from reset. It judges 88,238 cycles in 0.6 s.
 =======================  ===========================================================================
 
-All 12 cases of the script passed on commit 64b7f40, in under a minute with
-four jobs.
+The benches below test the three function faults that release 2.1 mends in
+the top. Each failed on the release 2.0.1 RTL and passes on the mended RTL.
+
+=========================  =========================================================================
+Bench                      Checks
+=========================  =========================================================================
+``sfr_lone_pipe_tb``       The whole top with the partition stand-in. One pipe at a time sends a
+                           candidate every two cycles for 8,000 cycles from 150 flows, the others
+                           idle. Its ``CAND_SENT`` must equal the candidates offered,
+                           ``CAND_DROP_CREDIT`` must stay 0, ``CAND_RECEIVED`` must equal the
+                           candidates sent, and no slot may reach the flow engine empty while the
+                           pipe has held three candidates for nine cycles. Release 2.0.1 lost
+                           2,996 of 4,000 candidates for credit at pipe 0, 1,997 at pipe 1 and 998
+                           at pipe 2.
+``sfr_held_update_tb``     A flow's second candidate 2 to 26 cycles (even) after its first must be
+                           a held update whose estimate and time the export carries, or
+                           ``DROP_BUSY`` below 16 cycles and below every held spacing. With set S
+                           and the overflow table full, a new flow of S must be ``DROP_FULL``,
+                           and the root flow's candidate 4 to 10 cycles behind it must be a held
+                           update with the later estimate and time. Release 2.0.1 counted
+                           ``HELD_DISCARDED`` in both cases.
+``sfr_bridge_reset_tb``    ``sfr_reset_ctrl`` and ``sfr_reg_bridge`` with a register block that
+                           answers 0xFFFF0000 before a core reset and 0x0000FFFF after it, at
+                           1.176 ns and 100 MHz. A read meets a core reset of 4 to 16 cycles that
+                           starts 0 to 2 cycles after the core's acknowledge, over ``reg_clk``
+                           phases of 0 to 9.9 ns in 100 ps steps (3,900 cases). ``csr_rdata`` may
+                           not be loaded within one core period of a change of ``hold_q``, and the
+                           read must return one of the two words. A second sweep resets the core
+                           after ``req_valid`` and before the answer: the read must then be served
+                           once after the reset and return the later word. Release 2.0.1 loaded
+                           ``csr_rdata`` within 48 ps of a change in 300 of the 3,900 cases.
+=========================  =========================================================================
+
+The bad inputs of these benches are listed below.
+
+===============================  ===================================================  ================================
+Case                             Bad input                                            Message
+===============================  ===================================================  ================================
+``top_lone_pipe_sends_twice``    ``stub_sends_twice.patch``: the stand-in sends some  ``candidates sent and
+                                 candidates twice                                     CAND_RECEIVED differ``
+``top_held_update_short_fill``   ``+other_sets=204``: the heap is one flow short of   ``heap filled with 256 flows,
+                                 full                                                 set S and the overflow table
+                                                                                      full``
+``bridge_reset_silent``          ``+answer_after_reset=silent``: the register block   ``read across a core reset
+                                 does not answer after the reset                      never acknowledged``
+``bridge_reset_torn``            ``+answer_after_reset=torn``: it answers a mixed     ``read returned neither the old
+                                 word                                                 nor the new value``
+``bridge_reset_torn_late``       the same                                             ``read reset before its answer
+                                                                                      does not return the value after
+                                                                                      the reset``
+``bridge_reset_few_early``       ``+last_offset=1``: resets only up to half a cycle   ``too few reads reset between
+                                 after the request                                    req_valid and the answer``
+``bridge_serves_again``          ``bridge_serves_again.patch``: the bridge serves a   ``read reset before its answer
+                                 request again while its acknowledge is high          not served exactly once after
+                                                                                      the reset``
+``top_no_credit``                the stand-in ignores its credits                     ``every candidate sent is
+                                                                                      received``
+``top_collector_two_pending``    ``collector_two_pending.patch``: slots are offered   ``flow engine takes one
+                                 only while fewer than two are pending                candidate every two cycles``
+===============================  ===================================================  ================================
+
+All 23 cases of the script passed on commit 7af9989, in about a minute with
+four jobs. On the release 2.0.1 RTL (commit c6e531a) with the same benches,
+``top_lone_pipe``, ``top_held_update`` and ``bridge_reset`` failed with the
+messages above, and the top bench did not build, because the receiver's
+valid bit became a count.
 
 The mutant cases and the message with which each must fail are listed below.
 The counter patches change the module, so all nine counters of the register
