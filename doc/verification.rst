@@ -692,6 +692,21 @@ The following are not checked by any run.
   same rank search in its runs of these seeds that get that far. The runs
   of the sign-off's run list do not reach either limit.
 
+* The collector's slot order and the discard of late held updates are not
+  in the reference model, which applies every held update in arrival order.
+  The testbench's exact tests pace their traffic so that neither arises, and
+  the unit benches of section 2.1 judge both at the ports.
+* The lone-pipe bench's partition stand-in returns a credit one cycle
+  sooner than a partition, so its drop counts are a lower bound on a
+  partition's. Its empty-slot check counts a slot only when the pipe has
+  held three candidates for the nine cycles before, because the fill order
+  lets a pipe keep up to two candidates claimed for later slots.
+* The bridge bench's ``reg_clk`` phase does not decide whether the first
+  acknowledge crosses. The fault shows through the reset's start and length
+  (on release 2.0.1, where they add up to 10 or 11 core cycles). The
+  held-update bench runs on pipe 3 only, and it accepts ``DROP_BUSY`` only
+  below a spacing of 16 cycles, a bound of its own.
+
 ``make bench-probe`` runs the locked testbench on the RTL beyond the run
 list. Its runs of commit c6e531a are listed below, in Verilator with the
 command's options (``signoff``) and in the project's simulator's own
