@@ -313,14 +313,25 @@ for {set round 1} {$round <= $latency_rounds} {incr round} {
 # flat skew and of the partition's port budgets. The delay buffer in front of
 # each partition's clock pin and the one before it take, of
 # latency_fine_buffers, the pair that brings the partition's mean nearest the
-# mean of the top's registers at the slow and the fast corner alike (the
-# smallest of the larger offsets), since the partitions' trees and the top's
-# delay buffers scale apart between the corners.
+# mean of the top's registers and the mean of its own strip's registers at
+# the slow and the fast corner alike (the smallest of the larger offsets),
+# since the partitions' trees and the top's delay buffers scale apart between
+# the corners. The port budgets allow the same offset against either mean.
 set fine {}
 set top_pins [top_registers]
+set strip_pins {}
+foreach pin $top_pins {
+    if {[regexp {^u_strip(\d+)[./]} [get_full_name $pin] -> index]} {
+        dict lappend strip_pins u_pipe$index $pin
+    }
+}
 foreach corner_scene {slow fast} {
     set top_mean($corner_scene) [expr {[tcl::mathop::+ {*}[lmap pin $top_pins { mid_arrival $pin $corner_scene }]] \
         / [llength $top_pins]}]
+    dict for {name pins} $strip_pins {
+        set strip_mean($name,$corner_scene) [expr {[tcl::mathop::+ {*}[lmap pin $pins { mid_arrival $pin $corner_scene }]] \
+            / [llength $pins]}]
+    }
 }
 global_route -start_incremental
 dict for {name span} [partition_latencies $scene] {
@@ -354,6 +365,9 @@ dict for {name span} [partition_latencies $scene] {
         foreach corner_scene {slow fast} {
             set mean [lindex [dict get [partition_latencies $corner_scene] $name] 2]
             set offset [expr {max($offset, abs($mean - $top_mean($corner_scene)))}]
+            if {[info exists strip_mean($name,$corner_scene)]} {
+                set offset [expr {max($offset, abs($mean - $strip_mean($name,$corner_scene)))}]
+            }
         }
         if {$best eq "" || $offset < [lindex $best 0]} {
             set best [list $offset $choice]
@@ -363,7 +377,7 @@ dict for {name span} [partition_latencies $scene] {
         $buffer swapMaster [[ord::get_db] findMaster $master]
     }
     dict set fine $name [join [lindex $best 1] +]
-    puts [format "cts: %s last delay buffers %s, within %.1f ps of the top's mean at SS and FF" $name \
+    puts [format "cts: %s last delay buffers %s, within %.1f ps of the top's and its strip's means at SS and FF" $name \
         [join [lindex $best 1] ", "] [lindex $best 0]]
 }
 detailed_placement
