@@ -853,9 +853,10 @@ corner. Delay buffers of about 22 ps bring each branch and partition to the
 target. The delay buffers are LVT, like the partitions' trees, so that the
 balance made at the slow corner holds at the fast one. The last two buffers
 in front of each partition take the sizes and threshold flavours that bring
-the partition nearest the mean of the top's registers at both corners,
-since the partitions hold three quarters of the registers and their offset
-against the top's registers is what the port budgets of section 10 allow.
+the partition nearest both the mean of the top's registers and the mean of
+its own strip's registers at both corners, since the partitions hold three
+quarters of the registers and their offset against either mean is what the
+port budgets of section 10 allow.
 
 SRAM clock pins are on the register tree, at the latest level from which
 their clock comes no more than 30 ps before the partition's earliest
