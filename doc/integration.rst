@@ -46,18 +46,15 @@ File                            Contents
 ==============================  ==================================================
 
 ``build/handoff/manifest.txt`` lists every file with its size and SHA-256,
-and the patches of a packaged metal revision with theirs. The 2.0 package
+and the patches of a packaged metal revision with theirs. The 2.1 package
 names no patch.
 The manifest of the last package run is kept in ``doc/handoff_manifest.txt``
-(``make handoff-manifest``). The kept manifest is release 2.0.1's, written
+(``make handoff-manifest``). The kept manifest is release 2.1's, written
 in the clone of its record and release runs, from the databases and GDS
-that sign-off judged. Release 2.0's GDS files carried the time at which
-they were written in their library and structure headers, so a rebuild of
-the same layouts gave equal DEFs and databases but GDS files that differ
-in those records. From commit 68890b8 the merge writes zero times, so
-release 2.0.1's GDS carry zeros there and a rebuild gives the same GDS
-bytes. Release 2.0.1's manifest equals release 2.0's (commit 73541ed) in
-every file but the two GDS. The count of cells off the approved list at
+that sign-off judged. From commit 68890b8 the GDS merge writes zero times
+in the library and structure headers, so a rebuild of the same layouts
+gives the same GDS bytes. Release 2.1's partition files equal release
+2.0.1's, and its top files are those of the new top layout. The count of cells off the approved list at
 every checkpoint is given in the Visby-SFR cell-list result, which ``make
 cell-list-result`` writes.
 
@@ -287,8 +284,8 @@ ones are left open. The sign-off command's structure and equivalence checks
 pass with them in place, and the cell checks count them as approved cells.
 The ECO document describes how a change is wired onto them.
 
-The release 2.0 layouts have the function of metal revision 1 in their
-logic, and all 364 spare cells of each level are free. Metal revision 1 used
+The release 2.1 layouts, like those of 2.0, have the function of metal
+revision 1 in their logic, and all 364 spare cells of each level are free. Metal revision 1 used
 the spare cells below on the release 1.1 layouts, so these figures belong to
 the layouts of release 1.2. Each partition copy carried the same change.
 

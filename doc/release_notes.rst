@@ -6,10 +6,95 @@
 Visby-SFR release notes
 =========================
 
-1. Release 2.0.1
-================
+1. Release 2.1
+==============
 
 1.1 Release
+-----------
+
+Release 2.1 is commit e1af067. It mends three function faults of the
+top, found by simulation of the release 2.0.1 RTL, and lays the top out
+again (run top-019) beside the partition layout of release 2.0 (run
+pipe-016, rebuilt byte for byte). In a fresh clone of 4323da0 with an empty
+build folder and home, the record run gave SIGNOFF PASS at ``sfr_pipe`` (29
+checks passed), ``sfr_pipe_1ghz`` (28), ``sfr_top`` (30) and
+``sfr_top_1ghz`` (29) and SIGNOFF_SUMMARY PASS 19 of 19. The release run of e1af067 in the same
+clone gave SIGNOFF PASS at all four with ``--release`` (30, 29, 31 and 30)
+and SIGNOFF_SUMMARY PASS 19 of 19, and ``make handoff`` packaged that build
+(``doc/handoff_manifest.txt``).
+The record is ``runs/sfr_release_2.1.rst``.
+
+1.2 Changes since release 2.0.1
+-------------------------------
+
+- The collector lets any pipe fill a slot that its owner leaves empty. The
+  owner claims its slot as the offer passes, then the pipes west of it,
+  nearest first, and a slot that nobody claimed is filled on its way east
+  by the owner or the first pipe east of it with an unclaimed candidate
+  (design specification, section 3.1). A pipe that is busy alone no longer
+  loses candidates for credit.
+- A held update is discarded only when it is of the flow that the insert in
+  progress evicts and is decided after the insert has written the slot's
+  record (section 3.3). The new flow's own updates within 32 cycles of its
+  insert, and the updates behind an abandoned insert, are applied.
+- The register bridge's request synchronizer and acknowledge are outside the
+  core reset, and the acknowledge falls only after the synchronized request.
+  A request acknowledged before a core reset is not served again, and
+  ``hold_q`` stays unchanged while the register side may load it (section
+  5). The crossing entry of ``hold_q`` states the new reason.
+- The tree's fine step chooses each partition's last two delay buffers
+  against its strip's mean as well as the top's (section 9), because the
+  first layout of the new RTL left partition 1 13.4 ps after its strip.
+- New unit benches for the three faults, with bad inputs for each check
+  (verification plan, section 2.1). The top's unit bench counts the
+  candidates sent against ``CAND_RECEIVED``.
+- The specification and integration notes state the cycle of ten port
+  behaviours: cycle 0, ``CONTROL.ADMIT``, the epoch copy of a shadow
+  register, the counter events, ``EPOCH_COUNT``, the register-domain reset,
+  an epoch with no held slot, what the export waits for, a partition's
+  outputs in its first reset cycle and a stopped ``reg_clk``.
+- ``ID`` is unchanged (0x5F520200).
+
+1.3 Figures
+-----------
+
+The partition's figures are release 2.0's. The top's are listed below
+against release 2.0.1's, from the record runs of both releases.
+
+========================  =============  =============
+Top figure                2.0.1          2.1
+========================  =============  =============
+Setup, 1 GHz (ps)         +34.9          +32.9
+Setup, 850 MHz (ps)       +210.9         +208.9
+Hold (ps)                 +2.4           +4.7
+Flat setup, 1 GHz (ps)    +29.0          +22.8
+Flat insertion, SS (ps)   575.0          587.2
+Flat skew, SS (ps)        84.1           86.0
+Cells at synthesis        24,147         25,171
+Power, 1 GHz (mW)         179.67         179.81
+Hold buffers              648            702
+========================  =============  =============
+
+1.4 Open items
+--------------
+
+- The hold-buffer aim of release 1.1 (at most 700 per level) is missed at
+  both levels: 1,307 in the partition and 702 at the top.
+- Six runs of ``make bench-probe`` stop on the testbench's own set-up
+  limits, with the RTL and the model in agreement (verification plan,
+  section 6).
+- The flat insertion stands at 587.2 ps of the 600 ps cap, set by a late
+  gated branch of the top's tree.
+- The partition's worst path at 1 GHz is +1.4 ps at its descriptor input
+  ports.
+- ``ID`` does not tell release 2.1 from release 2.0.
+- ``make eco-fold ECO=rev01`` applies up to commit 979c479.
+- The other open items of releases 1.0 to 2.0.1 stand.
+
+2. Release 2.0.1
+================
+
+2.1 Release
 -----------
 
 Release 2.0.1 is commit c6e531a. It signs release 2.0's layouts (runs
@@ -27,7 +112,7 @@ rebuilt the package from that build, and its manifest names release 2.0.1
 Release 2.0 (73541ed) stays as it was signed off: at 850 MHz, and not at 1
 GHz.
 
-1.2 Changes since release 2.0
+2.2 Changes since release 2.0
 -----------------------------
 
 - The locked testbench carries the mend of its two 1.0 ns faults
@@ -47,17 +132,17 @@ GHz.
 - ``make compare-layouts`` compares a build's final layouts with another
   build's, and the landing checks run it on good and bad cases.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The layouts are release 2.0's, rebuilt with final databases, DEFs,
 netlists and parasitics equal byte for byte (36 of the 38 files of the
 hand-off package have release 2.0's SHA-256; the two GDS files differ in
 their header times), and every figure of the record and release
-runs equals the 2.0 columns of section 2.3 at both grades (run record of
+runs equals the 2.0 columns of section 3.3 at both grades (run record of
 release 2.0.1, section 6). No figure moved.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The testbench's own set-up limits stop seven runs beyond the run list at
@@ -77,10 +162,10 @@ release 2.0.1, section 6). No figure moved.
 - Release 1.2's lock check fails against today's locked files (README).
 - The other open items of releases 1.0 to 2.0 stand.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.0 is a new base layout of both levels on the outlines of release
@@ -100,7 +185,7 @@ project check passed, 17 of 19 summary items with the two 1 GHz runs. The
 recorded in the run record of the speed grade
 (``runs/sfr_speed_grade_1ghz.rst``).
 
-2.2 Changes since release 1.2
+3.2 Changes since release 1.2
 -----------------------------
 
 - The RTL, model and testbench hold the function of metal revision 1:
@@ -127,7 +212,7 @@ recorded in the run record of the speed grade
   check at both grades.
 - The partition's unit bench models ``STATUS.NO_CREDIT``.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 The figures below are those of the record runs, with the 850 MHz top's
@@ -150,7 +235,7 @@ Power, sfr_pipe / sfr_top (mW)                 33.54 / 160.92          33.84 / 1
 IR drop over both levels, worst rail           1.576%                  1.589%                  1.765%
 =============================================  ======================  ======================  ======================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The locked testbench fails ``threshold`` seed 6 and ``set_full`` seed 8 at
@@ -167,14 +252,14 @@ IR drop over both levels, worst rail           1.576%                  1.589%   
   the run record; no check other than the insertion cap guards against it.
 - The surviving mutant of release 1.2 (``EXPORT_STALLED`` sampled in the
   serving cycle) still survives the locked testbench. The top's unit bench
-  catches it on the RTL (section 2.5).
+  catches it on the RTL (section 3.5).
 - Release 1.2's sign-off was not run again. Its layouts and revision rebuilt
   from its commit with final DEFs equal to those of its release build, and
   its lock check now fails on the files locked since (README).
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
 
-2.5 Changes after the release run
+3.5 Changes after the release run
 ---------------------------------
 
 The commits after 73541ed change no netlist, placement or wiring. The GDS
@@ -207,10 +292,10 @@ unchanged, so the release 2.0 databases and their sign-off stand.
   final netlist equal to the RTL, the register that samples
   ``EXPORT_STALLED`` among them.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 is commit 824803d. It is metal revision 1 of the release 1.1
@@ -226,7 +311,7 @@ brought to it, redid no stage, and its ``make signoff
 SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS sfr_pipe`` (31 checks), ``SIGNOFF PASS sfr_top`` (32 checks) and ``SIGNOFF_SUMMARY PASS`` 18 of 18, with nothing pending. The runs are recorded in the run
 record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
 
-3.2 Changes since release 1.1
+4.2 Changes since release 1.1
 -----------------------------
 
 - ``ID`` bits 7:0 give the metal revision, 0x01; ``ID`` reads 0x5F520101.
@@ -246,7 +331,7 @@ record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
   netlists, and ``make handoff`` packages the revision and names its
   patches.
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -261,7 +346,7 @@ Spare cells used, sfr_pipe / sfr_top           0 / 0                   7 / 20
 Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
 =============================================  ======================  ======================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - No test sees the cycle in which ``EXPORT_STALLED`` is sampled; a mutant
@@ -272,10 +357,10 @@ Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 is commit a1bde83. It keeps the frozen RTL of commit 4d9baa6,
@@ -292,7 +377,7 @@ checks), ``SIGNOFF PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS``
 recorded in the run record of the hold-buffer recovery
 (``runs/sfr_hold_recovery.rst``).
 
-4.2 Changes since release 1.0
+5.2 Changes since release 1.0
 -----------------------------
 
 - The partition's minimum port delays take offset terms derived from flat
@@ -314,7 +399,7 @@ recorded in the run record of the hold-buffer recovery
   paths; the worst-path excerpts take the worst path over all path groups
   and add flat timing.
 
-4.3 Before and after
+5.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -342,7 +427,7 @@ writes 839 / 635 to 232 / 539, register 20 / 292 to 93 / 74, scan hops
 aim of 700 hold buffers; the run record lists the classes, their worst paths
 and what limits them.
 
-4.4 Targets
+5.4 Targets
 -----------
 
 Every target of the specification stays met, with the same outlines
@@ -352,7 +437,7 @@ the approved list, channels are at most 10.04 um, IR drop sums to 1.58%,
 throughput is 1.7007 G/s (0.42517 per pipe), every chain shifts and no
 control output is unknown after reset.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. Known and stated:
@@ -368,10 +453,10 @@ Nothing is pending in ``signoff/pending``. Known and stated:
   (``doc/handoff_manifest.txt``); the ECO rounds were not repeated on them.
 
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 is commit ac7a85a. It holds the frozen RTL of commit 4d9baa6,
@@ -384,7 +469,7 @@ had built the layouts from 38062b5 and was then brought to ac7a85a, gave
 and ``SIGNOFF_SUMMARY PASS`` 15 of 15, with nothing pending. The runs are
 recorded in the run record of the release sign-off (``runs/sfr_release.rst``).
 
-5.2 Changes since the first signed-off layouts
+6.2 Changes since the first signed-off layouts
 ----------------------------------------------
 
 The layouts signed off at commit 9836078 are replaced by these, with the
@@ -407,7 +492,7 @@ same RTL, outlines, constraints and limits:
   command plants and judges.
 - Three surviving mutants are proved equivalent by ``make prove-mutants``.
 
-5.3 Targets
+6.3 Targets
 -----------
 
 Each target of the specification is given below with its figure and the
@@ -438,7 +523,7 @@ Scan                                   every chain shifts      8 of 8 and 9 of 9
 Unknown control outputs after reset    none                    none in 51,275 samples
 =====================================  ======================  ======================================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. The following are known and

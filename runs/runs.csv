@@ -33,3 +33,5 @@ top-016,sfr_top,6_final,27.8,0.0,-59.4,5.4,,0,,,598c553,sfr_speed_grade_1ghz.rst
 top-017,sfr_top,4_cts,-338.7,-16327.0,,10.1,,,,,598c553,sfr_speed_grade_1ghz.rst
 pipe-018,sfr_pipe,3_place,-4.4,-4.4,-5.7,-33.3,,,5693.4,57.2,baac3c0,sfr_speed_grade_1ghz.rst
 pipe-019,sfr_pipe,6_final,13.4,0.0,21.9,6.6,,0,,,a1e390e,sfr_speed_grade_1ghz.rst
+top-018,sfr_top,6_final,,,,2.6,,0,6281.0,,e9b98dc,sfr_release_2.1.rst
+top-019,sfr_top,6_final,32.9,0.0,46.0,4.7,96,0,6283.5,18.6,4323da0,sfr_release_2.1.rst
