@@ -101,7 +101,9 @@ cycles of its own clock while that clock runs. The two resets are
 independent (design specification, section 5). No port accepts a transfer
 while the logic behind it is in reset: ``descN_ready`` and ``exp_valid``
 stay low during a core reset, and register requests are acknowledged only
-once both domains are out of reset.
+once both domains are out of reset, except a request that the core
+acknowledged before a core reset, whose acknowledge may come during it,
+with the read data from before the reset.
 
 3.1 Clock insertion
 -------------------
