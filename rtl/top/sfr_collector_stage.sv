@@ -48,34 +48,40 @@ module sfr_collector_stage
   end
 
   // ---------------------------------------------------------------- fill
-  // A claimed slot is filled by its claimant. A slot that nobody claimed is
-  // filled by its owner or a pipe east of it that holds an unclaimed
-  // candidate when the slot passes.
+  // A claimed slot is filled by its claimant with its oldest candidate. A
+  // claimant that holds none (it used the candidate for an earlier open slot)
+  // lets the claim lapse, and the slot goes on open. An open slot is filled
+  // by the first pipe on its way east that holds a candidate, whatever the
+  // owner and whether or not the candidate is claimed.
   logic [2:0] claims;
-  logic       spare;
+  logic       holds;
+  logic       at_claimant;
   logic       take_claimed;
   logic       take_open;
+  logic       lapse;
 
-  assign spare        = (head_count > claims);
-  assign take_claimed = arriving.offered && arriving.claimed && (arriving.claimant == PIPE_W'(PIPE));
-  assign take_open    = arriving.offered && !arriving.claimed && !arriving.filled && spare &&
-                        (PIPE_W'(PIPE) >= arriving.owner);
+  assign holds        = (head_count != '0);
+  assign at_claimant  = arriving.offered && arriving.claimed && (arriving.claimant == PIPE_W'(PIPE));
+  assign take_claimed = at_claimant && holds;
+  assign lapse        = at_claimant && !holds;
+  assign take_open    = arriving.offered && !arriving.claimed && !arriving.filled && holds;
   assign pop          = take_claimed || take_open;
 
   // ---------------------------------------------------------------- claim
   // On the way west the owner claims its slot first, then the pipes west of
-  // it, nearest first. A candidate taken by an open slot in the same cycle
-  // is no longer spare.
+  // it, nearest first. A pipe claims only while it holds more candidates than
+  // claims, counting the candidate and the claim that the passing slot
+  // settles in the same cycle.
   logic claim;
 
   assign claim = offer_in && !offer_claimed_in && (PIPE_W'(PIPE) <= offer_owner_in) &&
-                 (head_count > claims + 3'(take_open));
+                 ({1'b0, head_count} + 4'(at_claimant) > {1'b0, claims} + 4'(pop));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claims <= '0;
     end else begin
-      claims <= claims + 3'(claim) - 3'(take_claimed);
+      claims <= claims + 3'(claim) - 3'(at_claimant);
     end
   end
 
@@ -106,7 +112,7 @@ module sfr_collector_stage
       slot_out.offered  <= arriving.offered;
       slot_out.filled   <= arriving.filled || pop;
       slot_out.owner    <= arriving.owner;
-      slot_out.claimed  <= arriving.claimed;
+      slot_out.claimed  <= arriving.claimed && !lapse;
       slot_out.claimant <= arriving.claimant;
     end
   end
