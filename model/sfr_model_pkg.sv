@@ -26,7 +26,7 @@ package sfr_model_pkg;
   localparam logic [31:0] LOOKUP3_INIT       = 32'hDEAD_BEEF + 32'd16;
   localparam logic [31:0] PROFILE_RESET      = 32'h03FF_0000;
   localparam logic [31:0] PROFILE_MASK       = 32'h03FF_FFFF;
-  localparam logic [31:0] ID_VALUE           = 32'h5F52_0200;
+  localparam logic [31:0] ID_VALUE           = 32'h5F52_0300;
   localparam logic [31:0] EPOCH_LENGTH_RESET = 32'h0010_0000;
   localparam logic [31:0] EPOCH_LENGTH_MIN   = 32'd1024;
 
