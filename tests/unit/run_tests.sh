@@ -54,6 +54,12 @@ mutant_copy bridge_serves_again rtl/top/sfr_reg_bridge.sv
 sed "s#^rtl/top/sfr_reg_bridge.sv\$#$work/bridge_serves_again.rtl/sfr_reg_bridge.sv#" \
     tests/unit/top/sfr_bridge_reset_tb.f > "$work/bridge_serves_again.f"
 
+for name in collector_owner_east_only collector_no_claim; do
+    mutant_copy "$name" rtl/top/sfr_collector_stage.sv
+    sed "s#^rtl/top/sfr_collector_stage.sv\$#$work/$name.rtl/sfr_collector_stage.sv#" rtl/sfr_top.f > "$work/$name.rtl.f"
+    sed "s#^-f rtl/sfr_top.f\$#-f $work/$name.rtl.f#" tests/unit/top/sfr_lone_partition_tb.f > "$work/lone_partition_$name.f"
+done
+
 # A fault of the partition stand-in, patched the same way
 mutant_copy stub_sends_twice tests/unit/top/sfr_pipe_stub.sv
 sed "s#^tests/unit/top/sfr_pipe_stub.sv\$#$work/stub_sends_twice.rtl/sfr_pipe_stub.sv#" \
@@ -80,6 +86,9 @@ cases=(
     "counter_high_bit11|fail:expected 08000000, carry into bit 27|sfr_counter_tb|$work/counter_high_next_bit11.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
     "counter_high_bit14|fail:expected 40000000, carry into bit 30|sfr_counter_tb|$work/counter_high_q_bit14.rtl/sfr_counter.sv tests/unit/top/sfr_counter_tb.sv||"
     "top_lone_pipe|pass|sfr_lone_pipe_tb|tests/unit/top/sfr_lone_pipe_tb.f||"
+    "top_lone_partition|pass|sfr_lone_pipe_tb|tests/unit/top/sfr_lone_partition_tb.f|-GPARTITION_RTL=1 -GFLOWS_PER_PIPE=40|"
+    "top_lone_partition_owner_east_only|fail:lone pipe 2 loses candidates for credit|sfr_lone_pipe_tb|$work/lone_partition_collector_owner_east_only.f|-GPARTITION_RTL=1 -GFLOWS_PER_PIPE=40|"
+    "top_lone_partition_no_claim|fail:pipes 1001 busy: pipe 3 filled|sfr_lone_pipe_tb|$work/lone_partition_collector_no_claim.f|-GPARTITION_RTL=1 -GFLOWS_PER_PIPE=40|"
     "top_lone_pipe_sends_twice|fail:candidates sent and CAND_RECEIVED differ|sfr_lone_pipe_tb|$work/lone_pipe_sends_twice.f||"
     "top_held_update|pass|sfr_held_update_tb|tests/unit/top/sfr_held_update_tb.f||"
     "top_held_update_short_fill|fail:heap filled with 256 flows, set S and the overflow table full|sfr_held_update_tb|tests/unit/top/sfr_held_update_tb.f||+other_sets=204"

@@ -6,4 +6,5 @@ rtl/macros/fakeram_256x64.sv
 rtl/macros/fakeram7_128x64.sv
 rtl/macros/fakeram7_256x32.sv
 tests/unit/top/sfr_pipe_stub.sv
+tests/unit/pipe/sfr_pipe_ref_pkg.sv
 tests/unit/top/sfr_lone_pipe_tb.sv
