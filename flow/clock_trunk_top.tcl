@@ -60,6 +60,43 @@ if {[llength $partition_pins] != $partition_count} {
 puts "trunk: [llength $partition_pins] partition clock pins and [llength $top_sinks] top sinks on $trunk_clock"
 
 # -----------------------------------------------------------------------------
+# Clock gates amid their registers
+# -----------------------------------------------------------------------------
+
+# The placer leaves a clock gate beside the logic of its enable, which can
+# lie at one end of the registers that the gate clocks. The tree behind such
+# a gate then spans its registers from that end and comes out as the latest
+# branch, which every other branch is delayed to meet. A gate whose place
+# lies further than clock_gate_move_um (Manhattan) from the middle of its
+# registers' bounding box moves there, before it joins a tap by x; the
+# detailed placement below legalizes it, and the enable's longer wire is
+# timed by the repair after the tree.
+set moved 0
+foreach iterm $top_sinks {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [iterm_xy $load] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set mid_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set mid_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set box [$inst getBBox]
+    set gate_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set gate_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($mid_x - $gate_x) + abs($mid_y - $gate_y) <= $clock_gate_move_um} continue
+    $inst setLocation [expr {round($mid_x * $dbu) - [$box getDX] / 2}] [expr {round($mid_y * $dbu) - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "trunk: $moved clock gates moved to the middle of their registers"
+
+# -----------------------------------------------------------------------------
 # Buffers and nets
 # -----------------------------------------------------------------------------
 

@@ -122,6 +122,7 @@ set trunk_tap_offset_um      4.0
 set trunk_ndr                clock_trunk
 set trunk_layer_range        M6:M7
 set trunk_layers             {M6 M7}
+set clock_gate_move_um       20.0
 
 # -----------------------------------------------------------------------------
 # Clock trees and latency targets
@@ -133,7 +134,7 @@ set register_clock           reg_clk
 set partition_clock          clk
 set clock_wire_layer         M5
 set clock_root_buffer        BUFx24_ASAP7_75t_SL
-set clock_buffers            {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffers            {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew_ps        30
 set clock_sink_slew_ps       80
 set clock_cluster_size       40
