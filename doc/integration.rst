@@ -286,7 +286,7 @@ ones are left open. The sign-off command's structure and equivalence checks
 pass with them in place, and the cell checks count them as approved cells.
 The ECO document describes how a change is wired onto them.
 
-The release 2.1 layouts, like those of 2.0, have the function of metal
+The release 2.2 layouts, like those of 2.0 and 2.1, have the function of metal
 revision 1 in their logic, and all 364 spare cells of each level are free. Metal revision 1 used
 the spare cells below on the release 1.1 layouts, so these figures belong to
 the layouts of release 1.2. Each partition copy carried the same change.
@@ -306,7 +306,9 @@ Release 1.2 changed no pin, port timing or view other than the registers:
 ``NO_CREDIT`` (design specification, section 6). Release 2.0 keeps both
 status bits, and its ``ID`` reads 0x5F520200. Software tells the releases
 apart by ``ID``: bits 31:8 change with a new base layout (0x5F5201 up to
-release 1.2, 0x5F5202 from 2.0) and bits 7:0 with a metal revision.
+release 1.2, 0x5F5202 for 2.0 and 2.1, 0x5F5203 from 2.2) and bits 7:0 with
+a metal revision. Release 2.1 laid out the top again but kept 0x5F520200,
+so ``ID`` does not tell it from 2.0. Release 2.2 reads 0x5F520300.
 
 9. Estimates
 ============

@@ -140,10 +140,17 @@ The same, one or more frames    No forwarding is needed. The result is as if
 further apart                   the descriptors were processed one at a time.
 Descriptors of one flow on two  Two flows (the pipe number is part of the
 pipes                           flow key), counted in separate sketches.
-Candidates of several pipes     The collector slot owner in rotation is served
-waiting in one frame            first, then the waiting pipes west of it from
-                                the nearest, then those east of it from the
-                                nearest.
+Candidates of several pipes     The slot's owner in rotation claims it first
+waiting in one frame            if it holds a candidate beyond its claims, then
+                                the pipes west of it from the nearest. The
+                                claimant fills it; a claimant that holds no
+                                candidate by then lets the claim lapse. A slot
+                                that nobody claimed, or whose claim lapsed,
+                                is filled by the first pipe from pipe 0
+                                eastward that holds any candidate (design
+                                specification, section 3.1). A pipe busy alone
+                                fills every slot while it holds a candidate
+                                and loses no candidate for credit.
                                 The flow engine takes candidates in the order
                                 in which the collector delivers them.
 One flow twice in flight at     The second candidate is held if its index
@@ -209,3 +216,12 @@ every port is the same in both. At 1 GHz the core side of a register access
 is shorter, so ``csr_ack`` rises no later than at 850 MHz. ``ID`` reads
 0x5F520200, the identification 0x5F5202 with metal revision 0x00. No other
 port, pin or rule changes.
+
+9. Changes at release 2.2
+=========================
+
+Release 2.2 lays the top out again for the collector's fill order, as the
+row "Candidates of several pipes waiting in one frame" states, so that a
+pipe busy alone loses no candidate for credit. ``ID`` reads 0x5F520300, the
+identification 0x5F5203 with metal revision 0x00. No port, pin, timing view
+or other rule changes.

@@ -27,12 +27,12 @@ The record is ``runs/sfr_release_2.1.rst``.
 1.2 Changes since release 2.0.1
 -------------------------------
 
-- The collector lets any pipe fill a slot that its owner leaves empty. The
-  owner claims its slot as the offer passes, then the pipes west of it,
-  nearest first, and a slot that nobody claimed is filled on its way east
-  by the owner or the first pipe east of it with an unclaimed candidate
-  (design specification, section 3.1). A pipe that is busy alone no longer
-  loses candidates for credit.
+- The collector's offers carry claims. The owner claims its slot as the
+  offer passes, then the pipes west of it, nearest first, and a slot that
+  nobody claimed is filled on its way east by the owner or the first pipe
+  east of it with an unclaimed candidate. Pipe 0 or pipe 3 busy alone loses
+  no candidate for credit; pipe 1 or pipe 2 busy alone still does (section
+  1.4).
 - A held update is discarded only when it is of the flow that the insert in
   progress evicts and is decided after the insert has written the slot's
   record (section 3.3). The new flow's own updates within 32 cycles of its
@@ -53,7 +53,7 @@ The record is ``runs/sfr_release_2.1.rst``.
   register, the counter events, ``EPOCH_COUNT``, the register-domain reset,
   an epoch with no held slot, what the export waits for, a partition's
   outputs in its first reset cycle and a stopped ``reg_clk``.
-- ``ID`` is unchanged (0x5F520200).
+- ``ID`` reads 0x5F520200, as in release 2.0.
 
 1.3 Figures
 -----------
@@ -87,6 +87,9 @@ Hold buffers              648            702
   gated branch of the top's tree.
 - The partition's worst path at 1 GHz is +1.4 ps at its descriptor input
   ports.
+- Pipe 1 or pipe 2 busy alone, with the partition's candidate and credit
+  timing, loses about one candidate in six (pipe 1) or one in four (pipe 2)
+  for credit.
 - ``ID`` does not tell release 2.1 from release 2.0.
 - ``make eco-fold ECO=rev01`` applies up to commit 979c479.
 - The other open items of releases 1.0 to 2.0.1 stand.

@@ -308,19 +308,38 @@ one under each partition, that carries a single candidate bus from west to
 east. The bus offers one slot every two cycles. An offer starts at the east
 end, travels west one stage per cycle and opens the slot at stage 0, from
 where the slot travels east. Each slot has an owner pipe in rotation (0, 1,
-2, 3). As the offer passes each stage on its way west, the owner claims the
-slot if it holds a candidate that no earlier slot has claimed. If the owner
-does not claim it, the pipes west of the owner may claim it in the same way,
-nearest first (owner - 1 down to pipe 0). As the slot passes each stage on
-its way east, the pipe that claimed it fills it. A slot that nobody claimed
-is filled by the owner, or else by the first pipe east of the owner, that
-holds an unclaimed candidate as the slot passes. The fill order is therefore
-the owner, then the pipes west of it from the nearest, then the pipes east
-of it from the nearest. An owner that holds an unclaimed candidate always
-gets its own slot, so no pipe gets less than a quarter of the slots, and a
-pipe that is busy alone can fill every slot. The flow engine has an input queue of six entries, and
-a slot is offered only while the slots in flight and the queued candidates
-are fewer than six. The collector adds the pipe number to the candidate.
+2, 3).
+
+As the offer passes each stage on its way west, the owner claims the slot if
+its receiver holds more candidates than the pipe has claims on slots still on
+their way. If the owner does not claim it, the pipes west of the owner may
+claim it in the same way, nearest first (owner - 1 down to pipe 0). Pipes east
+of the owner never claim it. A stage counts the candidate and the claim that
+a slot passing it east in the same cycle settles.
+
+As the slot passes each stage on its way east, from pipe 0 to pipe 3:
+
+- A claimed slot is filled by its claimant if the claimant's receiver holds a
+  candidate. If it holds none, because the pipe has used its candidates for
+  earlier open slots, the claim lapses and the slot goes on open.
+- An open slot, one that nobody claimed or whose claim has lapsed, is filled
+  by the first pipe on its way whose receiver holds a candidate, claimed or
+  not, whatever the owner.
+- A receiver gives its oldest candidate to whichever slot it fills.
+
+The fill order is therefore the owner, then the pipes west of it from the
+nearest, by claims on the way west, and for a slot that nobody claimed, the
+first pipe from pipe 0 eastward that holds a candidate. A slot passes a pipe
+that holds a candidate empty only if another pipe has claimed it. An owner
+that holds a candidate beyond its claims claims its own slot, so no busy pipe
+gets less than a quarter of the slots. A pipe that is busy alone fills every
+slot that passes it while its receiver holds a candidate, so with the
+partition's candidate and credit timing (section 2.8) it loses no candidate
+for credit at one descriptor every two cycles.
+
+The flow engine has an input queue of six entries, and a slot is offered
+only while the slots in flight and the queued candidates are fewer than six.
+The collector adds the pipe number to the candidate.
 
 3.2 Flow identity and index
 ---------------------------
@@ -619,7 +638,7 @@ top's registers are listed below.
 ==========  ==================  ====  ============  =========================================
 Address     Name                Type  Reset         Contents
 ==========  ==================  ====  ============  =========================================
-0x0000      ``ID``              RO    0x5F520200    bits 31:8 identification 0x5F5202,
+0x0000      ``ID``              RO    0x5F520300    bits 31:8 identification 0x5F5203,
                                                     bits 7:0 metal revision
 0x0002      ``EPOCH_LENGTH``    RW    0x00100000    epoch length in cycles, written values
                                                     below 1,024 are stored as 1,024
@@ -843,7 +862,12 @@ partitions and the top. The budget is 300 ps from the pin to each partition
 clock pin, 250 ps inside a partition and 50 ps of margin. The top trunk runs
 on M7 and M6 with double width and spacing, from large LVT buffers, and ends
 in a balanced H-tree to the four partition clock pins and the east column.
-The partition trees are built with a latency target. Every group of top
+The partition trees are built with a latency target. At the top, each clock
+gate that lies more than 20 um from the middle of its registers' bounding
+box moves there before the trees are built, and the trees use SLVT buffers
+of BUFx12f to BUFx24 only, so that a gated branch whose registers span much
+of the strip starts from their middle and has no chain of small buffers.
+Every group of top
 sinks (the strip registers, the bridge's core side and the east column) gets
 a latency target equal to the partition's measured insertion, because a
 short top tree beside the partitions would alone exceed the skew cap. The
@@ -1056,7 +1080,9 @@ Revision  Release  Change
                    ``ID`` 0x5F520200
 0x00      2.1      new top layout for three function faults (collector fill
                    order, held-update discard, register bridge across a core
-                   reset), partition layout of 2.0, ``ID`` unchanged
+                   reset), partition layout of 2.0, ``ID`` 0x5F520200 as in 2.0
+0x00      2.2      new top layout for the collector fill order of a pipe busy
+                   alone, partition layout of 2.0, ``ID`` 0x5F520300
 ========  =======  ====================================================================
 
 Release 1.2 rewires 7 spare cells of the partition and 20 of the top on the
@@ -1072,6 +1098,9 @@ RTL, model and testbench, the identification becomes 0x5F5202 and the metal
 revision starts again at 0x00. ``eco/rev01`` stays as the record of release
 1.2, and ``make eco-fold ECO=rev01`` proves the 2.0 sources equal to release
 1.2's patched RTL with the ``ID`` set aside, at the 2.0 sources (commit
-73541ed). Release 2.1 changes the top's RTL directly and lays the top out
-again, because the three faults lie in the top alone. A later revision
-uses the spare cells of the 2.1 layouts in the same way, 364 at each level.
+73541ed). Releases 2.1 and 2.2 change the top's RTL directly and lay the top
+out again, because the faults lie in the top alone. Release 2.1 kept the
+identification of 2.0, so software cannot tell the two apart by ``ID``.
+Release 2.2 is a new base layout of the top, so its identification is
+0x5F5203 and its metal revision 0x00. A later revision uses the spare cells
+of the 2.2 layouts in the same way, 364 at each level.

@@ -212,20 +212,26 @@ reads in an export       the cycle in which the register block's ``answer_top`` 
                          lie up to 2^32 steps from reset. It judges 88,238 cycles in 0.6 s.
 =======================  ===========================================================================
 
-The benches below test the three function faults that release 2.1 mends in
-the top. Each failed on the release 2.0.1 RTL and passes on the mended RTL.
+The benches below test the function faults that releases 2.1 and 2.2 mend
+in the top. Each fails on the RTL before its mend and passes on the mended
+RTL.
 
 =========================  =========================================================================
 Bench                      Checks
 =========================  =========================================================================
-``sfr_lone_pipe_tb``       The whole top with the partition stand-in. One pipe at a time sends a
-                           candidate every two cycles for 8,000 cycles from 150 flows, the others
-                           idle. Its ``CAND_SENT`` must equal the candidates offered,
-                           ``CAND_DROP_CREDIT`` must stay 0, ``CAND_RECEIVED`` must equal the
-                           candidates sent, and no slot may reach the flow engine empty while the
-                           pipe has held three candidates for nine cycles. Release 2.0.1 lost
-                           2,996 of 4,000 candidates for credit at pipe 0, 1,997 at pipe 1 and 998
-                           at pipe 2.
+``sfr_lone_pipe_tb``       The whole top, built with the partition's RTL (``top_lone_partition``,
+                           40 flows a pipe) or with the partition stand-in (``top_lone_pipe``,
+                           150 flows). One pipe at a time takes a descriptor every two cycles for
+                           8,000 cycles, the others idle, and every descriptor is a candidate. Its
+                           ``CAND_DROP_CREDIT`` must stay 0, ``CAND_SENT`` and ``CAND_DROP_CREDIT``
+                           must add up to the descriptors taken, ``CAND_RECEIVED`` must equal the
+                           candidates sent, and no slot may leave the busy pipe's stage empty
+                           while its receiver held a candidate in the cycle before. Then all four
+                           pipes, and pipes 0 and 3, are busy together, and each busy pipe must
+                           fill at least a quarter of the slots, less four. The fill rule of
+                           release 2.1 lost 666 of 4,000 candidates for credit at pipe 1 and 999
+                           at pipe 2 with the partition's RTL; release 2.0.1 lost 2,996 at pipe 0
+                           with the stand-in.
 ``sfr_held_update_tb``     A flow's second candidate 2 to 26 cycles (even) after its first must be
                            a held update whose estimate and time the export carries, or
                            ``DROP_BUSY`` below 16 cycles and below every held spacing. With set S
@@ -247,37 +253,45 @@ Bench                      Checks
 
 The bad inputs of these benches are listed below.
 
-===============================  ===================================================  ================================
-Case                             Bad input                                            Message
-===============================  ===================================================  ================================
-``top_lone_pipe_sends_twice``    ``stub_sends_twice.patch``: the stand-in sends some  ``candidates sent and
-                                 candidates twice                                     CAND_RECEIVED differ``
-``top_held_update_short_fill``   ``+other_sets=204``: the heap is one flow short of   ``heap filled with 256 flows,
-                                 full                                                 set S and the overflow table
-                                                                                      full``
-``bridge_reset_silent``          ``+answer_after_reset=silent``: the register block   ``read across a core reset
-                                 does not answer after the reset                      never acknowledged``
-``bridge_reset_torn``            ``+answer_after_reset=torn``: it answers a mixed     ``read returned neither the old
-                                 word                                                 nor the new value``
-``bridge_reset_torn_late``       the same                                             ``read reset before its answer
-                                                                                      does not return the value after
-                                                                                      the reset``
-``bridge_reset_few_early``       ``+last_offset=1``: resets only up to half a cycle   ``too few reads reset between
-                                 after the request                                    req_valid and the answer``
-``bridge_serves_again``          ``bridge_serves_again.patch``: the bridge serves a   ``read reset before its answer
-                                 request again while its acknowledge is high          not served exactly once after
-                                                                                      the reset``
-``top_no_credit``                the stand-in ignores its credits                     ``every candidate sent is
-                                                                                      received``
-``top_collector_two_pending``    ``collector_two_pending.patch``: slots are offered   ``flow engine takes one
-                                 only while fewer than two are pending                candidate every two cycles``
-===============================  ===================================================  ================================
+======================================  ===================================================  ================================
+Case                                    Bad input                                            Message
+======================================  ===================================================  ================================
+``top_lone_pipe_sends_twice``           ``stub_sends_twice.patch``: the stand-in sends some  ``candidates sent and
+                                        candidates twice                                     CAND_RECEIVED differ``
+``top_lone_partition_owner_east_only``  ``collector_owner_east_only.patch``: release 2.1's   ``lone pipe 2 loses candidates
+                                        fill rule (open slots only to the owner and pipes    for credit``
+                                        east of it, only with unclaimed candidates, no
+                                        lapse)
+``top_lone_partition_no_claim``         ``collector_no_claim.patch``: no pipe claims, so     ``pipes 1001 busy: pipe 3
+                                        the westmost pipe with a candidate fills every slot  filled``
+``top_held_update_short_fill``          ``+other_sets=204``: the heap is one flow short of   ``heap filled with 256 flows,
+                                        full                                                 set S and the overflow table
+                                                                                             full``
+``bridge_reset_silent``                 ``+answer_after_reset=silent``: the register block   ``read across a core reset
+                                        does not answer after the reset                      never acknowledged``
+``bridge_reset_torn``                   ``+answer_after_reset=torn``: it answers a mixed     ``read returned neither the old
+                                        word                                                 nor the new value``
+``bridge_reset_torn_late``              the same                                             ``read reset before its answer
+                                                                                             does not return the value after
+                                                                                             the reset``
+``bridge_reset_few_early``              ``+last_offset=1``: resets only up to half a cycle   ``too few reads reset between
+                                        after the request                                    req_valid and the answer``
+``bridge_serves_again``                 ``bridge_serves_again.patch``: the bridge serves a   ``read reset before its answer
+                                        request again while its acknowledge is high          not served exactly once after
+                                                                                             the reset``
+``top_no_credit``                       the stand-in ignores its credits                     ``every candidate sent is
+                                                                                             received``
+``top_collector_two_pending``           ``collector_two_pending.patch``: slots are offered   ``flow engine takes one
+                                        only while fewer than two are pending                candidate every two cycles``
+======================================  ===================================================  ================================
 
-All 23 cases of the script passed on commit 7af9989, in about a minute with
-four jobs. On the release 2.0.1 RTL (commit c6e531a) with the same benches,
-``top_lone_pipe``, ``top_held_update`` and ``bridge_reset`` failed with the
-messages above, and the top bench did not build, because the receiver's
-valid bit became a count.
+All 26 cases of the script passed on commit cf9ca81, in about a minute
+with eight jobs. On the release 2.0.1 RTL (commit c6e531a) with the benches
+of release 2.1, ``top_lone_pipe``, ``top_held_update`` and ``bridge_reset``
+failed with the messages above, and the top bench did not build, because the
+receiver's valid bit became a count. On the release 2.1 RTL the lone-pipe
+bench fails as ``top_lone_partition_owner_east_only`` does, since that patch
+restores release 2.1's collector stage.
 
 The mutant cases and the message with which each must fail are listed below.
 The counter patches change the module, so all nine counters of the register
@@ -374,7 +388,7 @@ Test                Checks
 ``no_credit``       Each partition's ``STATUS`` after staggered rounds of candidates on pipes
                     0, 2 and 3 while an export holds the engine (credits 4 down to 0, and a
                     drop for lack of credit), pipe 1 idle, and all zero once credits return.
-``revision_id``     ``ID`` reads 0x5F520200 after start-up, after writes and after each reset.
+``revision_id``     ``ID`` reads 0x5F520300 after start-up, after writes and after each reset.
 partition bench     Credits withheld to zero and returned one at a time; a credit returned in
                     the cycle that serves the read does not count yet.
 ==================  ==========================================================================
@@ -696,11 +710,13 @@ The following are not checked by any run.
   in the reference model, which applies every held update in arrival order.
   The testbench's exact tests pace their traffic so that neither arises, and
   the unit benches of section 2.1 judge both at the ports.
-* The lone-pipe bench's partition stand-in returns a credit one cycle
-  sooner than a partition, so its drop counts are a lower bound on a
-  partition's. Its empty-slot check counts a slot only when the pipe has
-  held three candidates for the nine cycles before, because the fill order
-  lets a pipe keep up to two candidates claimed for later slots.
+* The lone-pipe bench's partition stand-in spends a returned credit one
+  cycle sooner than a partition and sends its candidate in the cycle after
+  acceptance, so its drop counts are a lower bound on a partition's; the
+  bench's partition build has neither difference. The bench runs one pipe at
+  a time and two mixes of busy pipes at the full rate. It does not judge
+  pipes busy at other rates, nor a claim that lapses while another pipe
+  waits, and its quarter-share check allows four slots for the phase's ends.
 * The bridge bench's ``reg_clk`` phase does not decide whether the first
   acknowledge crosses. The fault shows through the reset's start and length
   (on release 2.0.1, where they add up to 10 or 11 core cycles). The
