@@ -21,17 +21,17 @@ two speed grades from one layout (section 1.2).
 The planned size is given below. The first estimate was 26,000 cells for a
 partition and 14,000 for the top's own logic, 118,000 in all. The first
 full-size synthesis counted more, and the planned size below is corrected to
-it (section 1.1). The top's count is corrected again for release 2.1, whose
-mended units synthesize to 25,171 cells. The counts are estimates until the layout is final, and the
-README keeps the measured figures.
+it (section 1.1). The top's count follows its synthesis, 24,413 cells for
+the release 2.2 RTL. The counts are estimates until the layout is final, and
+the README keeps the measured figures.
 
 =================  ==========  ============  ==========================================
 Level              Instances   Cells (each)  SRAM macros (each)
 =================  ==========  ============  ==========================================
 ``sfr_pipe``       4           31,400        4 x ``fakeram_256x128``
-``sfr_top`` logic  1           25,200        ``fakeram_256x128``, ``fakeram_256x64``,
+``sfr_top`` logic  1           24,400        ``fakeram_256x128``, ``fakeram_256x64``,
                                              ``fakeram7_128x64``, ``fakeram7_256x32``
-Total                          150,800       20
+Total                          150,000       20
 =================  ==========  ============  ==========================================
 
 1.1 Number of sketch rows
