@@ -724,17 +724,17 @@ The following are not checked by any run.
   below a spacing of 16 cycles, a bound of its own.
 
 ``make bench-probe`` runs the locked testbench on the RTL beyond the run
-list. Its runs on the release 2.1 RTL are listed below (commit f7ff798 in
-Verilator with the command's options, ``signoff``, and commit 4323da0 in the
+list. Its runs on the release 2.2 RTL are listed below (the RTL of commit
+256a111, in Verilator with the command's options, ``signoff``, and in the
 project's simulator's own build, ``project``, whose random streams differ,
 so that its seeds are other trials; ``tools/README.rst``). ``make
 bench-fault`` gave the first four rows, on the release 2.0.1 RTL, and the
 sign-off command's gatesim check of the 2.0.1 record run the netlist rows,
 from its three random starts and all ones, on the synthesized and final
-netlists of both levels at 1.0 ns. On the release 2.0.1 RTL the project's
-simulator also stopped ``threshold`` seed 74 at 1.0 ns on the rank search.
-With the release 2.1 collector order that run finds its descriptor and
-passes, so it is no longer listed.
+netlists of both levels at 1.0 ns. The project's simulator stops
+``threshold`` seed 74 at 1.0 ns on the rank search with the collectors of
+releases 2.0.1 and 2.2, and passed it with that of release 2.1, whose slot
+order gave the run other descriptors.
 
 ===========  =========  ===========  ==========  =======  ========  ====  ====  ==========================
 Testbench    Simulator  Design       Test        Seeds    Period    Pass  Fail  Failing seeds
@@ -749,7 +749,7 @@ locked       signoff    RTL          set_full    1-300    1.0 ns    300   0
 locked       signoff    RTL          set_full    1-300    1.176 ns  300   0
 locked       signoff    RTL          other ten   1-20     1.0 ns    200   0
 locked       signoff    RTL          other ten   1-20     1.176 ns  200   0
-locked       project    RTL          threshold   1-200    1.0 ns    199   1     189 (rank search)
+locked       project    RTL          threshold   1-200    1.0 ns    198   2     74, 189 (rank search)
 locked       project    RTL          threshold   1-200    1.176 ns  199   1     183 (rank search)
 locked       project    RTL          set_full    1-300    1.0 ns    300   0
 locked       project    RTL          set_full    1-300    1.176 ns  300   0
