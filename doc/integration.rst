@@ -46,15 +46,15 @@ File                            Contents
 ==============================  ==================================================
 
 ``build/handoff/manifest.txt`` lists every file with its size and SHA-256,
-and the patches of a packaged metal revision with theirs. The 2.1 package
+and the patches of a packaged metal revision with theirs. The 2.2 package
 names no patch.
 The manifest of the last package run is kept in ``doc/handoff_manifest.txt``
-(``make handoff-manifest``). The kept manifest is release 2.1's, written
+(``make handoff-manifest``). The kept manifest is release 2.2's, written
 in the clone of its record and release runs, from the databases and GDS
 that sign-off judged. From commit 68890b8 the GDS merge writes zero times
 in the library and structure headers, so a rebuild of the same layouts
-gives the same GDS bytes. Release 2.1's partition files equal release
-2.0.1's, and its top files are those of the new top layout. The count of cells off the approved list at
+gives the same GDS bytes. Release 2.2's partition files equal those of
+releases 2.0.1 and 2.1, and its top files are those of the new top layout. The count of cells off the approved list at
 every checkpoint is given in the Visby-SFR cell-list result, which ``make
 cell-list-result`` writes.
 

@@ -6,10 +6,91 @@
 Visby-SFR release notes
 =========================
 
-1. Release 2.1
+1. Release 2.2
 ==============
 
 1.1 Release
+-----------
+
+Release 2.2 is commit ef6b810. It mends two faults of release 2.1 in the
+top and lays the top out again (run top-022) beside the partition layout of
+release 2.0 (run pipe-016, rebuilt byte for byte). In a fresh clone of
+256a111 with an empty build folder and home, the record run gave SIGNOFF
+PASS at ``sfr_pipe`` (29 checks passed), ``sfr_pipe_1ghz`` (28), ``sfr_top``
+(30) and ``sfr_top_1ghz`` (29) and SIGNOFF_SUMMARY PASS 19 of 19.
+The release run of ef6b810 in
+the same clone gave SIGNOFF PASS at all four with ``--release`` (30, 29, 31
+and 30) and SIGNOFF_SUMMARY PASS 19 of 19, and ``make handoff`` packaged that
+build (``doc/handoff_manifest.txt``). The record is
+``runs/sfr_release_2.2.rst``.
+
+1.2 Changes since release 2.1
+-----------------------------
+
+- The collector fills a slot that nobody claimed, or whose claim has
+  lapsed, from the first pipe, from pipe 0 eastward, whose receiver holds a
+  candidate, claimed or not and whatever the owner. A claimant that holds no
+  candidate when its claimed slot passes lets the claim lapse. Claims on the
+  way west are unchanged, so the owner claims its slot first. A pipe busy
+  alone loses no candidate for credit (design specification, section 3.1).
+- ``ID`` reads 0x5F520300: identification 0x5F5203 for the new base layout
+  of the top, metal revision 0x00 (sections 6 and 12).
+- The top's trunk stage moves each clock gate that lies more than 20 um
+  from the middle of its registers to that middle, and the top's trees use
+  no BUFx8 (section 9), because the first layout of the new RTL clocked the
+  partitions' registers up to 605.2 ps, past the 600 ps cap.
+- The lone-pipe unit bench also runs with the partition's RTL and has two
+  shared phases for the owner's quarter, with two bad inputs of the
+  collector (verification plan, section 2.1).
+- The integration notes say that a request the core acknowledged before a
+  core reset may be acknowledged during it (section 3), and give the
+  identifications by release (section 8).
+
+1.3 Figures
+-----------
+
+The partition's figures are release 2.0's. The top's are listed below
+against release 2.1's, from the record runs of both releases.
+
+========================  =============  =============
+Top figure                2.1            2.2
+========================  =============  =============
+Setup, 1 GHz (ps)         +32.9          +44.0
+Setup, 850 MHz (ps)       +208.9         +220.0
+Hold (ps)                 +4.7           +3.3
+Flat setup, 1 GHz (ps)    +22.8          +29.0
+Flat insertion, SS (ps)   587.2          546.3
+Flat skew, SS (ps)        86.0           84.6
+Cells at synthesis        25,171         24,413
+Power, 1 GHz (mW)         179.81         180.24
+Hold buffers              702            720
+========================  =============  =============
+
+1.4 Open items
+--------------
+
+- The hold-buffer aim of release 1.1 (at most 700 per level) is missed at
+  both levels: 1,307 in the partition and 720 at the top.
+- Seven runs of ``make bench-probe`` stop on the testbench's own set-up
+  limits, with the RTL and the model in agreement (verification plan,
+  section 6).
+- The partition's worst path at 1 GHz is +1.4 ps at its descriptor input
+  ports.
+- The lone-pipe bench judges one pipe at a time and two mixes of busy pipes
+  at the full rate, not other rates or a claim that lapses while another
+  pipe waits (verification plan, section 6).
+- Found by reasoning and left unchanged: specification 3.7's "a write takes
+  effect at the edge after ``cfg_valid``" is one edge early, and ``STATUS``
+  bit 2 rises two cycles after the epoch end rather than at it.
+- ``make eco-fold ECO=rev01`` applies up to commit 979c479.
+- The other open items of releases 1.0 to 2.1 stand, except three that
+  release 2.2 settles: the lone busy pipes 1 and 2, the ``ID`` of 2.1 and
+  the insertion of 587.2 ps.
+
+2. Release 2.1
+==============
+
+2.1 Release
 -----------
 
 Release 2.1 is commit e1af067. It mends three function faults of the
@@ -24,15 +105,15 @@ and SIGNOFF_SUMMARY PASS 19 of 19, and ``make handoff`` packaged that build
 (``doc/handoff_manifest.txt``).
 The record is ``runs/sfr_release_2.1.rst``.
 
-1.2 Changes since release 2.0.1
+2.2 Changes since release 2.0.1
 -------------------------------
 
 - The collector's offers carry claims. The owner claims its slot as the
   offer passes, then the pipes west of it, nearest first, and a slot that
   nobody claimed is filled on its way east by the owner or the first pipe
   east of it with an unclaimed candidate. Pipe 0 or pipe 3 busy alone loses
-  no candidate for credit; pipe 1 or pipe 2 busy alone still does (section
-  1.4).
+  no candidate for credit; pipe 1 or pipe 2 busy alone still does (open
+  items below).
 - A held update is discarded only when it is of the flow that the insert in
   progress evicts and is decided after the insert has written the slot's
   record (section 3.3). The new flow's own updates within 32 cycles of its
@@ -55,7 +136,7 @@ The record is ``runs/sfr_release_2.1.rst``.
   outputs in its first reset cycle and a stopped ``reg_clk``.
 - ``ID`` reads 0x5F520200, as in release 2.0.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The partition's figures are release 2.0's. The top's are listed below
@@ -75,7 +156,7 @@ Power, 1 GHz (mW)         179.67         179.81
 Hold buffers              648            702
 ========================  =============  =============
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The hold-buffer aim of release 1.1 (at most 700 per level) is missed at
@@ -94,10 +175,10 @@ Hold buffers              648            702
 - ``make eco-fold ECO=rev01`` applies up to commit 979c479.
 - The other open items of releases 1.0 to 2.0.1 stand.
 
-2. Release 2.0.1
+3. Release 2.0.1
 ================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.0.1 is commit c6e531a. It signs release 2.0's layouts (runs
@@ -115,7 +196,7 @@ rebuilt the package from that build, and its manifest names release 2.0.1
 Release 2.0 (73541ed) stays as it was signed off: at 850 MHz, and not at 1
 GHz.
 
-2.2 Changes since release 2.0
+3.2 Changes since release 2.0
 -----------------------------
 
 - The locked testbench carries the mend of its two 1.0 ns faults
@@ -135,17 +216,17 @@ GHz.
 - ``make compare-layouts`` compares a build's final layouts with another
   build's, and the landing checks run it on good and bad cases.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The layouts are release 2.0's, rebuilt with final databases, DEFs,
 netlists and parasitics equal byte for byte (36 of the 38 files of the
 hand-off package have release 2.0's SHA-256; the two GDS files differ in
 their header times), and every figure of the record and release
-runs equals the 2.0 columns of section 3.3 at both grades (run record of
+runs equals the 2.0 columns of section 4.3 at both grades (run record of
 release 2.0.1, section 6). No figure moved.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The testbench's own set-up limits stop seven runs beyond the run list at
@@ -165,10 +246,10 @@ release 2.0.1, section 6). No figure moved.
 - Release 1.2's lock check fails against today's locked files (README).
 - The other open items of releases 1.0 to 2.0 stand.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 2.0 is a new base layout of both levels on the outlines of release
@@ -188,7 +269,7 @@ project check passed, 17 of 19 summary items with the two 1 GHz runs. The
 recorded in the run record of the speed grade
 (``runs/sfr_speed_grade_1ghz.rst``).
 
-3.2 Changes since release 1.2
+4.2 Changes since release 1.2
 -----------------------------
 
 - The RTL, model and testbench hold the function of metal revision 1:
@@ -215,7 +296,7 @@ recorded in the run record of the speed grade
   check at both grades.
 - The partition's unit bench models ``STATUS.NO_CREDIT``.
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 The figures below are those of the record runs, with the 850 MHz top's
@@ -238,7 +319,7 @@ Power, sfr_pipe / sfr_top (mW)                 33.54 / 160.92          33.84 / 1
 IR drop over both levels, worst rail           1.576%                  1.589%                  1.765%
 =============================================  ======================  ======================  ======================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - The locked testbench fails ``threshold`` seed 6 and ``set_full`` seed 8 at
@@ -255,14 +336,14 @@ IR drop over both levels, worst rail           1.576%                  1.589%   
   the run record; no check other than the insertion cap guards against it.
 - The surviving mutant of release 1.2 (``EXPORT_STALLED`` sampled in the
   serving cycle) still survives the locked testbench. The top's unit bench
-  catches it on the RTL (section 3.5).
+  catches it on the RTL (section 4.5).
 - Release 1.2's sign-off was not run again. Its layouts and revision rebuilt
   from its commit with final DEFs equal to those of its release build, and
   its lock check now fails on the files locked since (README).
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
 
-3.5 Changes after the release run
+4.5 Changes after the release run
 ---------------------------------
 
 The commits after 73541ed change no netlist, placement or wiring. The GDS
@@ -295,10 +376,10 @@ unchanged, so the release 2.0 databases and their sign-off stand.
   final netlist equal to the RTL, the register that samples
   ``EXPORT_STALLED`` among them.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 is commit 824803d. It is metal revision 1 of the release 1.1
@@ -314,7 +395,7 @@ brought to it, redid no stage, and its ``make signoff
 SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS sfr_pipe`` (31 checks), ``SIGNOFF PASS sfr_top`` (32 checks) and ``SIGNOFF_SUMMARY PASS`` 18 of 18, with nothing pending. The runs are recorded in the run
 record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
 
-4.2 Changes since release 1.1
+5.2 Changes since release 1.1
 -----------------------------
 
 - ``ID`` bits 7:0 give the metal revision, 0x01; ``ID`` reads 0x5F520101.
@@ -334,7 +415,7 @@ record of metal revision 1 (``runs/sfr_eco_rev01.rst``).
   netlists, and ``make handoff`` packages the revision and names its
   patches.
 
-4.3 Before and after
+5.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -349,7 +430,7 @@ Spare cells used, sfr_pipe / sfr_top           0 / 0                   7 / 20
 Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
 =============================================  ======================  ======================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 - No test sees the cycle in which ``EXPORT_STALLED`` is sampled; a mutant
@@ -360,10 +441,10 @@ Nets rerouted, sfr_pipe / sfr_top              -                       16 / 34
 - The open items of releases 1.0 and 1.1 stand, the missed hold-buffer aim
   among them.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 is commit a1bde83. It keeps the frozen RTL of commit 4d9baa6,
@@ -380,7 +461,7 @@ checks), ``SIGNOFF PASS sfr_top`` (31 checks) and ``SIGNOFF_SUMMARY PASS``
 recorded in the run record of the hold-buffer recovery
 (``runs/sfr_hold_recovery.rst``).
 
-5.2 Changes since release 1.0
+6.2 Changes since release 1.0
 -----------------------------
 
 - The partition's minimum port delays take offset terms derived from flat
@@ -402,7 +483,7 @@ recorded in the run record of the hold-buffer recovery
   paths; the worst-path excerpts take the worst path over all path groups
   and add flat timing.
 
-5.3 Before and after
+6.3 Before and after
 --------------------
 
 =============================================  ======================  ======================
@@ -430,7 +511,7 @@ writes 839 / 635 to 232 / 539, register 20 / 292 to 93 / 74, scan hops
 aim of 700 hold buffers; the run record lists the classes, their worst paths
 and what limits them.
 
-5.4 Targets
+6.4 Targets
 -----------
 
 Every target of the specification stays met, with the same outlines
@@ -440,7 +521,7 @@ the approved list, channels are at most 10.04 um, IR drop sums to 1.58%,
 throughput is 1.7007 G/s (0.42517 per pipe), every chain shifts and no
 control output is unknown after reset.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. Known and stated:
@@ -456,10 +537,10 @@ Nothing is pending in ``signoff/pending``. Known and stated:
   (``doc/handoff_manifest.txt``); the ECO rounds were not repeated on them.
 
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 is commit ac7a85a. It holds the frozen RTL of commit 4d9baa6,
@@ -472,7 +553,7 @@ had built the layouts from 38062b5 and was then brought to ac7a85a, gave
 and ``SIGNOFF_SUMMARY PASS`` 15 of 15, with nothing pending. The runs are
 recorded in the run record of the release sign-off (``runs/sfr_release.rst``).
 
-6.2 Changes since the first signed-off layouts
+7.2 Changes since the first signed-off layouts
 ----------------------------------------------
 
 The layouts signed off at commit 9836078 are replaced by these, with the
@@ -495,7 +576,7 @@ same RTL, outlines, constraints and limits:
   command plants and judges.
 - Three surviving mutants are proved equivalent by ``make prove-mutants``.
 
-6.3 Targets
+7.3 Targets
 -----------
 
 Each target of the specification is given below with its figure and the
@@ -526,7 +607,7 @@ Scan                                   every chain shifts      8 of 8 and 9 of 9
 Unknown control outputs after reset    none                    none in 51,275 samples
 =====================================  ======================  ======================================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 Nothing is pending in ``signoff/pending``. The following are known and

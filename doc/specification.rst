@@ -1010,8 +1010,8 @@ Release 2.0 measured the offsets again on its 1 GHz layouts (runs pipe-016
 and top-015), flat at SS and FF at both grades and in shift. A partition's
 mean clock arrival lay within 3.9 ps of its strip's for inputs and 9.8 ps
 for outputs, and the top's reference within 5.1 ps, inside the check's 12
-and 8 ps. Release 2.1's top (run top-019) gives 5.3 ps for inputs, 9.5 ps
-for outputs and 4.7 ps for the top's reference. The flat hold slack of each port group at FF at 1 GHz, and the
+and 8 ps. Release 2.2's top (run top-022) gives 3.0 ps for inputs, 7.9 ps
+for outputs and 4.0 ps for the top's reference. The flat hold slack of each port group at FF at 1 GHz, and the
 term that the rule above gives from it, are listed below.
 
 =============================  =================  ===========  ===========  ===========

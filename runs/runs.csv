@@ -35,3 +35,6 @@ pipe-018,sfr_pipe,3_place,-4.4,-4.4,-5.7,-33.3,,,5693.4,57.2,baac3c0,sfr_speed_g
 pipe-019,sfr_pipe,6_final,13.4,0.0,21.9,6.6,,0,,,a1e390e,sfr_speed_grade_1ghz.rst
 top-018,sfr_top,6_final,,,,2.6,,0,6281.0,,e9b98dc,sfr_release_2.1.rst
 top-019,sfr_top,6_final,32.9,0.0,46.0,4.7,96,0,6283.5,18.6,4323da0,sfr_release_2.1.rst
+top-020,sfr_top,6_final,27.6,0.0,4.4,6.1,,0,,,cf9ca81,sfr_release_2.2.rst
+top-021,sfr_top,6_final,26.4,0.0,19.4,6.1,,0,,,de43066,sfr_release_2.2.rst
+top-022,sfr_top,6_final,44.0,0.0,44.5,3.3,72,0,6239.6,,de43066,sfr_release_2.2.rst

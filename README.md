@@ -7,22 +7,65 @@ top, `sfr_top`. The top keeps the 256 flows of lowest rank in the current
 epoch in a heap, an index and a record table, and exports them at the end of
 the epoch on a 192-bit valid/ready bus. The design targets ASAP7 with the
 yield-approved cell list, in two speed grades from one layout, 1 GHz and 850
-MHz: four partitions and the top, about 151,000 cells and 20 SRAM macros.
+MHz: four partitions and the top, about 150,000 cells and 20 SRAM macros.
 
 ![Routed partition](doc/images/sfr_pipe_routed.png)
 
 The picture shows the routed `sfr_pipe` of run pipe-016, the partition
-layout of releases 2.0 to 2.1: the four sketch SRAMs face two logic
+layout of releases 2.0 to 2.2: the four sketch SRAMs face two logic
 channels, with the descriptor pins on the north edge and the candidate and
 control pins on the south edge. It is drawn by `flow/picture.tcl`. The
-routed top of run top-019, release 2.1's, is in
+routed top of run top-022, release 2.2's, is in
 `doc/images/sfr_top_routed.png`.
 
 The RTL was frozen at commit 4d9baa6 (design specification, section 8.3).
 Release 2.0 folds metal revision 1 of release 1.2 into it, and no path at 1
 GHz asked for a further change (design specification, sections 1.2 and 12).
 Release 2.1 changes three units of the top for function faults found by
-simulation (commits 69ee684 to 50510fc); the partition's RTL is unchanged.
+simulation (commits 69ee684 to 50510fc), and release 2.2 the collector's
+stage and the `ID` (commits 19380a9 and 345ab61); the partition's RTL is
+unchanged.
+
+## Release 2.2
+
+Release 2.2 is commit ef6b810. It mends two faults of release 2.1 in the
+top and lays the top out again (run top-022), with the partition layout of
+release 2.0 (run pipe-016, rebuilt byte for byte):
+
+- The collector fills a slot that nobody claimed from the first pipe, from
+  pipe 0 eastward, that holds a candidate, claimed or not, and a claim whose
+  pipe has no candidate left when its slot passes lapses. The owner still
+  claims its slot first, then the pipes west of it. A pipe that is busy
+  alone fills every slot while it holds a candidate and loses no candidate
+  for credit (design specification, section 3.1).
+- `ID` reads 0x5F520300, the identification 0x5F5203 of the new base layout
+  with metal revision 0x00 (section 6). Release 2.1 read release 2.0's
+  0x5F520200.
+
+The lone-pipe unit bench now also runs with the partition's RTL and fails on
+release 2.1's collector (verification plan, section 2.1). The locked
+testbench passes on the new RTL at both grades and `tb/pending` stays empty.
+The top's first layout of the new RTL (top-020) clocked the partitions'
+registers up to 605.2 ps at SS, past the 600 ps insertion cap, behind a
+gated branch whose gate sat at one end of its registers; commit de43066
+moves the top's clock gates amid their registers and keeps BUFx8 out of its
+trees, and top-022's flat insertion is 546.3 ps.
+
+In a fresh clone of 256a111 with an empty build folder and home, `make
+signoff SIGNOFF_FLAGS=--record` rebuilt both layouts and gave SIGNOFF PASS
+at `sfr_pipe` (29 checks), `sfr_pipe_1ghz` (28), `sfr_top` (30) and
+`sfr_top_1ghz` (29) and SIGNOFF_SUMMARY PASS 19 of 19; commit ef6b810
+records its figures in `runs/signoff.csv`. The release run of ef6b810 in the same clone redid no layout stage
+and gave SIGNOFF PASS at all four configurations with `--release` (30, 29,
+31 and 30 checks) and SIGNOFF_SUMMARY PASS 19 of 19, with every project
+figure equal to the record run's, and `make handoff` packaged that build
+(`doc/handoff_manifest.txt`, release 2.2). The record is
+`runs/sfr_release_2.2.rst`.
+
+The scripts and patches of metal revision 1 (`eco/rev01`) stay in the tree,
+outside the build and the landing checks. `make eco-fold ECO=rev01` runs at
+commit 979c479 and earlier, back to 73541ed, since the top's RTL has changed
+since; the revision itself rebuilds at commit 824803d (release 1.2).
 
 ## Release 2.1
 
@@ -30,10 +73,11 @@ Release 2.1 is commit e1af067. It mends three function faults of the
 top and lays the top out again (run top-019), with the partition layout of
 release 2.0 (run pipe-016, rebuilt byte for byte):
 
-- The collector lets any pipe fill a slot that its owner leaves empty, in
-  the order owner, then the pipes west of it, then those east of it, so a
-  pipe that is busy alone no longer loses candidates for credit (design
-  specification, section 3.1).
+- The collector's offers carry claims: the owner, then the pipes west of
+  it, and a slot that nobody claimed goes to the owner or a pipe east of
+  it. Pipe 0 or pipe 3 busy alone loses no candidate for credit; pipe 1 or
+  pipe 2 busy alone still loses about one in six or one in four, which
+  release 2.2 mends.
 - Only a late update of an evicted flow, decided after the insert has
   written the slot's record, is discarded. A new flow's own updates and
   updates behind an abandoned insert are applied (section 3.3).
@@ -55,11 +99,6 @@ at `sfr_pipe` (29 checks), `sfr_pipe_1ghz` (28), `sfr_top` (30) and
 `sfr_top_1ghz` (29) and SIGNOFF_SUMMARY PASS 19 of 19; commit e1af067
 records its figures in `runs/signoff.csv`. The release run of e1af067 in the same clone redid no layout stage and gave SIGNOFF PASS at all four configurations with `--release` (30, 29, 31 and 30 checks) and SIGNOFF_SUMMARY PASS 19 of 19, with every project figure equal to the record run's, and `make handoff` packaged that build (`doc/handoff_manifest.txt`, release 2.1). The record is
 `runs/sfr_release_2.1.rst`.
-
-The scripts and patches of metal revision 1 (`eco/rev01`) stay in the tree,
-outside the build and the landing checks. `make eco-fold ECO=rev01` runs at
-commit 979c479 and earlier, back to 73541ed, since the top's RTL has changed
-since; the revision itself rebuilds at commit 824803d (release 1.2).
 
 ## Release 2.0.1
 
@@ -98,7 +137,7 @@ GHz.
 ## Release 2.0
 
 Release 2.0 is commit 73541ed. The later commits add checks and tests and
-change no netlist, placement or wiring (release notes, section 3.5). It is a new base layout of both levels on the
+change no netlist, placement or wiring (release notes, section 4.5). It is a new base layout of both levels on the
 outlines of 1.x, built with the 1 GHz constraints and judged by sign-off at
 1 GHz (`sfr_pipe_1ghz`, `sfr_top_1ghz`) and at 850 MHz (`sfr_pipe`,
 `sfr_top`).
@@ -179,10 +218,10 @@ the 1.0 side of release 1.1's comparison.
 ## Targets and measured results
 
 The targets of the specification are listed below against the measured
-figures of the release 2.1 layouts, runs pipe-016 and top-019, built by the
-clean-checkout `make signoff` with `--record` of commit 4323da0 ("record
+figures of the release 2.2 layouts, runs pipe-016 and top-022, built by the
+clean-checkout `make signoff` with `--record` of commit 256a111 ("record
 run"), whose sign-off of each configuration and project checks give the
-figures, and the release run of e1af067 on the same databases. Where
+figures, and the release run of ef6b810 on the same databases. Where
 a figure differs between the grades, the 1 GHz value comes first. The
 partition's figures equal release 2.0's, since its layout is rebuilt byte
 for byte. Figures that involve the SRAMs rest on their typical-only timing
@@ -190,32 +229,32 @@ and power views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, 1.000 ns | WNS >= 0 | sfr_pipe +1.4 ps (descriptor input port); sfr_top +32.9 ps (sign-off); flat over both levels +22.8 ps (heap SRAM to its state register) | 4323da0 record run: pipe-016, top-019, `signoff-timing` |
-| Setup, the same at 1.176 ns | WNS >= 0 | sfr_pipe +177.4 ps; sfr_top +208.9 ps; flat +198.8 ps | as above |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | sfr_pipe +7.9 ps; sfr_top +4.7 ps (sign-off, both grades); flat +5.4 ps | as above |
-| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top at both grades | 4323da0 record run: top-019 |
-| Scan shift | 100 MHz, 8 and 9 chains | timed in `shift` at both grades; 8 of 8 chains shift in sfr_pipe, 9 of 9 in sfr_top | 4323da0 record run: `signoff-scan` |
-| Clock insertion from the pin, flat | <= 600 ps | 587.2 ps at SS, 386.5 ps at FF | 4323da0 record run: `signoff-timing` |
-| Clock skew over all partitions and the top, flat | <= 100 ps | 86.0 ps at SS with the SRAMs (53.3 ps over flip-flops), 60.2 ps at FF | 4323da0 record run: `signoff-timing` |
-| Partition clock offset against its strip and the top, flat (port budgets) | <= 12 ps; top's mean within 8 ps | 9.5 ps; 4.7 ps | 4323da0 record run: `signoff-timing` |
-| Partition clock (sign-off) | - | latency 246.3 ps, skew 39.0 ps | 4323da0 record run: pipe-016 |
-| SLVT share of instances | <= 25% | sfr_pipe 13.26% final; sfr_top 4.72% | 4323da0 record run: `signoff-cells` |
-| Cells off the approved list | none at any checkpoint | none at any checkpoint file of both levels | 4323da0 record run: `signoff-cells` |
-| Partition utilization, after placement | 54% within 2 points | 55.77% with 364 spare cells (59.18% routed, not judged) | 4323da0 record run: `signoff-floorplan` |
-| Channels between partitions | <= 12 um | at most 10.038 um | 4323da0 record run: `signoff-floorplan` |
-| Outline (die area) | 16,112 um2 partition, 102,350 um2 top | 16,111 and 102,349 um2 | 4323da0 record run: sign-off `goals` at both grades |
-| Port budgets | absolute, as specified | unchanged at both grades; offset terms of 1.1 kept (specification, section 10.1) | 4323da0 record run |
-| Throughput, all pipes | >= 2.0 G/s at 1 GHz; >= 1.7 G/s at 850 MHz | 2.0 G/s at 1.0 ns; 1.7007 G/s at 1.176 ns | 4323da0 record run: bench `+test=workload` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, 1.000 ns | WNS >= 0 | sfr_pipe +1.4 ps (descriptor input port); sfr_top +44.0 ps (sign-off); flat over both levels +29.0 ps (inside a partition's hash stage) | 256a111 record run: pipe-016, top-022, `signoff-timing` |
+| Setup, the same at 1.176 ns | WNS >= 0 | sfr_pipe +177.4 ps; sfr_top +220.0 ps; flat +205.0 ps | as above |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | sfr_pipe +7.9 ps; sfr_top +3.3 ps (sign-off, both grades); flat +5.3 ps | as above |
+| Register clock | 100 MHz, asynchronous | constrained, crossings pass at the top at both grades | 256a111 record run: top-022 |
+| Scan shift | 100 MHz, 8 and 9 chains | timed in `shift` at both grades; 8 of 8 chains shift in sfr_pipe, 9 of 9 in sfr_top | 256a111 record run: `signoff-scan` |
+| Clock insertion from the pin, flat | <= 600 ps | 546.3 ps at SS, 370.5 ps at FF | 256a111 record run: `signoff-timing` |
+| Clock skew over all partitions and the top, flat | <= 100 ps | 84.6 ps at SS with the SRAMs (52.5 ps over flip-flops), 67.0 ps at FF | 256a111 record run: `signoff-timing` |
+| Partition clock offset against its strip and the top, flat (port budgets) | <= 12 ps; top's mean within 8 ps | 7.9 ps; 4.0 ps | 256a111 record run: `signoff-timing` |
+| Partition clock (sign-off) | - | latency 246.3 ps, skew 39.0 ps | 256a111 record run: pipe-016 |
+| SLVT share of instances | <= 25% | sfr_pipe 13.26% final; sfr_top 5.41% | 256a111 record run: `signoff-cells` |
+| Cells off the approved list | none at any checkpoint | none at any checkpoint file of both levels | 256a111 record run: `signoff-cells` |
+| Partition utilization, after placement | 54% within 2 points | 55.77% with 364 spare cells (59.18% routed, not judged) | 256a111 record run: `signoff-floorplan` |
+| Channels between partitions | <= 12 um | at most 10.038 um | 256a111 record run: `signoff-floorplan` |
+| Outline (die area) | 16,112 um2 partition, 102,350 um2 top | 16,111 and 102,349 um2 | 256a111 record run: sign-off `goals` at both grades |
+| Port budgets | absolute, as specified | unchanged at both grades; offset terms of 1.1 kept (specification, section 10.1) | 256a111 record run |
+| Throughput, all pipes | >= 2.0 G/s at 1 GHz; >= 1.7 G/s at 850 MHz | 2.0 G/s at 1.0 ns; 1.7007 G/s at 1.176 ns | 256a111 record run: bench `+test=workload` |
 | Throughput, slowest pipe | >= 0.5 G/s; >= 0.425 G/s | 0.5 G/s; 0.42517 G/s | as above |
-| Static IR drop | 1% partition, 2% top, 3% in all | at 1 GHz sfr_pipe 0.126%, sfr_top 1.639%, 1.765% in all; at 850 MHz sfr_pipe 0.107%, sfr_top 1.482%, 1.589% in all | 4323da0 record run: `signoff-ir` |
-| Power at the workload | - | sfr_pipe 37.41 mW at 1 GHz, 33.84 mW at 850 MHz; sfr_top with its partitions 179.81 mW at 1 GHz, 162.34 mW at 850 MHz | 4323da0 record run: sign-off `power` |
-| Router violations, DRC, LVS | none | none at either level | 4323da0 record run: pipe-016, top-019 |
-| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | 4323da0 record run: `signoff-xcheck` |
-| Hold buffers (aim of release 1.1, not a target) | <= 700 per level | sfr_pipe 1,307, sfr_top 702; 5,930 over the chip (2.0: 1,307, 648, 5,876) | 4323da0 record run: pipe-016, top-019 final DEFs |
-| Planned size (estimate) | 31,400 cells per partition, 25,200 top | 31,042 and 25,171 at synthesis; 149,339 over all levels | 4323da0 record run: sign-off `size` |
-| Sign-off, 850 MHz | SIGNOFF PASS at every level | 2.1: SIGNOFF PASS at sfr_pipe (30 checks passed) and sfr_top (31) with `--release` | e1af067 release run |
-| Sign-off, 1 GHz | SIGNOFF PASS at every level | 2.1: SIGNOFF PASS at sfr_pipe_1ghz (29 checks passed) and sfr_top_1ghz (30) with `--release` | e1af067 release run |
-| Project checks at both periods | pass | all 15 project items pass at both periods; SIGNOFF_SUMMARY PASS 19 of 19 with the four sign-off runs | e1af067 release run |
+| Static IR drop | 1% partition, 2% top, 3% in all | at 1 GHz sfr_pipe 0.126%, sfr_top 1.641%, 1.767% in all; at 850 MHz sfr_pipe 0.107%, sfr_top 1.484%, 1.591% in all | 256a111 record run: `signoff-ir` |
+| Power at the workload | - | sfr_pipe 37.41 mW at 1 GHz, 33.84 mW at 850 MHz; sfr_top with its partitions 180.24 mW at 1 GHz, 162.71 mW at 850 MHz | 256a111 record run: sign-off `power` |
+| Router violations, DRC, LVS | none | none at either level | 256a111 record run: pipe-016, top-022 |
+| No unknown control output after reset | none | none in 51,275 samples on RTL, synthesized and final netlists | 256a111 record run: `signoff-xcheck` |
+| Hold buffers (aim of release 1.1, not a target) | <= 700 per level | sfr_pipe 1,307, sfr_top 720; 5,948 over the chip (2.1: 1,307, 702, 5,930) | 256a111 record run: pipe-016, top-022 final DEFs |
+| Planned size (estimate) | 31,400 cells per partition, 24,400 top | 31,042 and 24,413 at synthesis; 148,543 over all levels | 256a111 record run: sign-off `size` |
+| Sign-off, 850 MHz | SIGNOFF PASS at every level | 2.2: SIGNOFF PASS at sfr_pipe (30 checks passed) and sfr_top (31) with `--release` | ef6b810 release run |
+| Sign-off, 1 GHz | SIGNOFF PASS at every level | 2.2: SIGNOFF PASS at sfr_pipe_1ghz (29 checks passed) and sfr_top_1ghz (30) with `--release` | ef6b810 release run |
+| Project checks at both periods | pass | all 15 project items pass at both periods; SIGNOFF_SUMMARY PASS 19 of 19 with the four sign-off runs | ef6b810 release run |
 
 ## Use
 
@@ -235,8 +274,8 @@ levels at both grades.
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 the four configurations and the project's own checks at both periods
 (`doc/verification.rst`); it runs outside the landing checks, and took about
-70 to 80 minutes with ten jobs from a clean checkout (68 minutes for
-release 2.1's record run).
+60 to 80 minutes with ten jobs from a clean checkout (59 minutes for
+release 2.2's record run).
 `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command.
 `make grade-designs` writes the design descriptions of the 1 GHz grade,
 `make handoff` builds the hand-off package of both levels, `make eco` and
