@@ -102,7 +102,7 @@ checks passed), ``sfr_pipe_1ghz`` (28), ``sfr_top`` (30) and
 ``sfr_top_1ghz`` (29) and SIGNOFF_SUMMARY PASS 19 of 19. The release run of e1af067 in the same
 clone gave SIGNOFF PASS at all four with ``--release`` (30, 29, 31 and 30)
 and SIGNOFF_SUMMARY PASS 19 of 19, and ``make handoff`` packaged that build
-(``doc/handoff_manifest.txt``).
+(``doc/handoff_manifest.txt`` as kept at commit eb56da1).
 The record is ``runs/sfr_release_2.1.rst``.
 
 2.2 Changes since release 2.0.1
@@ -190,7 +190,7 @@ SIGNOFF PASS at ``sfr_pipe`` (29 checks passed), ``sfr_pipe_1ghz`` (28),
 commit in the same clone gave SIGNOFF PASS at all four with ``--release``
 (30, 29, 31 and 30) and SIGNOFF_SUMMARY PASS 19 of 19. ``make handoff``
 rebuilt the package from that build, and its manifest names release 2.0.1
-(``doc/handoff_manifest.txt``). The record is
+(``doc/handoff_manifest.txt`` as kept at commit 979c479). The record is
 ``runs/sfr_release_2.0.1.rst``.
 
 Release 2.0 (73541ed) stays as it was signed off: at 850 MHz, and not at 1
@@ -534,7 +534,8 @@ Nothing is pending in ``signoff/pending``. Known and stated:
 - The items of release 1.0 below stand: survivors of the mutant runs, the
   runs outside CI, and the checks that no run makes.
 - The hand-off package was built again from the 1.1 layouts
-  (``doc/handoff_manifest.txt``); the ECO rounds were not repeated on them.
+  (``doc/handoff_manifest.txt`` as kept at commit 58d4f93); the ECO rounds
+  were not repeated on them.
 
 
 7. Release 1.0

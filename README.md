@@ -97,7 +97,7 @@ In a fresh clone of 4323da0 with an empty build folder and home, `make
 signoff SIGNOFF_FLAGS=--record` rebuilt both layouts and gave SIGNOFF PASS
 at `sfr_pipe` (29 checks), `sfr_pipe_1ghz` (28), `sfr_top` (30) and
 `sfr_top_1ghz` (29) and SIGNOFF_SUMMARY PASS 19 of 19; commit e1af067
-records its figures in `runs/signoff.csv`. The release run of e1af067 in the same clone redid no layout stage and gave SIGNOFF PASS at all four configurations with `--release` (30, 29, 31 and 30 checks) and SIGNOFF_SUMMARY PASS 19 of 19, with every project figure equal to the record run's, and `make handoff` packaged that build (`doc/handoff_manifest.txt`, release 2.1). The record is
+records its figures in `runs/signoff.csv`. The release run of e1af067 in the same clone redid no layout stage and gave SIGNOFF PASS at all four configurations with `--release` (30, 29, 31 and 30 checks) and SIGNOFF_SUMMARY PASS 19 of 19, with every project figure equal to the record run's, and `make handoff` packaged that build (`doc/handoff_manifest.txt` as kept at commit eb56da1). The record is
 `runs/sfr_release_2.1.rst`.
 
 ## Release 2.0.1
