@@ -145,12 +145,14 @@ waiting in one frame            if it holds a candidate beyond its claims, then
                                 the pipes west of it from the nearest. The
                                 claimant fills it; a claimant that holds no
                                 candidate by then lets the claim lapse. A slot
-                                that nobody claimed, or whose claim lapsed,
-                                is filled by the first pipe from pipe 0
-                                eastward that holds any candidate (design
-                                specification, section 3.1). A pipe busy alone
-                                fills every slot while it holds a candidate
-                                and loses no candidate for credit.
+                                that nobody claimed is filled by the first
+                                pipe from pipe 0 eastward that holds any
+                                candidate, and a slot whose claim lapsed is
+                                filled by the first such pipe east of its
+                                claimant (design specification, section 3.1).
+                                A pipe busy alone fills every slot while it
+                                holds a candidate and loses no candidate for
+                                credit.
                                 The flow engine takes candidates in the order
                                 in which the collector delivers them.
 One flow twice in flight at     The second candidate is held if its index
